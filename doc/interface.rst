@@ -1,0 +1,594 @@
+Kelson-DCC interface specification
+==================================
+
+Kelson-DCC is the fill and bypass controller of one stacked-DRAM cache.
+It serves 64-byte lines to two upstream AXI4 slave ports, keeps the tags
+of the DRAM cache in an on-chip tag cache, and fetches misses from far
+memory over one AXI4 master port. This document states what is seen at
+the ports and in the configuration registers of every level, fully
+enough to verify the design from it. The clock, the floorplan and the
+budgets are in the implementation plan.
+
+All levels run on one clock, ``clk``, at 1.2 GHz. Every signal is
+sampled on the rising edge of ``clk``. A transfer on a valid/ready pair
+takes place in a cycle in which both are high. Once a sender raises
+valid it holds valid and its payload unchanged until the transfer takes
+place. A receiver may hold ready low for any number of cycles.
+
+
+Address map
+-----------
+
+A byte address has 48 bits. The line address ``L`` is ``addr[47:6]``.
+
+=========================== =============================== ==========================================
+Field                       Bits                            Use
+=========================== =============================== ==========================================
+line address ``L``          ``addr[47:6]``                  42 bits
+slice                       XOR of the 21 bit pairs of L    ``L[1:0] ^ L[3:2] ^ ... ^ L[41:40]``
+DRAM-cache set              ``L[21:2]``                     2^20 sets of 4 ways in each slice
+DRAM-cache tag              ``L[41:22]``                    20 bits
+tag-cache set               DRAM-cache set ``[8:0]``        512 sets of 2 ways
+tag-cache bank, row         set ``[0]``, set ``[8:1]``      two banks of 256 rows
+tag-cache entry tag         DRAM-cache set ``[19:9]``       11 bits
+region                      ``addr[47:11]``                 2 KB, 32 lines, 8 in each slice
+configuration window        ``addr[47:16]`` all ones        port 0 only
+=========================== =============================== ==========================================
+
+A slice recovers the full line address of a line that it holds from
+its own slice number, the set and the tag, because ``L[1:0]`` equals
+the slice number XOR the other 20 bit pairs.
+
+
+Upstream ports
+--------------
+
+``up0_`` and ``up1_`` are AXI4 slave ports with 48-bit addresses,
+256-bit data and 8-bit IDs. Only the signals in the table exist. Lock,
+cache, protection, QoS, region and user signals are absent and are
+taken as their AXI defaults.
+
+============== ========= ===== ===========================================
+Signal         Direction Width Notes
+============== ========= ===== ===========================================
+``awvalid``    in        1
+``awready``    out       1
+``awid``       in        8
+``awaddr``     in        48
+``awlen``      in        8
+``awsize``     in        3
+``awburst``    in        2
+``wvalid``     in        1
+``wready``     out       1
+``wdata``      in        256
+``wstrb``      in        32
+``wlast``      in        1
+``bvalid``     out       1
+``bready``     in        1
+``bid``        out       8
+``bresp``      out       2     OKAY (0) or SLVERR (2)
+``arvalid``    in        1
+``arready``    out       1
+``arid``       in        8
+``araddr``     in        48
+``arlen``      in        8
+``arsize``     in        3
+``arburst``    in        2
+``rvalid``     out       1
+``rready``     in        1
+``rid``        out       8
+``rdata``      out       256
+``rresp``      out       2     OKAY (0) or SLVERR (2)
+``rlast``      out       1
+============== ========= ===== ===========================================
+
+Request form
+~~~~~~~~~~~~
+
+A request in the one-line form has ``len`` 1, ``size`` 5 (32 bytes),
+``burst`` INCR and an address aligned to 64 bytes. Beat 0 carries bytes
+0 to 31 of the line and beat 1 bytes 32 to 63. A write's strobes select
+the bytes that it changes, and a write with no strobe set changes
+nothing but is answered as any other write.
+
+Any other request is answered by the top with SLVERR and touches no
+state. A read answered so returns ``arlen + 1`` beats of zero data with
+``rresp`` SLVERR and ``rlast`` on the last. A write answered so first
+takes all ``awlen + 1`` of its data beats, then returns one B response.
+The W beats of writes are taken in the order of their AW transfers.
+
+Ordering
+~~~~~~~~
+
+Each port keeps at most one read and one write outstanding for each
+AXI ID, counting the requests that the top answers itself (errors and
+configuration). A request whose ID already has one of its kind
+outstanding waits in the top, and so do the requests behind it on the
+same channel. Responses of one ID therefore leave a port in the order
+of their requests. Requests of different IDs complete in any order. The
+two beats of a read leave back to back, with no other beat between them.
+
+To keep both R channels busy, each port must have as many read IDs in
+flight as the number of cycles in the hit round trip divided by two.
+The round trip is 16 cycles inside the controller plus the DRAM-cache
+read latency, so with a DRAM cache that answers in 8 cycles a port needs
+12 IDs in flight. The testbench uses 32.
+
+Memory semantics
+~~~~~~~~~~~~~~~~
+
+The controller with its DRAM cache and far memory behaves as one memory
+of 64-byte lines. A read returns, for each byte, the value of the last
+write to that byte in the order in which the controller serialised the
+writes, or the far-memory contents where no write has reached the byte
+since the last reset. A write is serialised no later than its B
+response: a read whose AR transfer comes after that B transfer returns
+the written data or that of a later write.
+
+Where requests can meet on one line or resource, the outcome is as
+follows.
+
+=============================================== ===========================================================
+Case                                            Outcome
+=============================================== ===========================================================
+read and write of one line outstanding together The order is free. The read returns the line from before or
+(either port, any IDs)                          after the write, never a mix of the two within a byte.
+two writes of one line outstanding together     The order is free. The final line is that of one of the two
+                                                serial orders.
+same AXI ID, same channel                       In order of the requests, as stated above.
+same AXI ID, read and write                     No order between the read and write channels.
+lookup of a set with a pending fill or tag      The lookup waits in the slice's replay queue. Only latency
+fetch                                           is seen.
+read of a line with a pending miss              The read merges into the miss (up to four targets) and gets
+                                                the fetched line. It is never answered from a stale copy.
+dirty notice against a write to the same line   The notice is a hint and never delays the write.
+clean request against a write to the same line  Serialised in the slice. Far memory receives the line
+                                                cleaned before the write, and the write leaves the line
+                                                dirty with a new notice.
+far-memory read against a writeback of the line If the write is in the writeback buffer the read is answered
+                                                from the buffer. If it has left the buffer the read waits
+                                                for its write response. Far memory never returns data older
+                                                than a write that a slice has handed over.
+configuration write against traffic             The write takes effect at its node in one cycle. Requests
+                                                already past the decision stage used the old setting.
+reset against any link                          See Reset: every link starts empty after reset.
+=============================================== ===========================================================
+
+
+Configuration window
+--------------------
+
+A request on port 0 whose ``addr[47:16]`` are all ones is a
+configuration access. It must have the one-line form, or it gets
+SLVERR. ``addr[11:9]`` selects the node and ``addr[8:6]`` the register.
+The other address bits in the window are ignored.
+
+A write takes the register value from ``wdata[31:0]`` of beat 0,
+whatever its strobes, and ignores beat 1. A read returns the register
+in ``rdata[31:0]`` of beat 0, with every other data bit zero. A read of
+a register that does not exist returns zero, and a write to it has no
+effect. Nodes 6 and 7 do not exist and get SLVERR.
+
+Any access to the window on port 1 gets SLVERR.
+
+The top answers a configuration access only after its packet has gone
+round the ring, so the access completes after every earlier
+configuration access and takes about 16 cycles.
+
+Slice registers (nodes 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=== ============= ====== ===== ==============================================================
+Reg Name          Access Reset Description
+=== ============= ====== ===== ==============================================================
+0   ``POLICY``    RW     0     Bits [1:0]: 0 set dueling, 1 force fill, 2 force bypass, 3 as 0
+1   ``SELECTOR``  RO     512   The 10-bit dueling selector in bits [9:0]
+2   ``HITS``      RO     0     Requests that hit in the DRAM cache, 32-bit wrapping count
+3   ``MISSES``    RO     0     Requests that missed in the DRAM cache, 32-bit wrapping count
+4   ``ECC``       RO     0     Bits [15:0] corrected tag entries, [31:16] uncorrectable ones
+5   ``STATUS``    RO     --    Bit 0 ``init_done``, bits [13:8] MSHRs in use, bits [20:16]
+                                 credits held
+=== ============= ====== ===== ==============================================================
+
+Writeback partition registers (node 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=== ============== ====== ===== ==============================================================
+Reg Name           Access Reset Description
+=== ============== ====== ===== ==============================================================
+0   ``THRESHOLD``  RW     16    Bits [5:0]: dirty lines in a region that start its cleaning
+                                  (0 disables cleaning by count)
+1   ``CLEANED``    RO     0     Regions cleaned, 32-bit wrapping count
+2   ``WRITES``     RO     0     Lines written to far memory, 32-bit wrapping count
+3   ``NOTICES``    RO     0     Bits [15:0] notices merged, [31:16] notices dropped
+5   ``STATUS``     RO     --    Bit 0 ``init_done``, bits [6:1] buffer lines in use
+=== ============== ====== ===== ==============================================================
+
+Top registers (node 5)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=== ============= ====== ================================================
+Reg Name          Access Description
+=== ============= ====== ================================================
+0   ``ID``        RO     ``32'h4443_4301``
+1   ``SCRATCH``   RW     Reset 0, no function
+5   ``STATUS``    RO     Bits [4:0] ``init_done`` of slices 0 to 3 and
+                         of the writeback partition
+=== ============= ====== ================================================
+
+
+DRAM-cache links
+----------------
+
+Each slice has its own link to its DRAM-cache channel controller,
+``dc0_`` to ``dc3_`` at the top. The request channel carries commands
+from the slice, the response channel carries data back. The channel
+controller executes commands in the order it accepts them and answers
+in that order.
+
+============== ========= ===== ===========================================
+Signal         Direction Width Notes
+============== ========= ===== ===========================================
+``req_valid``  out       1
+``req_ready``  in        1
+``req_cmd``    out       3     Command, see below
+``req_set``    out       20    DRAM-cache set
+``req_way``    out       2     Way, for line commands
+``req_id``     out       8     Returned with the answer
+``req_data``   out       256   Write data, or the tag word in [127:0]
+``req_mask``   out       32    Byte mask of a write beat
+``req_last``   out       1     Last transfer of the command
+``rsp_valid``  in        1
+``rsp_ready``  out       1
+``rsp_id``     in        8     ``req_id`` of the command answered
+``rsp_data``   in        256   Line beat, or the tag word in [127:0]
+``rsp_last``   in        1     Last beat of the answer
+============== ========= ===== ===========================================
+
+====== ================ ========= ========================================================
+Code   Command          Transfers Answer
+====== ================ ========= ========================================================
+0      read line        1         Two beats, bytes 0 to 31 then 32 to 63, ``last`` on the
+                                  second
+1      write line       2         None. Beat 0 then beat 1, each with its byte mask
+2      read tags        1         One beat with the set's tag word in [127:0]
+3      write tags       1         None. The tag word is in ``req_data[127:0]``
+4      initialize tags  1         One beat, once every tag word of the slice is zero
+====== ================ ========= ========================================================
+
+``req_set`` and ``req_way`` are don't-care for initialize tags.
+``req_mask`` and the unused data bits are don't-care where no data is
+carried. Because commands execute in order, a read of a line or of a
+set's tags returns what an earlier write wrote.
+
+Tag word
+~~~~~~~~
+
+One tag word holds the four tags of one DRAM-cache set. The same
+128-bit word is stored in the tag cache and travels on the link.
+
+========== ===== =========================================================
+Bits       Width Field
+========== ===== =========================================================
+[21:0]     22    way 0: tag [19:0], valid [20], dirty [21]
+[43:22]    22    way 1, same layout
+[65:44]    22    way 2
+[87:66]    22    way 3
+[90:88]    3     pseudo-LRU tree
+[101:91]   11    entry tag, DRAM-cache set [19:9]
+[102]      1     entry valid
+[103]      1     entry modified
+[111:104]  8     SEC-DED check bits
+[127:112]  16    zero
+========== ===== =========================================================
+
+The check bits protect data bits ``d[103:0]`` (word bits [103:0]) with
+an extended Hamming code. Number the integers from 1 to 127 that are not
+powers of two in increasing order, and let ``h(j)`` be the ``j``-th of
+them (``h(0)`` = 3, ``h(1)`` = 5, ``h(2)`` = 6, ``h(3)`` = 7, ``h(4)`` =
+9). Check bit ``c[i]`` for ``i`` from 0 to 6 is the XOR of every ``d[j]``
+whose ``h(j)`` has bit ``i`` set. ``c[7]`` is the XOR of all 104 data
+bits and ``c[6:0]``. The all-zero word is therefore a correctly coded
+entry in which every way is invalid.
+
+On a read the syndrome is the recomputed ``c[6:0]`` XOR the stored one,
+and the parity is the XOR of all 112 protected bits.
+
+============== ============ =====================================================
+Syndrome       Parity       Meaning
+============== ============ =====================================================
+0              0            no error
+any            1            single error, corrected: a data bit where the syndrome
+                            equals its ``h(j)``, otherwise a check bit
+non-zero       0            double error, uncorrectable
+============== ============ =====================================================
+
+The pseudo-LRU tree points at the victim: bit 88 chooses the half (0
+ways 0 and 1, 1 ways 2 and 3), bit 89 the way in the lower half and bit
+90 the way in the upper half. An access to a way sets the bits on its
+path to point away from it. A fill takes the lowest invalid way, or the
+way that the tree points at when all four are valid.
+
+The entry fields (bits [103:91]) describe the copy in the tag cache.
+Their value in the DRAM cache is whatever the slice last wrote there.
+
+
+Writeback links
+---------------
+
+Each slice has a link to the writeback partition: ``wb_req_*`` and
+``wb_rsp_*`` at the slice, ``sliceN_req_*`` and ``sliceN_rsp_*`` at the
+writeback partition. They are internal to the top and are specified
+here because they are partition ports.
+
+============== ========= ===== ===========================================
+Signal         Direction Width Notes (slice side)
+============== ========= ===== ===========================================
+``req_valid``  out       1
+``req_ready``  in        1
+``req_kind``   out       3     Kind, see below
+``req_line``   out       42    Line address
+``req_mshr``   out       6     MSHR number, for far-memory reads
+``req_data``   out       256   Line beat
+``req_mask``   out       32    Byte mask of the beat
+``req_last``   out       1     Last transfer of the message
+``rsp_valid``  in        1
+``rsp_ready``  out       1
+``rsp_kind``   in        2     Kind, see below
+``rsp_line``   in        42    Line address, for clean requests
+``rsp_mshr``   in        6     MSHR number, for fill data
+``rsp_data``   in        256   Line beat of fill data
+``rsp_last``   in        1     Last beat
+``rsp_err``    in        1     Far memory answered with an error
+``fm_util``    in        2     Far-memory utilization, 0 to 3
+============== ========= ===== ===========================================
+
+Messages from the slice:
+
+==== ================= ========= ======================================================
+Code Kind              Transfers Meaning
+==== ================= ========= ======================================================
+0    far-memory read   1         Fetch line ``line`` for MSHR ``mshr``
+1    dirty victim      2         A dirty line evicted by a fill. Takes one credit
+2    clean data        2         The answer to a clean request for a dirty line, which
+                                 is now clean in the slice. Takes one credit
+3    clean skip        1         The answer to a clean request for a line that is not
+                                 dirty in the slice (or not present)
+4    bypass write      2         A write that bypasses the DRAM cache, with its byte
+                                 masks. Takes one credit
+5    dirty notice      1         The first write to a clean line of region
+                                 ``line[41:5]``. A hint that may be dropped
+==== ================= ========= ======================================================
+
+Messages from the writeback partition:
+
+==== ================= ========= ======================================================
+Code Kind              Transfers Meaning
+==== ================= ========= ======================================================
+0    fill data         2         The line for MSHR ``mshr``, beat 0 then beat 1, with
+                                 ``err`` from far memory's response
+1    clean request     1         Write back line ``line`` if it is dirty
+2    credit            1         One buffer line of this slice is free again
+==== ================= ========= ======================================================
+
+A slice holds 16 credits after reset and sends a message that takes one
+only while it holds one. A line handed over on this link is in the
+writeback buffer from the cycle that the transfer takes place, and the
+partition takes the messages of one link in order, so a later
+far-memory read of that line is answered from the buffer or after the
+line's write response.
+
+A slice keeps the DRAM-cache set of a line blocked in its set-index
+match from the decision to clean or evict the line until the line's
+transfer on this link has taken place.
+
+
+Far-memory port
+---------------
+
+``fm_`` is an AXI4 master with the upstream ports' signals and widths,
+in the other directions. Every request has the one-line form. ``arid``
+and ``awid`` are ``{slice[1:0], mshr[5:0]}`` for reads and
+``{slice[1:0], buffer line[5:0]}`` for writes, so IDs are unique among
+the outstanding requests. A write's AW and its first W beat may be sent
+in the same cycle or in either order. ``rresp`` or ``bresp`` other than
+OKAY is reported: a read's error returns SLVERR on the upstream request
+that caused it, and a write's error is counted but not reported
+upstream.
+
+
+Configuration ring
+------------------
+
+Packets travel on a ring of registered hops: top, slice 0, slice 1,
+slice 2, slice 3, writeback partition, top. The ring has no flow
+control. Each partition captures its ``cfg_in_*`` in a register and
+drives ``cfg_out_*`` from a register, so a packet spends two cycles in
+each partition.
+
+============== ========= ===== ============================================
+Signal         Direction Width Notes
+============== ========= ===== ============================================
+``valid``      in/out    1     A packet is present
+``write``      in/out    1     1 write, 0 read
+``done``       in/out    1     A node has taken the packet
+``node``       in/out    3     Addressed node
+``reg``        in/out    3     Register
+``data``       in/out    32    Write data, or read data once ``done``
+============== ========= ===== ============================================
+
+A node takes a valid packet whose ``node`` equals its ``node_id`` strap
+and whose ``done`` is 0: it performs the write, or puts the register
+value on ``data``, and sets ``done``. Every other packet passes
+unchanged. The top's own registers are taken at the top before the
+packet leaves. The straps are 0 to 3 for the slices and 4 for the
+writeback partition.
+
+
+Partition ports
+---------------
+
+Every partition port is driven from a register and every partition
+input is captured in one, handshakes included, except ``clk``,
+``scan_en``, ``scan_in``, ``scan_out`` and ``node_id``. The valid and
+ready outputs are also forced low while the partition's own ``rst_n``
+pin is low, as stated under Reset.
+
+Slice (``dcc_slice``, instances ``u_slice0`` to ``u_slice3``):
+
+================== =========================================================
+Group              Ports
+================== =========================================================
+clock, reset       ``clk``, ``rst_n``, ``node_id[2:0]``, ``init_done``
+crossbar request   ``req_valid``, ``req_ready``, ``req_last``, ``req_write``,
+                   ``req_port``, ``req_id[7:0]``, ``req_line[41:0]``,
+                   ``req_data[255:0]``, ``req_strb[31:0]``
+crossbar response  ``rsp_valid``, ``rsp_ready``, ``rsp_last``, ``rsp_write``,
+                   ``rsp_port``, ``rsp_id[7:0]``, ``rsp_resp[1:0]``,
+                   ``rsp_data[255:0]``
+DRAM-cache link    ``dc_req_*``, ``dc_rsp_*`` as in DRAM-cache links
+writeback link     ``wb_req_*``, ``wb_rsp_*``, ``wb_fm_util[1:0]``
+configuration      ``cfg_in_*``, ``cfg_out_*``
+scan               ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+================== =========================================================
+
+On the crossbar request, a read is one transfer with ``req_last`` 1. A
+write is two transfers with the same header: beat 0 with ``req_last``
+0, then beat 1 with ``req_last`` 1, with nothing between them on that
+link. On the crossbar response, a read answer is two beats with
+``rsp_write`` 0 and ``rsp_last`` on the second, and a write answer one
+transfer with ``rsp_write`` 1 and ``rsp_last`` 1. ``req_port`` and
+``req_id`` are returned on ``rsp_port`` and ``rsp_id``.
+
+Writeback partition (``dcc_writeback``, instance ``u_writeback``):
+
+================== =========================================================
+Group              Ports
+================== =========================================================
+clock, reset       ``clk``, ``rst_n``, ``node_id[2:0]``, ``init_done``
+slice links        ``slice0_*`` to ``slice3_*``: ``req_*`` in, ``rsp_*`` and
+                   ``fm_util`` out, as in Writeback links
+far memory         ``fm_*``, as in Far-memory port
+configuration      ``cfg_in_*``, ``cfg_out_*``
+scan               ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+================== =========================================================
+
+Top (``kelson_dcc``):
+
+================== =========================================================
+Group              Ports
+================== =========================================================
+clock, reset       ``clk``, ``rst_n``
+upstream           ``up0_*``, ``up1_*``
+DRAM-cache links   ``dc0_*`` to ``dc3_*``
+far memory         ``fm_*``
+scan               ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
+================== =========================================================
+
+Scan chains map to the top ports as follows: ``scan_in[16N+15:16N]``
+and ``scan_out[16N+15:16N]`` for slice N, ``[75:64]`` for the writeback
+partition and ``[83:76]`` for the top. Until the chains are stitched
+``scan_out`` is low.
+
+
+Slice behaviour
+---------------
+
+Hits and misses
+~~~~~~~~~~~~~~~
+
+A request that finds its line valid in the DRAM cache is a hit. A read
+hit sends one read-line command and returns the two beats. A write hit
+sends one write-line command with the request's strobes as masks, marks
+the way dirty, and sends a dirty notice if the way was clean. Its B
+response follows the command's transfer on the DRAM-cache link.
+
+A read-line command of a hit leaves the slice's DRAM-cache port at most
+8 cycles after the request was captured in the top's upstream input
+register, when no other request contends for the same resources.
+
+A read miss allocates an MSHR and sends a far-memory read. When the
+line arrives it is returned upstream and, if the policy of the set is
+fill, written into the DRAM cache. A fill whose victim way is dirty
+first reads the victim line from the DRAM cache and sends it as a
+dirty victim. A write miss under fill fetches the line the same way,
+merges the write into it and installs it dirty. A write miss under
+bypass is sent as a bypass write, and its B response follows that
+transfer. A read miss under bypass returns the line and installs
+nothing.
+
+A request whose set misses in the tag cache first fetches the set's
+tag word with a read-tags command, installs it in the tag cache
+(writing a modified victim entry back with a write-tags command), and
+then goes on as above. Only one tag fetch per DRAM-cache set is in
+flight, and later lookups of that set wait until it is installed.
+
+Tag errors
+~~~~~~~~~~
+
+A tag word with a single error is corrected, counted in ``ECC[15:0]``,
+and the lookup is replayed with the corrected word. A tag word with a
+double error is counted in ``ECC[31:16]`` and replaced by the all-zero
+word, so every line of that set is lost from the DRAM cache, dirty ones
+included. The request that found the error is answered with SLVERR.
+Later requests to the set miss and are served from far memory.
+
+Fill and bypass
+~~~~~~~~~~~~~~~
+
+Let ``t`` be the tag-cache set (DRAM-cache set ``[8:0]``). A set is a
+fill leader when ``t[3:0]`` equals ``t[8:5]`` and a bypass leader when
+``t[3:0]`` equals the inverse of ``t[8:5]``, which gives 32 sets of
+each. Every other set is a follower.
+
+The selector is a 10-bit saturating counter that resets to 512. A miss
+in a fill leader adds ``1 + dc_util`` and a miss in a bypass leader
+subtracts ``1 + fm_util``. ``dc_util`` is the number of cycles with a
+command transfer on the slice's DRAM-cache link in the last complete
+window of 256 cycles, divided by 64, and ``fm_util`` is the value that
+the writeback partition sends, computed the same way over the far-memory
+AR and W channels. Followers bypass while the selector is 512 or more
+and fill below that. ``POLICY`` 1 or 2 makes every set, leaders
+included, fill or bypass.
+
+Region cleaning
+~~~~~~~~~~~~~~~
+
+The writeback partition tracks up to 1,024 regions, each with a 32-bit
+mask of lines that it was told are dirty. It cleans a region when the
+region is evicted from the tracker, when the mask reaches ``THRESHOLD``
+lines, or when a dirty victim of the region arrives. To clean, it sends
+a clean request for each marked line to the slice that owns it, and
+each slice answers with clean data or a clean skip. The partition
+collects the region's lines in the writeback buffer and writes them to
+far memory back to back. A write that reaches a line after its clean
+makes it dirty again, with a new notice.
+
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. The controller has one reset
+domain, and a reset of it is a reset of the whole clock domain: the
+upstream masters, the four channel controllers and far memory are reset
+on the same edges, so no link holds a transfer from before the reset.
+
+While ``rst_n`` is low no port of any level completes a transfer. Every
+valid and ready output of a level is low from the first cycle in which
+that level's ``rst_n`` pin is low. A reset discards the DRAM cache's
+contents, dirty lines included, and clears every counter, credit and
+configuration register to its reset value.
+
+The top registers ``rst_n`` once and drives a registered copy to each
+partition. The minimum reset length is 16 cycles: two register stages
+to the partitions, two more inside them, and twelve cycles for the last
+configuration packet to leave the ring, with margin.
+
+After ``rst_n`` rises, each slice clears its tag SRAMs (256 cycles) and
+sends one initialize-tags command on its DRAM-cache link, and the
+writeback partition clears its tracker SRAMs (256 cycles). Each raises
+``init_done`` when it is done and the slice has the command's answer.
+The upstream ports hold ``awready``, ``wready`` and ``arready`` low
+until all five have raised it. The first request is accepted within 300
+cycles of the release when the channel controllers answer the
+initialize-tags command at once.
