@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they
+could show with a failing case. A second review of the plan added two
+cases in the slice and the writeback partition (S1 and S2). Each row
+gives the case, its severity, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their plusargs,
+protocol models by their file in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write hit to a clean line and a read hit to the same set one
+       cycle later: the read's pLRU write restores the entry from before
+       the dirty bit, and the line is later evicted as clean.
+     - serious
+     - Each lookup compares bank, row and way with the entries written
+       by the three lookups ahead and uses the newest. Installs and
+       victim write-backs take the same forwarding.
+     - ``model/pipeline.m``; ``test=hazard`` (same-set write, read and
+       install 0 to 3 cycles apart)
+   * - R2
+     - Reads A then B with one ID: A misses, B hits and returns first.
+       Errors and configuration reads answered by the top overtook too.
+     - serious
+     - At most one read and one write outstanding for each ID and port,
+       counting what the top answers itself.
+     - ``test=order``; the scoreboard checks per-ID order in every run
+   * - R3
+     - Writes to clean lines waited for the dirty-region tracker, which
+       halved write-hit throughput and could hang the slice.
+     - serious
+     - The tag entry's dirty bit is the only record of a dirty line. The
+       tracker takes notices as hints, may drop them, and never holds up
+       a write.
+     - ``test=workload`` (write hits to clean lines, throughput figure);
+       ``model/messages.m`` (deadlock)
+   * - R4
+     - After reset only the tag cache was cleared, so random DRAM-cache
+       tags produced false hits and false dirty victims.
+     - serious
+     - Each slice sends an initialize-tags command after reset and
+       raises ``init_done`` only after its answer and the tag SRAM clear.
+     - ``test=reset`` (DRAM-cache models start from a random tag store)
+   * - R5
+     - The latency table left out the slice input register and so had
+       no spare cycle.
+     - minor
+     - The table counts clock edges, and tags are compared on the raw
+       word. 7 of the 8 edges are used.
+     - ``test=latency`` (asserts at most 8 cycles)
+   * - R6
+     - A slice hash of low address bits kept power-of-two strides on one
+       slice.
+     - minor
+     - The slice is the XOR of all 21 bit pairs of the line address.
+     - ``test=stride``
+   * - R7
+     - A reset in mid-traffic left external links holding transfers that
+       the controller had forgotten.
+     - serious
+     - A reset of the controller is a reset of its whole clock domain,
+       external models included.
+     - ``test=reset`` (mid-traffic reset, access in the first cycle after)
+   * - R8
+     - An MSHR retires between a lookup's match and its decision and is
+       reallocated, so the lookup merges into the wrong line.
+     - serious
+     - Allocation and retire are broadcast to the lookups in flight. A
+       lookup whose matched MSHR retires replays at once.
+     - ``model/pipeline.m``; ``test=hazard`` (retire at each cycle offset)
+   * - R9
+     - A registered ready still showed 1 in the first reset cycle.
+     - minor
+     - Every ready and valid output of a level is forced low by the
+       level's ``rst_n`` pin.
+     - ``test=reset`` (assertion on every port while ``rst_n`` is low)
+   * - R10
+     - Registering ``scan_en`` at a partition input put a scan flop on it.
+     - minor
+     - ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` and ``node_id`` are
+       exempt from the port register rule.
+     - scan shift simulation through every chain (layout stage)
+   * - R11
+     - A port-1 write to the configuration window was treated as memory.
+     - minor
+     - Every port-1 access to the window gets SLVERR.
+     - ``test=errors``
+   * - R12
+     - Partitions sized without macro halos came out at 71% and 69%.
+     - serious
+     - Partitions are sized as cell area over utilization plus macros
+       with halos.
+     - floorplan check of the starting utilization after synthesis
+   * - R13
+     - Line-wide request buses put about 2,510 wires across the north
+       strip, which had about 1,640 tracks.
+     - serious
+     - The request crossbar is one beat wide (about 1,940 wires) and the
+       strip about 80 um tall.
+     - global route of the top, congestion at the strip cut
+   * - R14
+     - Far-memory outputs missed their budget over the run from the
+       writeback partition to the east edge.
+     - serious
+     - A register stage with skid buffers in the top beside the pins.
+     - placed timing of the top on the ``fm_`` ports
+   * - R15
+     - ID check, arbitration and crossbar fan-out in one top cycle came to
+       about 1,065 ps.
+     - serious
+     - An order register after the hash and ID check, then arbitration
+       and the crossbar register.
+     - placed timing of the top; ``test=latency``
+   * - R16
+     - The MSHR match with its reduction came to 841 ps.
+     - minor
+     - Match bits are registered and reduced in the next cycle.
+     - placed timing of the slice at the final ``MSHR_ENTRIES`` and at 56
+   * - R17
+     - A mirrored slice could not keep both its M3 and M5 pins on the
+       top's tracks.
+     - minor
+     - North and south slice pins are on M5 only, and an MY slice is
+       placed with its right edge at 24 nm modulo 48 nm.
+     - floorplan check of pin tracks; router DRC at the top
+   * - S1
+     - Two requests to different lines of one DRAM-cache set both miss
+       the tag cache and fetch its tag word. The second fetch, read
+       before the first request set a dirty bit, installs the set again
+       without it, and the write is lost.
+     - serious
+     - Each tag fetch is recorded where the set-index match sees it, so
+       later lookups of the set wait until the entry is installed.
+     - ``model/pipeline.m``; ``test=hazard`` (two tag fetches of one set)
+   * - S2
+     - A cleaned line waits in the slice for a credit while a miss in its
+       set drops it as clean. A later read of the line misses, and far
+       memory returns old data.
+     - serious
+     - The set stays blocked in the set-index match from the decision to
+       clean or evict the line until its transfer on the writeback link.
+     - ``model/messages.m``; ``test=hazard`` (clean with credits
+       exhausted, then a miss in the set and a read of the line)
