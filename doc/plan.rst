@@ -46,12 +46,12 @@ Clocking and reset
 
 There is one clock, ``clk``, and no asynchronous input.
 
-====== ========== ============ =========================================
-Mode   ``scan_en`` Period      Timed
-====== ========== ============ =========================================
-func   0          833 ps       setup and hold at the slow and fast corners
-shift  1          5.0 ns       scan shift and every other path at 200 MHz
-====== ========== ============ =========================================
+====== =========== ======== ===========================================
+Mode   ``scan_en`` Period   Timed
+====== =========== ======== ===========================================
+func   0           833 ps   setup and hold at the slow and fast corners
+shift  1           5.0 ns   scan shift and every other path at 200 MHz
+====== =========== ======== ===========================================
 
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in both modes,
 with 5% on-chip variation on cells and nets. Each partition has its own
