@@ -153,13 +153,13 @@ Each partition's area is its standard-cell area over its utilization,
 plus its macros with 2 um halos, at about 0.15 um2 a cell (a quarter of
 them scan flops).
 
-==================== ========== ============ ========== =============== ============ =============
-Partition            Cells      Cell area    Utilization Free core      Macros with  Area
-                                (um2)                    (um2)          halos (um2)  (um2)
-==================== ========== ============ ========== =============== ============ =============
-slice                60,000     9,000        62%        14,520          11,080       25,600
-writeback partition  40,000     6,000        63%        9,520           7,600        17,120
-==================== ========== ============ ========== =============== ============ =============
+==================== ======= ========== =========== ========== ============ ========
+Partition            Cells   Cell area  Utilization Free core  Macros with  Area
+                             (um2)                  (um2)      halos (um2)  (um2)
+==================== ======= ========== =========== ========== ============ ========
+slice                60,000  9,000      62%         14,520     11,080       25,600
+writeback partition  40,000  6,000      63%         9,520      7,600        17,120
+==================== ======= ========== =========== ========== ============ ========
 
 The tag SRAM with its halo takes 20.7 x 88.0 um and the fill data SRAM
 37.3 x 50.8 um. A slice of 98 x 261 um and a writeback partition of
