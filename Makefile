@@ -11,3 +11,13 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
 include $(wildcard model/*.mk)
+
+# checks on every landing
+CI_STEPS ?= $(addprefix signoff-ci-,$(LEVELS))
+
+.PHONY: ci $(addprefix signoff-ci-,$(LEVELS))
+ci:
+	bash scripts/ci.sh $(CI_STEPS)
+
+$(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$* -j 4

@@ -1,0 +1,55 @@
+module dcc_skid #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             in_fire;
+  logic             out_free;
+  logic             out_load;
+  logic             skid_load;
+
+  assign in_fire = in_valid & in_ready;
+  assign out_free = ~out_valid | out_ready;
+  assign out_load = out_free & (skid_valid | in_fire);
+  assign skid_load = ~out_free & in_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= skid_valid | in_fire;
+        skid_valid <= 1'b0;
+        in_ready <= 1'b1;
+      end else if (in_fire) begin
+        skid_valid <= 1'b1;
+        in_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# writes rtl/files.f and designs/*.json from the files in rtl/ and tb/
+import json
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+rtl = ROOT / "rtl"
+
+COMMON = ["dcc_skid.sv", "dcc_secded_enc.sv", "dcc_secded_dec.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv",
+          "dcc_sram_256x128.sv", "dcc_sram_64x256.sv", "dcc_sram_256x64.sv"]
+SLICE_COMMON = ["dcc_skid.sv", "dcc_secded_enc.sv", "dcc_secded_dec.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv",
+                "dcc_sram_256x128.sv", "dcc_sram_64x256.sv"]
+WB_COMMON = ["dcc_skid.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv", "dcc_sram_256x64.sv", "dcc_sram_64x256.sv"]
+PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=order", "+test=stride",
+            "+test=reset", "+test=hazard", "+test=ecc", "+test=errors", "+test=latency", "+test=config"]
+MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
+
+
+def units(prefix):
+    found = sorted(p.name for p in rtl.glob(f"{prefix}_*.sv"))
+    # packages of a unit group first
+    return sorted(found, key=lambda n: (not n.endswith("_pkg.sv"), n))
+
+
+def r(names):
+    return [f"rtl/{n}" for n in names]
+
+
+slice_units, wb_units, top_units = units("dcc_slice"), units("dcc_wb"), units("dcc_top")
+# bench: the tb/*.sv files present, packages first, the bench top last (it is listed even before it exists)
+tb_found = [p.name for p in (ROOT / "tb").glob("*.sv") if p.name != "kelson_dcc_tb.sv"]
+TB = [f"tb/{n}" for n in sorted(tb_found, key=lambda n: (not n.endswith("_pkg.sv"), n))] + ["tb/kelson_dcc_tb.sv"]
+all_rtl = r(["dcc_pkg.sv"] + COMMON + slice_units + wb_units + top_units + ["dcc_slice.sv", "dcc_writeback.sv", "kelson_dcc.sv"])
+(rtl / "files.f").write_text("\n".join(all_rtl) + "\n")
+
+
+def design(name, files, bench_files, instance, macros, goal):
+    bench = {"top": "kelson_dcc_tb", "files": bench_files, "inc": [], "data": [], "plusargs": PLUSARGS}
+    if instance:
+        bench["instance"] = instance
+    d = {
+        "top": name,
+        "files": files,
+        "inc": [],
+        "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
+        "reset": {"port": "rst_n", "active": "low", "sync": True},
+        "bench": bench,
+        "spec": "doc/interface.rst",
+        "model": None,
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": f"flow/{name}/config.mk",
+                 "sdc": [f"constraints/{name}.func.sdc", f"constraints/{name}.shift.sdc"]},
+        "goal": goal,
+        "lineage": {"kind": "own", "documents": []},
+    }
+    (ROOT / "designs" / f"{name}.json").write_text(json.dumps(d, indent=2) + "\n")
+
+
+slice_files = r(["dcc_pkg.sv"] + SLICE_COMMON + slice_units + ["dcc_slice.sv"])
+wb_files = r(["dcc_pkg.sv"] + WB_COMMON + wb_units + ["dcc_writeback.sv"])
+design("kelson_dcc", all_rtl, TB, None, MACROS, {"figure": "bench_hit_lines_per_1000_cycles", "claimed": None})
+design("dcc_slice", slice_files, [f for f in all_rtl if f not in slice_files] + TB, "dut.u_slice0",
+       ["fakeram_256x128", "fakeram7_64x256"], None)
+design("dcc_writeback", wb_files, [f for f in all_rtl if f not in wb_files] + TB, "dut.u_writeback",
+       ["fakeram_256x64", "fakeram7_64x256"], None)
+print("\n".join(all_rtl))

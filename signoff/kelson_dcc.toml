@@ -1,0 +1,51 @@
+# Sign-off of the top level. Paths and lists that follow the implementation;
+# the specification's part is in the locked signoff/kelson_dcc.limits.toml.
+# The partitions are hardened blocks: run signoff/dcc_slice.toml and
+# signoff/dcc_writeback.toml whole first.
+include = "signoff/kelson_dcc.limits.toml"
+design = "designs/kelson_dcc.json"
+
+[files]
+synth = "build/kelson_dcc/synth.v"
+def = "build/kelson_dcc/final.def"
+gds = "build/kelson_dcc/final.gds"
+
+# hardened partitions
+[[macro]]
+name = "dcc_slice"
+lef = "build/dcc_slice/dcc_slice.lef"
+gds = "build/dcc_slice/final.gds"
+lib = { slow = "build/dcc_slice/dcc_slice_SS.lib", typical = "build/dcc_slice/dcc_slice_TT.lib", fast = "build/dcc_slice/dcc_slice_FF.lib" }
+
+[[macro]]
+name = "dcc_writeback"
+lef = "build/dcc_writeback/dcc_writeback.lef"
+gds = "build/dcc_writeback/final.gds"
+lib = { slow = "build/dcc_writeback/dcc_writeback_SS.lib", typical = "build/dcc_writeback/dcc_writeback_TT.lib", fast = "build/dcc_writeback/dcc_writeback_FF.lib" }
+
+# the memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kelson_dcc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kelson_dcc.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's 8 scan chains are stitched by placement after the first global placement, and the partitions' chains reach scan_in and scan_out through the top; the RTL ties scan_out low"
