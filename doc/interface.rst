@@ -457,8 +457,10 @@ write is two transfers with the same header: beat 0 with ``req_last``
 0, then beat 1 with ``req_last`` 1, with nothing between them on that
 link. On the crossbar response, a read answer is two beats with
 ``rsp_write`` 0 and ``rsp_last`` on the second, and a write answer one
-transfer with ``rsp_write`` 1 and ``rsp_last`` 1. ``req_port`` and
-``req_id`` are returned on ``rsp_port`` and ``rsp_id``.
+transfer with ``rsp_write`` 1 and ``rsp_last`` 1. The two beats of a
+read answer are consecutive transfers on the link, with no other
+transfer between them. ``req_port`` and ``req_id`` are returned on
+``rsp_port`` and ``rsp_id``.
 
 Writeback partition (``dcc_writeback``, instance ``u_writeback``):
 

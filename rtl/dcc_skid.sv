@@ -20,8 +20,10 @@ module dcc_skid #(
 
   assign in_fire = in_valid & in_ready;
   assign out_free = ~out_valid | out_ready;
-  assign out_load = out_free & (skid_valid | in_fire);
-  assign skid_load = ~out_free & in_fire;
+  // the data registers load on the control state alone, to keep the wide
+  // enables off the incoming valid
+  assign out_load = out_free;
+  assign skid_load = ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,128 @@
+module dcc_top_request_arbiter
+  import dcc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // sources, indexed {port, write}
+  input  logic [3:0]        offer,
+  output logic [3:0]        grant,
+  input  logic [ID_W-1:0]   read_id [2],
+  input  logic [LINE_W-1:0] read_line [2],
+  input  logic [ID_W-1:0]   write_id [2],
+  input  logic [LINE_W-1:0] write_line [2],
+  input  logic [1:0]        write_last,
+  input  logic [DATA_W-1:0] write_data [2],
+  input  logic [STRB_W-1:0] write_strb [2],
+
+  // crossbar register toward the slice
+  output logic              req_valid,
+  input  logic              req_ready,
+  output logic              req_last,
+  output logic              req_write,
+  output logic              req_port,
+  output logic [ID_W-1:0]   req_id,
+  output logic [LINE_W-1:0] req_line,
+  output logic [DATA_W-1:0] req_data,
+  output logic [STRB_W-1:0] req_strb
+);
+
+  logic       locked;
+  logic       lock_port;
+  logic [3:0] masked;
+  logic [3:0] select;
+  logic [3:1] after_grant;
+  logic [3:0] after_select;
+  logic       choice_port;
+  logic       choice_write;
+  logic       register_free;
+  logic       take;
+  logic       data_clk;
+
+  assign masked = offer & {after_grant, 1'b0};
+
+  // round robin, held on one write between its two beats
+  always_comb begin
+    select = '0;
+    if (locked) begin
+      select[{lock_port, 1'b1}] = offer[{lock_port, 1'b1}];
+    end else if (masked != '0) begin
+      for (int source = 3; source >= 0; source--) begin
+        if (masked[source]) begin
+          select = '0;
+          select[source] = 1'b1;
+        end
+      end
+    end else begin
+      for (int source = 3; source >= 0; source--) begin
+        if (offer[source]) begin
+          select = '0;
+          select[source] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    after_select = '0;
+    for (int source = 1; source < 4; source++) begin
+      after_select[source] = after_select[source - 1] | select[source - 1];
+    end
+  end
+
+  assign choice_port = select[2] | select[3];
+  assign choice_write = select[1] | select[3];
+  assign register_free = ~req_valid | req_ready;
+  assign take = (select != '0) & register_free;
+  assign grant = select & {4{register_free}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      lock_port <= 1'b0;
+      after_grant <= '0;
+      req_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        locked <= choice_write & ~write_last[choice_port];
+        lock_port <= choice_port;
+        after_grant <= after_select[3:1];
+      end
+      if (register_free) begin
+        req_valid <= take;
+      end
+    end
+  end
+
+  // crossbar register
+  always_ff @(posedge clk) begin
+    if (take) begin
+      req_write <= choice_write;
+      req_port <= choice_port;
+      if (choice_write) begin
+        req_last <= write_last[choice_port];
+        req_id <= write_id[choice_port];
+        req_line <= write_line[choice_port];
+      end else begin
+        req_last <= 1'b1;
+        req_id <= read_id[choice_port];
+        req_line <= read_line[choice_port];
+      end
+    end
+  end
+
+  // write data is loaded only for write beats
+  dcc_clock_gate u_data_gate (
+    .clk,
+    .enable     (take & choice_write),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    req_data <= write_data[choice_port];
+    req_strb <= write_strb[choice_port];
+  end
+
+endmodule

@@ -1,0 +1,438 @@
+module dcc_top_upstream
+  import dcc_pkg::*;
+#(
+  parameter bit CONFIG_PORT = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  pin_rst_n,
+  input  logic                  init_done,
+  input  logic                  scan_en,
+
+  // AXI4 slave
+  input  logic                  awvalid,
+  output logic                  awready,
+  input  logic [ID_W-1:0]       awid,
+  input  logic [ADDR_W-1:0]     awaddr,
+  input  logic [7:0]            awlen,
+  input  logic [2:0]            awsize,
+  input  logic [1:0]            awburst,
+  input  logic                  wvalid,
+  output logic                  wready,
+  input  logic [DATA_W-1:0]     wdata,
+  input  logic [STRB_W-1:0]     wstrb,
+  output logic                  bvalid,
+  input  logic                  bready,
+  output logic [ID_W-1:0]       bid,
+  output logic [1:0]            bresp,
+  input  logic                  arvalid,
+  output logic                  arready,
+  input  logic [ID_W-1:0]       arid,
+  input  logic [ADDR_W-1:0]     araddr,
+  input  logic [7:0]            arlen,
+  input  logic [2:0]            arsize,
+  input  logic [1:0]            arburst,
+  output logic                  rvalid,
+  input  logic                  rready,
+  output logic [ID_W-1:0]       rid,
+  output logic [DATA_W-1:0]     rdata,
+  output logic [1:0]            rresp,
+  output logic                  rlast,
+
+  // order registers toward the request crossbar
+  output logic [SLICES-1:0]     read_offer,
+  output logic [ID_W-1:0]       read_id,
+  output logic [LINE_W-1:0]     read_line,
+  input  logic                  read_taken,
+  output logic [SLICES-1:0]     write_offer,
+  output logic [ID_W-1:0]       write_id,
+  output logic [LINE_W-1:0]     write_line,
+  output logic                  write_last,
+  output logic [DATA_W-1:0]     write_data,
+  output logic [STRB_W-1:0]     write_strb,
+  input  logic                  write_taken,
+
+  // response buffers of this port
+  input  logic [SLICES-1:0]     buffer_valid,
+  input  logic [SLICES-1:0]     buffer_complete,
+  input  logic [SLICES-1:0]     buffer_write,
+  input  logic [SLICES-1:0]     buffer_last,
+  input  logic [ID_W-1:0]       buffer_id [SLICES],
+  input  logic [1:0]            buffer_resp [SLICES],
+  input  logic [DATA_W-1:0]     buffer_data [SLICES],
+  output logic [SLICES-1:0]     read_pop,
+  output logic [SLICES-1:0]     write_pop,
+
+  // configuration ring master
+  output logic                  ring_read_request,
+  output logic [NODE_W-1:0]     ring_read_node,
+  output logic [CFG_REG_W-1:0]  ring_read_reg,
+  input  logic                  ring_read_accept,
+  input  logic                  ring_read_complete,
+  output logic                  ring_write_request,
+  output logic [NODE_W-1:0]     ring_write_node,
+  output logic [CFG_REG_W-1:0]  ring_write_reg,
+  output logic [CFG_DATA_W-1:0] ring_write_data,
+  input  logic                  ring_write_accept,
+  input  logic                  ring_write_complete,
+  input  logic                  ring_ok,
+  input  logic [CFG_DATA_W-1:0] ring_data
+);
+
+  localparam int AX_W = ID_W + ADDR_W + 8 + 3 + 2;
+  localparam int W_W = DATA_W + STRB_W;
+
+  logic                  ar_valid;
+  logic                  ar_in_ready;
+  logic [ID_W-1:0]       ar_id;
+  logic [ADDR_W-1:0]     ar_addr;
+  logic [7:0]            ar_len;
+  logic [2:0]            ar_size;
+  logic [1:0]            ar_burst;
+  logic                  ar_local;
+  logic                  ar_config;
+  logic [SLICES-1:0]     ar_slice;
+  logic                  ar_busy;
+  logic                  ar_to_order;
+  logic                  ar_to_local;
+  logic                  ar_pop;
+
+  logic                  aw_valid;
+  logic                  aw_in_ready;
+  logic [ID_W-1:0]       aw_id;
+  logic [ADDR_W-1:0]     aw_addr;
+  logic [7:0]            aw_len;
+  logic [2:0]            aw_size;
+  logic [1:0]            aw_burst;
+  logic                  aw_local;
+  logic                  aw_config;
+  logic [SLICES-1:0]     aw_slice;
+  logic                  aw_busy;
+  logic                  aw_to_order;
+  logic                  aw_to_local;
+  logic                  aw_pop;
+
+  logic                  w_valid;
+  logic                  w_in_ready;
+  logic [DATA_W-1:0]     w_data;
+  logic [STRB_W-1:0]     w_strb;
+  logic                  w_pop;
+
+  logic                  read_valid;
+  logic [SLICES-1:0]     read_target;
+  logic                  read_free;
+
+  logic                  write_valid;
+  logic                  write_sent;
+  logic                  write_second;
+  logic [SLICES-1:0]     write_target;
+  logic [DATA_W-1:0]     first_data;
+  logic [STRB_W-1:0]     first_strb;
+  logic [DATA_W-1:0]     second_data;
+  logic [STRB_W-1:0]     second_strb;
+  logic                  second_pending;
+  logic                  second_load;
+  logic                  write_free;
+  logic                  first_clk;
+  logic                  second_clk;
+
+  logic                  local_read_idle;
+  logic                  local_beat_valid;
+  logic                  local_beat_last;
+  logic [ID_W-1:0]       local_beat_id;
+  logic [1:0]            local_beat_resp;
+  logic [DATA_W-1:0]     local_beat_data;
+  logic                  local_beat_pop;
+
+  logic                  local_write_idle;
+  logic                  local_draining;
+  logic                  local_w_take;
+  logic                  local_b_valid;
+  logic [ID_W-1:0]       local_b_id;
+  logic [1:0]            local_b_resp;
+  logic                  local_b_pop;
+
+  logic                  read_clear;
+  logic [ID_W-1:0]       read_clear_id;
+  logic                  write_clear;
+  logic [ID_W-1:0]       write_clear_id;
+
+  // input registers
+  dcc_skid #(.WIDTH(AX_W)) u_ar_input (
+    .clk,
+    .rst_n,
+    .in_valid (arvalid & init_done),
+    .in_ready (ar_in_ready),
+    .in_data  ({arid, araddr, arlen, arsize, arburst}),
+    .out_valid(ar_valid),
+    .out_ready(ar_pop),
+    .out_data ({ar_id, ar_addr, ar_len, ar_size, ar_burst})
+  );
+
+  dcc_skid #(.WIDTH(AX_W)) u_aw_input (
+    .clk,
+    .rst_n,
+    .in_valid (awvalid & init_done),
+    .in_ready (aw_in_ready),
+    .in_data  ({awid, awaddr, awlen, awsize, awburst}),
+    .out_valid(aw_valid),
+    .out_ready(aw_pop),
+    .out_data ({aw_id, aw_addr, aw_len, aw_size, aw_burst})
+  );
+
+  dcc_skid #(.WIDTH(W_W)) u_w_input (
+    .clk,
+    .rst_n,
+    .in_valid (wvalid & init_done),
+    .in_ready (w_in_ready),
+    .in_data  ({wdata, wstrb}),
+    .out_valid(w_valid),
+    .out_ready(w_pop),
+    .out_data ({w_data, w_strb})
+  );
+
+  // upstream readies stay low until every partition is initialized
+  assign arready = ar_in_ready & init_done & pin_rst_n;
+  assign awready = aw_in_ready & init_done & pin_rst_n;
+  assign wready = w_in_ready & init_done & pin_rst_n;
+
+  // read decode and ID check
+  dcc_top_decode #(.CONFIG_PORT(CONFIG_PORT)) u_ar_decode (
+    .addr         (ar_addr),
+    .len          (ar_len),
+    .size         (ar_size),
+    .burst        (ar_burst),
+    .local_answer (ar_local),
+    .config_access(ar_config),
+    .slice        (ar_slice)
+  );
+
+  dcc_top_id_table u_read_table (
+    .clk,
+    .rst_n,
+    .scan_en,
+    .check_id(ar_id),
+    .busy    (ar_busy),
+    .set     (ar_pop),
+    .set_id  (ar_id),
+    .clear   (read_clear),
+    .clear_id(read_clear_id)
+  );
+
+  assign read_free = ~read_valid | read_taken;
+  assign ar_to_order = ar_valid & ~ar_local & ~ar_busy & read_free;
+  assign ar_to_local = ar_valid & ar_local & ~ar_busy & local_read_idle;
+  assign ar_pop = ar_to_order | ar_to_local;
+
+  // read order register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (read_free) begin
+      read_valid <= ar_to_order;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_to_order) begin
+      read_id <= ar_id;
+      read_line <= ar_addr[ADDR_W-1:6];
+      read_target <= ar_slice;
+    end
+  end
+
+  assign read_offer = read_target & {SLICES{read_valid}};
+
+  // write decode and ID check
+  dcc_top_decode #(.CONFIG_PORT(CONFIG_PORT)) u_aw_decode (
+    .addr         (aw_addr),
+    .len          (aw_len),
+    .size         (aw_size),
+    .burst        (aw_burst),
+    .local_answer (aw_local),
+    .config_access(aw_config),
+    .slice        (aw_slice)
+  );
+
+  dcc_top_id_table u_write_table (
+    .clk,
+    .rst_n,
+    .scan_en,
+    .check_id(aw_id),
+    .busy    (aw_busy),
+    .set     (aw_pop),
+    .set_id  (aw_id),
+    .clear   (write_clear),
+    .clear_id(write_clear_id)
+  );
+
+  // W beats are taken in AW order, so the W head goes first to the second
+  // beat of the write in the order register, then to a write answered here,
+  // and only then to the first beat of the write at the head of AW
+  assign second_pending = write_valid & ~write_second;
+  assign second_load = second_pending & w_valid;
+  assign write_free = ~write_valid | (write_taken & write_sent);
+  assign aw_to_order = aw_valid & ~aw_local & ~aw_busy & write_free & w_valid & ~second_pending & ~local_draining;
+  assign aw_to_local = aw_valid & aw_local & ~aw_busy & local_write_idle;
+  assign aw_pop = aw_to_order | aw_to_local;
+  assign w_pop = aw_to_order | second_load | local_w_take;
+
+  // write order register, holding both beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_sent <= 1'b0;
+      write_second <= 1'b0;
+    end else if (aw_to_order) begin
+      write_valid <= 1'b1;
+      write_sent <= 1'b0;
+      write_second <= 1'b0;
+    end else if (write_taken && write_sent) begin
+      write_valid <= 1'b0;
+    end else begin
+      if (write_taken) begin
+        write_sent <= 1'b1;
+      end
+      if (second_load) begin
+        write_second <= 1'b1;
+      end
+    end
+  end
+
+  dcc_clock_gate u_first_gate (
+    .clk,
+    .enable     (aw_to_order),
+    .test_enable(scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    write_id <= aw_id;
+    write_line <= aw_addr[ADDR_W-1:6];
+    write_target <= aw_slice;
+    first_data <= w_data;
+    first_strb <= w_strb;
+  end
+
+  dcc_clock_gate u_second_gate (
+    .clk,
+    .enable     (second_load),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= w_data;
+    second_strb <= w_strb;
+  end
+
+  // the first beat may cross while the second is still at the W head,
+  // because it is loaded into the order register in the same cycle
+  assign write_offer = write_target & {SLICES{write_valid & (write_sent | write_second | w_valid)}};
+  assign write_last = write_sent;
+  assign write_data = write_sent ? second_data : first_data;
+  assign write_strb = write_sent ? second_strb : first_strb;
+
+  // answers made in the top
+  dcc_top_local_read u_local_read (
+    .clk,
+    .rst_n,
+    .idle         (local_read_idle),
+    .load         (ar_to_local),
+    .load_config  (ar_config),
+    .load_id      (ar_id),
+    .load_len     (ar_len),
+    .load_node    (ar_addr[11:9]),
+    .load_reg     (ar_addr[8:6]),
+    .ring_request (ring_read_request),
+    .ring_node    (ring_read_node),
+    .ring_reg     (ring_read_reg),
+    .ring_accept  (ring_read_accept),
+    .ring_complete(ring_read_complete),
+    .ring_ok,
+    .ring_data,
+    .beat_valid   (local_beat_valid),
+    .beat_last    (local_beat_last),
+    .beat_id      (local_beat_id),
+    .beat_resp    (local_beat_resp),
+    .beat_data    (local_beat_data),
+    .beat_pop     (local_beat_pop)
+  );
+
+  dcc_top_local_write u_local_write (
+    .clk,
+    .rst_n,
+    .idle         (local_write_idle),
+    .load         (aw_to_local),
+    .load_config  (aw_config),
+    .load_id      (aw_id),
+    .load_len     (aw_len),
+    .load_node    (aw_addr[11:9]),
+    .load_reg     (aw_addr[8:6]),
+    .draining     (local_draining),
+    .w_valid      (w_valid & ~second_pending),
+    .w_data       (w_data[CFG_DATA_W-1:0]),
+    .w_take       (local_w_take),
+    .ring_request (ring_write_request),
+    .ring_node    (ring_write_node),
+    .ring_reg     (ring_write_reg),
+    .ring_data    (ring_write_data),
+    .ring_accept  (ring_write_accept),
+    .ring_complete(ring_write_complete),
+    .ring_ok,
+    .b_valid      (local_b_valid),
+    .b_id         (local_b_id),
+    .b_resp       (local_b_resp),
+    .b_pop        (local_b_pop)
+  );
+
+  // response channels
+  dcc_top_read_return u_read_return (
+    .clk,
+    .rst_n,
+    .pin_rst_n,
+    .buffer_complete,
+    .buffer_write,
+    .buffer_last,
+    .buffer_id,
+    .buffer_resp,
+    .buffer_data,
+    .buffer_pop (read_pop),
+    .local_valid(local_beat_valid),
+    .local_last (local_beat_last),
+    .local_id   (local_beat_id),
+    .local_resp (local_beat_resp),
+    .local_data (local_beat_data),
+    .local_pop  (local_beat_pop),
+    .clear      (read_clear),
+    .clear_id   (read_clear_id),
+    .rvalid,
+    .rready,
+    .rid,
+    .rdata,
+    .rresp,
+    .rlast
+  );
+
+  dcc_top_write_return u_write_return (
+    .clk,
+    .rst_n,
+    .pin_rst_n,
+    .buffer_valid,
+    .buffer_write,
+    .buffer_id,
+    .buffer_resp,
+    .buffer_pop (write_pop),
+    .local_valid(local_b_valid),
+    .local_id   (local_b_id),
+    .local_resp (local_b_resp),
+    .local_pop  (local_b_pop),
+    .clear      (write_clear),
+    .clear_id   (write_clear_id),
+    .bvalid,
+    .bready,
+    .bid,
+    .bresp
+  );
+
+endmodule
