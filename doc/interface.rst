@@ -184,10 +184,11 @@ Reg Name          Access Reset Description
 0   ``POLICY``    RW     0     Bits [1:0]: 0 set dueling, 1 force fill, 2 force bypass, 3 as 0
 1   ``SELECTOR``  RO     512   The 10-bit dueling selector in bits [9:0]
 2   ``HITS``      RO     0     Requests that hit in the DRAM cache, 32-bit wrapping count
-3   ``MISSES``    RO     0     Requests that missed in the DRAM cache, 32-bit wrapping count
+3   ``MISSES``    RO     0     Requests that missed in the DRAM cache, merged reads included,
+                                 32-bit wrapping count
 4   ``ECC``       RO     0     Bits [15:0] corrected tag entries, [31:16] uncorrectable ones
 5   ``STATUS``    RO     --    Bit 0 ``init_done``, bits [13:8] MSHRs in use, bits [20:16]
-                                 credits held
+                                 credits neither used nor reserved
 === ============= ====== ===== ==============================================================
 
 Writeback partition registers (node 4)
@@ -352,8 +353,9 @@ Code Kind              Transfers Meaning
 1    dirty victim      2         A dirty line evicted by a fill. Takes one credit
 2    clean data        2         The answer to a clean request for a dirty line, which
                                  is now clean in the slice. Takes one credit
-3    clean skip        1         The answer to a clean request for a line that is not
-                                 dirty in the slice (or not present)
+3    clean skip        1         The answer to a clean request that writes nothing back:
+                                 the line is clean or absent, or the slice has no
+                                 credit or MSHR to spare and the line stays dirty
 4    bypass write      2         A write that bypasses the DRAM cache, with its byte
                                  masks. Takes one credit
 5    dirty notice      1         The first write to a clean line of region
@@ -530,10 +532,13 @@ Tag errors
 
 A tag word with a single error is corrected, counted in ``ECC[15:0]``,
 and the lookup is replayed with the corrected word. A tag word with a
-double error is counted in ``ECC[31:16]`` and replaced by the all-zero
-word, so every line of that set is lost from the DRAM cache, dirty ones
-included. The request that found the error is answered with SLVERR.
-Later requests to the set miss and are served from far memory.
+double error is counted in ``ECC[31:16]`` and installed with every way
+invalid and the pseudo-LRU bits zero, and marked modified, so that a
+correctly coded word replaces the bad one in the DRAM cache when the
+entry leaves the tag cache. Every line of that set is lost from the DRAM
+cache, dirty ones included. The request that found the error is
+answered with SLVERR and changes nothing. Later requests to the set miss
+and are served from far memory. The two counters wrap at 16 bits.
 
 Fill and bypass
 ~~~~~~~~~~~~~~~
@@ -561,7 +566,10 @@ mask of lines that it was told are dirty. It cleans a region when the
 region is evicted from the tracker, when the mask reaches ``THRESHOLD``
 lines, or when a dirty victim of the region arrives. To clean, it sends
 a clean request for each marked line to the slice that owns it, and
-each slice answers with clean data or a clean skip. The partition
+each slice answers with clean data or a clean skip. A clean request
+may leave a dirty line dirty (clean skip) when the slice has no credit
+or MSHR to spare, because waiting for a credit behind its own link could
+deadlock. The partition
 collects the region's lines in the writeback buffer and writes them to
 far memory back to back. A write that reaches a line after its clean
 makes it dirty again, with a new notice.
