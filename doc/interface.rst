@@ -145,10 +145,11 @@ dirty notice against a write to the same line   The notice is a hint and never d
 clean request against a write to the same line  Serialised in the slice. Far memory receives the line
                                                 cleaned before the write, and the write leaves the line
                                                 dirty with a new notice.
-far-memory read against a writeback of the line If the write is in the writeback buffer the read is answered
-                                                from the buffer. If it has left the buffer the read waits
-                                                for its write response. Far memory never returns data older
-                                                than a write that a slice has handed over.
+far-memory read against a writeback of the line If the writeback buffer holds the whole line the read is
+                                                answered from the buffer. Otherwise it waits for the write
+                                                response of the line's newest write. Far memory never
+                                                returns data older than a write that a slice has handed
+                                                over.
 configuration write against traffic             The write takes effect at its node in one cycle. Requests
                                                 already past the decision stage used the old setting.
 reset against any link                          See Reset: every link starts empty after reset.
@@ -200,9 +201,12 @@ Reg Name           Access Reset Description
 0   ``THRESHOLD``  RW     16    Bits [5:0]: dirty lines in a region that start its cleaning
                                   (0 disables cleaning by count)
 1   ``CLEANED``    RO     0     Regions cleaned, 32-bit wrapping count
-2   ``WRITES``     RO     0     Lines written to far memory, 32-bit wrapping count
-3   ``NOTICES``    RO     0     Bits [15:0] notices merged, [31:16] notices dropped
-5   ``STATUS``     RO     --    Bit 0 ``init_done``, bits [6:1] buffer lines in use
+2   ``WRITES``     RO     0     Write responses from far memory, 32-bit wrapping count
+3   ``NOTICES``    RO     0     Bits [15:0] notices merged, [31:16] notices dropped, each
+                                  wrapping at 16 bits
+4   ``WERRORS``    RO     0     Far-memory write responses other than OKAY, 32-bit wrapping
+                                  count
+5   ``STATUS``     RO     --    Bit 0 ``init_done``, bits [7:1] buffer lines in use
 === ============== ====== ===== ==============================================================
 
 Top registers (node 5)
@@ -377,8 +381,15 @@ A slice holds 16 credits after reset and sends a message that takes one
 only while it holds one. A line handed over on this link is in the
 writeback buffer from the cycle that the transfer takes place, and the
 partition takes the messages of one link in order, so a later
-far-memory read of that line is answered from the buffer or after the
-line's write response.
+far-memory read of that line is answered from the buffer when the
+buffer holds the whole line, and otherwise (a bypass write with strobes
+clear) after that write's response. A buffer line and its credit are
+freed at the line's write response.
+
+The two beats of fill data carry their own ``mshr`` and ``err`` and
+need not be adjacent on the link, because far memory may interleave the
+beats of different reads. The slice takes the line as failed if either
+beat has ``err`` set.
 
 A slice keeps the DRAM-cache set of a line blocked in its set-index
 match from the decision to clean or evict the line until the line's
@@ -394,9 +405,9 @@ and ``awid`` are ``{slice[1:0], mshr[5:0]}`` for reads and
 ``{slice[1:0], buffer line[5:0]}`` for writes, so IDs are unique among
 the outstanding requests. A write's AW and its first W beat may be sent
 in the same cycle or in either order. ``rresp`` or ``bresp`` other than
-OKAY is reported: a read's error returns SLVERR on the upstream request
-that caused it, and a write's error is counted but not reported
-upstream.
+OKAY is reported: a read's error returns SLVERR on the upstream requests
+that wait for the line, and a write's error is counted in ``WERRORS``
+but not reported upstream.
 
 
 Configuration ring

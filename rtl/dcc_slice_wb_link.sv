@@ -306,12 +306,13 @@ module dcc_slice_wb_link
   assign {answer_port, answer_axid, answer_resp} = answer_head;
 
   // messages from the partition
-  logic       in_second;
-  logic       first_err;
+  logic [MSHR_ENTRIES-1:0] first_err;
 
   assign fill_valid = in_valid && in_kind == WB_FILL_DATA;
   assign fill_row = in_mshr;
-  assign fill_beat = in_second;
+  // fill beats of different lines may interleave, so the beat comes from
+  // last and the first beat's error is kept for each MSHR
+  assign fill_beat = in_last;
   assign clean_valid = in_valid && in_kind == WB_CLEAN_REQ;
   assign clean_line = in_line;
 
@@ -325,23 +326,19 @@ module dcc_slice_wb_link
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_second <= 1'b0;
       fill_done <= 1'b0;
       credit_arrived <= 1'b0;
       credits <= 5'd16;
     end else begin
-      if (in_pop && in_kind == WB_FILL_DATA) begin
-        in_second <= !in_last;
-      end
       fill_done <= in_pop && in_kind == WB_FILL_DATA && in_last;
       credit_arrived <= in_pop && in_kind == WB_CREDIT;
       credits <= credits - 5'(credit_take) + 5'(in_pop && in_kind == WB_CREDIT);
     end
-    if (in_pop && in_kind == WB_FILL_DATA) begin
-      first_err <= in_err && !in_last;
+    if (in_pop && in_kind == WB_FILL_DATA && !in_last) begin
+      first_err[in_mshr] <= in_err;
     end
     fill_done_id <= in_mshr;
-    fill_done_err <= in_err || first_err;
+    fill_done_err <= in_err || first_err[in_mshr];
   end
 
   assign credit_free = credits != '0;

@@ -1,0 +1,596 @@
+module dcc_wb_buffer
+  import dcc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // lookup stage, the link arbiter's register
+  input  logic                  head_valid,
+  input  logic [1:0]            head_link,
+  input  logic [2:0]            head_kind,
+  input  logic [LINE_W-1:0]     head_line,
+  input  logic [MSHR_ID_W-1:0]  head_mshr,
+  input  logic [DATA_W-1:0]     head_data,
+  input  logic [STRB_W-1:0]     head_mask,
+  input  logic                  head_first,
+  output logic                  stall,
+  input  logic [3:0]            context_region,
+  output logic [3:0]            decide_context_region,
+  input  logic                  context_found,
+  input  logic [1:0]            context_index,
+
+  // far-memory reads that miss the buffer
+  output logic                  ar_valid,
+  input  logic                  ar_ready,
+  output logic [ID_W-1:0]       ar_id,
+  output logic [LINE_W-1:0]     ar_line,
+
+  // events for the tracker and the cleaner
+  output logic                  notice_valid,
+  output logic                  victim_valid,
+  output logic [LINE_W-1:0]     event_line,
+  output logic                  answer_valid,
+  output logic [1:0]            answer_context,
+  output logic [4:0]            answer_index,
+  input  logic                  release_valid,
+  input  logic [1:0]            release_context,
+
+  // write responses free their lines
+  input  logic                  free_valid,
+  input  logic [5:0]            free_slot,
+
+  // write order and the write engine's reads
+  output logic                  order_valid,
+  output logic [5:0]            order_slot,
+  input  logic                  engine_read0,
+  input  logic                  engine_read1,
+  input  logic [5:0]            engine_slot,
+  input  logic [63:0]           engine_select,
+  output logic                  engine_grant0,
+  output logic                  engine_grant1,
+  output logic [LINE_W-1:0]     engine_line,
+  input  logic                  mask_beat,
+  output logic [STRB_W-1:0]     mask_value,
+  output logic [DATA_W-1:0]     sram_rdata0,
+  output logic [DATA_W-1:0]     sram_rdata1,
+
+  // fill data answered from the buffer
+  output logic                  hit_valid,
+  input  logic                  hit_ready,
+  output logic [1:0]            hit_link,
+  output logic [MSHR_ID_W-1:0]  hit_mshr,
+  output logic [DATA_W-1:0]     hit_data,
+  output logic                  hit_last,
+
+  output logic [6:0]            lines_in_use
+);
+
+  localparam int LINES = 64;
+  localparam int MASKS = 16;
+  localparam int HIT_W = 2 + MSHR_ID_W + DATA_W + 1;
+
+  // line table
+  logic [LINES-1:0]             valid;
+  logic [LINES-1:0]             newest;
+  logic [LINES-1:0]             complete;
+  logic [LINES-1:0]             partial;
+  logic [LINES-1:0]             held;
+  logic [LINES-1:0]             has_pred;
+  logic [LINES-1:0]             queued;
+  logic [LINES-1:0][1:0]        owner;
+  logic [LINES-1:0][5:0]        pred;
+  logic [LINES-1:0][3:0]        mask_index;
+  logic [LINES-1:0][LINE_W-1:0] line_address;
+  logic [LINES-1:0]             free_vector;
+
+  // byte masks, kept only for lines with a strobe clear
+  logic [MASKS-1:0]             mask_free;
+  logic [MASKS-1:0][STRB_W-1:0] mask_first;
+  logic [MASKS-1:0][STRB_W-1:0] mask_second;
+
+  // decision stage
+  logic                         decide_valid;
+  logic [1:0]                   decide_link;
+  logic [2:0]                   decide_kind;
+  logic [LINE_W-1:0]            decide_line;
+  logic [MSHR_ID_W-1:0]         decide_mshr;
+  logic [DATA_W-1:0]            decide_data;
+  logic [STRB_W-1:0]            decide_mask;
+  logic                         decide_first;
+  logic [5:0]                   decide_slot;
+  logic [LINES-1:0]             decide_match;
+  logic [LINES-1:0]             decide_upper;
+  logic [LINES-1:0]             decide_lower;
+
+  // buffer read of a fill
+  logic                         copy_valid;
+  logic [5:0]                   copy_slot;
+  logic [1:0]                   copy_link;
+  logic [MSHR_ID_W-1:0]         copy_mshr;
+  logic                         copy_second;
+  logic [1:0]                   copy_second_link;
+  logic [MSHR_ID_W-1:0]         copy_second_mshr;
+
+  assign free_vector = free_valid ? (LINES'(1) << free_slot) : '0;
+
+  // lookup: compare with the newest copy of every line, in two halves that
+  // are joined in the decision stage
+
+  localparam int HALF = LINE_W / 2;
+
+  logic [LINES-1:0] lookup_upper;
+  logic [LINES-1:0] lookup_lower;
+  logic [15:0]      link_free;
+  logic [5:0]       lookup_slot;
+  logic [5:0]       message_slot;
+  logic             advance;
+
+  for (genvar i = 0; i < LINES; i++) begin : g_compare
+    assign lookup_upper[i] = valid[i] & newest[i] & (line_address[i][LINE_W-1:HALF] == head_line[LINE_W-1:HALF]);
+    assign lookup_lower[i] = line_address[i][HALF-1:0] == head_line[HALF-1:0];
+  end
+
+  assign link_free = ~valid[head_link*16 +: 16];
+  assign lookup_slot = head_first ? {head_link, first_of_16(link_free)} : message_slot;
+
+  assign advance = ~decide_valid | ~stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+    end else if (advance) begin
+      decide_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & head_valid) begin
+      decide_link <= head_link;
+      decide_kind <= head_kind;
+      decide_line <= head_line;
+      decide_mshr <= head_mshr;
+      decide_first <= head_first;
+      decide_slot <= lookup_slot;
+      decide_upper <= lookup_upper;
+      decide_lower <= lookup_lower;
+      decide_context_region <= context_region;
+    end
+    if (advance & head_valid & head_first) begin
+      message_slot <= lookup_slot;
+    end
+  end
+
+  logic decide_clk;
+
+  dcc_clock_gate u_decide_gate (
+    .clk        (clk),
+    .enable     (advance & head_valid),
+    .test_enable(scan_en),
+    .gated_clk  (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    decide_data <= head_data;
+    decide_mask <= head_mask;
+  end
+
+  // decision
+
+  logic       is_read;
+  logic       is_write;
+  logic       live;
+  logic       live_partial;
+  logic       read_buffer;
+  logic       read_wait;
+  logic       read_far;
+  logic       copy_free;
+  logic       strobes_full;
+  logic       mask_needed;
+  logic       mask_stall;
+  logic       fire;
+  logic       allocate;
+  logic       second_beat;
+  logic       copy_start;
+  logic [5:0] match_slot;
+  logic       message_partial;
+  logic [3:0] message_mask;
+  logic [3:0] mask_pick;
+  logic [HIT_W-1:0] hit_push_data;
+  logic       hit_push;
+  logic [1:0] hit_count;
+
+  assign decide_match = decide_upper & decide_lower;
+  assign is_read = decide_kind == WB_FM_READ;
+  assign is_write = (decide_kind == WB_VICTIM) | (decide_kind == WB_CLEAN_DATA) | (decide_kind == WB_BYPASS_WRITE);
+
+  // The match bits were registered in the lookup stage. A copy freed since
+  // then has its valid bit low. Its slot cannot be taken again before this
+  // message has left, because only this stage allocates.
+  assign live = (decide_match & valid) != '0;
+  assign live_partial = (decide_match & valid & partial) != '0;
+  assign read_buffer = is_read & live & ~live_partial;
+  assign read_wait = is_read & live_partial;
+  assign read_far = is_read & ~live;
+  assign copy_free = (hit_count == '0) & ~copy_valid & ~copy_second;
+
+  assign strobes_full = &decide_mask;
+  assign mask_needed = is_write & ~strobes_full & (decide_first | ~message_partial);
+  assign mask_stall = mask_needed & (mask_free == '0);
+  assign mask_pick = first_of_16(mask_free);
+
+  // A read of a line whose newest copy is partial waits here for that
+  // copy's write response, because the buffer cannot merge it with far memory.
+  assign stall = decide_valid & ((read_buffer & ~copy_free) | read_wait | (read_far & ~ar_ready) | mask_stall);
+  assign fire = decide_valid & ~stall;
+  assign allocate = fire & is_write & decide_first;
+  assign second_beat = fire & is_write & ~decide_first;
+  assign copy_start = fire & read_buffer;
+
+  always_comb begin
+    match_slot = '0;
+    for (int i = 0; i < LINES; i++) begin
+      if (decide_match[i]) begin
+        match_slot = match_slot | 6'(i);
+      end
+    end
+  end
+
+  assign ar_valid = decide_valid & read_far;
+  assign ar_id = {decide_link, decide_mshr};
+  assign ar_line = decide_line;
+
+  assign notice_valid = decide_valid & (decide_kind == WB_DIRTY_NOTICE);
+  assign victim_valid = allocate & (decide_kind == WB_VICTIM);
+  assign event_line = decide_line;
+  assign answer_valid = fire & context_found & (((decide_kind == WB_CLEAN_DATA) & decide_first) | (decide_kind == WB_CLEAN_SKIP));
+  assign answer_context = context_index;
+  assign answer_index = decide_line[4:0];
+
+  // line table update
+
+  logic [LINES-1:0] order_vector;
+  logic             held_new;
+  logic             pred_new;
+
+  // A partial line is never held for its region, so every line that owns a
+  // mask entry leaves the buffer without waiting on a slice.
+  assign held_new = (decide_kind == WB_CLEAN_DATA) & context_found & strobes_full;
+  assign pred_new = (decide_match & valid & ~free_vector) != '0;
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      message_partial <= mask_needed;
+      message_mask <= mask_pick;
+    end
+  end
+
+  // A mask entry is released in the cycle after its line, from the values
+  // that the line held when it left.
+  logic       mask_release;
+  logic [3:0] mask_release_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_release <= 1'b0;
+    end else begin
+      mask_release <= free_valid & partial[free_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_release_index <= mask_index[free_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_free <= '1;
+    end else begin
+      for (int m = 0; m < MASKS; m++) begin
+        if (fire & mask_needed & (mask_pick == 4'(m))) begin
+          mask_free[m] <= 1'b0;
+        end else if (mask_release & (mask_release_index == 4'(m))) begin
+          mask_free[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar m = 0; m < MASKS; m++) begin : g_mask
+    logic              first_here;
+    logic              second_here;
+    logic              first_clk;
+    logic              second_clk;
+    logic [STRB_W-1:0] first_stored;
+    logic [STRB_W-1:0] second_stored;
+
+    // a line whose first beat is full gets its entry on the second beat
+    assign first_here = fire & mask_needed & (mask_pick == 4'(m));
+    assign second_here = second_beat & (message_partial ? (message_mask == 4'(m)) : first_here);
+
+    dcc_clock_gate u_first_gate (
+      .clk        (clk),
+      .enable     (first_here),
+      .test_enable(scan_en),
+      .gated_clk  (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_stored <= decide_first ? decide_mask : '1;
+    end
+
+    dcc_clock_gate u_second_gate (
+      .clk        (clk),
+      .enable     (second_here),
+      .test_enable(scan_en),
+      .gated_clk  (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_stored <= decide_mask;
+    end
+
+    assign mask_first[m] = first_stored;
+    assign mask_second[m] = second_stored;
+  end
+
+  for (genvar i = 0; i < LINES; i++) begin : g_line
+    logic allocate_here;
+    logic second_here;
+    logic release_here;
+    logic force_here;
+    logic line_clk;
+
+    assign allocate_here = allocate & (decide_slot == 6'(i));
+    assign second_here = second_beat & (decide_slot == 6'(i));
+    assign release_here = release_valid & (owner[i] == release_context);
+    // An older copy still held for its region is released at once, so that
+    // the newer copy never waits on a region that is still collecting.
+    assign force_here = decide_match[i] & (allocate | (decide_valid & read_wait));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[i] <= 1'b0;
+        newest[i] <= 1'b0;
+        complete[i] <= 1'b0;
+        partial[i] <= 1'b0;
+        held[i] <= 1'b0;
+        has_pred[i] <= 1'b0;
+        queued[i] <= 1'b0;
+      end else begin
+        if (allocate_here) begin
+          valid[i] <= 1'b1;
+          newest[i] <= 1'b1;
+          complete[i] <= 1'b0;
+          partial[i] <= mask_needed;
+          held[i] <= held_new;
+          has_pred[i] <= pred_new;
+          queued[i] <= 1'b0;
+        end else begin
+          if (free_vector[i]) begin
+            valid[i] <= 1'b0;
+          end
+          if (allocate & decide_match[i]) begin
+            newest[i] <= 1'b0;
+          end
+          if (second_here) begin
+            complete[i] <= 1'b1;
+          end
+          if (second_here & mask_needed) begin
+            partial[i] <= 1'b1;
+          end
+          if (force_here | release_here | (second_here & mask_needed)) begin
+            held[i] <= 1'b0;
+          end
+          if (free_valid & (pred[i] == free_slot)) begin
+            has_pred[i] <= 1'b0;
+          end
+          if (order_vector[i]) begin
+            queued[i] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_here) begin
+        owner[i] <= context_index;
+        pred[i] <= match_slot;
+      end
+      if ((allocate_here | second_here) & mask_needed) begin
+        mask_index[i] <= mask_pick;
+      end
+    end
+
+    dcc_clock_gate u_line_gate (
+      .clk        (clk),
+      .enable     (allocate_here),
+      .test_enable(scan_en),
+      .gated_clk  (line_clk)
+    );
+
+    logic [LINE_W-1:0] line_stored;
+
+    always_ff @(posedge line_clk) begin
+      line_stored <= decide_line;
+    end
+
+    assign line_address[i] = line_stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_in_use <= '0;
+    end else if (allocate & ~free_valid) begin
+      lines_in_use <= lines_in_use + 1'b1;
+    end else if (free_valid & ~allocate) begin
+      lines_in_use <= lines_in_use - 1'b1;
+    end
+  end
+
+  // lines ready for far memory, in write order
+
+  logic [LINES-1:0] eligible;
+
+  assign eligible = valid & complete & ~held & ~has_pred & ~queued;
+  assign order_valid = eligible != '0;
+  assign order_slot = first_of_64(eligible);
+  assign order_vector = order_valid ? (LINES'(1) << order_slot) : '0;
+
+  // SRAM ports, the decision stage first and the write engine last
+
+  logic       sram0_ce;
+  logic       sram0_we;
+  logic [5:0] sram0_addr;
+  logic       sram1_ce;
+  logic       sram1_we;
+  logic [5:0] sram1_addr;
+
+  assign engine_grant0 = engine_read0 & ~allocate & ~copy_start;
+  assign engine_grant1 = engine_read1 & ~second_beat & ~copy_valid;
+
+  assign sram0_ce = allocate | copy_start | engine_grant0;
+  assign sram0_we = allocate;
+  assign sram1_ce = second_beat | copy_valid | engine_grant1;
+  assign sram1_we = second_beat;
+
+  always_comb begin
+    sram0_addr = engine_slot;
+    if (allocate) begin
+      sram0_addr = decide_slot;
+    end else if (copy_start) begin
+      sram0_addr = match_slot;
+    end
+  end
+
+  always_comb begin
+    sram1_addr = engine_slot;
+    if (second_beat) begin
+      sram1_addr = decide_slot;
+    end else if (copy_valid) begin
+      sram1_addr = copy_slot;
+    end
+  end
+
+  dcc_sram_64x256 u_beat0 (
+    .clk  (clk),
+    .ce   (sram0_ce),
+    .we   (sram0_we),
+    .addr (sram0_addr),
+    .wdata(decide_data),
+    .rdata(sram_rdata0)
+  );
+
+  dcc_sram_64x256 u_beat1 (
+    .clk  (clk),
+    .ce   (sram1_ce),
+    .we   (sram1_we),
+    .addr (sram1_addr),
+    .wdata(decide_data),
+    .rdata(sram_rdata1)
+  );
+
+  always_comb begin
+    engine_line = '0;
+    for (int i = 0; i < LINES; i++) begin
+      engine_line = engine_line | (engine_select[i] ? line_address[i] : '0);
+    end
+  end
+
+  // masks of the line that the write engine reads now
+  logic       engine_partial;
+  logic [3:0] engine_mask;
+
+  always_comb begin
+    engine_partial = 1'b0;
+    engine_mask = '0;
+    for (int i = 0; i < LINES; i++) begin
+      engine_partial = engine_partial | (engine_select[i] & partial[i]);
+      engine_mask = engine_mask | (engine_select[i] ? mask_index[i] : '0);
+    end
+  end
+
+  assign mask_value = ~engine_partial ? '1 : (mask_beat ? mask_second[engine_mask] : mask_first[engine_mask]);
+
+  // fill copy from the buffer, beat 0 then beat 1
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+      copy_second <= 1'b0;
+    end else begin
+      copy_valid <= copy_start;
+      copy_second <= copy_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_start) begin
+      copy_slot <= match_slot;
+      copy_link <= decide_link;
+      copy_mshr <= decide_mshr;
+    end
+    if (copy_valid) begin
+      copy_second_link <= copy_link;
+      copy_second_mshr <= copy_mshr;
+    end
+  end
+
+  assign hit_push = copy_valid | copy_second;
+  assign hit_push_data = copy_valid ? {copy_link, copy_mshr, sram_rdata0, 1'b0} : {copy_second_link, copy_second_mshr, sram_rdata1, 1'b1};
+
+  dcc_wb_queue #(
+    .WIDTH(HIT_W),
+    .DEPTH(2)
+  ) u_hit_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (hit_push),
+    .push_data(hit_push_data),
+    .out_valid(hit_valid),
+    .out_ready(hit_ready),
+    .out_data ({hit_link, hit_mshr, hit_data, hit_last}),
+    .count    (hit_count)
+  );
+
+  function automatic logic [2:0] first_of_8(input logic [7:0] bits);
+    first_of_8 = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of_8 = 3'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] first_of_16(input logic [15:0] bits);
+    logic [1:0] group;
+    logic [1:0] low [4];
+    group = 2'd0;
+    for (int g = 3; g >= 0; g--) begin
+      low[g] = 2'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (bits[4*g+i]) begin
+          low[g] = 2'(i);
+        end
+      end
+      if (bits[4*g +: 4] != '0) begin
+        group = 2'(g);
+      end
+    end
+    first_of_16 = {group, low[group]};
+  endfunction
+
+  function automatic logic [5:0] first_of_64(input logic [63:0] bits);
+    logic [7:0] any;
+    logic [2:0] low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      any[g] = bits[8*g +: 8] != '0;
+      low[g] = first_of_8(bits[8*g +: 8]);
+    end
+    group = first_of_8(any);
+    first_of_64 = {group, low[group]};
+  endfunction
+
+endmodule

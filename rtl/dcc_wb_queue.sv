@@ -1,0 +1,83 @@
+module dcc_wb_queue #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 2,
+  parameter int COUNT_W = $clog2(DEPTH + 1)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  output logic               out_valid,
+  input  logic               out_ready,
+  output logic [WIDTH-1:0]   out_data,
+  output logic [COUNT_W-1:0] count
+);
+
+  // The head is entry 0, so out_data comes straight from a register.
+  // The writer checks count before it pushes, because a push into a full
+  // queue is lost.
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic               pop;
+  logic [COUNT_W-1:0] count_next;
+  logic [COUNT_W-1:0] push_index;
+
+  assign pop = out_valid & out_ready;
+  assign push_index = pop ? count - 1'b1 : count;
+
+  always_comb begin
+    count_next = count;
+    if (push & ~pop) begin
+      count_next = count + 1'b1;
+    end else if (pop & ~push) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      count <= count_next;
+      out_valid <= count_next != '0;
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic load_push;
+    logic load_shift;
+    logic entry_clk;
+
+    assign load_push = push & (push_index == COUNT_W'(k));
+    if (k < DEPTH - 1) begin : g_shift
+      assign load_shift = pop & (COUNT_W'(k + 1) < count);
+    end else begin : g_last
+      assign load_shift = 1'b0;
+    end
+
+    dcc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load_push | load_shift),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    if (k < DEPTH - 1) begin : g_next
+      always_ff @(posedge entry_clk) begin
+        stored <= load_shift ? entry[k+1] : push_data;
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        stored <= push_data;
+      end
+    end
+
+    assign entry[k] = stored;
+  end
+
+  assign out_data = entry[0];
+
+endmodule
