@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# usage: prove.sh LEVEL NETLIST STAGES FOLDER [FILE_LIST]
+set -euo pipefail
+
+level=$1
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+file_list=${5:-rtl/files.f}
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-3600}
+golden_x=${EQUIV_GOLDEN_X:-free}
+reset_cycles=${EQUIV_RESET_CYCLES:-16}
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+
+# eqcheck refuses a path through a link and inputs in its own folder
+mkdir -p "$4"
+folder=$(realpath "$4")
+rm -rf "$folder/in"
+mkdir -p "$folder/in"
+
+# libraries in the order of synthesis, memories last
+libs=()
+lib_args=()
+for vt in RVT LVT; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    libs+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*)")
+  done
+done
+for macro in fakeram_256x128 fakeram7_64x256 fakeram_256x64; do
+  libs+=("$lib_dir/$macro.lib")
+done
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+
+boxes=()
+if [ "$level" = kelson_dcc ]; then
+  boxes=(--blackbox dcc_slice --blackbox dcc_writeback)
+fi
+
+# A stitched netlist drives scan_out from the chains, which the RTL ties low.
+# Both sides then lose scan_out, and scan_en is held low.
+scan=0
+if grep -q 'SDFH' "$netlist"; then
+  scan=1
+fi
+
+if [ $scan = 1 ]; then
+  sed -e '1,/);/{s/\<scan_out\>, *//;s/, *\<scan_out\>//}' \
+      -e 's/^\( *\)output \(.*\)\<scan_out\>;/\1wire \2scan_out;/' "$netlist" > "$folder/in/net.v"
+else
+  cp "$netlist" "$folder/in/net.v"
+fi
+cp -r "$stages" "$folder/in/stages"
+
+remove=()
+if [ $scan = 1 ]; then
+  remove=(--remove-port scan_out)
+fi
+gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" \
+  -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" $(cat "$file_list") > "$folder/ref.log" 2>&1 \
+  || { tail -20 "$folder/ref.log"; exit 1; }
+
+quoted=$(printf "'%s', " "${libs[@]}")
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [${quoted%, }]"
+  echo "mode: replace"
+  echo "golden_x: $golden_x"
+  echo "coarse_cells: true"
+  echo "clock: ['clk']"
+  echo "reset: {rst_n: 0}"
+  echo "reset_cycles: $reset_cycles"
+  if [ $scan = 1 ]; then
+    echo "constants: {scan_en: 0}"
+  fi
+  echo "hints: ['in/stages']"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  echo "threads: $threads"
+  echo "budget_wall_s: $budget"
+} > "$folder/job.yaml"
+
+# only 0 is a pass: 2 is no answer, which can hide a real fault
+cd "$folder"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -h 'Verdict' run.log || tail -5 run.log
+exit $status
