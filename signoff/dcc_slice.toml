@@ -29,3 +29,129 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are stitched by placement after the first global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "node_id*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "dc_*"
+modes = ["func"]
+input_ns = [0.0, 0.362]
+output_ns = [0.0, 0.362]
+
+[[timing.port]]
+name = "wb_req_ready"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "wb_rsp_valid"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "wb_req_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "wb_rsp_ready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "cfg_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "cfg_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "cfg_out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "cfg_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.422]
+output_ns = [0.0, 0.422]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.362]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "node_id*"
+modes = ["shift"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+

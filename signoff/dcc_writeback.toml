@@ -29,3 +29,207 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 12 scan chains are stitched by placement after the first global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "node_id*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "slice0_req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "slice0_rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "slice0_req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "slice0_rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "slice0_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "slice3_req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "slice3_rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "slice3_req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "slice3_rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "slice3_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "slice1_req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "slice1_rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "slice1_req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
+name = "slice1_rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
+name = "slice1_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+output_ns = [0.0, 0.478]
+
+[[timing.port]]
+name = "slice2_req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "slice2_rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "slice2_req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
+name = "slice2_rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
+name = "slice2_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+output_ns = [0.0, 0.478]
+
+[[timing.port]]
+name = "fm_awvalid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "fm_wvalid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "fm_arvalid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "fm_bready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "fm_rready"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "fm_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "cfg_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "cfg_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "cfg_out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.498]
+
+[[timing.port]]
+name = "cfg_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.568]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.422]
+output_ns = [0.0, 0.422]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.408]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "node_id*"
+modes = ["shift"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+

@@ -1,0 +1,80 @@
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so they take 10% in place of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# scan_en is held low in functional mode; it reaches the scan flops and the clock gates' test enable
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+# the timing views are written with ::timing_views set, because a driver on clk would count into every arc
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set clock_arrival [at_mean_arrival clk]
+
+# clock, reset and straps
+set_input_delay {*}$clock_arrival -max 100 [get_ports {rst_n node_id*}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {rst_n node_id*}]
+set_output_delay {*}$clock_arrival -max 568 [get_ports init_done]
+set_output_delay {*}$clock_arrival -min 0 [get_ports init_done]
+
+# slice links, far (u_slice0, u_slice3) then near (u_slice1, u_slice2)
+foreach {link handshake_in payload_in handshake_out payload_out} {
+  slice0 470 400 498 568
+  slice3 470 400 498 568
+  slice1 380 310 408 478
+  slice2 380 310 408 478
+} {
+  set handshake [get_ports "${link}_req_valid ${link}_rsp_ready"]
+  set_input_delay {*}$clock_arrival -max $handshake_in $handshake
+  set_input_delay {*}$clock_arrival -min 0 $handshake
+  set payload [get_ports "${link}_req_kind* ${link}_req_line* ${link}_req_mshr* ${link}_req_data* ${link}_req_mask* ${link}_req_last"]
+  set_input_delay {*}$clock_arrival -max $payload_in $payload
+  set_input_delay {*}$clock_arrival -min 0 $payload
+  set handshake [get_ports "${link}_req_ready ${link}_rsp_valid"]
+  set_output_delay {*}$clock_arrival -max $handshake_out $handshake
+  set_output_delay {*}$clock_arrival -min 0 $handshake
+  set payload [get_ports "${link}_rsp_kind* ${link}_rsp_line* ${link}_rsp_mshr* ${link}_rsp_data* ${link}_rsp_last ${link}_rsp_err ${link}_fm_util*"]
+  set_output_delay {*}$clock_arrival -max $payload_out $payload
+  set_output_delay {*}$clock_arrival -min 0 $payload
+}
+
+# far-memory link to the register stage in the top
+set_input_delay {*}$clock_arrival -max 440 [get_ports -filter "direction == input" fm_*]
+set_input_delay {*}$clock_arrival -min 0 [get_ports -filter "direction == input" fm_*]
+set_output_delay {*}$clock_arrival -max 498 [get_ports {fm_awvalid fm_wvalid fm_arvalid fm_bready fm_rready}]
+set_output_delay {*}$clock_arrival -min 0 [get_ports {fm_awvalid fm_wvalid fm_arvalid fm_bready fm_rready}]
+set_output_delay {*}$clock_arrival -max 568 [get_ports {fm_awid* fm_awaddr* fm_awlen* fm_awsize* fm_awburst* fm_wdata* fm_wstrb* fm_wlast fm_arid* fm_araddr* fm_arlen* fm_arsize* fm_arburst*}]
+set_output_delay {*}$clock_arrival -min 0 [get_ports {fm_awid* fm_awaddr* fm_awlen* fm_awsize* fm_awburst* fm_wdata* fm_wstrb* fm_wlast fm_arid* fm_araddr* fm_arlen* fm_arsize* fm_arburst*}]
+
+# configuration ring
+set_input_delay {*}$clock_arrival -max 510 [get_ports cfg_in_valid]
+set_input_delay {*}$clock_arrival -min 0 [get_ports cfg_in_valid]
+set_input_delay {*}$clock_arrival -max 440 [get_ports {cfg_in_write cfg_in_done cfg_in_node* cfg_in_reg* cfg_in_data*}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {cfg_in_write cfg_in_done cfg_in_node* cfg_in_reg* cfg_in_data*}]
+set_output_delay {*}$clock_arrival -max 498 [get_ports cfg_out_valid]
+set_output_delay {*}$clock_arrival -min 0 [get_ports cfg_out_valid]
+set_output_delay {*}$clock_arrival -max 568 [get_ports {cfg_out_write cfg_out_done cfg_out_node* cfg_out_reg* cfg_out_data*}]
+set_output_delay {*}$clock_arrival -min 0 [get_ports {cfg_out_write cfg_out_done cfg_out_node* cfg_out_reg* cfg_out_data*}]
+
+# scan
+set_input_delay {*}$clock_arrival -max 422 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$clock_arrival -max 422 [get_ports scan_out*]
+set_output_delay {*}$clock_arrival -min 0 [get_ports scan_out*]
