@@ -1,7 +1,7 @@
 package dcc_pkg;
 
   // sizing
-  localparam int MSHR_ENTRIES = 48;
+  localparam int MSHR_ENTRIES = 20;
   localparam int MSHR_ID_W = 6;
   localparam int MSHR_TARGETS = 4;
 
