@@ -556,6 +556,21 @@ module kelson_dcc
     .cfg_in_data   (ring_data[HOPS-1])
   );
 
+  // DRAM-cache link handshakes
+  // the slices see the top's reset two edges late, so the top's own pin
+  // holds the link handshakes low from the first cycle of reset
+  logic [SLICES-1:0] slice_dc_req_valid;
+  logic [SLICES-1:0] slice_dc_rsp_ready;
+
+  assign dc0_req_valid = slice_dc_req_valid[0] & rst_n;
+  assign dc1_req_valid = slice_dc_req_valid[1] & rst_n;
+  assign dc2_req_valid = slice_dc_req_valid[2] & rst_n;
+  assign dc3_req_valid = slice_dc_req_valid[3] & rst_n;
+  assign dc0_rsp_ready = slice_dc_rsp_ready[0] & rst_n;
+  assign dc1_rsp_ready = slice_dc_rsp_ready[1] & rst_n;
+  assign dc2_rsp_ready = slice_dc_rsp_ready[2] & rst_n;
+  assign dc3_rsp_ready = slice_dc_rsp_ready[3] & rst_n;
+
   // partitions
   dcc_slice u_slice0 (
     .clk,
@@ -579,8 +594,8 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[0]),
     .rsp_resp     (slice_rsp_resp[0]),
     .rsp_data     (slice_rsp_data[0]),
-    .dc_req_valid (dc0_req_valid),
-    .dc_req_ready (dc0_req_ready),
+    .dc_req_valid (slice_dc_req_valid[0]),
+    .dc_req_ready (dc0_req_ready & rst_n),
     .dc_req_cmd   (dc0_req_cmd),
     .dc_req_set   (dc0_req_set),
     .dc_req_way   (dc0_req_way),
@@ -588,8 +603,8 @@ module kelson_dcc
     .dc_req_data  (dc0_req_data),
     .dc_req_mask  (dc0_req_mask),
     .dc_req_last  (dc0_req_last),
-    .dc_rsp_valid (dc0_rsp_valid),
-    .dc_rsp_ready (dc0_rsp_ready),
+    .dc_rsp_valid (dc0_rsp_valid & rst_n),
+    .dc_rsp_ready (slice_dc_rsp_ready[0]),
     .dc_rsp_id    (dc0_rsp_id),
     .dc_rsp_data  (dc0_rsp_data),
     .dc_rsp_last  (dc0_rsp_last),
@@ -649,8 +664,8 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[1]),
     .rsp_resp     (slice_rsp_resp[1]),
     .rsp_data     (slice_rsp_data[1]),
-    .dc_req_valid (dc1_req_valid),
-    .dc_req_ready (dc1_req_ready),
+    .dc_req_valid (slice_dc_req_valid[1]),
+    .dc_req_ready (dc1_req_ready & rst_n),
     .dc_req_cmd   (dc1_req_cmd),
     .dc_req_set   (dc1_req_set),
     .dc_req_way   (dc1_req_way),
@@ -658,8 +673,8 @@ module kelson_dcc
     .dc_req_data  (dc1_req_data),
     .dc_req_mask  (dc1_req_mask),
     .dc_req_last  (dc1_req_last),
-    .dc_rsp_valid (dc1_rsp_valid),
-    .dc_rsp_ready (dc1_rsp_ready),
+    .dc_rsp_valid (dc1_rsp_valid & rst_n),
+    .dc_rsp_ready (slice_dc_rsp_ready[1]),
     .dc_rsp_id    (dc1_rsp_id),
     .dc_rsp_data  (dc1_rsp_data),
     .dc_rsp_last  (dc1_rsp_last),
@@ -719,8 +734,8 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[2]),
     .rsp_resp     (slice_rsp_resp[2]),
     .rsp_data     (slice_rsp_data[2]),
-    .dc_req_valid (dc2_req_valid),
-    .dc_req_ready (dc2_req_ready),
+    .dc_req_valid (slice_dc_req_valid[2]),
+    .dc_req_ready (dc2_req_ready & rst_n),
     .dc_req_cmd   (dc2_req_cmd),
     .dc_req_set   (dc2_req_set),
     .dc_req_way   (dc2_req_way),
@@ -728,8 +743,8 @@ module kelson_dcc
     .dc_req_data  (dc2_req_data),
     .dc_req_mask  (dc2_req_mask),
     .dc_req_last  (dc2_req_last),
-    .dc_rsp_valid (dc2_rsp_valid),
-    .dc_rsp_ready (dc2_rsp_ready),
+    .dc_rsp_valid (dc2_rsp_valid & rst_n),
+    .dc_rsp_ready (slice_dc_rsp_ready[2]),
     .dc_rsp_id    (dc2_rsp_id),
     .dc_rsp_data  (dc2_rsp_data),
     .dc_rsp_last  (dc2_rsp_last),
@@ -789,8 +804,8 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[3]),
     .rsp_resp     (slice_rsp_resp[3]),
     .rsp_data     (slice_rsp_data[3]),
-    .dc_req_valid (dc3_req_valid),
-    .dc_req_ready (dc3_req_ready),
+    .dc_req_valid (slice_dc_req_valid[3]),
+    .dc_req_ready (dc3_req_ready & rst_n),
     .dc_req_cmd   (dc3_req_cmd),
     .dc_req_set   (dc3_req_set),
     .dc_req_way   (dc3_req_way),
@@ -798,8 +813,8 @@ module kelson_dcc
     .dc_req_data  (dc3_req_data),
     .dc_req_mask  (dc3_req_mask),
     .dc_req_last  (dc3_req_last),
-    .dc_rsp_valid (dc3_rsp_valid),
-    .dc_rsp_ready (dc3_rsp_ready),
+    .dc_rsp_valid (dc3_rsp_valid & rst_n),
+    .dc_rsp_ready (slice_dc_rsp_ready[3]),
     .dc_rsp_id    (dc3_rsp_id),
     .dc_rsp_data  (dc3_rsp_data),
     .dc_rsp_last  (dc3_rsp_last),
