@@ -139,8 +139,11 @@ same AXI ID, same channel                       In order of the requests, as sta
 same AXI ID, read and write                     No order between the read and write channels.
 lookup of a set with a pending fill or tag      The lookup waits in the slice's replay queue. Only latency
 fetch                                           is seen.
-read of a line with a pending miss              The read merges into the miss (up to four targets) and gets
+read of a line with a pending read miss         The read merges into the miss (up to four targets) and gets
                                                 the fetched line. It is never answered from a stale copy.
+any other request to a line with a pending      The request waits until the MSHR retires. Writes never merge,
+miss or bypass write                            and a bypass write holds its line until its transfer on the
+                                                writeback link.
 dirty notice against a write to the same line   The notice is a hint and never delays the write.
 clean request against a write to the same line  Serialised in the slice. Far memory receives the line
                                                 cleaned before the write, and the write leaves the line
@@ -393,7 +396,18 @@ beat has ``err`` set.
 
 A slice keeps the DRAM-cache set of a line blocked in its set-index
 match from the decision to clean or evict the line until the line's
-transfer on this link has taken place.
+transfer on this link has taken place, and keeps the line of a bypass
+write blocked in its line match until that write's transfer.
+
+The partition writes the lines of the buffer to far memory so that two
+writes of one line never overlap: a newer copy of a line is written only
+after the older copy's write response, because far memory does not
+order writes with different IDs.
+
+A slice queues up to four clean requests. While its queue is full it
+holds ``rsp_ready`` low, and the messages behind the clean request wait.
+A clean request needs only the slice's DRAM-cache link to complete, so
+the wait always ends.
 
 
 Far-memory port
@@ -527,8 +541,9 @@ line arrives it is returned upstream and, if the policy of the set is
 fill, written into the DRAM cache. A fill whose victim way is dirty
 first reads the victim line from the DRAM cache and sends it as a
 dirty victim. A write miss under fill fetches the line the same way,
-merges the write into it and installs it dirty. A write miss under
-bypass is sent as a bypass write, and its B response follows that
+merges the write into it and installs it dirty, with a dirty notice, and
+its B response follows the install's write-line command. A write miss
+under bypass is sent as a bypass write, and its B response follows that
 transfer. A read miss under bypass returns the line and installs
 nothing.
 
