@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SYNTH_THREADS ?= 8
 
 # simulator and equivalence checker, for the other fragments
-SIM_RUN = $(POPPY) sim
+SIM_RUN = $(POPPY) sim --threads 4
 SIM_VERILATE = $(POPPY) verilate
 EQUIV_RUN = $(EQCHECK) --config
 
