@@ -173,7 +173,9 @@ in ``rdata[31:0]`` of beat 0, with every other data bit zero. A read of
 a register that does not exist returns zero, and a write to it has no
 effect. Nodes 6 and 7 do not exist and get SLVERR.
 
-Any access to the window on port 1 gets SLVERR.
+Any access to the window on port 1 gets SLVERR, with zero read data, as
+a request outside the one-line form does. A write to a read-only
+register has no effect.
 
 The top answers a configuration access only after its packet has gone
 round the ring, so the access completes after every earlier
@@ -286,7 +288,7 @@ Bits       Width Field
 [101:91]   11    entry tag, DRAM-cache set [19:9]
 [102]      1     entry valid
 [103]      1     entry modified
-[111:104]  8     SEC-DED check bits
+[111:104]  8     SEC-DED check bits, ``c[i]`` at bit 104 + i
 [127:112]  16    zero
 ========== ===== =========================================================
 

@@ -1,0 +1,453 @@
+Verification
+============
+
+The top-level testbench ``kelson_dcc_tb`` checks the controller at its
+ports against the interface specification. It drives both upstream ports
+with AXI4 masters, answers the four DRAM-cache links and the far-memory
+port with models of its own, and compares every read with a reference
+model of the memory. It was written from the interface specification
+alone and does not look inside the design, so the same bench runs on the
+RTL and on the netlists. Each run is selected by plusargs, runs in
+Verilator and in the four-state simulator, and passes when its last line
+is ``BENCH PASS`` with no ``BENCH FAIL`` before it.
+
+
+Testbench
+---------
+
+============================ ================================================================
+File                         Contents
+============================ ================================================================
+``tb/dcc_tb_pkg.sv``         Address map, tag word code, far-memory image, request record,
+                             reference model, settings and logs of the models
+``tb/dcc_tb_upstream.sv``    AXI4 master of one upstream port, with its scoreboard
+``tb/dcc_tb_channel.sv``     DRAM-cache channel controller of one slice
+``tb/dcc_tb_far_memory.sv``  Far-memory AXI4 slave
+``tb/kelson_dcc_tb.sv``      Clock, reset, assertions and the runs
+``tb/tb.f``                  The bench's file list, compiled after ``rtl/files.f``
+``tb/bench.mk``              The ``bench`` target
+============================ ================================================================
+
+The design is instantiated once, as ``dut``. The clock period is taken from
+``+period_ns`` (0.833 ns by default). A watchdog ends every run at 40,000
+cycles (the hazard run at 120,000), and each master reports a request that
+has had no response for 6,000 cycles.
+
+Every model drives its outputs from registers on the rising edge, and
+forces its own valid and ready outputs low while ``rst_n`` is low, as the
+design must. The tests act on the falling edge and only fill queues and
+settings, so that no process races the design in either simulator. All
+random choices come from the bench's own generators, seeded from
+``+seed``, so that a run is repeatable and both simulators see the same
+traffic.
+
+Upstream masters
+~~~~~~~~~~~~~~~~
+
+A master takes requests from its queue in order and sends AR, AW and W
+independently. It holds valid and the payload until the transfer. In the
+random runs it leaves random gaps before a valid (20%), holds ``rready``
+and ``bready`` low at random (20%), and may send the W beats of a write
+before its AW. A request queued while ``rst_n`` is low is presented in the
+first cycle after the release. A reset drops every request in flight.
+
+DRAM-cache channel controllers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each controller stores lines by set and way and tag words by set, and
+executes commands in the order it accepts them. A read is served from the
+store when the command is accepted, and the answers leave in order after a
+fixed latency of 8 cycles, back to back. The initialize-tags command
+clears the tag store and is answered after one cycle. The store survives a
+reset, as a DRAM does. A tag word that no slice has written since power-up
+reads as a correctly coded word with four valid ways whose tags are the
+small ones the tests use, so a slice that used the DRAM cache before its
+initialize-tags answer would hit on garbage. ``req_ready`` is always high,
+except in the random runs, where it is high in 75% of cycles. For the ECC
+run a controller can flip chosen bits of its next read-tags answer for one
+set.
+
+Far memory
+~~~~~~~~~~
+
+The far-memory model is an AXI4 slave over one image of 64-byte lines. A
+line never written holds a fixed pattern of its address. Reads are served
+from the image when their AR is accepted and answered after 30 cycles, or
+after 20 to 60 cycles and out of order across IDs in the random and reset
+runs, where ``arready``, ``awready`` and ``wready`` are also high in only
+80% of cycles and beats have random gaps. A write is answered 12 cycles
+after its AW and both beats have arrived, and is applied with its strobes
+when its response is chosen, so that two writes of one line that far
+memory answers out of order land in that order. The hazard, ECC and errors
+runs can hold the answer to a read or a write of one line for a chosen
+time, block writes, or answer a chosen line with SLVERR.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference keeps, for every line the bench touches, its contents at the
+last reset (taken from the far-memory image) and every write since, each
+with the cycle of its first AW or W transfer and of its B transfer. A read
+is checked byte by byte. A byte may hold the value of any write that
+started before the read's last beat, unless another write to that byte
+started after the first one ended and itself ended before the read's AR.
+The contents at reset are allowed only while no write to the byte has
+ended before the AR. This accepts every serial order that the Memory
+semantics section of the interface specification allows for requests that
+are outstanding together, and nothing older than a completed write. A
+write answered with SLVERR may or may not have taken effect, so it is
+allowed but never rules out another.
+
+A reset makes the far-memory image the new contents of every line. After an
+uncorrectable tag word the lines of that set are reset to the far-memory
+image in the same way. Lines that far memory answered with an error are not
+checked again.
+
+
+Checks in every run
+-------------------
+
+=================================================================== =======================================
+Check                                                               Interface specification section
+=================================================================== =======================================
+Read data of every one-line read, against the reference             Memory semantics
+Responses of one ID leave in request order, on each channel         Ordering
+The two beats of a read leave in consecutive cycles, none between   Ordering
+Requests outside the one-line form get SLVERR, ``arlen + 1`` beats  Request form
+of zero data, ``rlast`` on the last, and B only after all W beats
+Valid and payload held until the transfer, on every output channel  Opening paragraphs
+Every valid and ready output low in every cycle with ``rst_n`` low  Reset
+No transfer at any port while ``rst_n`` is low                      Reset
+Upstream readies stay low until every slice has its                 Reset
+initialize-tags answer, and for at least 256 cycles
+The first request, presented in the first cycle after the release,  Reset
+is accepted within 300 cycles
+One initialize-tags command per reset, before any other command     Reset, DRAM-cache links
+Every write-tags word is correctly coded, bits [127:112] zero       Tag word
+Write line has two transfers, ``last`` on the second only           DRAM-cache links
+Far-memory requests have the one-line form and IDs unique among     Far-memory port
+the open ones, with the slice of the line in bits [7:6]
+No far-memory read of a line whose write has left but not been      Memory semantics
+answered
+No handshake output is unknown after reset (four-state simulator)   Reset
+=================================================================== =======================================
+
+
+Runs
+----
+
+=========================== ======== =====================================================================
+Plusargs                    Cycles   Covers
+=========================== ======== =====================================================================
+``+test=workload``          6,200    All-hit stream on both ports, throughput figure, power activity
+``+test=random +seed=1``    12,700   Mixed traffic with set dueling, threshold 4
+``+test=random +seed=2``    14,700   Mixed traffic with ``POLICY`` changed through the window,
+                                     threshold 8
+``+test=order``             3,300    Same-ID order after misses
+``+test=stride``            2,100    Strided streams across the four links
+``+test=reset``             10,100   Resets in mid-traffic, back to back and during initialization
+``+test=hazard``            57,200   Close encounters in one set, one MSHR and one tag fetch, credits,
+                                     the protocol models' counterexamples
+``+test=ecc``               7,800    Single and double errors in tag words
+``+test=errors``            1,700    Malformed requests, the window on port 1, far-memory errors
+``+test=latency``           1,400    Hit latency to the DRAM-cache link
+``+test=config``            12,000   Every register, the selector, cleaning, packets during traffic
+=========================== ======== =====================================================================
+
+workload
+~~~~~~~~
+
+``POLICY`` is set to 1 on every slice and 1,536 lines are read once, so
+that they are installed clean. They are consecutive lines, one per set in
+each slice and one set in each tag-cache set, so none is evicted. Each
+port then reads its 512 lines over and over with 32 read IDs, and writes
+full lines to clean lines of its own pool with 16 write IDs, one write
+every five cycles. After 200 cycles a window of 2,000 cycles is measured.
+The run prints ``FIGURE hit_lines_per_1000_cycles`` (lines returned on R
+plus lines accepted on W, on both ports, per 1,000 cycles in the window),
+fails below the specification's 1,000, and fails on any far-memory read in
+the window. ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` give
+the window for power, and ``FIGURE cycles`` the length of the run. 128 of
+the written lines are read back at the end.
+
+random
+~~~~~~
+
+The pool of lines has three regions of 32 lines, two fill-leader sets with
+seven lines in each slice (dirty victims), one bypass-leader set with eight
+lines in each slice (misses that keep the selector near 512), four DRAM-cache
+sets sharing one tag-cache set in each slice (tag-cache evictions and
+write-tags) and 16 single lines. 2,500 requests are sent over both ports with
+12 IDs, so that IDs often repeat. 40% of the memory requests are writes,
+with full, partial, half and empty strobes. 2% are malformed and 2% go to the
+window (reads of every node and register on port 0, refused accesses on
+port 1). No two requests to one line are kept apart, so the reference
+decides every overlap. Seed 2 writes ``POLICY`` 0, 1 or 2 to a random slice
+every 200 to 600 cycles. At the end every line of the pool is read back,
+the run waits for the writeback buffer to empty, and it checks that every
+MSHR and credit is back (``STATUS``), that ``WRITES`` equals the lines far
+memory received and that ``ECC`` is zero. It fails unless the traffic gave
+hits, misses and at least one cleaned region.
+
+order
+~~~~~
+
+Far memory answers after 60 cycles. On each port a miss is followed one
+cycle later, on the same ID, by a read hit (to the same slice and to
+another slice), a read with ``arlen`` 0, a configuration read (port 0) or a
+window read that is refused (port 1), and the same for writes: a write hit,
+a write with ``awsize`` 4, and a write to the window. A chain of six reads
+on one ID mixes misses, hits, an error and a configuration read. Every
+second request must be answered after the first.
+
+stride
+~~~~~~
+
+Two streams of 256 lines with a 256-byte stride, 1 MiB apart, are read on
+the two ports with ``POLICY`` 1, once to fill and once to hit. Each link
+must carry between 20% and 30% of the 1,024 line commands (read line and
+write line). The run prints ``FIGURE stride_hit_lines_per_1000_cycles``
+for the second pass.
+
+reset
+~~~~~
+
+Mixed traffic runs with ``POLICY`` 1 and ``THRESHOLD`` 2, so that far
+memory is busy with writes. After 300 cycles the bench waits for a
+far-memory write whose first beat is presented while more than four
+requests are open, and asserts ``rst_n`` for 16 cycles, the minimum length.
+Every model is reset on the same edges. Reads of the eight lines most
+recently written are queued in the last reset cycle, so the first is
+presented in the first cycle after the release. Each must miss (far memory
+sees a read of it) and return the far-memory contents, since the reset
+discarded the dirty lines. The run repeats this for two 16-cycle resets
+one cycle apart and for a reset 100 cycles after a release, during
+initialization. More traffic and a full read-back follow.
+
+hazard
+~~~~~~
+
+``POLICY`` is 1 on every slice unless stated. Most cases end by filling
+five new lines into the set, which evicts the lines under test, and reading
+them back, so a lost write is seen as stale data from far memory.
+
+* Same set, two requests. In one set of each slice two lines are installed
+  clean. A write to one and a read of the other, two writes, a read then a
+  write, or a write and a read of one line are issued on the two ports 0
+  to 3 cycles apart (the slice number gives the gap), each with both port
+  orders.
+* Write against a fill. A miss to a third line of the set is held in far
+  memory, and a write to a cached line of the set is issued from 4 cycles
+  before to 15 cycles after the fill data arrives.
+* Write against a tag install. A write to a cached line is issued 0 to 19
+  cycles after a request to another DRAM-cache set of the same tag-cache
+  set, whose tag fetch replaces the line's tag-cache entry.
+* MSHR retire. A miss of line X is held in far memory. A read of a new line
+  Y of the same slice, then a read of X, are issued so that the read of X
+  arrives from 10 cycles before to 13 cycles after the fill data of X, under
+  ``POLICY`` 1 and under ``POLICY`` 2. Every offset from -4 to 10 must be
+  reached under both policies.
+* Two tag fetches of one set. Line A is installed clean and its tag-cache
+  entry evicted. A write to A is followed 1, 4, 10 or 16 cycles later by a
+  read of line B of the same set. Exactly one read-tags command for the set
+  may appear, and A must be read back from far memory after its eviction.
+* Clean without credits. Far-memory writes are blocked, ``POLICY`` 2 turns 16
+  writes of one slice into bypass writes, and ``STATUS`` must then show no
+  credit. With ``THRESHOLD`` 1 a write makes a cached line dirty, which
+  starts a clean of it. A miss in the same set and a read of the dirty line
+  follow, far memory is released 300 cycles later, and the read must return
+  the written data.
+
+The run then repeats every counterexample of the protocol models
+(Protocol models, Counterexamples), each with reads of the lines involved
+that must return the last written data:
+
+=============================== ===========================================================
+Counterexample                  Case
+=============================== ===========================================================
+``tagfetch_same_set``           With DRAM-cache answers 30 cycles late, a read of B and a
+                                write of A one cycle later in a set that is not in the tag
+                                cache. Also with A installed clean and its entry evicted,
+                                under ``POLICY`` 1 and 2. One read-tags command per set.
+``fetch_record_behind``         Two reads of one line 0 to 3 cycles apart in a set that is
+                                not in the tag cache. One read-tags command per set.
+``tagfetch_double_install``     The same reads under ``POLICY`` 1. The line must then hit.
+``clean_overtake``              A is installed in way 0 and three lines in ways 1 to 3, A is
+                                written with ``THRESHOLD`` 1 and DRAM-cache answers 80
+                                cycles late, hits on ways 1 to 3 point the pseudo-LRU tree
+                                at A, and a fill of a fifth line follows 4, 12 or 20 cycles
+                                later, or 68 cycles later with every credit in use. A must
+                                reach far memory and read back.
+``victim_overtake``             The same with ``THRESHOLD`` 16, so that the fill evicts A as
+                                a dirty victim.
+``bypass_write_overtake``       With every credit in use, a write under ``POLICY`` 2 waits in
+                                the slice, then a read of its line misses under ``POLICY`` 1.
+``writeback_order_same_line``   Two bypass writes of one line, far memory answering the first
+                                200 cycles late.
+``tag_write_then_read``         A write and a read of one cached line 0 to 3 cycles apart
+                                (the same-set case above).
+``tag_install_then_evict``      A write miss under fill is held in far memory, and 4 cycles
+                                before to 11 cycles after its data two other DRAM-cache sets
+                                of its tag-cache set are read.
+``retire_before_decision``      A second read of a line whose set is not in the tag cache, 0
+                                to 15 cycles behind the first, must be answered within 1,500
+                                cycles.
+``retire_then_reallocate``      Every MSHR of the slice but one (``STATUS`` must show them) is
+                                held by a far-memory read. Under ``POLICY`` 2 reads of X, Y
+                                and X follow each other from 2 cycles before to 9 cycles after
+                                the data of X.
+=============================== ===========================================================
+
+ecc
+~~~
+
+For ten single-bit flips (way tag, valid and dirty bits, pseudo-LRU and
+entry fields, check bits and the overall parity bit) a line is installed,
+made dirty in half of the cases, and its tag-cache entry evicted. The next
+read-tags answer for the set carries the flip. The read must hit with the
+right data and no far-memory read. For four double flips a set holds one
+dirty and one clean line, and the read that meets the flipped word must get
+SLVERR. Both lines must then miss and return the far-memory contents, the
+write to the dirty one being lost. After every case ``ECC`` of the slice
+must hold the exact counts of corrected and uncorrectable words.
+
+errors
+~~~~~~
+
+Reads with ``arlen`` 0, 3, 15 and 255, ``arsize`` 2, 4 and 6, FIXED and WRAP
+bursts and misaligned addresses on both ports must get their ``arlen + 1``
+beats of zero data with SLVERR. Malformed writes to a written line must get
+one SLVERR after all their beats and leave the line unchanged. Window
+accesses on port 1, to nodes 6 and 7, and malformed window accesses get
+SLVERR and change no register. Far-memory read errors must reach the
+request that caused them, under fill (a read and a write miss) and under
+bypass. A far-memory write error on a bypass write must not be reported
+upstream.
+
+latency
+~~~~~~~
+
+Sixteen lines, four in each slice, are installed and read once more so that
+their tag-cache entries are present. Each is then read alone, from both
+ports in turn. The latency is the number of clock edges from the edge on
+which the AR transfer takes place (the request enters the top's upstream
+input register) to the edge that first drives the read-line command onto
+the link, which the channel controller sees one edge later. It must be at
+most 8. The run prints ``FIGURE hit_latency_cycles`` (the largest).
+
+config
+~~~~~~
+
+Every register of nodes 0 to 7 is read after reset and compared with its
+reset value. ``POLICY``, ``THRESHOLD`` and ``SCRATCH`` are written and read
+back. A write with all strobes low and random data in beat 1, a read with
+ignored address bits set, and writes to every read-only and missing
+register follow. A read of ``SCRATCH`` issued 0 to 3 cycles after the data
+of a write to it must be answered after the write and return its value.
+On a quiet design, three misses in fill-leader sets and five in
+bypass-leader sets must move ``SELECTOR`` to 515 and then 510, ``MISSES``
+and ``HITS`` must count each miss and hit, a follower must fill below 512
+and bypass at 512 or more, and ``POLICY`` 2 and 1 must override the
+leaders. Two writes to clean lines of one region with ``THRESHOLD`` 2 must
+clean the region: ``CLEANED`` rises by one and far memory receives both
+lines. Mixed traffic then runs while port 0 writes ``SCRATCH``,
+``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``, ``STATUS`` and ``ID``.
+
+Register values after reset:
+
+========= ================ ===============
+Node      Register         Value
+========= ================ ===============
+0 to 3    ``SELECTOR``     512
+0 to 3    ``STATUS``       ``32'h0010_0001``
+4         ``THRESHOLD``    16
+4         ``STATUS``       1
+5         ``ID``           ``32'h4443_4301``
+5         ``STATUS``       ``32'h1F``
+any       any other        0
+========= ================ ===============
+
+
+Design review findings
+----------------------
+
+======= ====================================================== ====================================================
+Finding Case                                                   Covered by
+======= ====================================================== ====================================================
+R1      Tag entry update lost between close lookups of one set hazard: same set, write against a fill, write
+                                                               against a tag install, ``tag_write_then_read``,
+                                                               ``tag_install_then_evict``
+R2      Same-ID responses overtake each other                  order, and the per-ID order check in every run
+R3      Writes to clean lines wait for the tracker             workload: write hits to clean lines in the window
+R4      DRAM-cache tags arbitrary after power-up               the channel controllers' tag store, reset
+R5      Hit latency table without the slice input register     latency
+R6      Power-of-two strides stay on one slice                 stride
+R7      Reset in mid-traffic leaves links holding transfers    reset
+R8      MSHR retires between a lookup's match and decision     hazard: MSHR retire, ``retire_before_decision``,
+                                                               ``retire_then_reallocate``
+R9      Ports accept a transfer in the first cycle of reset    the reset assertions in every run, reset
+R11     Configuration window on port 1 treated as memory       errors, order, random
+======= ====================================================== ====================================================
+
+R10 (scan enable) is covered by the scan shift simulation and the other
+findings by the implementation checks, not by this bench.
+
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the interface specification leaves a
+choice:
+
+* Check bit ``c[i]`` is tag word bit ``104 + i``.
+* The hit latency bound of 8 counts the edges to the one that loads the
+  command register, as in the latency run above.
+* "Back to back" for the two beats of a read means consecutive cycles.
+* Only requests outside the one-line form must return zero data. Refused
+  window accesses and unknown nodes must give SLVERR and ``arlen + 1``
+  beats, with data unchecked.
+* A write miss whose far-memory read fails is answered with SLVERR. A read
+  that merged into such a miss may get either response. Neither line is
+  checked afterwards.
+* A far-memory write answered with an error leaves far memory unchanged, so
+  that line is not checked afterwards.
+* A write to a read-only register has no effect. Read-write registers and
+  ``STATUS`` are compared on their defined bits only.
+* A configuration read whose AR comes after the last W beat of a
+  configuration write is an access after that write.
+* The write serialisation of a request starts at its first AW or W
+  transfer.
+* Bits [7:6] of a far-memory write ID are the slice of the written line,
+  as for reads.
+* ``dc_util`` and ``fm_util`` are zero on a design that has been quiet for
+  more than two windows of 256 cycles.
+
+
+Running
+-------
+
+``make bench`` builds the bench in Verilator once and runs every entry
+above in Verilator and in the simulator, with ``+period_ns=0.833`` last.
+The logs are in ``build/bench/verilator`` and ``build/bench/sim``, and a
+failing run prints its last lines. ``make bench-verilator`` and
+``make bench-sim`` run one of the two. ``BENCH_CELLS`` names models of the
+PDK cells that the RTL instantiates, for a tool that has none of its own.
+
+Run times on the RTL, one run at a time (the simulator's include its
+compilation):
+
+========== ============== ============== ==========
+Run        Verilator (s)  Simulator (s)  Cycles
+========== ============== ============== ==========
+workload   0.7            1.5            6,192
+random 1   1.3            1.8            12,727
+random 2   1.2            1.7            14,707
+order      0.2            0.6            3,336
+stride     0.3            0.8            2,114
+reset      0.8            1.9            10,101
+hazard     3.8            2.3            57,219
+ecc        0.5            1.2            7,847
+errors     0.2            0.6            1,714
+latency    0.1            0.5            1,432
+config     0.8            1.3            11,985
+========== ============== ============== ==========
