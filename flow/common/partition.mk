@@ -1,0 +1,27 @@
+export ASAP7_USE_VT ?= RVT LVT
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/stage.tcl
+
+# floorplan
+export PDN_TCL = $(FLOW_DIR)/common/partition_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# clock tree, whose repair waits for the constraints to be read again
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# routing, M1 to M6, with every third M6 track left to the top
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6

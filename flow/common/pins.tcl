@@ -1,0 +1,282 @@
+# Pin placement on tracks, clear of the supply straps and, on M6, of every
+# third track, which the top keeps for its own wires over the partition.
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+}
+
+# track coordinates of a layer across its preferred direction
+proc layer_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set coords [$grid getGridY]
+  } else {
+    set coords [$grid getGridX]
+  }
+  set tracks {}
+  foreach coord $coords {
+    lappend tracks [um $coord]
+  }
+  return $tracks
+}
+
+# The M6 tracks count from the die origin, and the top places every
+# partition at a multiple of three M6 pitches, so the index is global.
+proc reserved_track {layer_name track} {
+  if {$layer_name ne "M6"} {
+    return 0
+  }
+  set index [expr {round(($track - 0.016) / 0.064)}]
+  return [expr {$index % 3 == 0}]
+}
+
+# spans of supply shapes on a layer, across its direction, with clearance
+proc strap_spans {layer_name clearance} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+          lappend spans [list [expr {[um [$box yMin]] - $clearance}] [expr {[um [$box yMax]] + $clearance}]]
+        } else {
+          lappend spans [list [expr {[um [$box xMin]] - $clearance}] [expr {[um [$box xMax]] + $clearance}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# spans along an edge that a macro within 3 um of it closes to M1 to M4
+proc macro_spans {edge} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] lx ly ux uy
+    switch $edge {
+      north { set near [expr {$die_uy - $uy < 3}]; set span [list $lx $ux] }
+      south { set near [expr {$ly - $die_ly < 3}]; set span [list $lx $ux] }
+      east  { set near [expr {$die_ux - $ux < 3}]; set span [list $ly $uy] }
+      west  { set near [expr {$lx - $die_lx < 3}]; set span [list $ly $uy] }
+    }
+    if {$near} {
+      lappend spans [list [expr {[lindex $span 0] - 2.0}] [expr {[lindex $span 1] + 2.0}]]
+    }
+  }
+  return $spans
+}
+
+proc free_tracks {layer_name edge low high} {
+  set spans [strap_spans $layer_name 0.05]
+  if {$layer_name in {M1 M2 M3 M4}} {
+    lappend spans {*}[macro_spans $edge]
+  }
+  set free {}
+  foreach track [layer_tracks $layer_name] {
+    if {$track < $low || $track > $high || [reserved_track $layer_name $track]} {
+      continue
+    }
+    set clear 1
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $track
+    }
+  }
+  return $free
+}
+
+# Ports of a group in a fixed order: buses by bit, then scalars.
+proc group_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    foreach name [lsort -dictionary $matched] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Spread the ports evenly over the free tracks of the layers between low
+# and high along one edge, at least spacing um apart on each layer.
+proc place_edge_pins {names edge layers low high {spacing 0.096}} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set slots {}
+  foreach layer $layers {
+    set last -1e9
+    foreach track [free_tracks $layer $edge $low $high] {
+      if {$track - $last < $spacing - 0.001} {
+        continue
+      }
+      lappend slots [list $track $layer]
+      set last $track
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  if {[llength $slots] < $count} {
+    utl::error FLW 910 "$count pins on the $edge edge, $low to $high um, but only [llength $slots] places"
+  }
+  set step [expr {double([llength $slots]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $slots [expr {int(($i + 0.5) * $step)}]] track layer
+    set width [expr {$layer eq "M6" ? 0.032 : 0.024}]
+    switch $edge {
+      north { set location [list $track [expr {$die_uy - 0.2}]]; set size [list $width 0.4] }
+      south { set location [list $track [expr {$die_ly + 0.2}]]; set size [list $width 0.4] }
+      east  { set location [list [expr {$die_ux - 0.2}] $track]; set size [list 0.4 $width] }
+      west  { set location [list [expr {$die_lx + 0.2}] $track]; set size [list 0.4 $width] }
+    }
+    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
+  }
+  puts "pins: $count on the $edge edge ($layers), $low to $high um, [llength $slots] places"
+}
+
+# Routing blockages on the M6 tracks that the top keeps, where no strap lies.
+proc reserve_top_tracks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer M6]
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set spans [strap_spans M6 0.032]
+  set count 0
+  foreach track [layer_tracks M6] {
+    if {![reserved_track M6 $track]} {
+      continue
+    }
+    set clear 1
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [expr {round($die_lx * $dbu)}] \
+      [expr {round(($track - 0.016) * $dbu)}] [expr {round($die_ux * $dbu)}] [expr {round(($track + 0.016) * $dbu)}]
+    incr count
+  }
+  puts "reserved M6 tracks for the top: $count"
+}
+
+# Put each chain's scan_in and scan_out side by side, spread among the
+# other ports, so that every chain starts and ends in its own stretch.
+proc with_scan_pairs {others} {
+  set chains [llength [group_ports {scan_in*}]]
+  set per [expr {int(ceil(double([llength $others]) / $chains))}]
+  set names {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend names {*}[lrange $others [expr {$chain * $per}] [expr {($chain + 1) * $per - 1}]]
+  }
+  return $names
+}
+
+# Put each chain's scan_in and scan_out side by side, spread among the
+# other ports, so that every chain starts and ends in its own stretch.
+proc with_scan_pairs {others} {
+  set chains [llength [group_ports {scan_in*}]]
+  set per [expr {int(ceil(double([llength $others]) / $chains))}]
+  set names {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend names {*}[lrange $others [expr {$chain * $per}] [expr {($chain + 1) * $per - 1}]]
+  }
+  return $names
+}
+
+# The abstract closes M6 over the whole partition. Open it again on the
+# tracks that the top keeps, leaving the partition's own wires and straps
+# closed: the obstruction stops 0.048 um short of each kept track.
+proc open_top_tracks {full_lef lef} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set spans [strap_spans M6 0.032]
+  set kept {}
+  foreach track [layer_tracks M6] {
+    if {![reserved_track M6 $track]} {
+      continue
+    }
+    set clear 1
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend kept $track
+    }
+  }
+  set strips {}
+  set low $die_ly
+  foreach track $kept {
+    set high [expr {$track - 0.048}]
+    if {$high > $low} {
+      lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" $die_lx $low $die_ux $high]
+    }
+    set low [expr {$track + 0.048}]
+  }
+  if {$die_uy > $low} {
+    lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" $die_lx $low $die_ux $die_uy]
+  }
+
+  set in [open $full_lef]
+  set text [read $in]
+  close $in
+  set lines {}
+  set in_obs 0
+  set skip 0
+  foreach line [split $text \n] {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      lappend lines "    LAYER M6 ;" {*}$strips
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set skip [expr {[lindex [string trim $line] 1] eq "M6"}]
+    }
+    if {!$skip} {
+      lappend lines $line
+    }
+  }
+  set outfile [open $lef w]
+  puts -nonewline $outfile [join $lines \n]
+  close $outfile
+  puts "abstract: M6 open on [llength $kept] tracks for the top"
+}

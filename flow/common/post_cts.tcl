@@ -1,0 +1,39 @@
+# each SRAM clock pin joins the leaf net of the nearest flop
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+if {![info exists ::sram_clock_pins]} {
+  set ::sram_clock_pins {}
+}
+foreach clock_pin $::sram_clock_pins {
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach flop $flops {
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect [[$best findITerm CLK] getNet]
+  puts "sram [[$clock_pin getInst] getName] clocked from [[[$best findITerm CLK] getNet] getName]"
+}
+
+# Port budgets count from the built tree, so the constraints are read
+# again with the tree in place before the repair that the stage skipped.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,141 @@
+# Chains are cut from the placed scan flops by location: the flops are
+# sorted west to east and cut into equal groups, one a chain, and each
+# group runs south along its western half and back north along its eastern
+# half, so that it starts and ends near its scan pins on the north edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
+
+# First stages of the reset pipeline: a flop whose D comes from rst_n
+# through buffers and inverters alone. No chain ends on one.
+proc from_reset_port {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "rst_n"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        return [from_reset_port [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return 0
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set reset_stage [from_reset_port [[$inst findITerm D] getNet] 0]
+  lappend flops [list $inst $x $y $reset_stage]
+}
+set flops [lsort -real -index 1 $flops]
+set total [llength $flops]
+if {$total < $chains} {
+  utl::error FLW 920 "$total scan flops for $chains chains"
+}
+
+proc open_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+set first 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set last [expr {($chain + 1) * $total / $chains}]
+  set group [lrange $flops $first [expr {$last - 1}]]
+  set first $last
+
+  # south on the western half, north on the eastern half
+  set middle [expr {[llength $group] / 2}]
+  set down [lsort -real -decreasing -index 2 [lrange $group 0 [expr {$middle - 1}]]]
+  set up [lsort -real -increasing -index 2 [lrange $group $middle end]]
+  set order [concat $down $up]
+
+  set tail [llength $order]
+  while {$tail > 1 && [lindex $order [expr {$tail - 1}] 3]} {
+    incr tail -1
+  }
+  if {$tail < [llength $order]} {
+    set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] [list [lindex $order [expr {$tail - 1}]]]]
+  }
+
+  set port [expr {$first_port + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 921 "chain $chain has no scan_in or scan_out port"
+  }
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$qn_net eq "NULL"} {
+      set qn_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $qn_net
+    }
+    set previous $qn_net
+  }
+
+  # The RTL ties scan_out low until now, through a buffer that is kept
+  # from removal; both go.
+  set out_net [$scan_out getNet]
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      $driver setDoNotTouch 0
+      foreach input [$driver getITerms] {
+        set tie_net [$input getNet]
+        if {[$input isInputSignal] && $tie_net ne "NULL"} {
+          $input disconnect
+          foreach tie_pin [$tie_net getITerms] {
+            set tie [$tie_pin getInst]
+            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+              odb::dbInst_destroy $tie
+            }
+          }
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    $scan_out disconnect
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+  }
+  $scan_out connect $previous
+  puts "scan chain $chain: [llength $order] flops, scan_in\[$port\] to scan_out\[$port\]"
+}

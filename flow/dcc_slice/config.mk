@@ -1,0 +1,25 @@
+export DESIGN_NAME = dcc_slice
+export DESIGN_NICKNAME = dcc_slice
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# floorplan
+export DIE_AREA = 0 0 101.952 261.36
+export CORE_AREA = 1.08 1.08 100.872 260.28
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dcc_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_PDN_TCL = $(FLOW_DIR)/dcc_slice/pins.tcl
+export SCAN_CHAINS = 16
+
+# placement
+export PLACE_DENSITY = 0.70
+
+include $(FLOW_DIR)/common/partition.mk

@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/common/macro_util.tcl
+
+lassign [core_box] core_lx core_ly core_ux core_uy
+
+# Stacked SRAMs stand a little apart: a pin at the corner of one, right
+# at the edge of the other, cannot be reached without an M4 spacing fault.
+set stack_gap 0.96
+
+# tag cache, two columns against the west and east edges at the north,
+# pins facing the tag pipeline and MSHR file between them
+set tags [macros_of_master fakeram_256x128]
+lassign [master_size [lindex $tags 0]] tag_width tag_height
+put_macro [lindex $tags 0] $core_lx [expr {$core_uy - $tag_height}] MY
+put_macro [lindex $tags 1] $core_lx [expr {$core_uy - 2 * $tag_height - $stack_gap}] MY
+put_macro [lindex $tags 2] [expr {$core_ux - $tag_width}] [expr {$core_uy - $tag_height}] R0
+put_macro [lindex $tags 3] [expr {$core_ux - $tag_width}] [expr {$core_uy - 2 * $tag_height - $stack_gap}] R0
+
+# fill data, in the south corners, pins facing the DRAM-cache link logic
+set fills [macros_of_master fakeram7_64x256]
+lassign [master_size [lindex $fills 0]] fill_width fill_height
+put_macro [lindex $fills 0] $core_lx $core_ly MY
+put_macro [lindex $fills 1] [expr {$core_ux - $fill_width}] $core_ly R0
+

@@ -1,0 +1,25 @@
+export DESIGN_NAME = dcc_writeback
+export DESIGN_NICKNAME = dcc_writeback
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# floorplan
+export DIE_AREA = 0 0 88.128 261.36
+export CORE_AREA = 1.08 1.08 87.048 260.28
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dcc_writeback/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_PDN_TCL = $(FLOW_DIR)/dcc_writeback/pins.tcl
+export SCAN_CHAINS = 12
+
+# placement
+export PLACE_DENSITY = 0.70
+
+include $(FLOW_DIR)/common/partition.mk

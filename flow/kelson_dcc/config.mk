@@ -1,0 +1,45 @@
+export DESIGN_NAME = kelson_dcc
+export DESIGN_NICKNAME = kelson_dcc
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# partitions as hardened blocks, from their own runs
+export ADDITIONAL_LEFS = $(VIEWS_dcc_slice)/dcc_slice.lef $(VIEWS_dcc_writeback)/dcc_writeback.lef
+export BLOCK_SLOW_LIBS = $(VIEWS_dcc_slice)/dcc_slice_slow.lib $(VIEWS_dcc_writeback)/dcc_writeback_slow.lib
+export BLOCK_FAST_LIBS = $(VIEWS_dcc_slice)/dcc_slice_fast.lib $(VIEWS_dcc_writeback)/dcc_writeback_fast.lib
+export ASAP7_USE_VT ?= RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BLOCK_FAST_LIBS)
+export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/kelson_dcc/stage.tcl
+
+# floorplan
+export DIE_AREA = 0 0 570.132 350.0
+export CORE_AREA = 1.08 1.08 569.052 348.92
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kelson_dcc/macros.tcl
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/kelson_dcc/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/kelson_dcc/pins.tcl
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 76
+
+# placement
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# clock tree, whose repair waits for the constraints to be read again
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# routing, to M7 over the partitions' free M6 tracks
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

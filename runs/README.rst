@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each placement or routing run that decided something, and
+the runs of the current flow. Slack is at the slow corner (hold at the
+fast one), from the flow's parasitics estimated on the global route, so
+every figure is an estimate. Area is the placed design area, SRAMs and,
+at the top, partitions included. Overflow is the global router's, in
+tracks, with the share of the die above 100% in brackets. The records
+give the netlist of each run: a stand-in built to the slice's size
+before the RTL was complete, or the RTL at 48 or at 20 MSHR entries.
+
+======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
+Record                  Level         Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow         DRC   Area    Variant
+                                      reached                                                            (um2)
+======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
+`slice_macros`_         dcc_slice     global route -41.9     -511                 65 (1.0%)                        stand-in, fill
+                                                                                                                   SRAMs in corners
+`slice_macros`_         dcc_slice     global route -91.9     -15,542              282 (2.4%)                       stand-in, fill
+                                                                                                                   SRAMs under tags
+`slice_macros`_         dcc_slice     global route -74.4     -77,431              363 (5.8%)                       pin-edge bands
+`writeback_macros`_     dcc_writeback global route -156.8    -17,074              4,257 (15.7%)                    buffer SRAMs in
+                                                                                                                   the middle
+`writeback_macros`_     dcc_writeback global route -44.3     -1,224               931 (6.6%)                       buffer SRAMs on
+                                                                                                                   the east edge
+`writeback_macros`_     dcc_writeback global route -33.9     -606                 964 (8.9%)                       pin-edge bands
+`clock_tree`_           dcc_slice     global route -93.5     -93,732              371                              RVT, 35.7 ps aim
+`clock_tree`_           dcc_slice     global route -83.6     -85,716              234                              LVT, 60 ps aim
+`partition_height`_     dcc_slice     global route -113.2    -103,744             459 (5.4%)                       293.76 um tall
+`partition_height`_     dcc_writeback global route -108.0    -2,537               453 (9.4%)                       293.76 um tall
+`top_placement`_        kelson_dcc    global route -2,187    -1,948,819           601,042 (26.1%)                  first floorplan
+current flow            dcc_slice     detailed     -32.9     -11,130    +5.1      318 (4.1%)       0     20,509
+                                      route
+current flow            dcc_writeback detailed     -136.4    -6,023     +9.4      1,993 (11.4%)    0     17,673
+                                      route
+current flow            kelson_dcc    clock tree   -489.1    -210,947   -3.3      270,449 (16.6%)        139,457 global route fails
+======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
+
+.. _slice_macros: slice_macros.rst
+.. _writeback_macros: writeback_macros.rst
+.. _clock_tree: clock_tree.rst
+.. _partition_height: partition_height.rst
+.. _top_placement: top_placement.rst
+
+The current flow is ``make -k -j2 ci-flow`` on the RTL with
+``MSHR_ENTRIES`` at 20: synthesis, both partitions to detailed routing
+and their views, and the top to its clock tree, in about five minutes
+on 8 threads per run with two runs at once, at 1.7 GB at most. Its
+overflow figure for the top is from ``make groute-kelson_dcc``, which
+fails. A stage reports slack before the detailed route's parasitics,
+which were not extracted; nothing was signed off.
