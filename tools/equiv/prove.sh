@@ -45,12 +45,24 @@ if grep -q 'SDFH' "$netlist"; then
   scan=1
 fi
 
-if [ $scan = 1 ]; then
-  sed -e '1,/);/{s/\<scan_out\>, *//;s/, *\<scan_out\>//}' \
-      -e 's/^\( *\)output \(.*\)\<scan_out\>;/\1wire \2scan_out;/' "$netlist" > "$folder/in/net.v"
-else
-  cp "$netlist" "$folder/in/net.v"
-fi
+# Cells without pins (taps, fill) have no function and no Liberty view.
+python3 - "$netlist" "$folder/in/net.v" $scan <<'PYTHON'
+import re
+import sys
+
+source, target, scan = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
+text = open(source).read()
+text = re.sub(r"\n[ \t]*[A-Za-z_]\w*[ \t]+\\?\S+[ \t]*\([ \t]*\);", "", text)
+if scan:
+    opening = text.index("(", text.index("module "))
+    header_end = text.index(");", opening)
+    header = text[:header_end]
+    ports = [port.strip() for port in header[opening + 1:].split(",")]
+    ports = [port for port in ports if port != "scan_out"]
+    text = header[:opening + 1] + ",\n    ".join(ports) + text[header_end:]
+    text = re.sub(r"(?m)^(\s*)output(\s.*?)\bscan_out;", r"\1wire\2scan_out;", text)
+open(target, "w").write(text)
+PYTHON
 cp -r "$stages" "$folder/in/stages"
 
 remove=()
