@@ -558,7 +558,9 @@ module kelson_dcc
 
   // DRAM-cache link handshakes
   // the slices see the top's reset two edges late, so the top's own pin
-  // holds the link handshakes low from the first cycle of reset
+  // holds the link outputs low from the first cycle of reset; the inputs
+  // go to the slices ungated, since the channel controllers are reset on
+  // the same edge and the slices discard all state two edges later
   logic [SLICES-1:0] slice_dc_req_valid;
   logic [SLICES-1:0] slice_dc_rsp_ready;
 
@@ -595,7 +597,7 @@ module kelson_dcc
     .rsp_resp     (slice_rsp_resp[0]),
     .rsp_data     (slice_rsp_data[0]),
     .dc_req_valid (slice_dc_req_valid[0]),
-    .dc_req_ready (dc0_req_ready & rst_n),
+    .dc_req_ready (dc0_req_ready),
     .dc_req_cmd   (dc0_req_cmd),
     .dc_req_set   (dc0_req_set),
     .dc_req_way   (dc0_req_way),
@@ -603,7 +605,7 @@ module kelson_dcc
     .dc_req_data  (dc0_req_data),
     .dc_req_mask  (dc0_req_mask),
     .dc_req_last  (dc0_req_last),
-    .dc_rsp_valid (dc0_rsp_valid & rst_n),
+    .dc_rsp_valid (dc0_rsp_valid),
     .dc_rsp_ready (slice_dc_rsp_ready[0]),
     .dc_rsp_id    (dc0_rsp_id),
     .dc_rsp_data  (dc0_rsp_data),
@@ -665,7 +667,7 @@ module kelson_dcc
     .rsp_resp     (slice_rsp_resp[1]),
     .rsp_data     (slice_rsp_data[1]),
     .dc_req_valid (slice_dc_req_valid[1]),
-    .dc_req_ready (dc1_req_ready & rst_n),
+    .dc_req_ready (dc1_req_ready),
     .dc_req_cmd   (dc1_req_cmd),
     .dc_req_set   (dc1_req_set),
     .dc_req_way   (dc1_req_way),
@@ -673,7 +675,7 @@ module kelson_dcc
     .dc_req_data  (dc1_req_data),
     .dc_req_mask  (dc1_req_mask),
     .dc_req_last  (dc1_req_last),
-    .dc_rsp_valid (dc1_rsp_valid & rst_n),
+    .dc_rsp_valid (dc1_rsp_valid),
     .dc_rsp_ready (slice_dc_rsp_ready[1]),
     .dc_rsp_id    (dc1_rsp_id),
     .dc_rsp_data  (dc1_rsp_data),
@@ -735,7 +737,7 @@ module kelson_dcc
     .rsp_resp     (slice_rsp_resp[2]),
     .rsp_data     (slice_rsp_data[2]),
     .dc_req_valid (slice_dc_req_valid[2]),
-    .dc_req_ready (dc2_req_ready & rst_n),
+    .dc_req_ready (dc2_req_ready),
     .dc_req_cmd   (dc2_req_cmd),
     .dc_req_set   (dc2_req_set),
     .dc_req_way   (dc2_req_way),
@@ -743,7 +745,7 @@ module kelson_dcc
     .dc_req_data  (dc2_req_data),
     .dc_req_mask  (dc2_req_mask),
     .dc_req_last  (dc2_req_last),
-    .dc_rsp_valid (dc2_rsp_valid & rst_n),
+    .dc_rsp_valid (dc2_rsp_valid),
     .dc_rsp_ready (slice_dc_rsp_ready[2]),
     .dc_rsp_id    (dc2_rsp_id),
     .dc_rsp_data  (dc2_rsp_data),
@@ -805,7 +807,7 @@ module kelson_dcc
     .rsp_resp     (slice_rsp_resp[3]),
     .rsp_data     (slice_rsp_data[3]),
     .dc_req_valid (slice_dc_req_valid[3]),
-    .dc_req_ready (dc3_req_ready & rst_n),
+    .dc_req_ready (dc3_req_ready),
     .dc_req_cmd   (dc3_req_cmd),
     .dc_req_set   (dc3_req_set),
     .dc_req_way   (dc3_req_way),
@@ -813,7 +815,7 @@ module kelson_dcc
     .dc_req_data  (dc3_req_data),
     .dc_req_mask  (dc3_req_mask),
     .dc_req_last  (dc3_req_last),
-    .dc_rsp_valid (dc3_rsp_valid & rst_n),
+    .dc_rsp_valid (dc3_rsp_valid),
     .dc_rsp_ready (slice_dc_rsp_ready[3]),
     .dc_rsp_id    (dc3_rsp_id),
     .dc_rsp_data  (dc3_rsp_data),
