@@ -915,7 +915,14 @@ module dcc_slice_lookup
         cmd_id = {2'b10, free_high};
         cmd_victim = 1'b1;
         w_next_valid = 1'b1;
-        w_next_data[22 * fill_way +: 22] = {d_write, 1'b1, d_line[41:22]};
+        // write the way at a constant offset. A variable part-select here
+        // is written into the flattened netlist with a negative base, which
+        // the Verilator model then reads as all X.
+        for (int way = 0; way < 4; way++) begin
+          if (fill_way == 2'(way)) begin
+            w_next_data[22 * way +: 22] = {d_write, 1'b1, d_line[41:22]};
+          end
+        end
         w_next_data[90:88] = lru_touch(word[90:88], fill_way);
         w_next_data[103] = 1'b1;
         replace_update = 1'b1;
