@@ -13,15 +13,15 @@ gds = "build/kelson_dcc/final.gds"
 # hardened partitions
 [[macro]]
 name = "dcc_slice"
-lef = "build/dcc_slice/dcc_slice.lef"
+lef = "build/dcc_slice/views/dcc_slice.lef"
 gds = "build/dcc_slice/final.gds"
-lib = { slow = "build/dcc_slice/dcc_slice_SS.lib", typical = "build/dcc_slice/dcc_slice_TT.lib", fast = "build/dcc_slice/dcc_slice_FF.lib" }
+lib = { slow = "build/dcc_slice/views/dcc_slice_slow.lib", fast = "build/dcc_slice/views/dcc_slice_fast.lib" }
 
 [[macro]]
 name = "dcc_writeback"
-lef = "build/dcc_writeback/dcc_writeback.lef"
+lef = "build/dcc_writeback/views/dcc_writeback.lef"
 gds = "build/dcc_writeback/final.gds"
-lib = { slow = "build/dcc_writeback/dcc_writeback_SS.lib", typical = "build/dcc_writeback/dcc_writeback_TT.lib", fast = "build/dcc_writeback/dcc_writeback_FF.lib" }
+lib = { slow = "build/dcc_writeback/views/dcc_writeback_slow.lib", fast = "build/dcc_writeback/views/dcc_writeback_fast.lib" }
 
 # the memories inside the partitions
 [[macro]]
