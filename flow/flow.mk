@@ -103,6 +103,8 @@ $$($(1)_WORK)/views.done: $$($(1)_WORK)/groute.done $$($(1)_WORK)/views.sum
 		VIEW=slow CORNERS=slow VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
 	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 		VIEW=fast CORNERS=fast VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+		VIEW=typical CORNERS=typical VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
 	touch $$@
 
 # floorplan and scan targets, on the floorplan and on the placement

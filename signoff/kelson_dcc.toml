@@ -15,13 +15,13 @@ gds = "build/kelson_dcc/final.gds"
 name = "dcc_slice"
 lef = "build/dcc_slice/views/dcc_slice.lef"
 gds = "build/dcc_slice/final.gds"
-lib = { slow = "build/dcc_slice/views/dcc_slice_slow.lib", fast = "build/dcc_slice/views/dcc_slice_fast.lib" }
+lib = { slow = "build/dcc_slice/views/dcc_slice_slow.lib", typical = "build/dcc_slice/views/dcc_slice_typical.lib", fast = "build/dcc_slice/views/dcc_slice_fast.lib" }
 
 [[macro]]
 name = "dcc_writeback"
 lef = "build/dcc_writeback/views/dcc_writeback.lef"
 gds = "build/dcc_writeback/final.gds"
-lib = { slow = "build/dcc_writeback/views/dcc_writeback_slow.lib", fast = "build/dcc_writeback/views/dcc_writeback_fast.lib" }
+lib = { slow = "build/dcc_writeback/views/dcc_writeback_slow.lib", typical = "build/dcc_writeback/views/dcc_writeback_typical.lib", fast = "build/dcc_writeback/views/dcc_writeback_fast.lib" }
 
 # the memories inside the partitions
 [[macro]]
