@@ -68,7 +68,6 @@ module dcc_wb_buffer
 
   localparam int LINES = 64;
   localparam int MASKS = 16;
-  localparam int HIT_W = 2 + MSHR_ID_W + DATA_W + 1;
 
   // line table
   logic [LINES-1:0]             valid;
@@ -95,7 +94,8 @@ module dcc_wb_buffer
   logic [2:0]                   decide_kind;
   logic [LINE_W-1:0]            decide_line;
   logic [MSHR_ID_W-1:0]         decide_mshr;
-  logic [DATA_W-1:0]            decide_data;
+  logic [DATA_W-1:0]            decide_data0;
+  logic [DATA_W-1:0]            decide_data1;
   logic [STRB_W-1:0]            decide_mask;
   logic                         decide_first;
   logic [5:0]                   decide_slot;
@@ -109,8 +109,6 @@ module dcc_wb_buffer
   logic [1:0]                   copy_link;
   logic [MSHR_ID_W-1:0]         copy_mshr;
   logic                         copy_second;
-  logic [1:0]                   copy_second_link;
-  logic [MSHR_ID_W-1:0]         copy_second_mshr;
 
   assign free_vector = free_valid ? (LINES'(1) << free_slot) : '0;
 
@@ -162,6 +160,8 @@ module dcc_wb_buffer
   end
 
   logic decide_clk;
+  logic data0_clk;
+  logic data1_clk;
 
   dcc_clock_gate u_decide_gate (
     .clk        (clk),
@@ -171,8 +171,31 @@ module dcc_wb_buffer
   );
 
   always_ff @(posedge decide_clk) begin
-    decide_data <= head_data;
     decide_mask <= head_mask;
+  end
+
+  // Beat 0 is written only to u_beat0 and beat 1 only to u_beat1, so each
+  // beat has its own data register, which can be placed next to its SRAM.
+  dcc_clock_gate u_data0_gate (
+    .clk        (clk),
+    .enable     (advance & head_valid & head_first),
+    .test_enable(scan_en),
+    .gated_clk  (data0_clk)
+  );
+
+  always_ff @(posedge data0_clk) begin
+    decide_data0 <= head_data;
+  end
+
+  dcc_clock_gate u_data1_gate (
+    .clk        (clk),
+    .enable     (advance & head_valid & ~head_first),
+    .test_enable(scan_en),
+    .gated_clk  (data1_clk)
+  );
+
+  always_ff @(posedge data1_clk) begin
+    decide_data1 <= head_data;
   end
 
   // decision
@@ -196,9 +219,7 @@ module dcc_wb_buffer
   logic       message_partial;
   logic [3:0] message_mask;
   logic [3:0] mask_pick;
-  logic [HIT_W-1:0] hit_push_data;
-  logic       hit_push;
-  logic [1:0] hit_count;
+  logic [1:0] hit_held;
 
   assign decide_match = decide_upper & decide_lower;
   assign is_read = decide_kind == WB_FM_READ;
@@ -212,7 +233,7 @@ module dcc_wb_buffer
   assign read_buffer = is_read & live & ~live_partial;
   assign read_wait = is_read & live_partial;
   assign read_far = is_read & ~live;
-  assign copy_free = (hit_count == '0) & ~copy_valid & ~copy_second;
+  assign copy_free = (hit_held == '0) & ~copy_valid & ~copy_second;
 
   assign strobes_full = &decide_mask;
   assign mask_needed = is_write & ~strobes_full & (decide_first | ~message_partial);
@@ -477,7 +498,7 @@ module dcc_wb_buffer
     .ce   (sram0_ce),
     .we   (sram0_we),
     .addr (sram0_addr),
-    .wdata(decide_data),
+    .wdata(decide_data0),
     .rdata(sram_rdata0)
   );
 
@@ -486,7 +507,7 @@ module dcc_wb_buffer
     .ce   (sram1_ce),
     .we   (sram1_we),
     .addr (sram1_addr),
-    .wdata(decide_data),
+    .wdata(decide_data1),
     .rdata(sram_rdata1)
   );
 
@@ -530,29 +551,63 @@ module dcc_wb_buffer
       copy_link <= decide_link;
       copy_mshr <= decide_mshr;
     end
-    if (copy_valid) begin
-      copy_second_link <= copy_link;
-      copy_second_mshr <= copy_mshr;
+  end
+
+  // A copy starts only after both beats of the last one have left, so each
+  // beat gets its own register, loaded straight from its SRAM, and the beat
+  // is picked after the registers.
+  logic              hit_pop;
+  logic [DATA_W-1:0] hit_beat0;
+  logic [DATA_W-1:0] hit_beat1;
+  logic              beat0_clk;
+  logic              beat1_clk;
+
+  assign hit_pop = hit_valid & hit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_held <= '0;
+    end else begin
+      if (copy_valid) begin
+        hit_held[0] <= 1'b1;
+      end else if (hit_pop & hit_held[0]) begin
+        hit_held[0] <= 1'b0;
+      end
+      if (copy_second) begin
+        hit_held[1] <= 1'b1;
+      end else if (hit_pop & ~hit_held[0]) begin
+        hit_held[1] <= 1'b0;
+      end
     end
   end
 
-  assign hit_push = copy_valid | copy_second;
-  assign hit_push_data = copy_valid ? {copy_link, copy_mshr, sram_rdata0, 1'b0} : {copy_second_link, copy_second_mshr, sram_rdata1, 1'b1};
-
-  dcc_wb_queue #(
-    .WIDTH(HIT_W),
-    .DEPTH(2)
-  ) u_hit_queue (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .push     (hit_push),
-    .push_data(hit_push_data),
-    .out_valid(hit_valid),
-    .out_ready(hit_ready),
-    .out_data ({hit_link, hit_mshr, hit_data, hit_last}),
-    .count    (hit_count)
+  dcc_clock_gate u_beat0_gate (
+    .clk        (clk),
+    .enable     (copy_valid),
+    .test_enable(scan_en),
+    .gated_clk  (beat0_clk)
   );
+
+  always_ff @(posedge beat0_clk) begin
+    hit_beat0 <= sram_rdata0;
+  end
+
+  dcc_clock_gate u_beat1_gate (
+    .clk        (clk),
+    .enable     (copy_second),
+    .test_enable(scan_en),
+    .gated_clk  (beat1_clk)
+  );
+
+  always_ff @(posedge beat1_clk) begin
+    hit_beat1 <= sram_rdata1;
+  end
+
+  assign hit_valid = hit_held != '0;
+  assign hit_link = copy_link;
+  assign hit_mshr = copy_mshr;
+  assign hit_data = hit_held[0] ? hit_beat0 : hit_beat1;
+  assign hit_last = ~hit_held[0];
 
   function automatic logic [2:0] first_of_8(input logic [7:0] bits);
     first_of_8 = 3'd0;

@@ -49,18 +49,30 @@ module dcc_wb_cleaner
 
   assign start_ready = ~wait_valid;
 
-  // slice of line i of the region: the hash of the region's upper bits,
-  // folded with the pairs that the line index touches
+  // Slice of line i of the region: the hash of the region's upper bits,
+  // folded with the pairs that the line index touches. The lines are counted
+  // by the index pairs alone and the hash then only permutes the four counts.
+  // The hash is taken from the register, so that neither the adders nor the
+  // tracker's write stage wait for it.
+  logic [1:0]             wait_rotate;
+  logic [SLICES-1:0][3:0] share;
+
+  assign wait_hash = slice_of({wait_region[REGION_W-1:1], 6'd0});
+  assign wait_rotate = wait_hash ^ {wait_region[0], 1'b0};
+
   always_comb begin
     logic [SLICES-1:0][REGION_LINES-1:0] member;
     logic [4:0] index;
     member = '0;
     for (int i = 0; i < REGION_LINES; i++) begin
       index = 5'(i);
-      member[wait_hash ^ {wait_region[0], index[4]} ^ index[3:2] ^ index[1:0]][i] = wait_mask[i];
+      member[{1'b0, index[4]} ^ index[3:2] ^ index[1:0]][i] = wait_mask[i];
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      share[c] = 4'(count_ones(member[c]));
     end
     for (int s = 0; s < SLICES; s++) begin
-      need[s] = 4'(count_ones(member[s]));
+      need[s] = share[2'(s) ^ wait_rotate];
     end
   end
 
@@ -147,7 +159,6 @@ module dcc_wb_cleaner
     if (start_valid & ~wait_valid) begin
       wait_region <= start_region;
       wait_mask <= start_mask;
-      wait_hash <= slice_of({start_region[REGION_W-1:1], 6'd0});
     end
     if (wait_valid & ~wait_counted) begin
       wait_need <= need;

@@ -22,10 +22,12 @@ module dcc_wb_link_arbiter
   output logic [MSHR_ID_W-1:0]               head_mshr,
   output logic [DATA_W-1:0]                  head_data,
   output logic [STRB_W-1:0]                  head_mask,
-  output logic                               head_first
+  output logic                               head_first,
+  output logic [REGION_W-1:0]                head_region
 );
 
   localparam int BEAT_W = 2 + 3 + LINE_W + MSHR_ID_W + DATA_W + STRB_W + 1;
+  localparam int REGION_LSB = MSHR_ID_W + DATA_W + STRB_W + 1 + 5;
 
   logic              take;
   logic              locked;
@@ -127,6 +129,25 @@ module dcc_wb_link_arbiter
 
   always_ff @(posedge spare_clk) begin
     spare <= beat;
+  end
+
+  // The cleaner's region lookup has its own copy of the region, loaded for
+  // first transfers only, because only their lookup is used. It then stays
+  // off the wide fanout of head_line into the line lookup.
+  logic region_load;
+  logic region_clk;
+
+  assign region_load = head_load & (spare_valid ? spare[0] : ~locked);
+
+  dcc_clock_gate u_region_gate (
+    .clk        (clk),
+    .enable     (region_load),
+    .test_enable(scan_en),
+    .gated_clk  (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    head_region <= spare_valid ? spare[REGION_LSB +: REGION_W] : beat[REGION_LSB +: REGION_W];
   end
 
 endmodule

@@ -65,9 +65,12 @@ module dcc_wb_queue #(
 
     logic [WIDTH-1:0] stored;
 
+    // An entry with a beat behind it can only shift and any other can only
+    // take a push, so the data select follows count and out_ready reaches
+    // only the clock gates.
     if (k < DEPTH - 1) begin : g_next
       always_ff @(posedge entry_clk) begin
-        stored <= load_shift ? entry[k+1] : push_data;
+        stored <= (COUNT_W'(k + 1) < count) ? entry[k+1] : push_data;
       end
     end else begin : g_tail
       always_ff @(posedge entry_clk) begin

@@ -485,9 +485,11 @@ module dcc_wb_tracker
       end
     end
 
+    // A free entry takes every event's region, so that the gate's enable is
+    // a register and not the end of the region compare.
     dcc_clock_gate u_region_gate (
       .clk        (clk),
-      .enable     (combine_allocate[j]),
+      .enable     (~combine_valid[j]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

@@ -197,29 +197,31 @@ module dcc_writeback
   logic [DATA_W-1:0]    head_data;
   logic [STRB_W-1:0]    head_mask;
   logic                 head_first;
+  logic [REGION_W-1:0]  head_region;
   logic                 stall;
 
   dcc_wb_link_arbiter u_arbiter (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .link_valid(link_valid),
-    .link_ready(link_ready),
-    .link_kind (link_kind),
-    .link_line (link_line),
-    .link_mshr (link_mshr),
-    .link_data (link_payload),
-    .link_mask (link_mask),
-    .link_last (link_last),
-    .stall     (stall),
-    .head_valid(head_valid),
-    .head_link (head_link),
-    .head_kind (head_kind),
-    .head_line (head_line),
-    .head_mshr (head_mshr),
-    .head_data (head_data),
-    .head_mask (head_mask),
-    .head_first(head_first)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .link_valid (link_valid),
+    .link_ready (link_ready),
+    .link_kind  (link_kind),
+    .link_line  (link_line),
+    .link_mshr  (link_mshr),
+    .link_data  (link_payload),
+    .link_mask  (link_mask),
+    .link_last  (link_last),
+    .stall      (stall),
+    .head_valid (head_valid),
+    .head_link  (head_link),
+    .head_kind  (head_kind),
+    .head_line  (head_line),
+    .head_mshr  (head_mshr),
+    .head_data  (head_data),
+    .head_mask  (head_mask),
+    .head_first (head_first),
+    .head_region(head_region)
   );
 
   // far-memory channels
@@ -487,7 +489,7 @@ module dcc_writeback
     .start_region   (start_region),
     .start_mask     (start_mask),
     .start_ready    (start_ready),
-    .lookup_region  (head_line[LINE_W-1:5]),
+    .lookup_region  (head_region),
     .lookup_match   (context_region),
     .decide_match   (decide_context_region),
     .decide_index   (event_line[4:0]),
