@@ -29,11 +29,13 @@ Record                  Level         Stage        WNS (ps)  TNS (ps)   Hold (ps
 `partition_height`_     dcc_slice     global route -113.2    -103,744             459 (5.4%)                       293.76 um tall
 `partition_height`_     dcc_writeback global route -108.0    -2,537               453 (9.4%)                       293.76 um tall
 `top_placement`_        kelson_dcc    global route -2,187    -1,948,819           601,042 (26.1%)                  first floorplan
+`top_timing`_           kelson_dcc    clock tree   -447.2    -99,837    -0.9      156,972 (7.9%)         139,165 link port cells over
+                                                                                                                   their ports
 current flow            dcc_slice     detailed     -32.9     -11,130    +5.1      318 (4.1%)       0     20,509
                                       route
 current flow            dcc_writeback detailed     -136.4    -6,023     +9.4      1,993 (11.4%)    0     17,673
                                       route
-current flow            kelson_dcc    clock tree   -489.1    -210,947   -3.3      270,449 (16.6%)        139,457 global route fails
+current flow            kelson_dcc    clock tree   -436.4    -97,951    +1.2      248,881 (16.0%)        139,150 global route fails
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -41,6 +43,7 @@ current flow            kelson_dcc    clock tree   -489.1    -210,947   -3.3    
 .. _clock_tree: clock_tree.rst
 .. _partition_height: partition_height.rst
 .. _top_placement: top_placement.rst
+.. _top_timing: top_timing.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, both partitions to detailed routing

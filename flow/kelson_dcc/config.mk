@@ -31,7 +31,7 @@ export SCAN_FIRST_PORT = 76
 # placement
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kelson_dcc/place_moves.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60
