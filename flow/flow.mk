@@ -32,7 +32,7 @@ ODB_route := 5_2_route
 
 # scripts read by each stage, in flow/common or the level's own folder
 STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
-STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl
+STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl place_moves.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
 STAGE_routing :=
 STAGE_views := views.tcl pins.tcl
