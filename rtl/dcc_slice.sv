@@ -151,26 +151,53 @@ module dcc_slice
     end
   end
 
-  // port registers toward the DRAM-cache link, the partition and the crossbar
+  // Port registers toward the DRAM-cache link, the partition and the
+  // crossbar, each a two-entry skid buffer. The ready pin arrives late, so
+  // it is the last select of the port register, after the hold and reset
+  // terms. A clock gate or an output mux was tried and lost more.
   logic         dc_out_valid;
   logic         dc_out_ready;
   logic [333:0] dc_out_data;
   logic         dc_sent;
   logic [333:0] dc_req_q;
   logic         dc_req_valid_q;
+  logic [333:0] dc_skid_q;
+  logic         dc_skid_valid;
+  logic         dc_port_free;
+  logic [333:0] dc_next;
+  logic [333:0] dc_hold;
+  logic [333:0] dc_take;
 
-  dcc_skid #(
-    .WIDTH (334)
-  ) u_dc_request (
-    .clk       (clk),
-    .rst_n     (rst_q_n),
-    .in_valid  (dc_out_valid),
-    .in_ready  (dc_out_ready),
-    .in_data   (dc_out_data),
-    .out_valid (dc_req_valid_q),
-    .out_ready (dc_req_ready && rst_n),
-    .out_data  (dc_req_q)
-  );
+  assign dc_port_free = !dc_req_valid_q || (dc_req_ready && rst_n);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      dc_req_valid_q <= 1'b0;
+      dc_skid_valid <= 1'b0;
+      dc_out_ready <= 1'b0;
+    end else if (dc_port_free) begin
+      dc_req_valid_q <= dc_skid_valid || (dc_out_valid && dc_out_ready);
+      dc_skid_valid <= 1'b0;
+      dc_out_ready <= 1'b1;
+    end else if (dc_out_valid && dc_out_ready) begin
+      dc_skid_valid <= 1'b1;
+      dc_out_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dc_skid_valid) begin
+      dc_skid_q <= dc_out_data;
+    end
+  end
+
+  assign dc_next = dc_skid_valid ? dc_skid_q : dc_out_data;
+  assign dc_hold = dc_req_valid_q ? dc_req_q : dc_next;
+  assign dc_take = rst_n ? dc_next : dc_hold;
+
+  always_ff @(posedge clk) begin
+    dc_req_q <= dc_req_ready ? dc_take : dc_hold;
+  end
 
   assign dc_req_valid = dc_req_valid_q && rst_n;
   assign dc_sent = dc_req_valid_q && dc_req_ready && rst_n;
@@ -210,19 +237,43 @@ module dcc_slice
   logic         wb_sent;
   logic [350:0] wb_req_q;
   logic         wb_req_valid_q;
+  logic [350:0] wb_skid_q;
+  logic         wb_skid_valid;
+  logic         wb_port_free;
+  logic [350:0] wb_next;
+  logic [350:0] wb_hold;
+  logic [350:0] wb_take;
 
-  dcc_skid #(
-    .WIDTH (351)
-  ) u_wb_request (
-    .clk       (clk),
-    .rst_n     (rst_q_n),
-    .in_valid  (wb_out_valid),
-    .in_ready  (wb_out_ready),
-    .in_data   (wb_out_data),
-    .out_valid (wb_req_valid_q),
-    .out_ready (wb_req_ready && rst_n),
-    .out_data  (wb_req_q)
-  );
+  assign wb_port_free = !wb_req_valid_q || (wb_req_ready && rst_n);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      wb_req_valid_q <= 1'b0;
+      wb_skid_valid <= 1'b0;
+      wb_out_ready <= 1'b0;
+    end else if (wb_port_free) begin
+      wb_req_valid_q <= wb_skid_valid || (wb_out_valid && wb_out_ready);
+      wb_skid_valid <= 1'b0;
+      wb_out_ready <= 1'b1;
+    end else if (wb_out_valid && wb_out_ready) begin
+      wb_skid_valid <= 1'b1;
+      wb_out_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wb_skid_valid) begin
+      wb_skid_q <= wb_out_data;
+    end
+  end
+
+  assign wb_next = wb_skid_valid ? wb_skid_q : wb_out_data;
+  assign wb_hold = wb_req_valid_q ? wb_req_q : wb_next;
+  assign wb_take = rst_n ? wb_next : wb_hold;
+
+  always_ff @(posedge clk) begin
+    wb_req_q <= wb_req_ready ? wb_take : wb_hold;
+  end
 
   assign wb_req_valid = wb_req_valid_q && rst_n;
   assign wb_sent = wb_req_valid_q && wb_req_ready && rst_n;
@@ -265,19 +316,43 @@ module dcc_slice
   logic [268:0] rsp_out_data;
   logic         rsp_valid_q;
   logic [268:0] rsp_q;
+  logic [268:0] rsp_skid_q;
+  logic         rsp_skid_valid;
+  logic         rsp_port_free;
+  logic [268:0] rsp_next;
+  logic [268:0] rsp_hold;
+  logic [268:0] rsp_take;
 
-  dcc_skid #(
-    .WIDTH (269)
-  ) u_response_out (
-    .clk       (clk),
-    .rst_n     (rst_q_n),
-    .in_valid  (rsp_out_valid),
-    .in_ready  (rsp_out_ready),
-    .in_data   (rsp_out_data),
-    .out_valid (rsp_valid_q),
-    .out_ready (rsp_ready && rst_n),
-    .out_data  (rsp_q)
-  );
+  assign rsp_port_free = !rsp_valid_q || (rsp_ready && rst_n);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      rsp_valid_q <= 1'b0;
+      rsp_skid_valid <= 1'b0;
+      rsp_out_ready <= 1'b0;
+    end else if (rsp_port_free) begin
+      rsp_valid_q <= rsp_skid_valid || (rsp_out_valid && rsp_out_ready);
+      rsp_skid_valid <= 1'b0;
+      rsp_out_ready <= 1'b1;
+    end else if (rsp_out_valid && rsp_out_ready) begin
+      rsp_skid_valid <= 1'b1;
+      rsp_out_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rsp_skid_valid) begin
+      rsp_skid_q <= rsp_out_data;
+    end
+  end
+
+  assign rsp_next = rsp_skid_valid ? rsp_skid_q : rsp_out_data;
+  assign rsp_hold = rsp_valid_q ? rsp_q : rsp_next;
+  assign rsp_take = rst_n ? rsp_next : rsp_hold;
+
+  always_ff @(posedge clk) begin
+    rsp_q <= rsp_ready ? rsp_take : rsp_hold;
+  end
 
   assign rsp_valid = rsp_valid_q && rst_n;
   assign {rsp_last, rsp_write, rsp_port, rsp_id, rsp_resp, rsp_data} = rsp_q;

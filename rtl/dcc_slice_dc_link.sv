@@ -88,7 +88,30 @@ module dcc_slice_dc_link
 );
 
   localparam logic [1:0] JOB_INSTALL = 2'd0;
-  localparam int CMD_W = 3 + DC_SET_W + 2 + DC_ID_W + 3 + 1 + ID_W + 104 + 1 + MSHR_ID_W;
+  localparam int CMD_W = 3 + DC_SET_W + 2 + DC_ID_W + 3 + 1 + ID_W + 104 + 8 + 1 + MSHR_ID_W;
+
+  // Tag word check bits for write tags, ahead of the queue. Every check
+  // bit has its own XOR tree over the data, check[7] included, because the
+  // encoder's fold of check[6:0] into check[7] is built as a long chain.
+  function automatic logic [TAG_DATA_W-1:0] check_mask(input int index);
+    logic [TAG_DATA_W-1:0] mask;
+    int j;
+    j = 0;
+    for (int code = 1; code < 128; code++) begin
+      if ((code & (code - 1)) != 0 && j < TAG_DATA_W) begin
+        mask[j] = index < 7 ? code[index] : ~^code[6:0];
+        j++;
+      end
+    end
+    return mask;
+  endfunction
+
+  logic [7:0] cmd_check;
+
+  for (genvar index = 0; index < 8; index++) begin : g_check
+    localparam logic [TAG_DATA_W-1:0] MASK = check_mask(index);
+    assign cmd_check[index] = ^(cmd_tag & MASK);
+  end
 
   // command queue
   logic             head_valid;
@@ -102,25 +125,28 @@ module dcc_slice_dc_link
   logic             head_port;
   logic [ID_W-1:0]  head_axid;
   logic [103:0]     head_tag;
+  logic [7:0]       tag_check;
   logic             head_victim;
   logic [MSHR_ID_W-1:0] head_victim_id;
 
   dcc_slice_fifo #(
-    .WIDTH  (CMD_W),
-    .ADDR_W (2)
+    .WIDTH         (CMD_W),
+    .ADDR_W        (2),
+    .HEAD_REGISTER (1'b1)
   ) u_commands (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (cmd_push),
-    .push_data  ({cmd_code, cmd_set, cmd_way, cmd_id, cmd_wdb, cmd_port, cmd_axid, cmd_tag, cmd_victim, cmd_victim_id}),
+    .push_data  ({cmd_code, cmd_set, cmd_way, cmd_id, cmd_wdb, cmd_port, cmd_axid, cmd_tag, cmd_check, cmd_victim,
+                  cmd_victim_id}),
     .pop        (head_pop),
     .head_valid (head_valid),
     .head_data  (head),
     .has_space  (cmd_space)
   );
 
-  assign {head_code, head_set, head_way, head_id, head_wdb, head_port, head_axid, head_tag, head_victim, head_victim_id}
-    = head;
+  assign {head_code, head_set, head_way, head_id, head_wdb, head_port, head_axid, head_tag, tag_check, head_victim,
+          head_victim_id} = head;
 
   // read hits waiting for their answer, in command order
   logic            context_valid;
@@ -138,14 +164,6 @@ module dcc_slice_dc_link
     .head_valid (context_valid),
     .head_data  (hit_context),
     .has_space  (hit_space)
-  );
-
-  // tag word encoding for write tags
-  logic [7:0] tag_check;
-
-  dcc_secded_enc u_encode (
-    .data  (head_tag),
-    .check (tag_check)
   );
 
   // arbitration
@@ -185,6 +203,42 @@ module dcc_slice_dc_link
     end
   end
 
+  // Data, mask and buffer read address are chosen from registers alone,
+  // apart from the priority below. They differ from it only in cycles
+  // without a push, whose data is never marked valid.
+  logic command_data;
+  logic tag_data;
+  logic buffer_data;
+
+  assign command_data = prefer_stage ? !stage_ok : command_ok;
+  assign tag_data = init_pending || (!second_beat && command_data && !command_write);
+  assign buffer_data = !init_pending && (second_beat ? !second_from_stage : command_data && command_write);
+
+  always_comb begin
+    if (second_beat) begin
+      wdb_slot = second_from_stage ? stage_wdb : head_wdb;
+    end else if (prefer_stage) begin
+      wdb_slot = stage_valid && stage_type == JOB_INSTALL && stage_merge ? stage_wdb : head_wdb;
+    end else begin
+      wdb_slot = head_valid && command_write ? head_wdb : stage_wdb;
+    end
+  end
+
+  assign wdb_beat = second_beat;
+  assign push_mask = buffer_data ? wdb_strb : '1;
+
+  always_comb begin
+    if (tag_data) begin
+      push_data = {128'd0, 16'h0000, tag_check, head_tag};
+    end else if (buffer_data) begin
+      push_data = wdb_data;
+    end else if (stage_merge && !stage_err) begin
+      push_data = merged;
+    end else begin
+      push_data = stage_data;
+    end
+  end
+
   always_comb begin
     start_command = 1'b0;
     start_stage = 1'b0;
@@ -196,14 +250,10 @@ module dcc_slice_dc_link
     push_set = head_set;
     push_way = head_way;
     push_id = head_id;
-    push_data = {128'd0, 16'h0000, tag_check, head_tag};
-    push_mask = '1;
     push_last = 1'b1;
     push_port = head_port;
     push_axid = head_axid;
     push_resp = AXI_OKAY;
-    wdb_slot = head_wdb;
-    wdb_beat = 1'b0;
     wdb_release = 1'b0;
     wdb_release_slot = head_wdb;
     victim_clear = 1'b0;
@@ -218,9 +268,6 @@ module dcc_slice_dc_link
       push_id = 8'hc0;
     end else if (second_beat && !second_from_stage) begin
       push = 1'b1;
-      wdb_beat = 1'b1;
-      push_data = wdb_data;
-      push_mask = wdb_strb;
       push_answer = 1'b1;
       head_pop = 1'b1;
       wdb_release = 1'b1;
@@ -231,9 +278,6 @@ module dcc_slice_dc_link
         push_set = stage_set;
         push_way = stage_way;
         push_id = {2'b00, stage_id};
-        wdb_slot = stage_wdb;
-        wdb_beat = 1'b1;
-        push_data = stage_merge && !stage_err ? merged : stage_data;
         push_answer = stage_merge;
         push_port = stage_port;
         push_axid = stage_axid;
@@ -247,8 +291,6 @@ module dcc_slice_dc_link
       start_command = 1'b1;
       push = 1'b1;
       if (command_write) begin
-        push_data = wdb_data;
-        push_mask = wdb_strb;
         push_last = 1'b0;
       end else begin
         head_pop = 1'b1;
@@ -261,8 +303,6 @@ module dcc_slice_dc_link
       push_set = stage_set;
       push_way = stage_way;
       push_id = {2'b00, stage_id};
-      wdb_slot = stage_wdb;
-      push_data = stage_merge && !stage_err ? merged : stage_data;
       push_last = 1'b0;
       stage_pop = 1'b1;
     end

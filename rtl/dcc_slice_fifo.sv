@@ -1,6 +1,7 @@
 module dcc_slice_fifo #(
   parameter int WIDTH = 8,
-  parameter int ADDR_W = 2
+  parameter int ADDR_W = 2,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,7 +47,28 @@ module dcc_slice_fifo #(
   end
 
   assign head_valid = fill != '0;
-  assign head_data = store[read_ptr];
   assign has_space = fill != (ADDR_W + 1)'(DEPTH);
+
+  if (HEAD_REGISTER) begin : g_head_register
+    // Hold a copy of store[read_ptr] in a register of its own, taking the
+    // write of the same cycle into account, to keep the read mux off the
+    // head's consumers.
+    logic [WIDTH-1:0]  head_q;
+    logic [ADDR_W-1:0] next_ptr;
+    logic [WIDTH-1:0]  stay_data;
+    logic [WIDTH-1:0]  next_data;
+
+    assign next_ptr = read_ptr + 1'b1;
+    assign stay_data = push && write_ptr == read_ptr ? push_data : head_q;
+    assign next_data = push && write_ptr == next_ptr ? push_data : store[next_ptr];
+
+    always_ff @(posedge clk) begin
+      head_q <= pop ? next_data : stay_data;
+    end
+
+    assign head_data = head_q;
+  end else begin : g_head_read
+    assign head_data = store[read_ptr];
+  end
 
 endmodule
