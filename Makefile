@@ -19,8 +19,12 @@ CI_STEPS ?= $(addprefix signoff-ci-,$(LEVELS)) flow-ci $(addprefix early-,$(LEVE
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
 
+# the mutants are drawn at the top, whose RTL holds every module
+SIGNOFF_CI_CHECKS = lock,design,bench
+SIGNOFF_CI_CHECKS_kelson_dcc = lock,design,bench,mutants
+
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$* -j 4
+	signoff run signoff/$*.toml --only $(or $(SIGNOFF_CI_CHECKS_$*),$(SIGNOFF_CI_CHECKS)) --out $(BUILD)/signoff-ci/$* -j 6
 
 # every level as far as the flow takes it, two levels at a time
 flow-ci:
