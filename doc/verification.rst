@@ -143,15 +143,15 @@ Plusargs                    Cycles   Covers
 ``+test=random +seed=1``    12,700   Mixed traffic with set dueling, threshold 4
 ``+test=random +seed=2``    14,700   Mixed traffic with ``POLICY`` changed through the window,
                                      threshold 8
-``+test=order``             3,300    Same-ID order after misses
+``+test=order``             3,600    Same-ID order after misses, four-target merges
 ``+test=stride``            2,100    Strided streams across the four links
 ``+test=reset``             10,100   Resets in mid-traffic, back to back and during initialization
 ``+test=hazard``            57,200   Close encounters in one set, one MSHR and one tag fetch, credits,
                                      the protocol models' counterexamples
-``+test=ecc``               7,800    Single and double errors in tag words
-``+test=errors``            1,700    Malformed requests, the window on port 1, far-memory errors
+``+test=ecc``               26,800   Single and double errors in tag words, every data bit once
+``+test=errors``            1,800    Malformed requests, the window on port 1, far-memory errors
 ``+test=latency``           1,400    Hit latency to the DRAM-cache link
-``+test=config``            12,000   Every register, the selector, cleaning, packets during traffic
+``+test=config``            14,000   Every register, the selector, cleaning, packets during traffic
 =========================== ======== =====================================================================
 
 workload
@@ -199,6 +199,11 @@ window read that is refused (port 1), and the same for writes: a write hit,
 a write with ``awsize`` 4, and a write to the window. A chain of six reads
 on one ID mixes misses, hits, an error and a configuration read. Every
 second request must be answered after the first.
+
+Last, 32 new lines, eight in each slice, are each read four times, twice
+on each port with two IDs, and all 128 reads are sent together. Every
+miss then has four targets, and each read must return on its own port
+and ID with the line's data.
 
 stride
 ~~~~~~
@@ -311,6 +316,13 @@ SLVERR. Both lines must then miss and return the far-memory contents, the
 write to the dirty one being lost. After every case ``ECC`` of the slice
 must hold the exact counts of corrected and uncorrectable words.
 
+Every protected data bit (tag word bits 0 to 103) is then flipped once,
+bits 0 to 25 in slice 0, 26 to 51 in slice 1, 52 to 77 in slice 2 and 78
+to 103 in slice 3, with the four slices in parallel. Each case fills all
+four ways of a new set, so that a flip in any way's tag or flags changes
+a valid line, and evicts the set's tag-cache entry. All four lines must
+then hit, and ``ECC`` must count every correction.
+
 errors
 ~~~~~~
 
@@ -322,7 +334,8 @@ accesses on port 1, to nodes 6 and 7, and malformed window accesses get
 SLVERR and change no register. Far-memory read errors must reach the
 request that caused them, under fill (a read and a write miss) and under
 bypass. A far-memory write error on a bypass write must not be reported
-upstream.
+upstream, and ``WERRORS`` must read 1 right after it and again at the end
+of the run.
 
 latency
 ~~~~~~~
@@ -343,15 +356,23 @@ reset value. ``POLICY``, ``THRESHOLD`` and ``SCRATCH`` are written and read
 back. A write with all strobes low and random data in beat 1, a read with
 ignored address bits set, and writes to every read-only and missing
 register follow. A read of ``SCRATCH`` issued 0 to 3 cycles after the data
-of a write to it must be answered after the write and return its value.
+of a write to it must be answered after the write and return its value,
+also when a read of ``ID`` sent 4 cycles before the write still holds the
+ring.
 On a quiet design, three misses in fill-leader sets and five in
 bypass-leader sets must move ``SELECTOR`` to 515 and then 510, ``MISSES``
 and ``HITS`` must count each miss and hit, a follower must fill below 512
 and bypass at 512 or more, and ``POLICY`` 2 and 1 must override the
-leaders. Two writes to clean lines of one region with ``THRESHOLD`` 2 must
-clean the region: ``CLEANED`` rises by one and far memory receives both
-lines. Mixed traffic then runs while port 0 writes ``SCRATCH``,
-``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``, ``STATUS`` and ``ID``.
+leaders. In slices 1 to 3, one miss in a bypass-leader set and one in a
+fill-leader set must move ``SELECTOR`` to 511 and back to 512. Two writes
+to clean lines of one region with ``THRESHOLD`` 2 must clean the region:
+``CLEANED`` rises by one and far memory receives both lines. With
+``THRESHOLD`` 0, two writes to clean lines of another region must leave
+far memory unchanged until five fills of the first line's set evict it.
+That dirty victim must clean the region, so ``CLEANED`` rises by one and
+far memory receives both lines. Mixed traffic then runs while port 0
+writes ``SCRATCH``, ``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``,
+``STATUS`` and ``ID``.
 
 Register values after reset:
 
@@ -442,12 +463,12 @@ Run        Verilator (s)  Simulator (s)  Cycles
 workload   0.7            1.5            6,192
 random 1   1.3            1.8            12,727
 random 2   1.2            1.7            14,707
-order      0.2            0.6            3,336
+order      0.2            0.7            3,610
 stride     0.3            0.8            2,114
 reset      0.8            1.9            10,101
 hazard     3.8            2.3            57,219
-ecc        0.5            1.2            7,847
-errors     0.2            0.6            1,714
+ecc        1.8            2.1            26,831
+errors     0.1            0.5            1,800
 latency    0.1            0.5            1,432
-config     0.8            1.3            11,985
+config     1.1            1.2            13,963
 ========== ============== ============== ==========
