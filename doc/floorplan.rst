@@ -325,6 +325,14 @@ inside the core, apart and with their pins facing rows, no row or cell
 within a halo, every port on its edge and layer and none on a kept M6
 track, the kept tracks blocked, the top's row order, orientations,
 channels and pin tracks, and the chains traced from port to port.
+Chains are traced through the buffer trees that repair puts on scan
+nets, which may also drive functional loads.
+
+The check was seen to fail on two bad inputs. A copy of the slice with
+one tag SRAM turned, one crossbar pin moved to the south edge on M4 and
+the top routing layer set to M7 gave four failures. A copy of the
+placed slice with one flop's scan input cut gave ``scan: 15 of 16
+chains stitched, 15164 of 16174 flops``.
 
 The partitions route in detail without a router violation. The top's
 global route still overflows (``runs/top_placement.rst``), so the top

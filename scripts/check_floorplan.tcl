@@ -435,6 +435,65 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# the next scan flop on a chain, through the buffer trees that repair
+# puts on a net, which may also drive functional loads
+proc chain_next {net} {
+  set nets [list $net]
+  set visited [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# whether a net reaches another through buffers alone
+proc buffered_to {net target} {
+  set nets [list $net]
+  set visited [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq $target} {
+      return 1
+    }
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set stitched 0
 set lengths {}
 set bad_ends 0
@@ -451,33 +510,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last ""
   set seen [dict create]
   while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          break
-        }
-        dict set seen [$inst getName] 1
-        incr length
-        set last $inst
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      # buffers that repair put on the chain
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
-    }
-    if {$next eq "NULL"} {
+    set inst [chain_next $net]
+    if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
       break
     }
-    set net $next
+    dict set seen [$inst getName] 1
+    incr length
+    set last $inst
+    set net [[$inst findITerm QN] getNet]
   }
   set ends_at_port 0
   if {$last ne ""} {
@@ -488,17 +528,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     if {!$ends_at_port} {
-      # through output buffers
-      foreach iterm [$out_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] eq [$scan_out getNet]} {
-              set ends_at_port 1
-            }
-          }
-        }
-      }
+      set ends_at_port [buffered_to $out_net [$scan_out getNet]]
     }
     set d_net [[$last findITerm D] getNet]
     foreach bterm [$d_net getBTerms] {
