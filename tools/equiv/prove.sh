@@ -8,7 +8,6 @@ stages=$(realpath "$3")
 file_list=${5:-rtl/files.f}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-3600}
-golden_x=${EQUIV_GOLDEN_X:-free}
 reset_cycles=${EQUIV_RESET_CYCLES:-16}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
@@ -72,6 +71,14 @@ fi
 gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" \
   -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" $(cat "$file_list") > "$folder/ref.log" 2>&1 \
   || { tail -20 "$folder/ref.log"; exit 1; }
+
+# An x that the RTL leaves open (a read past the end of an array, a case
+# without default) is a value that synthesis may choose, so it is a don't-care.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/findings.txt"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$folder/in/findings.txt" > "$folder/open_values.txt"
+fi
 
 quoted=$(printf "'%s', " "${libs[@]}")
 {
