@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each placement or routing run that decided something, and
-the runs of the current flow. Slack is at the slow corner (hold at the
+the runs of the flow in CI. Slack is at the slow corner (hold at the
 fast one), from the flow's parasitics estimated on the global route, so
 every figure is an estimate. Area is the placed design area, SRAMs and,
 at the top, partitions included. Overflow is the global router's, in
@@ -31,11 +31,16 @@ Record                  Level         Stage        WNS (ps)  TNS (ps)   Hold (ps
 `top_placement`_        kelson_dcc    global route -2,187    -1,948,819           601,042 (26.1%)                  first floorplan
 `top_timing`_           kelson_dcc    clock tree   -447.2    -99,837    -0.9      156,972 (7.9%)         139,165 link port cells over
                                                                                                                    their ports
-current flow            dcc_slice     detailed     -32.9     -11,130    +5.1      318 (4.1%)       0     20,509
+first full flow         dcc_slice     detailed     -32.9     -11,130    +5.1      318 (4.1%)       0     20,509
                                       route
-current flow            dcc_writeback detailed     -136.4    -6,023     +9.4      1,993 (11.4%)    0     17,673
+first full flow         dcc_writeback detailed     -136.4    -6,023     +9.4      1,993 (11.4%)    0     17,673
                                       route
-current flow            kelson_dcc    clock tree   -436.4    -97,951    +1.2      248,881 (16.0%)        139,150 global route fails
+first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2      248,881 (16.0%)        139,150 global route fails
+`slice_timing`_         dcc_slice     detailed     -37.2     -10,822    +8.8                       0             make ci, abf7a2f
+                                      route
+`writeback_timing`_     dcc_writeback detailed     -104.8    -4,155     +7.4                       0             make ci, abf7a2f
+                                      route
+`top_timing`_           kelson_dcc    clock tree   -422.7    -106,845   +2.0                                     make ci, abf7a2f
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -43,6 +48,8 @@ current flow            kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 .. _clock_tree: clock_tree.rst
 .. _partition_height: partition_height.rst
 .. _top_placement: top_placement.rst
+.. _slice_timing: slice_timing.rst
+.. _writeback_timing: writeback_timing.rst
 .. _top_timing: top_timing.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
