@@ -8,7 +8,11 @@ could show with a failing case. A second review of the plan added two
 cases in the slice and the writeback partition (S1 and S2). Each row
 gives the case, its severity, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their plusargs,
-protocol models by their file in ``model/``.
+protocol models by their file in ``model/``. Rows R18 and R19 are
+changes that placement of the top called for. Each was reviewed in the
+same way, by a reviewer who had no part in it and was given the
+requirements, the plan and the change, and the fix includes what that
+review found.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +138,22 @@ protocol models by their file in ``model/``.
      - North and south slice pins are on M5 only, and an MY slice is
        placed with its right edge at 24 nm modulo 48 nm.
      - floorplan check of pin tracks; router DRC at the top
+   * - R18
+     - The top's ``rst_n`` pin forced its valid and ready outputs low
+       within the cycle. Under the 292 ps budget of ``rst_n`` that path
+       kept 224 ps for about 600 um to the DRAM-cache outputs and 56 ps
+       to the far-memory outputs, and the top missed setup by 422.7 ps.
+       In review, AXI4 lets a link partner hold ready high during reset,
+       so the first cycle of a reset can still complete a beat.
+     - serious
+     - Each top output is forced low by the reset register of the logic
+       behind it: the upstream outputs from cycle 2, the far-memory
+       outputs from cycle 2 by a reset register beside that stage, and
+       the DRAM-cache outputs from cycle 3 by the slices. The link
+       partners must hold their own valid and ready low from cycle 1,
+       and a beat that still completes in cycle 1 is lost at both ends.
+     - ``test=reset`` (each group low from its cycle, no handshake
+       while ``rst_n`` is low); placed timing of the top
    * - S1
      - Two requests to different lines of one DRAM-cache set both miss
        the tag cache and fetch its tag word. The second fetch, read

@@ -611,16 +611,53 @@ domain, and a reset of it is a reset of the whole clock domain: the
 upstream masters, the four channel controllers and far memory are reset
 on the same edges, so no link holds a transfer from before the reset.
 
-While ``rst_n`` is low no port of any level completes a transfer. Every
-valid and ready output of a level is low from the first cycle in which
-that level's ``rst_n`` pin is low. A reset discards the DRAM cache's
-contents, dirty lines included, and clears every counter, credit and
-configuration register to its reset value.
-
-The top registers ``rst_n`` once and drives a registered copy to each
-partition. The minimum reset length is 16 cycles: two register stages
-to the partitions, two more inside them, and twelve cycles for the last
+The top registers ``rst_n`` once, in its reset register, and drives a
+registered copy of that register to each partition's ``rst_n`` pin. The
+minimum reset length is 16 cycles: two register stages to the
+partitions, two more inside them, and twelve cycles for the last
 configuration packet to leave the ring, with margin.
+
+The cycles of a reset are counted from 1, the first cycle in which
+``rst_n`` is low. Each group of valid and ready outputs of the top is
+forced low from the cycle in the table until ``rst_n`` rises, by the
+reset register of the logic that drives it.
+
+=========================== ============================== ==========
+Outputs                     Forced low by                  From cycle
+=========================== ============================== ==========
+``up0_*``, ``up1_*``        the top's reset register       2
+``fm_*``                    the far-memory reset register  2
+``dc0_*`` to ``dc3_*``      the slice's ``rst_n`` pin      3
+=========================== ============================== ==========
+
+The far-memory stage stands at the east edge and captures ``rst_n`` in a
+reset register of its own, which resets the stage and gates its
+outputs. The DRAM-cache link outputs come straight from the slice pins,
+with only port buffers in the top. A top output can therefore still be
+high in cycle 1, and a DRAM-cache link output in cycles 1 and 2.
+
+The upstream masters, the channel controllers and far memory are reset
+on the same edge as the controller, and they must hold their own valid
+and ready outputs low from cycle 1. No transfer then completes at a
+port of the top while ``rst_n`` is low. Note that AXI4 lets a master
+hold RREADY and BREADY, and a slave hold AWREADY, WREADY and ARREADY,
+at any value during reset. Where the SoC's mesh stop or far-memory
+controller does so, a beat that the top offers in cycle 1 can complete,
+and it is then lost at both ends, since both are being reset.
+
+Every valid and ready output of a partition is low from the first cycle
+in which the partition's own ``rst_n`` pin is low, so no transfer
+completes at a partition port while that pin is low.
+
+After reset the control fields of the outputs of every level are never
+unknown, even while valid is low. They are the command, kind, last,
+write, port, response and error fields, and the length, size and burst
+of the AXI requests. The data, mask, address, set, way and ID fields are
+undefined while valid is low.
+
+A reset discards the DRAM cache's contents, dirty lines included, and
+clears every counter, credit and configuration register to its reset
+value.
 
 After ``rst_n`` rises, each slice clears its tag SRAMs (256 cycles) and
 sends one initialize-tags command on its DRAM-cache link, and the

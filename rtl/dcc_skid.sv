@@ -1,5 +1,6 @@
 module dcc_skid #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] CONTROL = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +18,10 @@ module dcc_skid #(
   logic             out_free;
   logic             out_load;
   logic             skid_load;
+  logic [WIDTH-1:0] out_next;
+  logic [WIDTH-1:0] payload_q;
+  logic [WIDTH-1:0] control_q;
+  logic             control_load;
 
   assign in_fire = in_valid & in_ready;
   assign out_free = ~out_valid | out_ready;
@@ -24,6 +29,7 @@ module dcc_skid #(
   // enables off the incoming valid
   assign out_load = out_free;
   assign skid_load = ~skid_valid;
+  assign out_next = skid_valid ? skid_data : in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,9 +50,23 @@ module dcc_skid #(
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
+      payload_q <= out_next;
     end
   end
+
+  // The CONTROL bits are reset and load only with an entry, so they are
+  // never unknown on an idle port. They are few, so the valid may reach them.
+  assign control_load = out_free & (skid_valid | in_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_q <= '0;
+    end else if (control_load) begin
+      control_q <= out_next;
+    end
+  end
+
+  assign out_data = (payload_q & ~CONTROL) | (control_q & CONTROL);
 
   always_ff @(posedge clk) begin
     if (skid_load) begin

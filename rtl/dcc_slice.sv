@@ -199,15 +199,32 @@ module dcc_slice
     dc_req_q <= dc_req_ready ? dc_take : dc_hold;
   end
 
+  // Command and last are reset and load only with an entry, so they are
+  // never unknown while the port is idle. Ready stays the last select.
+  logic       dc_next_valid;
+  logic [3:0] dc_control_q;
+  logic [3:0] dc_control_next;
+  logic [3:0] dc_control_hold;
+  logic [3:0] dc_control_take;
+
+  assign dc_next_valid = dc_skid_valid || (dc_out_valid && dc_out_ready);
+  assign dc_control_next = {dc_next[333:331], dc_next[12]};
+  assign dc_control_hold = !rst_q_n ? '0 : (dc_req_valid_q || !dc_next_valid) ? dc_control_q : dc_control_next;
+  assign dc_control_take = (rst_q_n && rst_n && dc_next_valid) ? dc_control_next : dc_control_hold;
+
+  always_ff @(posedge clk) begin
+    dc_control_q <= dc_req_ready ? dc_control_take : dc_control_hold;
+  end
+
   assign dc_req_valid = dc_req_valid_q && rst_n;
   assign dc_sent = dc_req_valid_q && dc_req_ready && rst_n;
-  assign dc_req_cmd = dc_req_q[333:331];
+  assign dc_req_cmd = dc_control_q[3:1];
   assign dc_req_set = dc_req_q[330:311];
   assign dc_req_way = dc_req_q[310:309];
   assign dc_req_id = dc_req_q[308:301];
   assign dc_req_data = dc_req_q[300:45];
   assign dc_req_mask = dc_req_q[44:13];
-  assign dc_req_last = dc_req_q[12];
+  assign dc_req_last = dc_control_q[0];
 
   logic                 dc_in_ready;
   logic                 dc_in_valid;
@@ -275,14 +292,29 @@ module dcc_slice
     wb_req_q <= wb_req_ready ? wb_take : wb_hold;
   end
 
+  logic       wb_next_valid;
+  logic [3:0] wb_control_q;
+  logic [3:0] wb_control_next;
+  logic [3:0] wb_control_hold;
+  logic [3:0] wb_control_take;
+
+  assign wb_next_valid = wb_skid_valid || (wb_out_valid && wb_out_ready);
+  assign wb_control_next = {wb_next[350:348], wb_next[11]};
+  assign wb_control_hold = !rst_q_n ? '0 : (wb_req_valid_q || !wb_next_valid) ? wb_control_q : wb_control_next;
+  assign wb_control_take = (rst_q_n && rst_n && wb_next_valid) ? wb_control_next : wb_control_hold;
+
+  always_ff @(posedge clk) begin
+    wb_control_q <= wb_req_ready ? wb_control_take : wb_control_hold;
+  end
+
   assign wb_req_valid = wb_req_valid_q && rst_n;
   assign wb_sent = wb_req_valid_q && wb_req_ready && rst_n;
-  assign wb_req_kind = wb_req_q[350:348];
+  assign wb_req_kind = wb_control_q[3:1];
   assign wb_req_line = wb_req_q[347:306];
   assign wb_req_mshr = wb_req_q[305:300];
   assign wb_req_data = wb_req_q[299:44];
   assign wb_req_mask = wb_req_q[43:12];
-  assign wb_req_last = wb_req_q[11];
+  assign wb_req_last = wb_control_q[0];
 
   localparam int WB_IN_W = 2 + LINE_W + MSHR_ID_W + DATA_W + 1 + 1;
 
@@ -354,8 +386,25 @@ module dcc_slice
     rsp_q <= rsp_ready ? rsp_take : rsp_hold;
   end
 
+  logic       rsp_next_valid;
+  logic [4:0] rsp_control_q;
+  logic [4:0] rsp_control_next;
+  logic [4:0] rsp_control_hold;
+  logic [4:0] rsp_control_take;
+
+  assign rsp_next_valid = rsp_skid_valid || (rsp_out_valid && rsp_out_ready);
+  assign rsp_control_next = {rsp_next[268:266], rsp_next[257:256]};
+  assign rsp_control_hold = !rst_q_n ? '0 : (rsp_valid_q || !rsp_next_valid) ? rsp_control_q : rsp_control_next;
+  assign rsp_control_take = (rst_q_n && rst_n && rsp_next_valid) ? rsp_control_next : rsp_control_hold;
+
+  always_ff @(posedge clk) begin
+    rsp_control_q <= rsp_ready ? rsp_control_take : rsp_control_hold;
+  end
+
   assign rsp_valid = rsp_valid_q && rst_n;
-  assign {rsp_last, rsp_write, rsp_port, rsp_id, rsp_resp, rsp_data} = rsp_q;
+  assign {rsp_last, rsp_write, rsp_port, rsp_resp} = rsp_control_q;
+  assign rsp_id = rsp_q[265:258];
+  assign rsp_data = rsp_q[255:0];
 
   // tag array
   logic         tags_ready;

@@ -3,7 +3,6 @@ module dcc_top_far_memory
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              pin_rst_n,
 
   // writeback partition side
   input  logic              wb_awvalid,
@@ -72,6 +71,7 @@ module dcc_top_far_memory
   localparam int W_W = DATA_W + STRB_W + 1;
   localparam int B_W = ID_W + 2;
   localparam int R_W = ID_W + DATA_W + 2 + 1;
+  localparam logic [AX_W-1:0] AX_CONTROL = {{(ID_W + ADDR_W){1'b0}}, 8'hff, 3'b111, 2'b11};
 
   logic aw_valid;
   logic w_valid;
@@ -80,7 +80,7 @@ module dcc_top_far_memory
   logic r_ready;
 
   // requests toward far memory
-  dcc_skid #(.WIDTH(AX_W)) u_aw (
+  dcc_skid #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_aw (
     .clk,
     .rst_n,
     .in_valid (wb_awvalid),
@@ -91,7 +91,7 @@ module dcc_top_far_memory
     .out_data ({fm_awid, fm_awaddr, fm_awlen, fm_awsize, fm_awburst})
   );
 
-  dcc_skid #(.WIDTH(W_W)) u_w (
+  dcc_skid #(.WIDTH(W_W), .CONTROL(W_W'(1))) u_w (
     .clk,
     .rst_n,
     .in_valid (wb_wvalid),
@@ -102,7 +102,7 @@ module dcc_top_far_memory
     .out_data ({fm_wdata, fm_wstrb, fm_wlast})
   );
 
-  dcc_skid #(.WIDTH(AX_W)) u_ar (
+  dcc_skid #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_ar (
     .clk,
     .rst_n,
     .in_valid (wb_arvalid),
@@ -113,9 +113,10 @@ module dcc_top_far_memory
     .out_data ({fm_arid, fm_araddr, fm_arlen, fm_arsize, fm_arburst})
   );
 
-  assign fm_awvalid = aw_valid & pin_rst_n;
-  assign fm_wvalid = w_valid & pin_rst_n;
-  assign fm_arvalid = ar_valid & pin_rst_n;
+  // the reset register clears the handshakes a cycle before the skids do
+  assign fm_awvalid = aw_valid & rst_n;
+  assign fm_wvalid = w_valid & rst_n;
+  assign fm_arvalid = ar_valid & rst_n;
 
   // answers from far memory
   dcc_skid #(.WIDTH(B_W)) u_b (
@@ -140,7 +141,7 @@ module dcc_top_far_memory
     .out_data ({wb_rid, wb_rdata, wb_rresp, wb_rlast})
   );
 
-  assign fm_bready = b_ready & pin_rst_n;
-  assign fm_rready = r_ready & pin_rst_n;
+  assign fm_bready = b_ready & rst_n;
+  assign fm_rready = r_ready & rst_n;
 
 endmodule

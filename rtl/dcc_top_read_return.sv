@@ -3,7 +3,6 @@ module dcc_top_read_return
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              pin_rst_n,
 
   // response buffers of the slices
   input  logic [SLICES-1:0] buffer_complete,
@@ -37,6 +36,7 @@ module dcc_top_read_return
 
   localparam int SOURCES = SLICES + 1;
   localparam int BEAT_W = 1 + ID_W + 2 + DATA_W;
+  localparam logic [BEAT_W-1:0] BEAT_CONTROL = {1'b1, {ID_W{1'b0}}, 2'b11, {DATA_W{1'b0}}};
 
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] masked;
@@ -110,7 +110,7 @@ module dcc_top_read_return
   end
 
   // output register
-  dcc_skid #(.WIDTH(BEAT_W)) u_output (
+  dcc_skid #(.WIDTH(BEAT_W), .CONTROL(BEAT_CONTROL)) u_output (
     .clk,
     .rst_n,
     .in_valid (push),
@@ -121,6 +121,6 @@ module dcc_top_read_return
     .out_data ({rlast, rid, rresp, rdata})
   );
 
-  assign rvalid = out_valid & pin_rst_n;
+  assign rvalid = out_valid & rst_n;
 
 endmodule

@@ -5,7 +5,6 @@ module dcc_top_upstream
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  pin_rst_n,
   input  logic                  init_done,
   input  logic                  scan_en,
 
@@ -191,10 +190,11 @@ module dcc_top_upstream
     .out_data ({w_data, w_strb})
   );
 
-  // upstream readies stay low until every partition is initialized
-  assign arready = ar_in_ready & init_done & pin_rst_n;
-  assign awready = aw_in_ready & init_done & pin_rst_n;
-  assign wready = w_in_ready & init_done & pin_rst_n;
+  // Upstream readies stay low until every partition is initialized. The
+  // reset register clears them a cycle before the input registers do.
+  assign arready = ar_in_ready & init_done & rst_n;
+  assign awready = aw_in_ready & init_done & rst_n;
+  assign wready = w_in_ready & init_done & rst_n;
 
   // read decode and ID check
   dcc_top_decode #(.CONFIG_PORT(CONFIG_PORT)) u_ar_decode (
@@ -390,7 +390,6 @@ module dcc_top_upstream
   dcc_top_read_return u_read_return (
     .clk,
     .rst_n,
-    .pin_rst_n,
     .buffer_complete,
     .buffer_write,
     .buffer_last,
@@ -417,7 +416,6 @@ module dcc_top_upstream
   dcc_top_write_return u_write_return (
     .clk,
     .rst_n,
-    .pin_rst_n,
     .buffer_valid,
     .buffer_write,
     .buffer_id,

@@ -3,7 +3,6 @@ module dcc_top_write_return
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              pin_rst_n,
 
   // response buffers of the slices
   input  logic [SLICES-1:0] buffer_valid,
@@ -96,7 +95,7 @@ module dcc_top_write_return
   end
 
   // output register
-  dcc_skid #(.WIDTH(ANSWER_W)) u_output (
+  dcc_skid #(.WIDTH(ANSWER_W), .CONTROL(ANSWER_W'(2'b11))) u_output (
     .clk,
     .rst_n,
     .in_valid (push),
@@ -107,6 +106,6 @@ module dcc_top_write_return
     .out_data ({bid, bresp})
   );
 
-  assign bvalid = out_valid & pin_rst_n;
+  assign bvalid = out_valid & rst_n;
 
 endmodule

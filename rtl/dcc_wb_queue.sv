@@ -1,7 +1,8 @@
 module dcc_wb_queue #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 2,
-  parameter int COUNT_W = $clog2(DEPTH + 1)
+  parameter int COUNT_W = $clog2(DEPTH + 1),
+  parameter logic [WIDTH-1:0] CONTROL = '0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -58,23 +59,30 @@ module dcc_wb_queue #(
 
     dcc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load_push | load_shift),
+      .enable     (load_push | load_shift | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
 
+    logic [WIDTH-1:0] next;
     logic [WIDTH-1:0] stored;
 
     // An entry with a beat behind it can only shift and any other can only
     // take a push, so the data select follows count and out_ready reaches
     // only the clock gates.
     if (k < DEPTH - 1) begin : g_next
-      always_ff @(posedge entry_clk) begin
-        stored <= (COUNT_W'(k + 1) < count) ? entry[k+1] : push_data;
-      end
+      assign next = (COUNT_W'(k + 1) < count) ? entry[k+1] : push_data;
     end else begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        stored <= push_data;
+      assign next = push_data;
+    end
+
+    // The gate is open in reset, which clears the CONTROL bits. The others
+    // take whatever is offered, since the entry is empty.
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        stored <= next & ~CONTROL;
+      end else begin
+        stored <= next;
       end
     end
 

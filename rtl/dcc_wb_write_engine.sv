@@ -159,8 +159,9 @@ module dcc_wb_write_engine
   assign beat = {read_beat ? sram_rdata1 : sram_rdata0, read_mask, read_beat};
 
   dcc_wb_queue #(
-    .WIDTH(BEAT_W),
-    .DEPTH(DATA_DEPTH)
+    .WIDTH  (BEAT_W),
+    .DEPTH  (DATA_DEPTH),
+    .CONTROL(BEAT_W'(1))
   ) u_data_queue (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -135,6 +135,7 @@ module dcc_writeback
 
   localparam int REQ_W = 3 + LINE_W + MSHR_ID_W + DATA_W + STRB_W + 1;
   localparam int RSP_W = 2 + MSHR_ID_W + DATA_W + 1 + 1;
+  localparam logic [RSP_W-1:0] RSP_CONTROL = {2'b11, {MSHR_ID_W{1'b0}}, {DATA_W{1'b0}}, 2'b11};
   localparam int R_W = ID_W + DATA_W + 2 + 1;
   localparam int A_W = ID_W + LINE_W;
 
@@ -579,7 +580,8 @@ module dcc_writeback
     assign rsp_in_data[s] = {kind, mshr, data, last, err};
 
     dcc_skid #(
-      .WIDTH(RSP_W)
+      .WIDTH  (RSP_W),
+      .CONTROL(RSP_CONTROL)
     ) u_skid (
       .clk      (clk),
       .rst_n    (reset_n),

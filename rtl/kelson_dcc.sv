@@ -171,6 +171,7 @@ module kelson_dcc
   localparam int HOPS = SLICES + 2;
 
   logic                   top_rst_n;
+  logic                   far_rst_n;
   logic [SLICES-1:0]      slice_rst_n;
   logic                   writeback_rst_n;
   logic [SLICES-1:0]      slice_init_done;
@@ -300,6 +301,12 @@ module kelson_dcc
     top_rst_n <= rst_n;
   end
 
+  // The far-memory stage stands at the east edge, about 350 um from the
+  // top's reset register, so it captures rst_n in a register of its own.
+  always_ff @(posedge clk) begin
+    far_rst_n <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     slice_rst_n <= {SLICES{top_rst_n}};
     writeback_rst_n <= top_rst_n;
@@ -320,7 +327,6 @@ module kelson_dcc
   dcc_top_upstream #(.CONFIG_PORT(1'b1)) u_port0 (
     .clk,
     .rst_n              (top_rst_n),
-    .pin_rst_n          (rst_n),
     .init_done          (all_done),
     .scan_en,
     .awvalid            (up0_awvalid),
@@ -389,7 +395,6 @@ module kelson_dcc
   dcc_top_upstream #(.CONFIG_PORT(1'b0)) u_port1 (
     .clk,
     .rst_n              (top_rst_n),
-    .pin_rst_n          (rst_n),
     .init_done          (all_done),
     .scan_en,
     .awvalid            (up1_awvalid),
@@ -556,23 +561,6 @@ module kelson_dcc
     .cfg_in_data   (ring_data[HOPS-1])
   );
 
-  // DRAM-cache link handshakes
-  // the slices see the top's reset two edges late, so the top's own pin
-  // holds the link outputs low from the first cycle of reset; the inputs
-  // go to the slices ungated, since the channel controllers are reset on
-  // the same edge and the slices discard all state two edges later
-  logic [SLICES-1:0] slice_dc_req_valid;
-  logic [SLICES-1:0] slice_dc_rsp_ready;
-
-  assign dc0_req_valid = slice_dc_req_valid[0] & rst_n;
-  assign dc1_req_valid = slice_dc_req_valid[1] & rst_n;
-  assign dc2_req_valid = slice_dc_req_valid[2] & rst_n;
-  assign dc3_req_valid = slice_dc_req_valid[3] & rst_n;
-  assign dc0_rsp_ready = slice_dc_rsp_ready[0] & rst_n;
-  assign dc1_rsp_ready = slice_dc_rsp_ready[1] & rst_n;
-  assign dc2_rsp_ready = slice_dc_rsp_ready[2] & rst_n;
-  assign dc3_rsp_ready = slice_dc_rsp_ready[3] & rst_n;
-
   // partitions
   dcc_slice u_slice0 (
     .clk,
@@ -596,7 +584,7 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[0]),
     .rsp_resp     (slice_rsp_resp[0]),
     .rsp_data     (slice_rsp_data[0]),
-    .dc_req_valid (slice_dc_req_valid[0]),
+    .dc_req_valid (dc0_req_valid),
     .dc_req_ready (dc0_req_ready),
     .dc_req_cmd   (dc0_req_cmd),
     .dc_req_set   (dc0_req_set),
@@ -606,7 +594,7 @@ module kelson_dcc
     .dc_req_mask  (dc0_req_mask),
     .dc_req_last  (dc0_req_last),
     .dc_rsp_valid (dc0_rsp_valid),
-    .dc_rsp_ready (slice_dc_rsp_ready[0]),
+    .dc_rsp_ready (dc0_rsp_ready),
     .dc_rsp_id    (dc0_rsp_id),
     .dc_rsp_data  (dc0_rsp_data),
     .dc_rsp_last  (dc0_rsp_last),
@@ -666,7 +654,7 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[1]),
     .rsp_resp     (slice_rsp_resp[1]),
     .rsp_data     (slice_rsp_data[1]),
-    .dc_req_valid (slice_dc_req_valid[1]),
+    .dc_req_valid (dc1_req_valid),
     .dc_req_ready (dc1_req_ready),
     .dc_req_cmd   (dc1_req_cmd),
     .dc_req_set   (dc1_req_set),
@@ -676,7 +664,7 @@ module kelson_dcc
     .dc_req_mask  (dc1_req_mask),
     .dc_req_last  (dc1_req_last),
     .dc_rsp_valid (dc1_rsp_valid),
-    .dc_rsp_ready (slice_dc_rsp_ready[1]),
+    .dc_rsp_ready (dc1_rsp_ready),
     .dc_rsp_id    (dc1_rsp_id),
     .dc_rsp_data  (dc1_rsp_data),
     .dc_rsp_last  (dc1_rsp_last),
@@ -736,7 +724,7 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[2]),
     .rsp_resp     (slice_rsp_resp[2]),
     .rsp_data     (slice_rsp_data[2]),
-    .dc_req_valid (slice_dc_req_valid[2]),
+    .dc_req_valid (dc2_req_valid),
     .dc_req_ready (dc2_req_ready),
     .dc_req_cmd   (dc2_req_cmd),
     .dc_req_set   (dc2_req_set),
@@ -746,7 +734,7 @@ module kelson_dcc
     .dc_req_mask  (dc2_req_mask),
     .dc_req_last  (dc2_req_last),
     .dc_rsp_valid (dc2_rsp_valid),
-    .dc_rsp_ready (slice_dc_rsp_ready[2]),
+    .dc_rsp_ready (dc2_rsp_ready),
     .dc_rsp_id    (dc2_rsp_id),
     .dc_rsp_data  (dc2_rsp_data),
     .dc_rsp_last  (dc2_rsp_last),
@@ -806,7 +794,7 @@ module kelson_dcc
     .rsp_id       (slice_rsp_id[3]),
     .rsp_resp     (slice_rsp_resp[3]),
     .rsp_data     (slice_rsp_data[3]),
-    .dc_req_valid (slice_dc_req_valid[3]),
+    .dc_req_valid (dc3_req_valid),
     .dc_req_ready (dc3_req_ready),
     .dc_req_cmd   (dc3_req_cmd),
     .dc_req_set   (dc3_req_set),
@@ -816,7 +804,7 @@ module kelson_dcc
     .dc_req_mask  (dc3_req_mask),
     .dc_req_last  (dc3_req_last),
     .dc_rsp_valid (dc3_rsp_valid),
-    .dc_rsp_ready (slice_dc_rsp_ready[3]),
+    .dc_rsp_ready (dc3_rsp_ready),
     .dc_rsp_id    (dc3_rsp_id),
     .dc_rsp_data  (dc3_rsp_data),
     .dc_rsp_last  (dc3_rsp_last),
@@ -976,8 +964,7 @@ module kelson_dcc
   // far-memory register stage
   dcc_top_far_memory u_far_memory (
     .clk,
-    .rst_n      (top_rst_n),
-    .pin_rst_n  (rst_n),
+    .rst_n      (far_rst_n),
     .wb_awvalid (far_awvalid),
     .wb_awready (far_awready),
     .wb_awid    (far_awid),
