@@ -23,6 +23,9 @@ if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
+# The far links run unrepeated over the neighbouring slice: 124 um of M6
+# at 0.176 fF/um and the slice's input pin, 3.4 fF on average.
+set_load 25 [get_ports -filter "direction == output" {slice0_* slice3_*}]
 
 # port budgets
 source /opt/signoff/sdc.tcl

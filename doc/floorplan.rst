@@ -203,6 +203,18 @@ north   M5       one track or more  ``fm_*``, ``cfg_*``, ``clk``, ``rst_n``,
 Each edge interleaves its two links in the order of the slices' own
 east pins (response, utilization, request), so a wire from either
 slice crosses its channel at about the height where it left the slice.
+On the north edge the far-memory payload comes first, from west to east,
+and the five far-memory valid and ready outputs stand next to ``rst_n``,
+which forces them low.
+
+Two placement regions keep port registers under their pins. The head
+entry of the write data queue, with the queue's three clock gates and
+its count, is placed in a band 12 um deep under the ``fm_wdata``,
+``fm_wstrb`` and ``fm_wready`` pins, and the ``init_done`` register in
+8 x 6 um under its pin. Both are inclusive, so other cells may share
+them. The entries behind the head and the read skid buffer are not
+fenced: a deeper region for them overflowed the north band (Writeback
+partition timing, Port registers).
 
 
 Top floorplan

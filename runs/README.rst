@@ -40,6 +40,10 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
                                       route
 `writeback_timing`_     dcc_writeback detailed     -104.8    -4,155     +7.4                       0             make ci, abf7a2f
                                       route
+`writeback_timing`_     dcc_writeback global route -74.4     -17,150    +1.0      5,717 (17.3%)                    write queue and read
+                                                                                                                   skid buffer fenced
+`writeback_timing`_     dcc_writeback detailed     -49.3     -3,977     +11.1     1,386 (7.3%)     0     17,921  queue head fenced,
+                                      route                                                                        25 fF far-link loads
 `top_timing`_           kelson_dcc    clock tree   -422.7    -106,845   +2.0                                     make ci, abf7a2f
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 

@@ -103,8 +103,132 @@ barely moved the cell count, so the partition is still close to its
 routing limit.
 
 
+
+Port registers
+--------------
+
+The netlist with all changes above, rerun at 5c10f42, routed at -104.8 ps
+with the same paths. Of its 453 failing endpoints 106 are ``fm_wdata``
+bits. The head of the write data queue was spread from y = 136 to 260 um
+under pins at the top of the partition, and its 289 flops sit behind one
+clock gate whose branch arrived 96 ps after the register that the port
+budgets are measured from::
+
+    376.3  u_engine.u_data_queue.g_entry[0].stored[180]$_DFF_P_/CLK
+    279.8  u_arbiter.head_data[144]$_DFF_P_/CLK (reference)
+    fm_wdata[147] (output)                536.9  641.7 -104.8 (VIOLATED)
+
+The other port failures had causes of their own. The ``init_done``
+register stood in the tracker, 80 um below its pin (-64.9 ps). The
+far-memory valid and ready outputs stood up to 69 um from ``rst_n``,
+which gates them, although the budgets assume them beside it (-24.8 ps
+from ``rst_n`` to ``fm_bready``). The read skid buffer stood about
+155 um below its ``fm_rdata`` pins (-29.5 ps), and ``fm_wready`` reached
+the queue's clock gates at -42.6 ps.
+
+Three changes went into the floorplan script of the partition:
+
+- A placement region for the head entry of the write data queue, its
+  three clock gates and its count, 12 um deep under the ``fm_wdata``,
+  ``fm_wstrb`` and ``fm_wready`` pins. The entries behind the head stay
+  free, since they only take data from the SRAMs.
+- A region of 8 x 6 um for the ``init_done`` register under its pin.
+- The five far-memory valid and ready outputs moved next to ``rst_n``.
+
+The constraints also load the outputs toward ``u_slice0`` and
+``u_slice3`` with 25 fF in place of 10 fF. Each of these nets runs
+unrepeated from the partition's pin over the neighbouring slice to the
+far slice: 10.8 + 102.0 + 10.8 = 123.6 um of M6 at 0.176 fF/um is
+21.8 fF, and the slice's view gives its ``wb_rsp_*`` inputs 3.4 fF on
+average. Synthesis reads the same constraints, and the netlist came out
+at 55,365 cells in place of 54,978.
+
+A first try also put the whole write data queue (873 cells) and the
+read skid buffer (537 cells) into regions 20 and 16 um deep. The north
+band then held the port buffers of 800 pins and both structures, and
+the global route overflowed 5,717 times, with the tightest place at the
+lower edge of the skid buffer's region. Clock and data wires were
+detoured, and all port groups but ``fm_wdata`` and ``init_done`` lost
+slack, so only the queue head kept its region.
+
+=================================== ========= ========= ========= ================ =========
+Run                                 WNS (ps)  TNS (ps)  Hold (ps) Overflow         Stage
+=================================== ========= ========= ========= ================ =========
+before                              -104.8    -4,155    +7.4      1,204 (8.3%)     detailed
+                                                                                   route
+whole queue and skid buffer fenced  -74.4     -17,150   +1.0      5,717 (17.3%)    global
+                                                                                   route
+queue head fenced, final            -49.3     -3,977    +11.1     1,386 (7.3%)     detailed
+                                                                                   route
+=================================== ========= ========= ========= ================ =========
+
+============================================= ======== ======== ========
+Worst slack by port group (ps)                before   fenced   final
+                                                       whole
+============================================= ======== ======== ========
+``fm_wdata``                                  -104.8   -74.4    -19.2
+``init_done``                                 -64.9    -20.3    +24.7
+far-memory valid and ready outputs            -52.4    -47.6    -7.9
+``slice0_rsp_valid`` (from ``rst_n``)         -37.4    -52.9    -48.4
+``slice3_rsp_valid`` (from ``rst_n``)         -62.7    -57.3    -35.6
+``slice0_rsp_data``                           -55.4    -57.8    -44.9
+``slice3_rsp_data``                           -19.1    -52.7    -28.5
+``fm_rdata`` into the read skid buffer        -29.5    -33.0    -45.5
+``fm_wready`` to the queue's clock gates      -42.6    -39.6    -49.3
+============================================= ======== ======== ========
+
+The final route has no router violation, and the floorplan check and the
+flow's audit pass. 363 endpoints still fail, 36 of them ``fm_wdata``
+bits at -19.2 ps at worst. Four causes are left, and the layout of this
+partition alone removes none of them:
+
+``fm_wready`` to the clock gates of the write data queue (-49.3 ps).
+  The gates are clocked about 155 ps before the reference register so
+  that the flops behind them are clocked near it, which leaves the gate
+  enable 73 ps after the 440 ps input budget, against 86 ps of setup for
+  the gate::
+
+      129.5 ^ u_engine.u_data_queue.g_entry[1].u_gate.u_icg/CLK
+      -85.7  851.8   library setup time
+      901.2   data arrival time (input buffer, NAND2, XOR2, AO32)
+
+  In ``dcc_wb_queue`` the gate of each entry can open on
+  ``push | (out_valid & (k + 1 < count))``, from registers and the push
+  alone, and ``pop`` can then select between holding and shifting in the
+  data path. The ready input then meets a data select behind a buffer
+  tree, the case that the budgets allow 330 ps for, and no clock gate.
+
+``rst_n`` to the far links' valid outputs (-48.4 ps on ``slice0_rsp_valid``).
+  The link pins follow the slices' own east pins (responses,
+  utilization, requests), so ``slice0_rsp_valid`` stands at y = 124 um on
+  the west edge, about 210 um of wire from ``rst_n``. The feed-through
+  has 210 ps by budget, and 156 ps at the slow corner because the input
+  and output delays count from the late and the early clock of the same
+  reference register. The valid and ready pins of each link belong at
+  the north end of their edge, in the slice and in this partition
+  together, with ``rst_n`` in the middle of the north edge, about 46 um
+  from either corner.
+
+``fm_rdata`` into the read skid buffer (-45.5 ps).
+  The skid buffer's 537 registers stand at y = 89 to 115 um, about
+  150 um below their pins, because they also feed the response path to
+  the slices. A region under the pins moved them, but its overflow cost
+  more than it gained. The data inputs reach the registers' input
+  multiplexers through two buffers and 150 um of wire.
+
+Port registers behind clock gates (``slice0_rsp_data``, ``fm_wdata``).
+  Gated branches come out later than the rest of the tree, and more so
+  after global routing: the queue head was 51 ps late at the clock tree
+  stage and 83 ps late at global route in the first try.
+  ``slice0_rsp_data[63]`` starts from a register clocked at 363.7 ps,
+  with the reference at 285.3 ps and 63 ps of clock slew. The clock tree
+  builder takes no latency target for chosen registers.
+
 Not checked
 -----------
 
 Slack was not taken from detailed-route parasitics. The testbench was
-not run in the simulator, and equivalence was not run.
+not run in the simulator, and equivalence was not run. Sign-off's clock
+check, which holds port registers within 30 ps of the mean, was not run
+on the final route, and the register that launches ``slice0_rsp_data[63]``
+is 78 ps late against the reference.

@@ -65,17 +65,20 @@ input_ns = [0.0, 0.47]
 name = "slice0_req_ready"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "slice0_rsp_valid"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "slice0_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.568]
+load_ff = 25
 
 [[timing.port]]
 name = "slice3_req_valid"
@@ -91,17 +94,20 @@ input_ns = [0.0, 0.47]
 name = "slice3_req_ready"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "slice3_rsp_valid"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "slice3_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.568]
+load_ff = 25
 
 [[timing.port]]
 name = "slice1_req_valid"
