@@ -13,7 +13,7 @@ include $(wildcard tb/*.mk)
 include $(wildcard model/*.mk)
 
 # checks on every landing
-CI_STEPS ?= $(addprefix signoff-ci-,$(LEVELS)) flow-ci $(addprefix early-,$(LEVELS))
+CI_STEPS ?= $(addprefix signoff-ci-,$(LEVELS)) flow-ci equiv-ci $(addprefix early-,$(LEVELS))
 
 .PHONY: ci flow-ci $(addprefix signoff-ci-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

@@ -1,11 +1,28 @@
-Kelson-DCC netlist checks
-=========================
+Kelson-DCC checks
+=================
 
-Two checks run on the netlists of every level beside the sign-off: a
-formal equivalence check of each netlist against the RTL, and a
-four-state simulation of each synthesized netlist through reset. The
-commands and the options of the tools are in ``tools/``
-(``equiv.mk``, ``equiv/prove.sh`` and ``xcheck.mk``).
+Beside the sign-off, the project checks the netlists and layouts of
+every level on its own: each netlist is proved equivalent to the RTL,
+each synthesized netlist is simulated in four states through reset,
+the top is timed flat with its partitions, and the targets of the
+implementation plan that the sign-off does not measure are held to
+their limits. The commands and options of the tools are in ``tools/``
+(``equiv.mk``, ``equiv/prove.sh`` and ``xcheck.mk``). The make rules of
+the layout checks are in ``flow/checks.mk``.
+
+============================== ==========================================
+Target                         Check
+============================== ==========================================
+``make equiv``                 equivalence of each level's last netlist
+``make equiv-ci``              the same, on the databases that CI reaches
+``make xcheck-LEVEL``          four-state reset simulation
+``make flat-timing``           flat timing, both corners and both modes
+``make check-targets``         the plan's targets at every level
+``make check-targets-LEVEL``   the plan's targets at one level
+============================== ==========================================
+
+The two layout checks exit non-zero with a ``FAIL`` line when a target
+is missed, and also when an input, a report or a figure is missing.
 
 
 Equivalence with the RTL
@@ -117,6 +134,40 @@ stopped. Such a run ends at its budget with status 2, which fails the
 target as well, but it gives no trace, which is why the demonstration
 changes a gate at a port.
 
+In CI
+~~~~~
+
+CI runs ``make equiv-ci`` right after the flow (``flow-ci``). It proves
+the netlist of the last database that the CI flow reaches at each
+level, the one of ``CI_STAGE_LEVEL`` (``flow/flow.mk``): the detailed
+route (``5_2_route``) of the partitions and the clock tree (``4_cts``)
+of the top. The target gives ``EQUIV_DB_LEVEL`` on make's command line,
+so the top's database follows its CI stage when that moves.
+
+The first run, from the netlists of commit 5c10f42 with the flow rerun
+in a build folder of its own, took 161 s for the three levels on four
+threads, on a machine shared with other runs. Both partitions differed
+from their RTL, and the difference was real. After the clock tree,
+``flow/common/post_cts.tcl`` joined each SRAM's clock pin to the leaf
+net of the nearest flop, and where that flop stood behind a clock gate,
+the SRAM was clocked through the gate. In the slice the tag SRAMs
+``u_tags.g_bank[0].g_way[1]`` and ``g_bank[1].g_way[0]`` hung on the
+trees of ``u_lookup.g_queue[11].u_payload_gate`` and
+``u_mshr.g_entry[10].u_target_gate``, and in the writeback partition
+three of the six SRAMs hung on gated trees. The hook now takes the
+SRAMs' clock only from flops whose clock comes from ``clk`` through
+buffers alone.
+
+================= ============= ===================== ===================
+Level             Database      Before the hook's fix After (main build)
+================= ============= ===================== ===================
+``dcc_slice``     ``5_2_route`` differs, 87 s         equivalent
+``dcc_writeback`` ``5_2_route`` differs, 62 s         equivalent
+``kelson_dcc``    ``4_cts``     equivalent, 11 s      equivalent
+================= ============= ===================== ===================
+
+The run after the fix took about 40 s for the three levels together.
+
 
 Four-state reset check
 ----------------------
@@ -208,3 +259,165 @@ Level             Register held            Outputs added to the failures       U
 ``kelson_dcc``    ``all_done``             ``upN_awready``, ``upN_arready``,   3,508 (from 520)
                                            ``upN_wready``
 ================= ======================== =================================== ================
+
+
+Flat timing
+-----------
+
+The partitions are closed against port budgets, and the top is timed
+with their Liberty views, so neither sees a path that crosses a
+partition's edge as it is. The flat timing check reads the top's
+netlist with the netlists of both partitions, linked hierarchically, so
+that each of the five instances is its partition's own netlist. It
+reads the kit's Liberty of one corner (SS for slow, FF for fast, RVT
+and LVT) with the SRAMs' typical views, the top's constraints of one
+mode, and the parasitics of every level: each partition's file once
+for each of its instances (``read_spef -path``), and the top's own.
+Each corner and mode runs in a session of its own.
+
+======================== ==================================================
+Input                    Source
+======================== ==================================================
+netlists                 each level's last database, written without taps
+                         and fill
+partitions' parasitics   extracted from the routed database
+                         (``5_2_route``) with the platform's extraction
+                         rules
+top's parasitics         extracted from the routed database, or, with
+                         ``FLAT_ESTIMATE=1``, estimated from a global route
+                         of the CI stage's database that may overflow
+constraints              ``constraints/kelson_dcc.MODE.sdc``
+======================== ==================================================
+
+``make flat-parasitics-LEVEL`` writes a level's netlist and SPEF to
+``build/LEVEL/flat/`` (``scripts/flat_parasitics.tcl``), and again
+whenever the database is newer. ``make flat-timing`` runs
+``scripts/flat_timing.tcl`` for func and shift at the slow and the fast
+corner, and writes ``build/flat/MODE_CORNER.log``, a table of the
+figures (``.tsv``) and the worst path into each partition
+(``_paths.txt``). With an estimate, every figure line says
+``estimate``.
+
+The constraints are read with the tree built, so the port delays count
+from the register nearest to the mean clock arrival, which in the flat
+design is taken over the partitions' registers too. Because the top's
+constraints name no SRAM, the script adds the 10% derate of the SRAMs'
+typical views.
+
+Figures and limits
+~~~~~~~~~~~~~~~~~~
+
+Every figure is taken for setup and for hold. No slack may be negative
+unless ``signoff/pending`` lists its item with a key without a colon,
+which the sign-off leaves to the project. A key may hold ``*``.
+
+=================================================== ==================================
+Item                                                Figure
+=================================================== ==================================
+``flat_timing/KIND/INSTANCE/MODE/CORNER``           WNS and TNS of the ends inside the
+                                                    instance (``u_slice0`` to
+                                                    ``u_slice3``, ``u_writeback``)
+``flat_timing/KIND/INSTANCE/GROUP.DIR/MODE/CORNER`` worst slack through a group of the
+                                                    instance's ports
+=================================================== ==================================
+
+A port group holds the ports of one interface in one direction (``in``
+or ``out``), such as ``wb_req.out`` or ``slice3_req.in``, and each
+valid and ready port is a group of its own (``wb_req_valid.out``), since
+the budgets give them their own shares. A group with no constrained
+path through it is reported as a note. These are ``scan_en``, which is
+held by case analysis in both modes, and ``node_id``, which the top
+ties to a constant.
+
+The check also fails when any driver of a loaded net has no
+parasitics, when a partition instance is linked as a leaf cell, or when
+an instance has no timed end. Drivers without a load, such as the
+unused carry outputs of the adders, have no wire and are counted apart.
+
+The check leaves out crosstalk and the SRAMs' own change with corner
+(their views are typical, derated by 10%). Until the top routes, its
+wires are estimates.
+
+It was seen to fail on two bad inputs. With ``FLAT_ESTIMATE`` unset
+and no routed database of the top, the target stops with
+``FAIL  parasitics: kelson_dcc has no database .../5_2_route.odb``. A
+copy of the writeback partition's SPEF cut after its first 20,000 of
+77,105 nets gave ``FAIL  parasitics: 53974 drivers of loaded nets
+without parasitics``. A copy of ``signoff/pending`` with the row
+``flat_timing/setup/*/func/slow`` turned every setup row of that run
+into a note and left the two hold misses as failures. The figures of
+the first run are in the run record *Flat timing of the routed partitions*.
+
+
+Targets of the plan
+-------------------
+
+The sign-off does not measure the following targets of the
+implementation plan. ``make check-targets-LEVEL`` runs
+``scripts/check_floorplan.tcl`` on the floorplan and the placement
+(as ``make check-LEVEL`` does) and ``scripts/check_targets.tcl`` on the
+level's final database, ``TARGETS_STAGE_LEVEL`` (``route`` by default).
+
+========================== ============================================ ============= ==================
+Target                     Limit                                        Database      Script
+========================== ============================================ ============= ==================
+starting utilization       within a point of 62% (slice) or 63%         floorplan     check_floorplan
+                           (writeback), cells with scan flops over the
+                           core left by the SRAMs and their halos
+scan chains                16 (slice), 12 (writeback), 8 (top), of      placement     check_floorplan
+                           lengths within one flop, holding every scan
+                           flop
+channels                   at most 12 um between neighbouring           top placement check_floorplan
+                           partitions
+SLVT share                 at most 25% of the standard cells (taps,     final         check_targets
+                           fill and decap left out)
+partition signal layers    M1 to M6                                     final         check_targets
+kept M6 tracks             no signal shape across the centre line of    final         check_targets
+                           a kept track that no strap covers
+top signal layers          M1 to M7                                     final         check_targets
+top supply                 VDD and VSS straps on M8 and on M9           final         check_targets
+========================== ============================================ ============= ==================
+
+A kept track under a partition's strap is closed in the abstract, so a
+short jog on it past the end of the strap, as the router puts at the
+slice's east pins, is no fault. Without detailed routes the layer rules
+can't run and fail.
+
+Results
+~~~~~~~
+
+From the netlists of commit 5c10f42, with the flow rerun from synthesis
+in a build folder of its own. The top has no routed database, so its
+final database is missing and its check fails; with
+``TARGETS_STAGE_kelson_dcc=cts`` the other figures of the top are
+measured and only the layer rule fails.
+
+================= =========== ================= ============ ============== ============
+Level             Utilization Chains            SLVT         Signal layers  Kept M6
+                                                                            tracks
+================= =========== ================= ============ ============== ============
+``dcc_slice``     62.6%       16 of 1,010 to    0 of 74,731  M1 to M6       1,122 free
+                              1,011
+``dcc_writeback`` 63.8%       12 of 1,397 to    0 of 74,554  M1 to M6       1,122 free
+                              1,398
+``kelson_dcc``                8 of 1,880 to     0 of 64,729  not routed
+                              1,881             (clock tree)
+================= =========== ================= ============ ============== ============
+
+The channels at the top are 10.8, 10.8, 10.824 and 10.8 um, and M8 and
+M9 carry both supplies (28 and 46 straps).
+
+A copy of the routed slice with a third of its cells swapped for their
+SLVT twins, one wire on M7 and one M6 wire on the kept track at
+y = 131.344 um gave three failures:
+``vt: 24910 of 74731 cells SLVT (33.3%)``, ``1 nets have 1 shapes above
+M6`` and ``1 nets have 1 M6 shapes on tracks kept for the top``.
+
+
+Clock slew
+----------
+
+No constraint file limits the slew of the clock paths
+(``set_max_transition -clock_path``), so the project has no clock slew
+check of its own. The slew at the clock pins is judged by the sign-off
+alone, and the tree builder aims at 60 ps at the leaves.

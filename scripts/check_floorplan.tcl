@@ -389,6 +389,7 @@ if {$partition} {
   # partition row: order, orientation, channels and the mirrored slices' M5 pins on track
   set previous ""
   set order_ok 1
+  set channels {}
   foreach {name orientation} {u_slice0 R0 u_slice1 R0 u_writeback R0 u_slice2 MY u_slice3 MY} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -416,6 +417,7 @@ if {$partition} {
     }
     if {$previous ne ""} {
       set channel [expr {$lx - $previous}]
+      lappend channels [format %.3f $channel]
       if {$channel < 0 || $channel > 12.0} {
         fail [format "partitions: channel west of %s is %.2f um" $name $channel]
         set order_ok 0
@@ -424,7 +426,7 @@ if {$partition} {
     set previous $ux
   }
   if {$order_ok} {
-    pass "partitions: row order, orientations, channels and pin tracks"
+    pass "partitions: row order, orientations and pin tracks, channels [join $channels {, }] um, at most 12 um"
   }
 }
 

@@ -1,9 +1,46 @@
 # each SRAM clock pin joins the leaf net of the nearest flop
 set block [ord::get_db_block]
 set flops {}
+# whether a clock net comes from the clock port through buffers alone
+proc on_free_clock {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+          return 0
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
+}
+set free_nets [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    if {![dict exists $free_nets [$clock_net getName]]} {
+      dict set free_nets [$clock_net getName] [on_free_clock $clock_net]
+    }
+    if {[dict get $free_nets [$clock_net getName]]} {
+      lappend flops $inst
+    }
   }
 }
 if {![info exists ::sram_clock_pins]} {

@@ -1,0 +1,97 @@
+Flat timing of the routed partitions
+====================================
+
+The first flat run of the top with its five partition instances. The
+netlists are those of commit 5c10f42, with the flow rerun from
+synthesis in a build folder of its own: both partitions routed in
+detail, their views written from the global route, and the top taken
+to its clock tree. The partitions' parasitics were extracted from
+``5_2_route`` with the platform's rules. The top has no routed
+database, so its parasitics were estimated from a global route of
+``4_cts`` that was let overflow (the router warned that 18% of the die
+asks for more than detailed routing can fill), and every figure below
+is an estimate::
+
+    make flat-timing FLAT_ESTIMATE=1 PNR_THREADS=4
+
+The four sessions took 60 to 80 s in all, 1.9 GB each. The check failed, as
+it must while no row of ``signoff/pending`` lists these items: 94
+failures in func at the slow corner, 11 at the fast one, and 2 and 9 in
+shift. All figures are in ps.
+
+Ends inside each partition
+--------------------------
+
+=============== ============================ ================== ================
+Instance        Setup, func, slow            Hold, func, slow   Hold, func, fast
+                WNS (TNS, failing ends)      WNS                WNS (TNS)
+=============== ============================ ================== ================
+``u_slice0``    -416.6 (-111,324, 862)       16.9               3.5
+``u_slice1``    -421.4 (-110,404, 834)       16.9               3.5
+``u_slice2``    -211.9 (-8,557, 140)         16.9               -23.4 (-2,035)
+``u_slice3``    -357.4 (-74,610, 847)        16.9               0.1
+``u_writeback`` -514.1 (-237,309, 2,182)     28.7               11.7
+=============== ============================ ================== ================
+
+Setup at the fast corner is met in every instance (20.5 ps at
+``u_writeback``, 78.5 ps or more in the slices), and in shift every
+instance keeps more than 2 ns of setup slack. Hold in shift equals hold
+in func at both corners: no worst hold end depends on ``scan_en``, and
+the scan inputs keep their hold check with ``scan_en`` held low.
+
+The worst setup end of each slice is its request input register, from
+the top's crossbar arbiter (``g_request[N].u_arbiter``). The top's part
+of that path is a string of ``BUFx2`` repeaters at 170 to 250 ps of
+slew, the state of the top's repair at the clock tree, whose own slack
+is already listed at -422.7 ps. The writeback partition's worst end is
+``u_r.out_data`` from the top's far-memory read stage. Neither says much
+about the partitions until the top is repaired and routed.
+
+Partition ports
+---------------
+
+Worst slack through any port group of each instance, and its group.
+
+=============== =========================== =========================== ==========================
+Instance        Setup, func, slow           Hold, func, fast            Hold, func, slow
+=============== =========================== =========================== ==========================
+``u_slice0``    -416.6 ``req.in``           3.5 ``dc_req_ready.in``     57.1
+``u_slice1``    -421.4 ``req.in``           -40.0 ``rsp.out``           -23.1 ``rsp.out``
+``u_slice2``    -308.2 ``req_ready.out``    -23.4 ``wb_rsp.in``         21.9
+``u_slice3``    -476.0 ``req_ready.out``    0.1 ``dc_rsp.in``           70.8
+``u_writeback`` -514.1 ``fm.in``            -81.0 ``cfg_out.out``       -80.8 ``cfg_out.out``
+=============== =========================== =========================== ==========================
+
+The ready outputs of the slices' crossbar ports fail by the same amount
+as their ``rst_n`` inputs, since the valid and ready outputs are forced
+low from ``rst_n`` within the cycle.
+
+Hold across partition edges
+---------------------------
+
+The three hold misses come from clock arrival, not from short logic.
+At the fast corner the writeback partition's link register that drives
+``u_slice2`` is clocked at 231.9 ps and the slice's skid register at
+381.7 ps, 150 ps apart, where the port budgets allow 30 ps between the
+registers of two levels::
+
+    231.9 ^ u_writeback/g_link_out[2].u_skid.out_data[198]$_DFFE_PP_/CLK
+    381.7 ^ u_slice2/u_wb_response.skid_data[198]$_DFFE_PP_/CLK
+    -23.4   slack (VIOLATED)
+
+The top's own registers stand as far behind. Its ring register
+``u_ring.return_data[14]`` is clocked at 388.1 ps against 236.5 ps for
+the writeback partition's ``u_node.cfg_out_data[14]`` (-81.0 ps), and
+its response buffer of port 1 behind ``u_slice1`` at 407.2 ps against
+277.1 ps (-40.0 ps). The top's tree is balanced to the insertion delays
+of the partitions' views, so these arrivals were not seen before. The
+top's tree and its hold repair are the place to mend them, once the top
+routes. No row has been added to ``signoff/pending`` for them.
+
+Not checked
+-----------
+
+The top's wires are estimated, and the global route that they come
+from overflows. Both partitions clock some SRAMs through clock gates
+(Kelson-DCC checks, Equivalence with the RTL, In CI), which this run
+times as built. Crosstalk is not modelled.
