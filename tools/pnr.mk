@@ -3,8 +3,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 PNR_THREADS ?= 8
 
-# the platform sets its own list, so the flow gets it on the command line
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform sets its own list, so the flow gets it on the command line.
+# The scan flops are swapped in as SDFHx1, and the repair may size them up.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
@@ -12,3 +13,8 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # one script in a session of the router, for checks and views
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+
+# The tree builder spends skew on data paths unless it is bounded. The
+# partitions' port budgets count from the registers' mean clock arrival,
+# so their trees are held to 30 ps of skew.
+export PNR_CTS_SKEW = -max_skew 30
