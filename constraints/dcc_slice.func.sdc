@@ -23,6 +23,10 @@ if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
+# The writeback link of u_slice0 and u_slice3 runs unrepeated over the
+# neighbouring slice: 124 um of M6 at 0.176 fF/um and the writeback
+# partition's input pin. One constraint set serves all four slices.
+set_load 25 [get_ports -filter "direction == output" {wb_*}]
 
 # port budgets
 source /opt/signoff/sdc.tcl

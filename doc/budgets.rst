@@ -96,6 +96,15 @@ scan       die's north pins to a partition's north pins, on top of the   100 um 
 Far links are unrepeated over the neighbouring slice, because the top
 can place no cell inside a partition.
 
+The north strip is now 120 um tall (R19 of the design review), so the
+runs from the die's north pins to the partitions' north pins are 40 um
+longer. The scan case becomes about 140 um, with ``W`` of about 130 ps
+against the 100 ps above. The partitions' scan budgets were not
+changed for it, and flat timing in shift mode tells whether they hold.
+The crossbar case is unchanged where the crossbar and response
+registers stand in the lower part of the strip, above their slice, and
+becomes about 160 um and 137 ps where they stand at mid-strip.
+
 
 Paths inside a level
 --------------------
@@ -222,12 +231,14 @@ Ports                                             Functional Shift
 ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` 292        2250
 ================================================= ========== =====
 
-The top's own valid and ready outputs are forced low by its ``rst_n``
-port within the cycle as well. Between the 292 ps of ``rst_n`` and the
-460 ps of ``fm_*`` this path keeps 56 ps for an input port buffer, a
-gate and an output port buffer, which is less than those cells take.
-Toward the upstream ports it keeps 141 ps, which holds only if
-``rst_n`` sits beside the upstream ready pins.
+The top's own valid and ready outputs were first forced low by its
+``rst_n`` port within the cycle. Between the 292 ps of ``rst_n`` and the
+460 ps of ``fm_*`` that path kept 56 ps, and toward the DRAM-cache
+outputs 224 ps for about 600 um. The top's outputs now follow the reset
+registers of the logic behind them (R18 of the design review): the
+upstream outputs the top's reset register, with 433 ps from it, and the
+far-memory outputs a reset register of their own beside the east edge,
+which has 516 ps from the ``rst_n`` pin.
 
 
 Floorplan conditions

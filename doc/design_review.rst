@@ -154,6 +154,18 @@ review found.
        and a beat that still completes in cycle 1 is lost at both ends.
      - ``test=reset`` (each group low from its cycle, no handshake
        while ``rst_n`` is low); placed timing of the top
+   * - R19
+     - The top's global route counted 2,959 nets across the middle of the
+       80 um north strip, against about 1,940 planned, and overflowed by
+       245,517 tracks over 17% of the die. In review, keeping only 2 um
+       above the 108 um of tracks left nothing for the top's cells and
+       the access to the slice pins.
+     - serious
+     - The strip is sized by the plan's rule from the measured cut, with
+       its allowance for cells and pin access: 120 um, and the die
+       570.1 x 390.0 um (1.46:1).
+     - global route of the top, count at the strip's cut
+       (``runs/top_routing.rst``)
    * - S1
      - Two requests to different lines of one DRAM-cache set both miss
        the tag cache and fetch its tag word. The second fetch, read

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is 570.1 x 350.0 um. The top's logic lies in a strip 80 um tall
+The die is 570.1 x 390.0 um (1.46:1). The top's logic lies in a strip 120 um tall
 along the north edge, under the two upstream ports. Below it the five
 partitions stand side by side, ``u_slice0``, ``u_slice1``,
 ``u_writeback``, ``u_slice2`` and ``u_slice3`` from west to east, each
@@ -65,8 +65,8 @@ Die and strips
 ============= ====================================== ===================
 Region        Place                                  Size (um)
 ============= ====================================== ===================
-die                                                  570.132 x 350.0
-north strip   full width, y from 270.0 to 350.0      80.0 tall
+die                                                  570.132 x 390.0
+north strip   full width, y from 270.0 to 390.0      120.0 tall
 slice row     y from 8.64 to 270.0                   261.36 tall
 west margin   west of ``u_slice0``                   5.376
 channels      between neighbouring partitions        10.8 (10.824 east
@@ -98,12 +98,15 @@ design review). ``flow/kelson_dcc/macros.tcl`` computes these places
 from the partitions' sizes, and the check rejects any other.
 
 The north strip is sized by the wires that cross it from east to west:
-the request and response buses of both ports and the far-memory bus,
-about 1,940 wires. M4 and M6 give 36.5 tracks per um of strip height,
-so 75% of the tracks carry them in 71 um, and the top's own cells and
-the vertical runs to the slices' north pins bring this to 80 um. The
-global route of the top counts the nets across a cut in the middle of
-the strip (``runs/top_placement.rst``).
+the request and response buses of both ports and the far-memory bus.
+M4 and M6 give 36.5 tracks per um of strip height, of which 75% carry
+long wires, and the top's own cells and the vertical runs to the
+slices' north pins add a ninth. The plan's estimate of about 1,940
+wires gave 80 um. The global route of the top counted 2,959 nets across
+a cut in the middle of the strip, which by the same rule need 108 um of
+tracks and 120 um in all (R19 of the design review,
+``runs/top_routing.rst``). The top's cells are placed at a density of
+0.30 to spread the crossbar and response logic over the strip.
 
 
 Slice floorplan

@@ -45,7 +45,8 @@ FORCE:
 define level_rules
 $(1)_WORK = $(abspath $(BUILD))/$(1)
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
-$(1)_CONFIGS = $(FLOW_DIR)/$(1)/config.mk $(if $(filter $(1),$(PARTITIONS)),$(FLOW_DIR)/common/partition.mk)
+$(1)_CONFIGS = $(FLOW_DIR)/$(1)/config.mk $(if $(filter $(1),$(PARTITIONS)),$(FLOW_DIR)/common/partition.mk) \
+	$(abspath tools/pnr.mk)
 $(1)_VIEWS = $$($(1)_WORK)/views
 $(1)_FLOW = $$(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
 	FLOW_DIR=$(FLOW_DIR) NETLIST=$$($(1)_RESULTS)/1_2_yosys.v FLOW_SDC=$$($(1)_WORK)/flow.sdc \

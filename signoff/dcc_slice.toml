@@ -96,17 +96,20 @@ input_ns = [0.0, 0.47]
 name = "wb_req_valid"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "wb_rsp_ready"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "wb_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.568]
+load_ff = 25
 
 [[timing.port]]
 name = "cfg_in_valid"

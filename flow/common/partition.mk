@@ -16,7 +16,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 $(PNR_CTS_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -150,9 +150,21 @@ proc place_edge_pins {names edge layers low high {spacing 0.096}} {
   if {[llength $slots] < $count} {
     utl::error FLW 910 "$count pins on the $edge edge, $low to $high um, but only [llength $slots] places"
   }
-  set step [expr {double([llength $slots]) / $count}]
+  # Each pin takes the free place nearest to its share of the edge's
+  # length, in order, so that the two ends of a link between partitions
+  # stand at the same height whatever blocks tracks on either side.
+  set places [llength $slots]
+  set pitch [expr {double($high - $low) / $count}]
+  set next 0
   for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $slots [expr {int(($i + 0.5) * $step)}]] track layer
+    set target [expr {$low + ($i + 0.5) * $pitch}]
+    set last_choice [expr {$places - ($count - $i)}]
+    set choice $next
+    while {$choice < $last_choice && abs([lindex $slots [expr {$choice + 1}] 0] - $target) <= abs([lindex $slots $choice 0] - $target)} {
+      incr choice
+    }
+    set next [expr {$choice + 1}]
+    lassign [lindex $slots $choice] track layer
     set width [expr {$layer eq "M6" ? 0.032 : 0.024}]
     switch $edge {
       north { set location [list $track [expr {$die_uy - 0.2}]]; set size [list $width 0.4] }

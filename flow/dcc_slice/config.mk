@@ -23,3 +23,7 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/common/partition.mk
+
+# clock tree: the writeback link's outputs drive the wire over a slice
+export STRONG_OUTPUTS = wb_*
+export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_R

@@ -24,7 +24,16 @@ set south [group_ports {dc_req_* dc_rsp_*}]
 place_edge_pins $south south M5 [expr {$die_lx + 1.0}] [expr {$die_ux - 1.0}]
 
 # east: writeback link on M4 and M6, M4 clear of the macros
-set east [group_ports {wb_rsp_* wb_fm_util* wb_req_*}]
+# The handshakes go last, at the north end, nearest the rst_n pin that
+# forces them low.
+set handshakes {wb_rsp_valid wb_rsp_ready wb_req_valid wb_req_ready}
+set east {}
+foreach name [group_ports {wb_rsp_* wb_fm_util* wb_req_*}] {
+  if {$name ni $handshakes} {
+    lappend east $name
+  }
+}
+lappend east {*}$handshakes
 place_edge_pins $east east {M4 M6} [expr {$die_ly + 1.0}] [expr {$die_uy - 1.0}]
 
 reserve_top_tracks

@@ -6,7 +6,14 @@ lassign [die_box] die_lx die_ly die_ux die_uy
 # Each side interleaves its two slice links in the order of the slices'
 # own pins, so that every wire crosses the channel at about its height.
 proc link_ports {slice} {
-  return [group_ports [list ${slice}_rsp_* ${slice}_fm_util* ${slice}_req_*]]
+  set handshakes [list ${slice}_rsp_valid ${slice}_rsp_ready ${slice}_req_valid ${slice}_req_ready]
+  set names {}
+  foreach name [group_ports [list ${slice}_rsp_* ${slice}_fm_util* ${slice}_req_*]] {
+    if {$name ni $handshakes} {
+      lappend names $name
+    }
+  }
+  return [concat $names $handshakes]
 }
 
 proc interleave {first second} {

@@ -17,8 +17,8 @@ export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/kelson_dcc/stage.tcl
 
 # floorplan
-export DIE_AREA = 0 0 570.132 350.0
-export CORE_AREA = 1.08 1.08 569.052 348.92
+export DIE_AREA = 0 0 570.132 390.0
+export CORE_AREA = 1.08 1.08 569.052 388.92
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kelson_dcc/macros.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
@@ -29,15 +29,15 @@ export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 76
 
 # placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kelson_dcc/place_moves.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 $(PNR_CTS_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
 
 # routing, to M7 over the partitions' free M6 tracks
 export MIN_ROUTING_LAYER = M2
