@@ -19,9 +19,9 @@ CI_STEPS ?= $(addprefix signoff-ci-,$(LEVELS)) flow-ci equiv-ci $(addprefix earl
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
 
-# the mutants are drawn at the top, whose RTL holds every module
+# mutants and coverage are measured at the top, whose RTL holds every module
 SIGNOFF_CI_CHECKS = lock,design,bench
-SIGNOFF_CI_CHECKS_kelson_dcc = lock,design,bench,mutants
+SIGNOFF_CI_CHECKS_kelson_dcc = lock,design,bench,coverage,mutants
 
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	signoff run signoff/$*.toml --only $(or $(SIGNOFF_CI_CHECKS_$*),$(SIGNOFF_CI_CHECKS)) --out $(BUILD)/signoff-ci/$* -j 6
