@@ -118,3 +118,41 @@ constrained. Only the slow corner was read, hold was not checked, the
 detailed route's parasitics were not extracted, and the testbench ran
 in Verilator only. The shared skid buffer is unchanged, so the
 writeback partition and the top keep their netlists.
+
+
+Port drive, scan flop sizes and tree skew
+-----------------------------------------
+
+The writeback link's outputs of ``u_slice0`` and ``u_slice3`` cross a
+whole slice at the top, so the slice's constraints give every ``wb_``
+output a 25 fF load (124 um of M6 at 0.176 fF/um and the writeback
+partition's pin). With that load the slice fell from -31.1 to -74.3 ps:
+the output registers, all SDFHx1, drove their port buffers with slews
+of up to 171 ps, and the tree clocked them 44 to 56 ps after the
+register that the port budgets count from::
+
+    314.4 ^ rsp_q[248]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    482.7 ^ rsp_q[248]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)   slew 171.2
+    599.8 v rsp_data[248] (out)
+    525.5   data required time                             -74.3
+
+The list of cells that the flow must not use held every scan flop, so
+the repair could never size one up. Only the SDFL flops stay on it now.
+The port buffers of outputs that cross a slice start as BUFx12f
+(``STRONG_OUTPUTS``), and the trees are built with a 30 ps skew bound.
+
+======================================== ========= ========== =========
+Run (main build, same RTL)               WNS (ps)  TNS (ps)   Hold (ps)
+======================================== ========= ========== =========
+before the 25 fF load                    -31.1     -7,915     +5.5
+25 fF load on the ``wb_`` outputs        -60.2     -36,455    +3.7
+and BUFx12f port buffers                 -74.3     -37,747    +2.2
+and skew bound 30 ps                     -69.7     -32,325    +5.4
+and scan flops sized by the repair       -17.0     -3,026     +14.6
+======================================== ========= ========== =========
+
+The worst path is again the writeback link's ready pin into the enables
+of the 351-bit request register, which the tree now clocks 49 ps before
+the reference register (322 endpoints fail, all by less than 17.0 ps).
+Slack is from the global route's parasitics after detailed routing;
+nothing was extracted.
