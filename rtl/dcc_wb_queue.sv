@@ -21,10 +21,8 @@ module dcc_wb_queue #(
   logic [WIDTH-1:0]   entry [DEPTH];
   logic               pop;
   logic [COUNT_W-1:0] count_next;
-  logic [COUNT_W-1:0] push_index;
 
   assign pop = out_valid & out_ready;
-  assign push_index = pop ? count - 1'b1 : count;
 
   always_comb begin
     count_next = count;
@@ -46,20 +44,24 @@ module dcc_wb_queue #(
   end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic load_push;
-    logic load_shift;
+    logic take_on_pop;
+    logic take_on_hold;
+    logic load;
     logic entry_clk;
 
-    assign load_push = push & (push_index == COUNT_W'(k));
+    // the gate opens for any load that a pop could bring, and pop picks the
+    // load in the data path, so out_ready reaches no clock gate
     if (k < DEPTH - 1) begin : g_shift
-      assign load_shift = pop & (COUNT_W'(k + 1) < count);
+      assign take_on_pop = (COUNT_W'(k + 1) < count) | (push & (count == COUNT_W'(k + 1)));
     end else begin : g_last
-      assign load_shift = 1'b0;
+      assign take_on_pop = push & (count == COUNT_W'(k + 1));
     end
+    assign take_on_hold = push & (count == COUNT_W'(k));
+    assign load = pop ? take_on_pop : take_on_hold;
 
     dcc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load_push | load_shift | ~rst_n),
+      .enable     (take_on_pop | take_on_hold | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -67,9 +69,7 @@ module dcc_wb_queue #(
     logic [WIDTH-1:0] next;
     logic [WIDTH-1:0] stored;
 
-    // An entry with a beat behind it can only shift and any other can only
-    // take a push, so the data select follows count and out_ready reaches
-    // only the clock gates.
+    // an entry with a beat behind it shifts, any other takes the push
     if (k < DEPTH - 1) begin : g_next
       assign next = (COUNT_W'(k + 1) < count) ? entry[k+1] : push_data;
     end else begin : g_tail
@@ -81,7 +81,7 @@ module dcc_wb_queue #(
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         stored <= next & ~CONTROL;
-      end else begin
+      end else if (load) begin
         stored <= next;
       end
     end

@@ -232,3 +232,36 @@ not run in the simulator, and equivalence was not run. Sign-off's clock
 check, which holds port registers within 30 ps of the mean, was not run
 on the final route, and the register that launches ``slice0_rsp_data[63]``
 is 78 ps late against the reference.
+
+
+Write data queue without the ready on its clock gates
+-----------------------------------------------------
+
+With the port registers placed, the worst path was ``fm_wready`` into
+the clock-gate enables of the write data queue (-116.6 ps in a run of
+the unchanged RTL): the gated branch is clocked about 155 ps before the
+reference register, and the gate's enable needs 86 ps of setup. Each
+entry's gate now opens when a push can land in it or an entry behind it
+holds data, which depends only on the count and the push, and the pop
+chooses in the data path between shifting and holding. ``fm_wready``
+then reaches no clock gate (all 115 gate enables of the routed
+partition were traced). The netlist grows by 1,659 cells (3.0%), about
+one hold multiplexer and one inverter per queue bit.
+
+======================================== ========= ========= ========= ========
+Run (a build folder of its own)          WNS (ps)  TNS (ps)  Failing   Overflow
+                                                             endpoints
+======================================== ========= ========= ========= ========
+unchanged RTL                            -116.6    -6,294    388       823
+queue gates without the ready            -49.2     -241      28        313
+======================================== ========= ========= ========= ========
+
+The worst paths left run from ``rst_n`` to the far links' valid and
+ready outputs (-49.2 ps to ``slice3_rsp_valid``), which then stood in
+the middle of the east and west edges; the link handshakes now stand at
+the north end of each edge, beside ``rst_n``. The synthesized netlist
+was proved equivalent to the RTL with ``scan_en`` held low. The old and
+new queues were compared in the simulator over 200,000 random cycles at
+depths 2, 3 and 4 and matched; with ``scan_en`` high they differ, since
+the old entries then reloaded on every clock, which only scan shift
+does and which the scan flops' own multiplexers decide in the layout.
