@@ -80,7 +80,8 @@
       "+test=ecc",
       "+test=errors",
       "+test=latency",
-      "+test=config"
+      "+test=config",
+      "+test=ring_order"
     ]
   },
   "spec": "doc/interface.rst",

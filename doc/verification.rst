@@ -192,6 +192,8 @@ Plusargs                    Cycles   Covers
 ``+test=latency``           1,400    Hit latency to the DRAM-cache link
 ``+test=config``            16,400   Every register, the selector at rest and under load, cleaning,
                                      packets during traffic
+``+test=ring_order``        1,100    A configuration read and write that reach the ring together,
+                                     after a read and after a write
 =========================== ======== =====================================================================
 
 workload
@@ -459,6 +461,23 @@ Node      Register         Value
 any       any other        0
 ========= ================ ===============
 
+ring_order
+~~~~~~~~~~
+
+The meeting case of the config run is repeated, first with a read and then
+with a write as the previous packet on the ring. A read of ``SCRATCH`` is
+sent 0 to 5 cycles after a write to it. A read whose AR comes after the last
+W beat of the write must be answered after the write and return its value.
+When the AR comes one cycle after that beat, the read and the write reach
+the ring master in the same cycle, and the write must go first.
+
+The ring master orders configuration accesses by their arrival at the
+ring master, not at the port. A configuration write that waits inside
+the top before it reaches the ring master (for the B of the write ahead
+of it, with ``bready`` held low) can still be overtaken by a read whose
+AR came after its W beats, and that read then returns the old value.
+No run covers this case yet, and it is an open item.
+
 
 Design review findings
 ----------------------
@@ -522,24 +541,26 @@ Mutants
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 more
 in control logic from the RTL of the top, which holds every module, and
-runs every entry of the bench on each. The draw depends only on the RTL, so
-both columns below come from the same 50 mutants. Before is a run of the
-mutants check alone (``signoff run signoff/kelson_dcc.toml --only
-mutants``) on the bench without the cases added for the survivors, with
-the same result as the last CI run. After is the top's CI sign-off step
-(``make signoff-ci-kelson_dcc``) with them. That step also runs the
-coverage check and takes 15.0 minutes (899 s), against 14.2 minutes
-(850 s) without it in the last CI run.
+runs every entry of the bench on each. The draw depends only on the RTL,
+so a change of the RTL draws anew. Before is a run of the mutants check
+alone (``signoff run signoff/kelson_dcc.toml --only mutants``) on the bench
+without the cases added for the survivors, with the same result as the
+last CI run. After is the top's CI sign-off step (``make
+signoff-ci-kelson_dcc``) with them, on the same RTL. That step also runs
+the coverage check and takes 15.0 minutes (899 s), against 14.2 minutes
+(850 s) without it in the last CI run. The ring master's ordering fix
+then changed the RTL, and the mutants check on the new draw (``--only
+mutants``, 901 s) gave the last column.
 
-======= ====== ========================= =========================
-Draw    Bar    Before                    After
-======= ====== ========================= =========================
-all     85%    28 of 30 (93.3%)          28 of 30 (93.3%)
-control 70%    17 of 20 (85.0%)          20 of 20 (100%)
-======= ====== ========================= =========================
+======= ====== ================== ================== ========================
+Draw    Bar    Before             After              After the ring fix
+======= ====== ================== ================== ========================
+all     85%    28 of 30 (93.3%)   28 of 30 (93.3%)   27 of 30 (90.0%)
+control 70%    17 of 20 (85.0%)   20 of 20 (100%)    20 of 20 (100%)
+======= ====== ================== ================== ========================
 
 ==== ================================================ ========================================================
-No.  Mutant                                           Outcome
+No.  Mutant (draw before the ring fix)                Outcome
 ==== ================================================ ========================================================
 9    ID table of port 1 writes: the ID compare of a   Survives, see below
      late set stuck at 1
@@ -552,6 +573,14 @@ No.  Mutant                                           Outcome
 102  Lookup of slice 2: the MSHR reservation of a     Caught by hazard: fill without credits
      fill taken as that of a bypass
 ==== ================================================ ========================================================
+
+In the draw after the ring fix, mutants 9 and 11 survive again, and a
+new one, 31, survives too: the write enable of one of the writeback
+partition's tracker SRAMs stuck at 0. The tracker is a hint, so with
+that way never written the regions are only cleaned when a dirty victim
+leaves a slice, and every line still reaches far memory. No run yet
+checks that a region is cleaned when its mask reaches the configured
+count, which would catch it. It is an open item.
 
 Mutant 9 makes a port-1 write wait one cycle when its AW reaches the head
 in the cycle after a one-line write with another ID left it. Only a write
@@ -596,26 +625,6 @@ or a full MSHR file, a full command or error queue, and an error in the
 second way read of a tag-cache set. The others are the selector saturating
 at 0 and 1,023, ``fm_util`` of 3, dropped notices, far-memory write errors
 during a clean, and a configuration packet that comes back untaken.
-
-
-Known misses
-------------
-
-``+test=ring_order`` runs the meeting case of the config run twice, first
-after a read and then after a write on the ring. It is not in the bench's
-list of runs because the second half fails on the current RTL, in Verilator
-and in the simulator alike. After a write, a read whose AR comes one cycle
-after the last W beat of a write to ``SCRATCH`` reaches the ring in the
-same cycle as the write, the ring master takes the read first, and the
-read returns the old value before the write's B:
-
-.. code-block:: text
-
-   BENCH FAIL cycle 921: configuration read after the last W beat of a write: port 0 read id 225 addr ffffffff0a40 len 1 (request 33) answered at 909, before port 0 write id 224 addr ffffffff0a40 len 1 (request 32) at 921
-
-This breaks the rule that a configuration access completes after every
-earlier one (interface specification, Configuration window). The run
-passes once the ring master orders the two by arrival.
 
 
 Running

@@ -43,7 +43,7 @@ module dcc_top_ring_master
 
   logic                  in_flight;
   logic                  owner_write;
-  logic                  prefer_write;
+  logic                  read_older;
   logic                  launch;
   logic                  launch_write;
   logic [NODE_W-1:0]     launch_node;
@@ -56,9 +56,9 @@ module dcc_top_ring_master
   logic [CFG_DATA_W-1:0] return_data;
   logic                  finish;
 
-  // one packet on the ring at a time, reads and writes in turn
+  // one packet on the ring at a time, oldest request first
   assign launch = ~in_flight & (read_request | write_request);
-  assign launch_write = write_request & (~read_request | prefer_write);
+  assign launch_write = write_request & ~(read_request & read_older);
   assign launch_node = launch_write ? write_node : read_node;
   assign launch_reg = launch_write ? write_reg : read_reg;
   assign launch_top = launch_node == NODE_TOP;
@@ -132,13 +132,24 @@ module dcc_top_ring_master
     if (!rst_n) begin
       in_flight <= 1'b0;
       owner_write <= 1'b0;
-      prefer_write <= 1'b0;
     end else if (launch) begin
       in_flight <= 1'b1;
       owner_write <= launch_write;
-      prefer_write <= ~launch_write;
     end else if (finish) begin
       in_flight <= 1'b0;
+    end
+  end
+
+  // A read that waits alone is older than a write that comes later. A read
+  // and a write that come in the same cycle send the write first, because a
+  // read whose AR follows the write's last W beat by one cycle comes with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_older <= 1'b0;
+    end else if (!write_request) begin
+      read_older <= read_request;
+    end else if (!read_request) begin
+      read_older <= 1'b0;
     end
   end
 
