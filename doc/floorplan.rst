@@ -7,7 +7,7 @@ partitions stand side by side, ``u_slice0``, ``u_slice1``,
 ``u_writeback``, ``u_slice2`` and ``u_slice3`` from west to east, each
 261.36 um tall, with plain channels of 10.8 um between them. A south
 strip of 8.64 um holds the port buffers of the DRAM-cache links, and an
-east strip of 25.6 um beside the north strip holds the far-memory
+east strip of 23.9 um beside the north strip holds the far-memory
 register stage. The slices on the east side are mirrored (MY), so every
 slice's writeback link faces the writeback partition.
 
@@ -29,16 +29,17 @@ flip-flops are swapped for scan flops, without taps, and the halo area
 is the union of the halos inside the core, since SRAMs that stand
 against the core edge or against each other share or lose part of
 their halos. The figures are measured on the floorplanned database
-from the synthesis with ``MSHR_ENTRIES`` at 20.
+from the synthesis of the RTL at commit 7624f23, with ``MSHR_ENTRIES``
+at 20.
 
 ==================== ======= ======== =========== ========== ========== =========== ================
 Partition            Cells   Cell     Utilization Free core  SRAMs with Core        Die
                              area                            halos
                              (um2)                (um2)      (um2)      (um)        (um)
 ==================== ======= ======== =========== ========== ========== =========== ================
-``dcc_slice``        54,561  9,952    62.1%       16,018     9,848      99.79 x     101.952 x 261.36
+``dcc_slice``        53,734  9,978    62.3%       16,018     9,848      99.79 x     101.952 x 261.36
                                                                         259.20
-``dcc_writeback``    55,605  9,863    63.4%       15,549     6,734      85.97 x     88.128 x 261.36
+``dcc_writeback``    56,649  10,058   62.9%       15,999     6,734      87.70 x     89.856 x 261.36
                                                                         259.20
 ==================== ======= ======== =========== ========== ========== =========== ================
 
@@ -51,9 +52,10 @@ give the target exactly, so a new synthesis that moves the utilization
 by more than a point is followed by a one-line change of ``DIE_AREA``
 and ``CORE_AREA`` in the level's ``config.mk``.
 
-The writeback partition came out at 55,605 cells, 39% over its planned
-40,000, so it is 88 um wide where the plan had 66. With the slices at
-102 um the die is 1.63:1 at the planned height. Taller partitions,
+The writeback partition came out at 56,649 cells, 42% over its planned
+40,000, so it is 90 um wide where the plan had 66. With the slices at
+102 um the die was 1.63:1 at the planned height and the plan's 80 um
+north strip; the strip is now 120 um (R19) and the die 1.46:1. Taller partitions,
 which would bring the die to 1.5:1, were tried at 293.76 um and lost
 58 ps of slack in the slice at global route, because the slice's data
 runs from north to south (``runs/partition_height.rst``).
@@ -72,7 +74,7 @@ west margin   west of ``u_slice0``                   5.376
 channels      between neighbouring partitions        10.8 (10.824 east
                                                      of the writeback)
 south strip   under the partitions                   8.64 tall
-east strip    east of ``u_slice3``                   25.6 wide
+east strip    east of ``u_slice3``                   23.9 wide
 ============= ====================================== ===================
 
 The row starts at y = 8.64 um, a whole multiple of 0.192 um, which is
@@ -86,9 +88,9 @@ Instance        Orientation x (um)     Right edge   Right edge modulo
 =============== =========== ========== ============ ==================
 ``u_slice0``    R0          5.376      107.328      0
 ``u_slice1``    R0          118.128    220.080      0
-``u_writeback`` R0          230.880    319.008      0
-``u_slice2``    MY          329.832    431.784      24 nm
-``u_slice3``    MY          442.584    544.536      24 nm
+``u_writeback`` R0          230.880    320.736      0
+``u_slice2``    MY          331.560    433.512      24 nm
+``u_slice3``    MY          444.312    546.264      24 nm
 =============== =========== ========== ============ ==================
 
 An R0 partition starts on a multiple of 48 nm, so its M5 pins at

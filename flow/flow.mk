@@ -34,7 +34,7 @@ ODB_route := 5_2_route
 STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
 STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl place_moves.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
-STAGE_routing :=
+STAGE_routing := route_capacity.tcl
 STAGE_views := views.tcl pins.tcl
 
 .PHONY: FORCE

@@ -265,3 +265,11 @@ new queues were compared in the simulator over 200,000 random cycles at
 depths 2, 3 and 4 and matched; with ``scan_en`` high they differ, since
 the old entries then reloaded on every clock, which only scan shift
 does and which the scan flops' own multiplexers decide in the layout.
+
+The queue's change added 1,659 cells, and the floorplan check then read
+a starting utilization of 64.7% against the 63% target. The partition
+was widened from 88.128 to 89.856 um, which gives 62.9%. The main build
+then routed the partition at -6.0 ps (TNS -371 ps, 144 endpoints,
+hold +7.9 ps), the worst path running from ``slice0_rsp_ready`` under
+its 470 ps input budget into the enables of the link's output skid
+buffer.

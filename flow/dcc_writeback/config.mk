@@ -11,8 +11,8 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # floorplan
-export DIE_AREA = 0 0 88.128 261.36
-export CORE_AREA = 1.08 1.08 87.048 260.28
+export DIE_AREA = 0 0 89.856 261.36
+export CORE_AREA = 1.08 1.08 88.776 260.28
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dcc_writeback/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -43,3 +43,4 @@ export HOLD_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/kelson_dcc/route_capacity.tcl
