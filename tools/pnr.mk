@@ -18,3 +18,6 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # partitions' port budgets count from the registers' mean clock arrival,
 # so their trees are held to 30 ps of skew.
 export PNR_CTS_SKEW = -max_skew 30
+
+# the router's own limits on the nets between partitions, for the top
+export LINK_ROUTING_TCL = $(abspath tools/link_routing.tcl)
