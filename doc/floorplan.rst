@@ -108,7 +108,7 @@ wires gave 80 um. The global route of the top counted 2,959 nets across
 a cut in the middle of the strip, which by the same rule need 108 um of
 tracks and 120 um in all (R19 of the design review,
 ``runs/top_routing.rst``). The top's cells are placed at a density of
-0.30 to spread the crossbar and response logic over the strip.
+0.18 to spread the crossbar and response logic over the strip.
 
 
 Slice floorplan

@@ -52,6 +52,13 @@ B: A, strip registers in regions        534,701    21.9%
 C: A, link pins by height, link loads   125,656    5.1%                  -259.4   +2.8
 D: C, placement density 0.30            73,465     6.3%        3,016     -247.8   -3.3
 E: D, strong link port buffers          77,703     6.6%                  -255.7   -22.3
+H: E, writeback 89.856 um, M6 whole     75,996     6.6%                  -150.0   -32.4
+   over the partitions
+I: H, placement density 0.18            passes     0.4%
+                                        (24,338)
+J: I, links held to M6 and M7           9,430      0.4%
+K: J, no M6 obstruction (scratch)       passes     0.1%
+L: J, 32 nm strips on M6                passes     0.9%
 ======================================= ========== =========== ========= ======== ========
 
 Run B put the registers of each slice's crossbar stage and response
@@ -82,6 +89,38 @@ top's clock tree is on ``fm_arready`` into the far-memory stage at the
 east edge, which the top's tree clocks 45 ps after the register that
 the port budgets count from. The hold repair there would break setup,
 so it stopped short.
+
+Run H let the global route use every open M6 track over the partitions
+(``flow/kelson_dcc/route_capacity.tcl``): the platform keeps a quarter
+of each layer back for the detailed router, but over a partition M6 is
+open only on the kept tracks, which no partition wire comes near. Its
+overflow is within the spread between placements.
+
+Run I lowered the top's placement density to 0.18. The top's cells fill
+about 13% of the strip, and at 0.30 the placer still packed the
+crossbar and response logic into the middle half of the strip, where
+the buses of both ports and all four slices meet. At 0.18 they spread
+over its whole length, and the global route finished, with 24,338
+tracks of overflow left on the last pass and 0.4% of the die above what
+the detailed router can fill (at most 129%, at x = 218 um in the south
+strip). A 410 um die with a 140 um strip at density 0.30, tried before
+it, overflowed by 156,116 tracks, so the strip's height was not what
+limited the route.
+
+Runs J to L looked at why the links of the far slices still went
+round through the strip. The global route of run I put none of the 654
+links of ``u_slice0`` on M6 over ``u_slice1``: it counted no capacity
+on the kept tracks, and routed the nets 340 to 600 um long (their pins
+stand 124 um apart). Holding these nets to M6 and M7 in run J did not
+change that. With the M6 obstruction taken out of a scratch copy of the
+abstracts (run K), every one of the 654 links ran straight over the
+slice. The abstract had closed M6 between the kept tracks with strips
+that stopped 56 nm short of each kept track, and the global router
+counted the track as taken at that distance, and still at 64 nm. With
+32 nm strips that stop 80 nm short (run L) it routed 530 of the 654
+links over the slice. The strips still touch the wires of the two tracks
+between each pair of kept tracks, so the detailed router cannot use
+them.
 
 Timing at the links
 -------------------

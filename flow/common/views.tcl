@@ -12,9 +12,11 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The abstract closes M6 over the whole partition. Open it again on the
 # tracks that the top keeps, leaving the partition's own wires and straps
-# closed. The obstruction stops 0.056 um short of each kept track: the
-# partition's wires on the next tracks end 0.048 um from it, and at that
-# distance the global router counts the track as taken.
+# closed. Between two kept tracks the obstruction is a 32 nm strip that
+# touches the wires of both tracks in between, so the top's detailed
+# router cannot use them. Wider strips, which stopped 56 or 64 nm short
+# of each kept track, left the global router no capacity there, and it
+# led the far slices' links round through the north strip.
 proc open_top_tracks {full_lef lef} {
   lassign [die_box] die_lx die_ly die_ux die_uy
   set spans [strap_spans M6 0.032]
@@ -36,11 +38,11 @@ proc open_top_tracks {full_lef lef} {
   set strips {}
   set low $die_ly
   foreach track $kept {
-    set high [expr {$track - 0.056}]
+    set high [expr {$track - 0.080}]
     if {$high > $low} {
       lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" $die_lx $low $die_ux $high]
     }
-    set low [expr {$track + 0.056}]
+    set low [expr {$track + 0.080}]
   }
   if {$die_uy > $low} {
     lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" $die_lx $low $die_ux $die_uy]

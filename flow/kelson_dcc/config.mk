@@ -29,7 +29,7 @@ export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 76
 
 # placement
-export PLACE_DENSITY = 0.30
+export PLACE_DENSITY = 0.18
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kelson_dcc/place_moves.tcl
 

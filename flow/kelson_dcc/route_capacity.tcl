@@ -42,3 +42,8 @@ foreach region $regions {
 }
 puts "M6 kept back by a quarter in [llength $regions] regions outside the partitions"
 
+
+# nets between partitions, by the router's own limits where it has them
+if {[info exists ::env(LINK_ROUTING_TCL)]} {
+  source $::env(LINK_ROUTING_TCL)
+}
