@@ -35,7 +35,26 @@ STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn
 STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl place_moves.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
 STAGE_routing := route_capacity.tcl
+STAGE_finish := final_blockages.tcl final_corners.tcl
 STAGE_views := views.tcl pins.tcl
+
+# finish settings, the top's with its partitions' layouts for the GDS
+FINISH_VARS = PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_blockages.tcl \
+	POST_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_corners.tcl
+FINISH_DEPS_kelson_dcc = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/final.gds)
+FINISH_VARS_kelson_dcc = ADDITIONAL_GDS="$(FINISH_DEPS_kelson_dcc)"
+
+# The views a partition hands to the top, from the global route in CI and
+# from the final database for sign-off (TOP_VIEWS=handoff).
+TOP_VIEWS ?= views
+
+# abstract and one timing view a corner of level $(1) from stage $(2),
+# each corner in a session of its own
+write_views = \
+	$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=$(3)_lef \
+		VIEW=lef VIEW_STAGE=$(2) VIEW_DIR=$($(1)_VIEWS) && \
+	$(foreach corner,slow fast typical,$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl \
+		RUN_LOG_NAME_STEM=$(3)_$(corner) VIEW=$(corner) CORNERS=$(corner) VIEW_STAGE=$(2) VIEW_DIR=$($(1)_VIEWS) &&) true
 
 .PHONY: FORCE
 FORCE:
@@ -96,16 +115,31 @@ $$($(1)_WORK)/route.done: $$($(1)_WORK)/groute.done
 	$$($(1)_FLOW) do-5_2_route
 	touch $$@
 
-# abstract and one timing view a corner, from the global route
+# Filler cells, the final report with extracted parasitics, and the GDS.
+# The platform has no metal fill rules, so the fill step only copies the
+# routed database.
+$$($(1)_WORK)/finish.done: $$($(1)_WORK)/route.done $$($(1)_WORK)/finish.sum $$(FINISH_DEPS_$(1))
+	$$($(1)_FLOW) $$(FINISH_VARS) $$(FINISH_VARS_$(1)) do-5_3_fillcell
+	$$($(1)_FLOW) $$(FINISH_VARS) $$(FINISH_VARS_$(1)) do-5_route do-5_route.sdc
+	$$($(1)_FLOW) $$(FINISH_VARS) $$(FINISH_VARS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$$($(1)_FLOW) $$(FINISH_VARS) $$(FINISH_VARS_$(1)) do-6_report
+	$$($(1)_FLOW) $$(FINISH_VARS) $$(FINISH_VARS_$(1)) do-gds
+	touch $$@
+
+# the files that signoff/LEVEL.toml names, with the netlist and SPEF
+$$(addprefix $$($(1)_WORK)/final.,def gds v spef): $$($(1)_WORK)/finish.done
+	cp $$($(1)_RESULTS)/6_$$(notdir $$@) $$@
+
+# Both kinds of view go to the same folder, where the top and its sign-off
+# configuration find them, so each rule takes the other's mark away.
 $$($(1)_WORK)/views.done: $$($(1)_WORK)/groute.done $$($(1)_WORK)/views.sum
-	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_lef \
-		VIEW=lef VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
-	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-		VIEW=slow CORNERS=slow VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
-	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-		VIEW=fast CORNERS=fast VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
-	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
-		VIEW=typical CORNERS=typical VIEW_STAGE=5_1_grt VIEW_DIR=$$($(1)_VIEWS)
+	rm -f $$($(1)_WORK)/handoff.done
+	$$(call write_views,$(1),5_1_grt,views)
+	touch $$@
+
+$$($(1)_WORK)/handoff.done: $$($(1)_WORK)/finish.done $$($(1)_WORK)/views.sum
+	rm -f $$($(1)_WORK)/views.done
+	$$(call write_views,$(1),6_final,handoff)
 	touch $$@
 
 # floorplan and scan targets, on the floorplan and on the placement
@@ -145,8 +179,10 @@ congestion-$(1):
 		OUT=$$($(1)_WORK)/congestion.txt $$(PNR_RUN) $(FLOW_DIR)/congestion.tcl | tail -1
 	python3 $(FLOW_DIR)/congestion_map.py $$($(1)_WORK)/congestion.txt $$($(1)_WORK)/$(1)_congestion.png
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) views-$(1) route-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) views-$(1) route-$(1) finish-$(1) handoff-$(1)
 views-$(1): $$($(1)_WORK)/views.done
+handoff-$(1): $$($(1)_WORK)/handoff.done
+finish-$(1): $$(addprefix $$($(1)_WORK)/final.,def gds v spef)
 route-$(1): $$($(1)_WORK)/route.done
 floorplan-$(1): $$($(1)_WORK)/floorplan.done
 place-$(1): $$($(1)_WORK)/place.done
@@ -157,7 +193,7 @@ endef
 VIEW_FILES = $(foreach level,$(PARTITIONS),$(addprefix $(abspath $(BUILD))/$(level)/views/$(level),.lef _slow.lib _fast.lib))
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,)))
-$(eval $(call level_rules,kelson_dcc,$(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views.done),$(VIEW_FILES)))
+$(eval $(call level_rules,kelson_dcc,$(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/$(TOP_VIEWS).done),$(VIEW_FILES)))
 
 # every level at full size, as far as the flow goes, with its checks
 .PHONY: ci-flow

@@ -45,6 +45,11 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 `writeback_timing`_     dcc_writeback detailed     -49.3     -3,977     +11.1     1,386 (7.3%)     0     17,921  queue head fenced,
                                       route                                                                        25 fF far-link loads
 `top_timing`_           kelson_dcc    clock tree   -422.7    -106,845   +2.0                                     make ci, abf7a2f
+`signoff_partitions`_   dcc_slice     GDS          -3.1      -14        +3.5                       0     20,617  sign-off, before
+                                                                                                                   the SRAM clock fix
+`signoff_partitions`_   dcc_writeback GDS          -21.6     -146       +9.8                       0     17,790  sign-off
+`signoff_partitions`_   kelson_dcc    clock tree   -433.7               +2.0      245,644 (16.2%)        139,189 hand-off views,
+                                                                                                                   global route fails
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -55,6 +60,7 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 .. _slice_timing: slice_timing.rst
 .. _writeback_timing: writeback_timing.rst
 .. _top_timing: top_timing.rst
+.. _signoff_partitions: signoff_partitions.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, both partitions to detailed routing

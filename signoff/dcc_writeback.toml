@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 12 scan chains are stitched by placement after the first global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+[[allow]]
+what = "constant_output"
+names = ["fm_araddr[0]", "fm_araddr[1]", "fm_araddr[2]", "fm_araddr[3]", "fm_araddr[4]", "fm_araddr[5]",
+         "fm_awaddr[0]", "fm_awaddr[1]", "fm_awaddr[2]", "fm_awaddr[3]", "fm_awaddr[4]", "fm_awaddr[5]",
+         "fm_arlen", "fm_awlen", "fm_arsize", "fm_awsize", "fm_arburst", "fm_awburst"]
+reason = "every far-memory transfer is one 64-byte line, aligned, as an INCR burst of two 32-byte beats, so the address's low six bits and the length, size and burst fields are fixed"
+
 
 [[timing.port]]
 name = "rst_n"

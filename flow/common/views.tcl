@@ -1,6 +1,7 @@
 # Timing view of one corner, or the LEF abstract, of a partition from its
-# globally routed database. Each corner runs in a session of its own,
-# since with both loaded the fast view takes the slow clock-to-output.
+# globally routed or its final database. Each corner runs in a session of
+# its own, since with both loaded the fast view takes the slow
+# clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common/pins.tcl
 
@@ -88,7 +89,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-if {[string match 5_* $stage]} {
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
