@@ -19,12 +19,11 @@ PICTURE_SIZE_dcc_slice := WIDTH=360 HEIGHT=800
 PICTURE_SIZE_dcc_writeback := WIDTH=280 HEIGHT=800
 PICTURE_SIZE_kelson_dcc := WIDTH=900 HEIGHT=620
 
-# The last stage that CI takes each level to. A level goes to detailed
-# routing once it has routed; the top stops at the clock tree until its
-# global route fits (runs/top_placement.rst).
+# The last stage that CI takes each level to: detailed routing at every
+# level.
 CI_STAGE_dcc_slice ?= route
 CI_STAGE_dcc_writeback ?= route
-CI_STAGE_kelson_dcc ?= cts
+CI_STAGE_kelson_dcc ?= route
 ODB_place := 3_place
 ODB_cts := 4_cts
 ODB_groute := 5_1_grt

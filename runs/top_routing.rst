@@ -122,6 +122,27 @@ links over the slice. The strips still touch the wires of the two tracks
 between each pair of kept tracks, so the detailed router cannot use
 them.
 
+With the committed flow (the 32 nm strips, density 0.18 and the links
+held to M6 and M7), ``make ci-flow`` took every level to detailed
+routing in 12 minutes on the main build, the top included (its detailed
+route took 6.4 minutes with 0 violations in a build of its own). The
+links of the far slices were routed 126 to 144 um long, against 340 to
+600 um before.
+
+======================================== ========= ========== ========= =====
+Level, after detailed routing            WNS (ps)  TNS (ps)   Hold (ps) DRC
+======================================== ========= ========== ========= =====
+``dcc_slice``                            -17.0     -3,026     +14.6     0
+``dcc_writeback``                        -6.0      -371       +7.9      0
+``kelson_dcc``                           -135.2    -85,622    -33.9     0
+======================================== ========= ========== ========= =====
+
+Slack is from the global route's parasitics, at the slow corner for
+setup and the fast corner for hold. The top's worst ends are now its
+own upstream input registers under the 375 ps budgets, the crossbar
+registers, far-memory read data into ``u_writeback`` and the ring into
+the partitions.
+
 Timing at the links
 -------------------
 
@@ -138,9 +159,8 @@ now drive these outputs with a strong port buffer into a 25 fF load.
 Open
 ----
 
-The global route still fails. What remains is the middle half of the
-strip, where both ports' request buses and all eight response buffers
-meet (M2 30,818, M4 16,598 and M6 22,987 tracks of overflow in run D).
-A response path that selects between the two slices of each half
-before the long run across the strip would halve the response buses at
-the cut (about 530 nets); that is an RTL change and was not made.
+Setup at the top misses by 135.2 ps and hold by 33.9 ps, on estimated
+parasitics. The hold misses are on the far-memory inputs, whose
+registers at the east edge the top's tree clocks about 56 ps after the
+register that the port budgets count from; the hold repair had used its
+allowance of buffers before it reached them.
