@@ -12,81 +12,85 @@ writeback partition and a top, about 310,000 cells and 30 SRAMs.
 ![The top placed with its five partitions](doc/kelson_dcc_placed.png)
 
 The design is **not signed off**. The RTL, the testbench and the layout
-flow are complete at full size. Every level is placed, the two
-partitions are routed, and the top stops at its clock tree, with the
-slack and congestion listed below open.
+flow are complete at full size, and every level is placed and routed
+with no router violation. The two partitions reach GDS and have been
+through a whole sign-off run, which fails; the top's setup and hold
+slack and the checks listed below are open.
 
 ## Targets and results
 
-Figures come from the RTL of commit `abf7a2f`: the bench and mutation
-figures and the layout slack are from a run of `make ci` on a clean
-checkout of it, the rest from the runs named. Layout figures are estimates: they rest on estimated parasitics
-and on the SRAMs' typical-only timing views.
+Layout figures come from `make ci-flow` in the main build on commit
+`79ccbca` (the run recorded in `runs/top_routing.rst`), bench and
+mutation figures from the runs named, sign-off figures from
+`runs/signoff_partitions.rst`. Layout slack rests on parasitics
+estimated from the global route and on the SRAMs' typical-only timing
+views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Design size | about 310,000 cells | 312,686 (4 x 54,561 + 55,605 + 38,837) | synthesis, `runs/synthesis.rst` |
+| Design size | about 310,000 cells | 310,645 (4 x 53,734 + 56,649 + 39,060) | synthesis, `doc/floorplan.rst` |
 | MSHR entries per slice | 8 to 56 | 20 | `runs/synthesis.rst` |
-| Setup at 833 ps, SS, slice | no negative slack | -37.2 ps after detailed route | `make ci` |
-| Setup at 833 ps, SS, writeback partition | no negative slack | -104.8 ps after detailed route (-72.9 ps in `runs/writeback_timing.rst`) | `make ci` |
-| Setup at 833 ps, SS, top | no negative slack | -422.7 ps at the clock tree | `make ci` |
-| Hold, FF, slice, writeback, top | no negative slack | +8.8, +7.4 and +2.0 ps | `make ci` |
-| Top global route | no overflow | 248,881 (16.0% of the die) | `runs/top_timing.rst` |
-| Starting utilization, slice and writeback | 62% and 63% | 62.1% and 63.4% | floorplan check |
-| Channels between partitions | at most 12 um | 10.8 um | `doc/floorplan.rst` |
+| Setup at 833 ps, SS, slice | no negative slack | -17.0 ps after detailed route | `runs/slice_timing.rst` |
+| Setup at 833 ps, SS, writeback partition | no negative slack | -6.0 ps after detailed route | `runs/writeback_timing.rst` |
+| Setup at 833 ps, SS, top | no negative slack | -135.2 ps after detailed route | `runs/top_routing.rst` |
+| Hold, FF, slice, writeback, top | no negative slack | +14.6, +7.9 and -33.9 ps | `runs/top_routing.rst` |
+| Router violations, every level | none | 0, 0 and 0 | `make ci-flow` |
+| Starting utilization, slice and writeback | 62% and 63% | 62.3% and 62.9% | floorplan check |
+| Channels between partitions | at most 12 um | 10.8 to 10.824 um | floorplan check |
 | Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting | scan shift simulation, `doc/scan.rst` |
-| SLVT share | at most 25% of cells | 0% | synthesis |
-| Die aspect ratio | about 1.5:1 | 1.63:1 (570.1 x 350.0 um) | `doc/floorplan.rst` |
-| Static IR drop | at most 3% per rail | not run | |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 85% | `make ci` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | not run; lock, design, bench and mutants pass | `make ci` |
+| SLVT share | at most 25% of cells | 0% | `make check-targets` |
+| Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
+| Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions; top not run | `runs/signoff_partitions.rst` |
+| Mutants caught, all and control (top) | 85% and 70% | 90.0% and 100% | `doc/verification.rst` |
+| Line and branch coverage | 90% | 98.5% and 97.5% | `doc/verification.rst` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | dcc_slice and dcc_writeback FAIL; top not run whole | `runs/signoff_partitions.rst` |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
-review table (`doc/design_review.rst`), the protocol models
-(`doc/models.rst`, `make model`), the RTL of every level at full size,
-the testbench with its reference model (all eleven runs pass in
-Verilator and in the four-state simulator), the constraints of both
-modes at every level with the partition budgets (`doc/budgets.rst`),
-synthesis and the sizing decision, the floorplan of every level with
-its check, and the scan shift simulation through all 84 chains.
+review table with two later changes reviewed the same way (R18, the
+top's reset outputs, and R19, the north strip, in
+`doc/design_review.rst`), the protocol models (`doc/models.rst`,
+`make model`), the RTL of every level at full size, the testbench with
+its reference model (twelve runs, in Verilator and in the four-state
+simulator), mutants and coverage in CI, the four-state reset check at
+every level, equivalence of every level's last CI netlist with the RTL
+in CI, the constraints of both modes at every level with the partition
+budgets (`doc/budgets.rst`), synthesis and the sizing decision, the
+floorplan of every level with its check, the scan shift simulation
+through all 84 chains, the flow of every level to detailed routing with
+no router violation, the partitions' finish stage to GDS with their
+hand-off views, the flat timing and target checks (`doc/checks.rst`)
+and the integration notes (`doc/integration.rst`).
 
-Open: setup slack at every level, each with its figure in
-`signoff/pending`, and the top's global route, which overflows. The top has not
-been routed, no level has been through a whole sign-off run, and the IR
-drop, flat timing, the rebudget, the hand-off views and the equivalence
-of the flow's netlists in CI are not done. The equivalence check passes
-on every level outside CI (`doc/checks.rst`). The four-state reset check
-fails: `dc_req_cmd` is unknown for three cycles after reset and
-`fm_wlast` until the first write, because their registers have no
-reset. Five mutants survive (listed in the CI log), among them the ring
-master's read and write alternation and the 256-cycle utilization
-window.
-
-The reset rule of the interface specification puts each level's reset
-pin on its valid and ready outputs within the cycle. At the top this
-runs from the `rst_n` pin on the north edge to the DRAM-cache links on
-the south edge and to the far-memory port on the east edge. The
-specification's budgets leave 224 ps for the first (292 ps in and 292
-ps out) and 56 ps for the second (292 ps in and 460 ps out), which the
-wire and gates exceed. This is the top's worst path and stays open
-until the rule or the budgets are settled.
+Open, each with its figure in `signoff/pending`: setup slack at every
+level and hold at the top, and the partitions' failing sign-off checks
+(clock slew behind some clock gates, scan outputs without a port
+buffer, mutants drawn in the partitions' own modules, the sign-off
+record). The top has not been taken through a whole sign-off run, and
+flat timing with the top's extracted parasitics, IR drop at the top with
+bump sources, the rebudget and the RTL freeze are not done. Two mutants
+of the top survive for want of a check that the specification supports,
+and one more (a tracker SRAM never written) needs a run that checks
+region cleaning by count. The ring master orders configuration accesses
+by their arrival at the ring, not at the port, which no run covers yet
+(`doc/verification.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean
 checkout. It runs the sign-off command's lock, design and bench checks
-at every level and its mutation check at the top, the flow of every level as far as it goes at full size
-(both partitions to detailed routing, the top to its clock tree), the
-floorplan check and the audit of each level's last stage, and the
-sign-off command's early constraint checks on each placed design. A
-step fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro, an unconnected supply, an unrouted net, or a
-router violation or negative slack that `signoff/pending` does not
-list.
+at every level and its coverage and mutation checks at the top, the flow
+of every level at full size to detailed routing, the floorplan check
+and the audit of each level's last stage, the equivalence of each
+level's routed netlist with the RTL, and the sign-off command's early
+constraint checks on each placed design. A step fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+macro, an unconnected supply, an unrouted net, a netlist that differs
+from the RTL, or a router violation or negative slack that
+`signoff/pending` does not list.
 
 | Target | What it does |
 |---|---|
@@ -96,6 +100,10 @@ list.
 | `make ci-flow` | floorplan, placement, clock tree and routing of every level as far as CI takes them |
 | `make check-LEVEL` | the floorplan and scan targets on the placed level |
 | `make scan`, `make scan-LEVEL` | the scan shift simulation through every chain |
+| `make finish-LEVEL`, `make handoff-LEVEL` | a level to GDS, and a partition's LEF and Liberty views from it |
+| `make signoff` | every level to GDS, the sign-off command at every level, then the project's own checks |
+| `make flat-timing`, `make check-targets` | flat timing across the hierarchy, and the plan's targets that the sign-off does not measure |
+| `make equiv`, `make xcheck` | equivalence with the RTL, and the four-state reset check |
 
 The project needs the installed `signoff` command, which is its
 sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
