@@ -50,6 +50,16 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 `signoff_partitions`_   dcc_writeback GDS          -21.6     -146       +9.8                       0     17,790  sign-off
 `signoff_partitions`_   kelson_dcc    clock tree   -433.7               +2.0      245,644 (16.2%)        139,189 hand-off views,
                                                                                                                    global route fails
+`top_routing`_          kelson_dcc    global route                                245,517 (17.0%)                  strip 80 um
+`top_routing`_          kelson_dcc    clock tree   -335.7               +9.5      78,252 (5.1%)                    strip 120 um, R18
+`top_routing`_          kelson_dcc    clock tree   -247.8               -3.3      73,465 (6.3%)                    density 0.30
+`top_routing`_          kelson_dcc    global route                                24,338 (0.4%)                    density 0.18, passes
+`slice_timing`_         dcc_slice     detailed     -17.0     -3,026     +14.6                      0             scan flops sized,
+                                      route                                                                        skew bound, 79ccbca
+`writeback_timing`_     dcc_writeback detailed     -6.0      -371       +7.9                       0             queue gates, 89.856
+                                      route                                                                        um wide, 79ccbca
+`top_routing`_          kelson_dcc    detailed     -135.2    -85,622    -33.9                      0             M6 strips, links on
+                                      route                                                                        M6/M7, 79ccbca
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -61,11 +71,11 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 .. _writeback_timing: writeback_timing.rst
 .. _top_timing: top_timing.rst
 .. _signoff_partitions: signoff_partitions.rst
+.. _top_routing: top_routing.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
-``MSHR_ENTRIES`` at 20: synthesis, both partitions to detailed routing
-and their views, and the top to its clock tree, in about five minutes
-on 8 threads per run with two runs at once, at 1.7 GB at most. Its
-overflow figure for the top is from ``make groute-kelson_dcc``, which
-fails. A stage reports slack before the detailed route's parasitics,
-which were not extracted; nothing was signed off.
+``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing,
+the partitions' views from their global route, and the checks of each
+level, in about 12 minutes on 8 threads per run with two runs at once.
+A stage reports slack on the global route's parasitics; the detailed
+route's are extracted only in the finish stage and by the sign-off.
