@@ -9,7 +9,7 @@ lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
 writeback partition and a top, about 310,000 cells and 30 SRAMs.
 
-![The top placed with its five partitions](doc/kelson_dcc_placed.png)
+![The routed top: the north strip, filled with its cells and fillers, above the five partitions, with the far slices' links on M6 over u_slice1 and u_slice2](doc/kelson_dcc_placed.png)
 
 The design is **not signed off**. The RTL, the testbench and the layout
 flow are complete at full size, and every level is placed and routed
