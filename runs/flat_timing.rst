@@ -88,10 +88,46 @@ of the partitions' views, so these arrivals were not seen before. The
 top's tree and its hold repair are the place to mend them, once the top
 routes. No row has been added to ``signoff/pending`` for them.
 
+With the top routed
+-------------------
+
+``make flat-timing`` was run again once every level routed, on the main
+build of commit ``e573f13``: the partitions' and the top's parasitics
+extracted from their detailed routes (``5_2_route``), the top built on
+the partitions' hand-off views. Each corner and mode took about 20 s.
+
+=============== ============ ============ ============= ============
+Instance        Setup, func, Ends failing Hold, func,   Hold, shift,
+                slow (ps)                 fast (ps)     fast (ps)
+=============== ============ ============ ============= ============
+``u_slice0``    -40.8        18           +10.4         +10.4
+``u_slice1``    -7.6         6            +10.4         +10.4
+``u_slice2``    -67.4        12           +10.4         +10.4
+``u_slice3``    -82.2        54           +10.4         +10.4
+``u_writeback`` -115.1       35           +9.0          +9.0
+=============== ============ ============ ============= ============
+
+Shift mode meets setup by more than 2.1 ns at every instance. The worst
+paths at the slow corner, one for each instance::
+
+    scan_in[11] -> u_slice0/u_regs.u_node.in_data[27]                    -40.8
+    dc1_rsp_id[6] -> u_slice1/u_dc_response.payload_q[263]               -7.6
+    g_request[2].u_arbiter.req_line[25] -> u_slice2/u_request_in...      -67.4
+    g_request[3].u_arbiter.req_line[30] -> u_slice3/u_request_in...      -82.2
+    u_slice3/u_regs.u_node.cfg_out_reg[1] -> u_writeback/u_node.in_reg[1] -115.1
+
+The worst is the ring hop from ``u_slice3`` to ``u_writeback`` along
+the north edges, then the crossbar registers to the east slices. The
+path from ``scan_in[11]`` runs through the scan input of the chain's
+first flop, which case analysis on ``scan_en`` does not turn off in
+these cell views, so it stands in functional mode too. The hold misses
+of the run on estimated wires are gone. The misses are listed in
+``signoff/pending`` under ``flat_timing/setup/*/func/slow``.
+
 Not checked
 -----------
 
-The top's wires are estimated, and the global route that they come
-from overflows. Both partitions clock some SRAMs through clock gates
-(Kelson-DCC checks, Equivalence with the RTL, In CI), which this run
-times as built. Crosstalk is not modelled.
+In the first run the top's wires were estimated from a global route
+that overflowed, and both partitions clocked some SRAMs through clock
+gates, since fixed. Crosstalk is not modelled, and the port slack
+before and after a rebudget has not been taken.
