@@ -62,7 +62,7 @@ Signal         Direction Width Notes
 ``wready``     out       1
 ``wdata``      in        256
 ``wstrb``      in        32
-``wlast``      in        1
+``wlast``      in        1     not read: the top counts the two beats from AW
 ``bvalid``     out       1
 ``bready``     in        1
 ``bid``        out       8

@@ -44,6 +44,11 @@ sdc = ["constraints/kelson_dcc.func.sdc"]
 name = "shift"
 sdc = ["constraints/kelson_dcc.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["up0_wlast", "up1_wlast"]
+reason = "a write of the one-line form is two beats, counted from its AW; the top does not read WLAST, and a request outside that form is answered with SLVERR from its AW alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
