@@ -407,6 +407,19 @@ Level             Utilization Chains            SLVT         Signal layers  Kept
 The channels at the top are 10.8, 10.8, 10.824 and 10.8 um, and M8 and
 M9 carry both supplies (28 and 46 straps).
 
+Once every level routed, ``scripts/check_targets.tcl`` was run again on
+the detailed routes of the main build at commit ``e573f13``, and passed
+at every level:
+
+================= ============== ============================ ==========
+Level             SLVT           Signal layers                Kept M6
+                                                              tracks
+================= ============== ============================ ==========
+``dcc_slice``     0 of 73,878    M1 to M6                     1,122 free
+``dcc_writeback`` 0 of 76,260    M1 to M6                     1,122 free
+``kelson_dcc``    0 of 85,991    M1 to M7, supply on M8, M9
+================= ============== ============================ ==========
+
 A copy of the routed slice with a third of its cells swapped for their
 SLVT twins, one wire on M7 and one M6 wire on the kept track at
 y = 131.344 um gave three failures:
