@@ -44,6 +44,12 @@ sdc = ["constraints/kelson_dcc.func.sdc"]
 name = "shift"
 sdc = ["constraints/kelson_dcc.shift.sdc"]
 
+[[crossing]]
+scheme = "static"
+from = ["u_writeback.fm_awaddr", "u_writeback.fm_awburst", "u_writeback.fm_awlen", "u_writeback.fm_awsize",
+        "u_writeback.fm_araddr", "u_writeback.fm_arburst", "u_writeback.fm_arlen", "u_writeback.fm_arsize"]
+reason = "only the bits that the writeback partition ties (the low six address bits, length, size and burst of its one-line requests) are taken as crossings, because its timing view has no arc for a tied output; they never change"
+
 [[allow]]
 what = "unread_input"
 names = ["up0_wlast", "up1_wlast"]
