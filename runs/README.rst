@@ -60,6 +60,9 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
                                       route                                                                        um wide, 79ccbca
 `top_routing`_          kelson_dcc    detailed     -135.2    -85,622    -33.9                      0             M6 strips, links on
                                       route                                                                        M6/M7, 79ccbca
+CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,                     0, 0, 0       make ci, 82a032e,
+                                      route        -6.0,     -371,      +7.9,                                    8 of 8 steps pass,
+                                                   -135.2    -85,622    -33.9                                    46 min
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst

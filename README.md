@@ -19,10 +19,11 @@ slack and the checks listed below are open.
 
 ## Targets and results
 
-Layout figures come from `make ci-flow` in the main build on commit
-`79ccbca` (the run recorded in `runs/top_routing.rst`), bench and
-mutation figures from the runs named, sign-off figures from
-`runs/signoff_partitions.rst`. Layout slack rests on parasitics
+Layout figures come from `make ci` on a clean checkout of commit
+`82a032e` (8 of 8 steps passed in 46 minutes), which gave the same
+figures as the main build's run recorded in `runs/top_routing.rst`.
+Bench and mutation figures come from the runs named, sign-off figures
+from `runs/signoff_partitions.rst` and `runs/signoff_top.rst`. Layout slack rests on parasitics
 estimated from the global route and on the SRAMs' typical-only timing
 views, so it is an estimate.
 
@@ -45,7 +46,7 @@ views, so it is an estimate.
 | Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions; top not run | `runs/signoff_partitions.rst` |
 | Mutants caught, all and control (top) | 85% and 70% | 90.0% and 100% | `doc/verification.rst` |
 | Line and branch coverage | 90% | 98.5% and 97.5% | `doc/verification.rst` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | dcc_slice and dcc_writeback FAIL; top not run whole | `runs/signoff_partitions.rst` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | dcc_slice and dcc_writeback FAIL; top: 23 checks pass, electrical and slack fail, drc and mutants not finished at the time of the record | `runs/signoff_partitions.rst`, `runs/signoff_top.rst` |
 
 ## Closed and open
 
