@@ -3,7 +3,6 @@ module dcc_top_request_arbiter
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // sources, indexed {port, write}
   input  logic [3:0]        offer,
@@ -38,7 +37,6 @@ module dcc_top_request_arbiter
   logic       choice_write;
   logic       register_free;
   logic       take;
-  logic       data_clk;
 
   assign masked = offer & {after_grant, 1'b0};
 
@@ -112,17 +110,13 @@ module dcc_top_request_arbiter
     end
   end
 
-  // write data is loaded only for write beats
-  dcc_clock_gate u_data_gate (
-    .clk,
-    .enable     (take & choice_write),
-    .test_enable(scan_en),
-    .gated_clk  (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    req_data <= write_data[choice_port];
-    req_strb <= write_strb[choice_port];
+  // Write data loads only with a write beat. An enable serves here, not a
+  // clock gate, because the grant comes late from both ports' offers.
+  always_ff @(posedge clk) begin
+    if (take && choice_write) begin
+      req_data <= write_data[choice_port];
+      req_strb <= write_strb[choice_port];
+    end
   end
 
 endmodule

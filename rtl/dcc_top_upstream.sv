@@ -125,14 +125,15 @@ module dcc_top_upstream
   logic                  write_sent;
   logic                  write_second;
   logic [SLICES-1:0]     write_target;
-  logic [DATA_W-1:0]     first_data;
-  logic [STRB_W-1:0]     first_strb;
+  logic [DATA_W-1:0]     beat_data;
+  logic [STRB_W-1:0]     beat_strb;
+  logic                  beat_load;
+  logic                  beat_from_second;
   logic [DATA_W-1:0]     second_data;
   logic [STRB_W-1:0]     second_strb;
   logic                  second_pending;
   logic                  second_load;
   logic                  write_free;
-  logic                  first_clk;
   logic                  second_clk;
 
   logic                  local_read_idle;
@@ -299,19 +300,28 @@ module dcc_top_upstream
     end
   end
 
-  dcc_clock_gate u_first_gate (
-    .clk,
-    .enable     (aw_to_order),
-    .test_enable(scan_en),
-    .gated_clk  (first_clk)
-  );
+  // The header and the offered beat load through enables, not a clock
+  // gate: the grant that decides the load comes from the arbiters across
+  // the strip, and a gate is clocked too early in the tree for it.
+  always_ff @(posedge clk) begin
+    if (aw_to_order) begin
+      write_id <= aw_id;
+      write_line <= aw_addr[ADDR_W-1:6];
+      write_target <= aw_slice;
+    end
+  end
 
-  always_ff @(posedge first_clk) begin
-    write_id <= aw_id;
-    write_line <= aw_addr[ADDR_W-1:6];
-    write_target <= aw_slice;
-    first_data <= w_data;
-    first_strb <= w_strb;
+  // The crossbar takes the offered beat straight from its register. The
+  // second beat moves in when the first is taken, from the order register
+  // or from the W head.
+  assign beat_load = aw_to_order | (write_taken & ~write_sent);
+  assign beat_from_second = write_valid & ~write_sent & write_second;
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_data <= beat_from_second ? second_data : w_data;
+      beat_strb <= beat_from_second ? second_strb : w_strb;
+    end
   end
 
   dcc_clock_gate u_second_gate (
@@ -330,8 +340,8 @@ module dcc_top_upstream
   // because it is loaded into the order register in the same cycle
   assign write_offer = write_target & {SLICES{write_valid & (write_sent | write_second | w_valid)}};
   assign write_last = write_sent;
-  assign write_data = write_sent ? second_data : first_data;
-  assign write_strb = write_sent ? second_strb : first_strb;
+  assign write_data = beat_data;
+  assign write_strb = beat_strb;
 
   // answers made in the top
   dcc_top_local_read u_local_read (

@@ -465,7 +465,6 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
-      .scan_en,
       .offer     ({write_offer[1][slice], read_offer[1][slice], write_offer[0][slice], read_offer[0][slice]}),
       .grant     (grant[slice]),
       .read_id,
