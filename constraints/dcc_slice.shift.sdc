@@ -25,8 +25,10 @@ if {![info exists ::timing_views] || !$::timing_views} {
 set_load 10 [all_outputs]
 # The writeback link of u_slice0 and u_slice3 runs unrepeated over the
 # neighbouring slice: 124 um of M6 at 0.176 fF/um and the writeback
-# partition's input pin. One constraint set serves all four slices.
-set_load 25 [get_ports -filter "direction == output" {wb_*}]
+# partition's input pin. The ring hops from u_slice1 and u_slice3 cross
+# the writeback partition and u_slice2 in the same way. One constraint
+# set serves all four slices.
+set_load 25 [get_ports -filter "direction == output" {wb_* cfg_out_*}]
 
 # port budgets
 source /opt/signoff/sdc.tcl

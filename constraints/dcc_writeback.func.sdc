@@ -27,6 +27,9 @@ set_load 10 [all_outputs]
 # at 0.176 fF/um and the slice's input pin, 3.4 fF on average.
 set_load 25 [get_ports -filter "direction == output" {slice0_* slice3_*}]
 
+# the ring's last hop, from the middle of the slice row to the top
+set_load 25 [get_ports -filter "direction == output" {cfg_out_*}]
+
 # port budgets
 source /opt/signoff/sdc.tcl
 set clock_arrival [at_mean_arrival clk]

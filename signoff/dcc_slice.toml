@@ -125,11 +125,13 @@ input_ns = [0.0, 0.44]
 name = "cfg_out_valid"
 modes = ["func"]
 output_ns = [0.0, 0.498]
+load_ff = 25
 
 [[timing.port]]
 name = "cfg_out_*"
 modes = ["func"]
 output_ns = [0.0, 0.568]
+load_ff = 25
 
 [[timing.port]]
 name = "scan_*"

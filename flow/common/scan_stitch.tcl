@@ -107,35 +107,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $qn_net
   }
 
-  # The RTL ties scan_out low until now, through a buffer that is kept
-  # from removal; both go.
+  # The RTL ties scan_out low until now, through a port buffer that is
+  # kept from removal. The tie goes, and the buffer then drives the port
+  # from the chain's last flop, whose QN also feeds logic.
   set out_net [$scan_out getNet]
+  set port_buffer ""
   if {$out_net ne "NULL"} {
     foreach iterm [$out_net getITerms] {
-      set driver [$iterm getInst]
-      if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
-        continue
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
       }
-      $driver setDoNotTouch 0
-      foreach input [$driver getITerms] {
-        set tie_net [$input getNet]
-        if {[$input isInputSignal] && $tie_net ne "NULL"} {
-          $input disconnect
-          foreach tie_pin [$tie_net getITerms] {
-            set tie [$tie_pin getInst]
-            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-              odb::dbInst_destroy $tie
-            }
-          }
-        }
-      }
-      odb::dbInst_destroy $driver
-    }
-    $scan_out disconnect
-    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
-      odb::dbNet_destroy $out_net
     }
   }
-  $scan_out connect $previous
+  if {$port_buffer ne ""} {
+    foreach input [$port_buffer getITerms] {
+      set tie_net [$input getNet]
+      if {![$input isInputSignal] || $tie_net eq "NULL"} {
+        continue
+      }
+      $input disconnect
+      foreach tie_pin [$tie_net getITerms] {
+        set tie [$tie_pin getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+      }
+      $input connect $previous
+    }
+  } else {
+    if {$out_net ne "NULL"} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      $scan_out disconnect
+      if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+    }
+    $scan_out connect $previous
+  }
   puts "scan chain $chain: [llength $order] flops, scan_in\[$port\] to scan_out\[$port\]"
 }

@@ -25,5 +25,5 @@ export PLACE_DENSITY = 0.70
 include $(FLOW_DIR)/common/partition.mk
 
 # clock tree: the writeback link's outputs drive the wire over a slice
-export STRONG_OUTPUTS = wb_*
+export STRONG_OUTPUTS = wb_* cfg_out_*
 export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_R

@@ -25,5 +25,5 @@ export PLACE_DENSITY = 0.70
 include $(FLOW_DIR)/common/partition.mk
 
 # clock tree: the far links' outputs drive the wire over a slice
-export STRONG_OUTPUTS = slice0_* slice3_*
+export STRONG_OUTPUTS = slice0_* slice3_* cfg_out_*
 export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_R
