@@ -19,5 +19,14 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # so their trees are held to 30 ps of skew.
 export PNR_CTS_SKEW = -max_skew 30
 
+# At normal effort the repair took the top's miss for out of reach and
+# stopped early (RSZ-9960), and priced area as if the core were full
+# (RSZ-9933). The partitions sat 16 ps short of the period at global
+# route with it. At high effort, with area cheap and the ends within reach
+# closed as well, the slice met at global route and the top gained 19 ps.
+export PNR_EFFORT = high
+export PNR_AREA_PER_PERIOD = 20
+export PNR_CLOSE_REACHABLE = 1
+
 # the router's own limits on the nets between partitions, for the top
 export LINK_ROUTING_TCL = $(abspath tools/link_routing.tcl)
