@@ -108,8 +108,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The RTL ties scan_out low until now, through a port buffer that is
-  # kept from removal. The tie goes, and the buffer then drives the port
-  # from the chain's last flop, whose QN also feeds logic.
+  # kept from removal. The tie goes, and the buffer, still kept, then
+  # drives the port from the chain's last flop, whose QN also feeds logic.
   set out_net [$scan_out getNet]
   set port_buffer ""
   if {$out_net ne "NULL"} {
@@ -120,6 +120,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   if {$port_buffer ne ""} {
+    $port_buffer setDoNotTouch 0
     foreach input [$port_buffer getITerms] {
       set tie_net [$input getNet]
       if {![$input isInputSignal] || $tie_net eq "NULL"} {
@@ -137,6 +138,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       $input connect $previous
     }
+    $port_buffer setDoNotTouch 1
   } else {
     if {$out_net ne "NULL"} {
       foreach iterm [$out_net getITerms] {
