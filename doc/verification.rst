@@ -82,7 +82,8 @@ after its AW and both beats have arrived, and is applied with its strobes
 when its response is chosen, so that two writes of one line that far
 memory answers out of order land in that order. The hazard, ECC and errors
 runs can hold the answer to a read or a write of one line for a chosen
-time, block writes, or answer a chosen line with SLVERR. The reset run can
+time, block writes, accept write addresses in only a chosen share of
+cycles, or answer a chosen line with SLVERR. The reset run can
 send the first beat of a chosen read and hold back its second, answering
 other reads in between.
 
@@ -135,6 +136,8 @@ Far-memory requests have the one-line form and IDs unique among     Far-memory p
 the open ones, with the slice of the line in bits [7:6]
 No far-memory read of a line whose write has left but not been      Memory semantics
 answered
+No far-memory write of a line before the response to its previous   Writeback links
+write
 No handshake output is unknown after reset (four-state simulator)   Reset
 =================================================================== =======================================
 
@@ -185,12 +188,12 @@ Plusargs                    Cycles   Covers
 ``+test=stride``            2,100    Strided streams across the four links
 ``+test=reset``             11,800   Resets in mid-traffic, back to back, during initialization and
                                      between the two beats of a fill
-``+test=hazard``            59,300   Close encounters in one set, one MSHR and one tag fetch, credits,
-                                     the protocol models' counterexamples
+``+test=hazard``            61,600   Close encounters in one set, one MSHR and one tag fetch, credits,
+                                     the protocol models' counterexamples, a full writeback buffer
 ``+test=ecc``               26,800   Single and double errors in tag words, every data bit once
 ``+test=errors``            1,800    Malformed requests, the window on port 1, far-memory errors
 ``+test=latency``           1,400    Hit latency to the DRAM-cache link
-``+test=config``            16,400   Every register, the selector at rest and under load, cleaning,
+``+test=config``            20,300   Every register, the selector at rest and under load, cleaning,
                                      packets during traffic
 ``+test=ring_order``        1,100    A configuration read and write that reach the ring together,
                                      after a read and after a write
@@ -320,6 +323,22 @@ them back, so a lost write is seen as stale data from far memory.
   victim is clean and so takes no credit, must be answered within 1,500
   cycles while far-memory writes are still blocked.
 
+After the counterexamples below, two cases fill the writeback buffer while
+far-memory writes are blocked:
+
+* Partial bypass writes. In each slice in turn, under ``POLICY`` 2, 16
+  bypass writes go to new lines with strobes partial in both beats, in beat
+  1 only or in beat 0 only, so that every buffer line of the slice and all
+  16 byte masks are in use. Far memory is then released and every line is
+  read back.
+* Copies of one line. Under ``POLICY`` 2 four new lines of each slice are
+  written four times in turn, each line on an ID of its own, so that every
+  buffer line holds a copy. Far memory is released but accepts an address
+  in only 25% of cycles and answers writes after 60 cycles, and it must
+  receive all 64 lines. The check of far-memory writes in every run sees
+  that the copies of a line never overlap, and the read-back that the last
+  copy lands last.
+
 The run then repeats every counterexample of the protocol models
 (Protocol models, Counterexamples), each with reads of the lines involved
 that must return the last written data:
@@ -443,7 +462,35 @@ to clean lines of one region with ``THRESHOLD`` 2 must clean the region:
 ``THRESHOLD`` 0, two writes to clean lines of another region must leave
 far memory unchanged until five fills of the first line's set evict it.
 That dirty victim must clean the region, so ``CLEANED`` rises by one and
-far memory receives both lines. Mixed traffic then runs while port 0
+far memory receives both lines.
+
+Three more cases clean by count:
+
+* Four regions of one tracker set (region bits [7:0] equal to 2) and a
+  fifth of another set each get two dirty lines with ``THRESHOLD`` 2, one
+  write at a time with the design quiet in between. After the first line of
+  every region ``CLEANED`` must be unchanged and far memory must have no new
+  line. After the second line of each region the region must be cleaned,
+  ``CLEANED`` rising by one and far memory holding both lines, and
+  ``NOTICES`` must count all ten notices, merged or dropped. The four
+  regions take every way of their tracker set, so a way that loses its
+  entry leaves a region uncleaned.
+* All 32 lines of one region are written with ``THRESHOLD`` 32 on a quiet
+  design. All 32 must reach far memory, with ``CLEANED`` rising by one. The
+  region is then written again, and reads of 32 new lines follow while
+  every channel accepts a command in only 35% of cycles, so that clean
+  requests fill the slices' clean queues and fill data waits on the
+  writeback links. A slice may skip lines of this second clean, since its
+  command queue fills, but ``CLEANED`` must rise by one more and every read
+  must return its data.
+* With ``THRESHOLD`` 4 and DRAM-cache answers 80 cycles late, six regions
+  get four dirty lines each, line 1 of each quarter of the region, the
+  regions 12 cycles apart. Four regions are then cleaned together and the
+  fifth waits for one of them. The lines of the first five must reach far
+  memory and ``CLEANED`` must rise by at least five. The sixth arrives while
+  the fifth waits and may stay dirty.
+
+Mixed traffic then runs while port 0
 writes ``SCRATCH``, ``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``,
 ``STATUS`` and ``ID``.
 
@@ -651,9 +698,9 @@ random 2   1.6            2.0            14,707
 order      0.3            1.0            3,610
 stride     0.2            0.8            2,114
 reset      0.9            1.9            11,765
-hazard     4.4            3.5            59,343
+hazard     4.4            3.5            61,637
 ecc        2.9            2.8            26,831
 errors     0.2            0.6            1,800
 latency    0.1            0.6            1,432
-config     1.5            2.3            16,433
+config     1.5            2.3            20,314
 ========== ============== ============== ==========
