@@ -28,5 +28,10 @@ export PNR_EFFORT = high
 export PNR_AREA_PER_PERIOD = 20
 export PNR_CLOSE_REACHABLE = 1
 
+# After detailed routing the partitions read 12 to 20 ps worse than at
+# global route. A repair on extracted wires, which routes its changes,
+# took both to positive setup and hold slack in 15 s.
+export POST_DETAIL_ROUTE_TCL = $(abspath tools/routed_repair.tcl)
+
 # the router's own limits on the nets between partitions, for the top
 export LINK_ROUTING_TCL = $(abspath tools/link_routing.tcl)

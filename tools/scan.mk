@@ -1,8 +1,8 @@
-# Scan shift test of each level's placed netlist in the simulator, with the
+# Scan shift test of each level's final netlist in the simulator, with the
 # kit's cell models and no timing. The top runs with its partitions' netlists.
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_THREADS ?= 3
-SCAN_STAGE ?= 3_place
+SCAN_STAGE ?= 6_final
 SCAN_WINDOW ?= 512
 SCAN_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_RVT_MODELS := $(wildcard $(SCAN_MODELS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_MODELS)/empty.v

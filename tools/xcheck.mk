@@ -5,10 +5,10 @@ XCHECK_CYCLES ?= 500
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_RVT_MODELS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
 
-# netlists of each level, the top with those of its partitions
-XCHECK_NETLISTS_dcc_slice ?= $(BUILD)/dcc_slice/synth.v
-XCHECK_NETLISTS_dcc_writeback ?= $(BUILD)/dcc_writeback/synth.v
-XCHECK_NETLISTS_kelson_dcc ?= $(BUILD)/kelson_dcc/synth.v $(BUILD)/dcc_slice/synth.v $(BUILD)/dcc_writeback/synth.v
+# final netlists of each level, the top with those of its partitions
+XCHECK_NETLISTS_dcc_slice ?= $(BUILD)/dcc_slice/final.v
+XCHECK_NETLISTS_dcc_writeback ?= $(BUILD)/dcc_writeback/final.v
+XCHECK_NETLISTS_kelson_dcc ?= $(BUILD)/kelson_dcc/final.v $(BUILD)/dcc_slice/final.v $(BUILD)/dcc_writeback/final.v
 
 # the register that the demonstration makes hold its power-up value
 XCHECK_FAULT_dcc_slice ?= init_done_q
