@@ -34,6 +34,7 @@ STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn
 STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl place_moves.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
 STAGE_routing := route_capacity.tcl
+STAGE_route := routed_repair.tcl
 STAGE_finish := final_blockages.tcl final_corners.tcl
 STAGE_views := views.tcl pins.tcl
 
@@ -73,7 +74,7 @@ $(1)_FLOW = $$(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($
 $$($(1)_WORK)/%.sum: FORCE
 	@mkdir -p $$(@D)
 	@flow/stage_sum.sh $$* $$($(1)_CONFIGS) \
-		$$(wildcard $$(foreach file,$$(STAGE_$$*),$(FLOW_DIR)/$(1)/$$(file) $(FLOW_DIR)/common/$$(file))) > $$@.new
+		$$(wildcard $$(foreach file,$$(STAGE_$$*),$(FLOW_DIR)/$(1)/$$(file) $(FLOW_DIR)/common/$$(file) $(abspath tools)/$$(file))) > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
@@ -110,7 +111,7 @@ $$($(1)_WORK)/groute.done: $$($(1)_WORK)/cts.done $$($(1)_WORK)/routing.sum
 	$$($(1)_FLOW) do-5_1_grt
 	touch $$@
 
-$$($(1)_WORK)/route.done: $$($(1)_WORK)/groute.done
+$$($(1)_WORK)/route.done: $$($(1)_WORK)/groute.done $$($(1)_WORK)/route.sum
 	$$($(1)_FLOW) do-5_2_route
 	touch $$@
 

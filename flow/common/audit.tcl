@@ -24,7 +24,9 @@ source $::env(LAYER_PARASITICS_FILE)
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[string match 5_* $stage]} {
+if {$stage eq "5_2_route"} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
