@@ -219,6 +219,137 @@ failure is first confirmed in the RTL.
 Results
 ~~~~~~~
 
+The check reads each level's final netlist (``build/LEVEL/final.v``).
+On the final netlists of the main build of commit ``718bf07`` every
+level passes (``XCHECK PASS`` at 517 cycles for ``dcc_slice``,
+``dcc_writeback`` and ``kelson_dcc``), each in 1 to 2 s. ``make
+xcheck-fault-kelson_dcc`` on the same netlists failed as it must, with
+``up0_awready``, ``up0_wready`` and ``up0_arready`` unknown at edge 19.
+
+The first runs, at commits 6f56fca and f478b44 on the synthesized
+netlists, failed with the unknown outputs below. Both causes were
+mended in the RTL by a reset on the control fields of the output
+registers.
+
+================= ============================= ==========================================================
+Level             Unknown outputs               Cause
+================= ============================= ==========================================================
+``dcc_slice``     ``dc_req_cmd`` at edges 17    The skid register at the DRAM-cache link output had no
+                  to 19                         reset on its data and loaded the link's next command in
+                                                every cycle without a transfer.
+``dcc_writeback`` ``fm_wlast`` at every edge    ``w_last`` came out of the write engine's data queue,
+                                                whose entries had no reset.
+``kelson_dcc``    ``dcN_req_cmd`` at edges 17   The two causes above, seen through the top.
+                  to 20, ``fm_wlast`` at every
+                  edge
+================= ============================= ==========================================================
+
+Deliberate fault
+~~~~~~~~~~~~~~~~
+
+``make equiv-fault-LEVEL`` changes, in a copy of ``synth.v``, the
+first AND gate that drives a port into a NAND. The target passes only
+when the checker reports a difference (status 1).
+
+================= =============================== ========================= ======
+Level             Gate changed                    Difference reported at    Time
+================= =============================== ========================= ======
+``dcc_slice``     ``_059317_``, AND2 to NAND2     ``dc_req_valid``          55 s
+``dcc_writeback`` ``_057783_``, AND2 to NAND2     ``cfg_out_valid``         44 s
+``kelson_dcc``    ``_043322_``, AND2 to NAND2     ``up1_awready``           33 s
+================= =============================== ========================= ======
+
+A first trial changed the first AND gate of the slice's file, deep in
+its logic. The checker had no answer after 32 minutes and the run was
+stopped. Such a run ends at its budget with status 2, which fails the
+target as well, but it gives no trace, which is why the demonstration
+changes a gate at a port.
+
+In CI
+~~~~~
+
+CI runs ``make equiv-ci`` right after the flow (``flow-ci``). It proves
+the netlist of the last database that the CI flow reaches at each
+level, the one of ``CI_STAGE_LEVEL`` (``flow/flow.mk``): the detailed
+route (``5_2_route``) of the partitions and the clock tree (``4_cts``)
+of the top. The target gives ``EQUIV_DB_LEVEL`` on make's command line,
+so the top's database follows its CI stage when that moves.
+
+The first run, from the netlists of commit 5c10f42 with the flow rerun
+in a build folder of its own, took 161 s for the three levels on four
+threads, on a machine shared with other runs. Both partitions differed
+from their RTL, and the difference was real. After the clock tree,
+``flow/common/post_cts.tcl`` joined each SRAM's clock pin to the leaf
+net of the nearest flop, and where that flop stood behind a clock gate,
+the SRAM was clocked through the gate. In the slice the tag SRAMs
+``u_tags.g_bank[0].g_way[1]`` and ``g_bank[1].g_way[0]`` hung on the
+trees of ``u_lookup.g_queue[11].u_payload_gate`` and
+``u_mshr.g_entry[10].u_target_gate``, and in the writeback partition
+three of the six SRAMs hung on gated trees. The hook now takes the
+SRAMs' clock only from flops whose clock comes from ``clk`` through
+buffers alone.
+
+================= ============= ===================== ===================
+Level             Database      Before the hook's fix After (main build)
+================= ============= ===================== ===================
+``dcc_slice``     ``5_2_route`` differs, 87 s         equivalent
+``dcc_writeback`` ``5_2_route`` differs, 62 s         equivalent
+``kelson_dcc``    ``4_cts``     equivalent, 11 s      equivalent
+================= ============= ===================== ===================
+
+The run after the fix took about 40 s for the three levels together.
+
+
+Four-state reset check
+----------------------
+
+The simulator runs each level's synthesized netlist from an all-``x``
+start with the kit's cell models with their specify blocks off, and
+the SRAMs' behavioural models of ``macros/``. ``rst_n`` is held low
+for 16 cycles with every other input at 0, then released. For the
+following 500 cycles every control output must be 0 or 1 at each
+rising edge. The top is simulated with the netlists of its partitions.
+
+================= ==============================================================
+Level             Control outputs checked
+================= ==============================================================
+``dcc_slice``     ``init_done``, ``req_ready``, ``rsp_valid``, ``rsp_last``,
+                  ``rsp_write``, ``dc_req_valid``, ``dc_req_cmd``,
+                  ``dc_req_last``, ``dc_rsp_ready``, ``wb_req_valid``,
+                  ``wb_req_kind``, ``wb_req_last``, ``wb_rsp_ready``,
+                  ``cfg_out_valid``
+``dcc_writeback`` ``init_done``, ``sliceN_req_ready``, ``sliceN_rsp_valid``,
+                  ``sliceN_rsp_kind``, ``sliceN_rsp_last``, ``fm_awvalid``,
+                  ``fm_wvalid``, ``fm_wlast``, ``fm_bready``, ``fm_arvalid``,
+                  ``fm_rready``, ``cfg_out_valid``
+``kelson_dcc``    ``upN_awready``, ``upN_wready``, ``upN_bvalid``,
+                  ``upN_arready``, ``upN_rvalid``, ``upN_rlast``,
+                  ``dcN_req_valid``, ``dcN_req_cmd``, ``dcN_req_last``,
+                  ``dcN_rsp_ready``, ``fm_awvalid``, ``fm_wvalid``,
+                  ``fm_wlast``, ``fm_bready``, ``fm_arvalid``, ``fm_rready``
+================= ==============================================================
+
+``make xcheck-LEVEL`` runs the testbench ``tests/cases/xcheck_tb.sv``
+(top module ``xcheck_LEVEL``) and writes ``build/xcheck/LEVEL.log``.
+The run passes when the simulator exits with 0 and the log ends with
+``XCHECK PASS``. Each unknown sample is reported with the output and
+the clock edge, counted from the start (edges 1 to 16 are the reset).
+
+The kit has cell models for RVT only. The LVT cells behave alike, so
+their models are made at run time as copies with the names changed
+(``build/xcheck/cells_lvt.v``).
+
+The check proves that the outputs are known for this one input
+sequence. It does not show that every register has a reset: a register
+without reset that loads a known value during the reset becomes known
+and passes. It says nothing of the data outputs, of other input
+sequences or of timing. The cell models' tables can be pessimistic
+about ``x`` (a multiplexer whose inputs agree) or optimistic, so a
+failure is first confirmed in the RTL.
+
+Results
+~~~~~~~
+
 No level passes yet. The results are the same at commits 6f56fca and
 f478b44, and the RTL simulated alone gives the same unknowns as the
 netlists. Edge 17 is the first edge after ``rst_n`` rises. Each run

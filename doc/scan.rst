@@ -104,7 +104,15 @@ kelson_dcc       placed         2,393        6.4 s       0.96 GB
 dcc_slice        routed         1,511        1.6 s       0.29 GB
 dcc_writeback    global route   1,888        1.3 s       0.28 GB
 kelson_dcc       clock tree     2,393        5.0 s       1.0 GB
+kelson_dcc       final          2,393        5.7 s       1.2 GB
 ================ ============== ============ =========== ==========
+
+The test now reads each level's final database by default
+(``SCAN_STAGE`` is ``6_final``). The last row is the whole design on
+the final databases of the main build of commit ``718bf07``: the top and
+both partitions after fill, with all 84 chains. ``make
+scan-fault-kelson_dcc`` on the same netlists found its swapped chains
+(``SCAN FAIL kelson_dcc 2 of 84 chains``).
 
 The hold repair of the clock tree stage puts a buffer before many
 ``SI`` pins. In the placed slice one ``SI`` pin is driven through a

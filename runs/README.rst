@@ -60,6 +60,12 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
                                       route                                                                        um wide, 79ccbca
 `top_routing`_          kelson_dcc    detailed     -135.2    -85,622    -33.9                      0             M6 strips, links on
                                       route                                                                        M6/M7, 79ccbca
+`top_closing`_          kelson_dcc    clock tree   -100.2    -58,290    -37.1                                    high-effort repair,
+                                                                                                                 19f7224 placement
+`top_closing`_          kelson_dcc    global route -121.7    -11,786    +0.8                                     high-effort repair,
+                                                                                                                 19f7224 placement
+`top_closing`_          dcc_slice     global route +2.4      0                                                   high-effort repair,
+                                                                                                                 19f7224 placement
 CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,                     0, 0, 0       make ci, 82a032e,
                                       route        -6.0,     -371,      +7.9,                                    8 of 8 steps pass,
                                                    -135.2    -85,622    -33.9                                    46 min
@@ -75,6 +81,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_timing: top_timing.rst
 .. _signoff_partitions: signoff_partitions.rst
 .. _top_routing: top_routing.rst
+.. _top_closing: top_closing.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing,
