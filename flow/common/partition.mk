@@ -26,3 +26,6 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+# The flow passes HOLD_SLACK_MARGIN to the tree and global route only,
+# so the repair after detailed routing takes it under a name of its own.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -44,3 +44,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/kelson_dcc/route_capacity.tcl
+# The flow passes HOLD_SLACK_MARGIN to the tree and global route only,
+# so the repair after detailed routing takes it under a name of its own.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
