@@ -69,6 +69,9 @@ first full flow         kelson_dcc    clock tree   -436.4    -97,951    +1.2    
 CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,                     0, 0, 0       make ci, 82a032e,
                                       route        -6.0,     -371,      +7.9,                                    8 of 8 steps pass,
                                                    -135.2    -85,622    -33.9                                    46 min
+`top_closing`_          every level   detailed     +0.4,     0,         +15.4,                     0, 0, 0       make ci, 989d3e8,
+                                      route        +0.7,     0,         +15.3,                                   extracted after the
+                                                   -58.2     -20,879    +6.2                                     routed repair
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst

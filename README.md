@@ -13,39 +13,41 @@ writeback partition and a top, about 310,000 cells and 30 SRAMs.
 
 The design is **not signed off**. The RTL, the testbench and the layout
 flow are complete at full size, and every level is placed and routed
-with no router violation. The two partitions reach GDS and have been
-through a whole sign-off run, which fails; the top's setup and hold
-slack and the checks listed below are open.
+with no router violation. Both partitions now meet setup and hold after
+detailed routing on extracted wires; the top misses setup by 58.2 ps.
+Every level has reached GDS and been through a whole sign-off run on an
+earlier layout, which fails; the checks listed below are open.
 
 ## Targets and results
 
-Layout figures come from `make ci` on a clean checkout of commit
-`82a032e` (8 of 8 steps passed in 46 minutes), which gave the same
-figures as the main build's run recorded in `runs/top_routing.rst`.
-Bench and mutation figures come from the runs named, sign-off figures
-from `runs/signoff_partitions.rst` and `runs/signoff_top.rst`. Layout slack rests on parasitics
-estimated from the global route and on the SRAMs' typical-only timing
-views, so it is an estimate.
+Layout figures come from the flow, equivalence and early steps of
+`make ci` on a clean checkout of commit `989d3e8`; the sign-off steps,
+with coverage and mutants, ran on a clean checkout of `608b1fb`, whose
+RTL and bench are the same. All steps passed. Sign-off figures come
+from `runs/signoff_partitions.rst` and `runs/signoff_top.rst`, on the
+layouts of commit `19f7224`. Layout slack after detailed routing rests
+on parasitics extracted by the router with the platform's rules and on
+the SRAMs' typical-only timing views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Design size | about 310,000 cells | 310,645 (4 x 53,734 + 56,649 + 39,060) | synthesis, `doc/floorplan.rst` |
+| Design size | about 310,000 cells | 314,133 (4 x 53,969 + 56,501 + 41,756) | synthesis in CI, `runs/top_closing.rst` |
 | MSHR entries per slice | 8 to 56 | 20 | `runs/synthesis.rst` |
-| Setup at 833 ps, SS, slice | no negative slack | -17.0 ps after detailed route | `runs/slice_timing.rst` |
-| Setup at 833 ps, SS, writeback partition | no negative slack | -6.0 ps after detailed route | `runs/writeback_timing.rst` |
-| Setup at 833 ps, SS, top | no negative slack | -135.2 ps after detailed route | `runs/top_routing.rst` |
-| Hold, FF, slice, writeback, top | no negative slack | +14.6, +7.9 and -33.9 ps | `runs/top_routing.rst` |
+| Setup at 833 ps, SS, slice | no negative slack | +0.4 ps after detailed route | `runs/top_closing.rst` |
+| Setup at 833 ps, SS, writeback partition | no negative slack | +0.7 ps after detailed route | `runs/top_closing.rst` |
+| Setup at 833 ps, SS, top | no negative slack | -58.2 ps after detailed route (TNS -20,879 ps) | `runs/top_closing.rst` |
+| Hold, FF, slice, writeback, top | no negative slack | +15.4, +15.3 and +6.2 ps | `runs/top_closing.rst` |
 | Router violations, every level | none | 0, 0 and 0 | `make ci-flow` |
 | Starting utilization, slice and writeback | 62% and 63% | 62.3% and 62.9% | floorplan check |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | floorplan check |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting | scan shift simulation, `doc/scan.rst` |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting on the final netlists | scan shift simulation, `doc/scan.rst` |
 | SLVT share | at most 25% of cells | 0% | `make check-targets` |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
 | Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions; top not run | `runs/signoff_partitions.rst` |
-| Mutants caught, all and control (top) | 85% and 70% | 90.0% and 100% | `doc/verification.rst` |
-| Line and branch coverage | 90% | 98.5% and 97.5% | `doc/verification.rst` |
+| Mutants caught, all and control (top) | 85% and 70% | 93.3% and 95% | `make ci`, `doc/verification.rst` |
+| Line and branch coverage | 90% | 98.6% and 97.7% | `make ci`, `doc/verification.rst` |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | dcc_slice and dcc_writeback FAIL; top: 23 checks pass, electrical and slack fail, drc and mutants not finished at the time of the record | `runs/signoff_partitions.rst`, `runs/signoff_top.rst` |
 
 ## Closed and open
@@ -56,8 +58,8 @@ top's reset outputs, and R19, the north strip, in
 `doc/design_review.rst`), the protocol models (`doc/models.rst`,
 `make model`), the RTL of every level at full size, the testbench with
 its reference model (twelve runs, in Verilator and in the four-state
-simulator), mutants and coverage in CI, the four-state reset check at
-every level, equivalence of every level's last CI netlist with the RTL
+simulator), mutants and coverage in CI, the four-state reset check and
+the scan shift simulation on the final netlists of every level, equivalence of every level's last CI netlist with the RTL
 in CI, the constraints of both modes at every level with the partition
 budgets (`doc/budgets.rst`), synthesis and the sizing decision, the
 floorplan of every level with its check, the scan shift simulation
@@ -66,17 +68,28 @@ no router violation, the partitions' finish stage to GDS with their
 hand-off views, the flat timing and target checks (`doc/checks.rst`)
 and the integration notes (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: setup slack at every
-level and hold at the top, and the partitions' failing sign-off checks
-(clock slew behind some clock gates, scan outputs without a port
-buffer, mutants drawn in the partitions' own modules, the sign-off
-record). The top has not been taken through a whole sign-off run, and
-flat timing with the top's extracted parasitics, IR drop at the top with
-bump sources, the rebudget and the RTL freeze are not done. Two mutants
-of the top survive for want of a check that the specification supports,
-and one more (a tracker SRAM never written) needs a run that checks
-region cleaning by count. The ring master orders configuration accesses
-by their arrival at the ring, not at the port, which no run covers yet
+Open, each with its figure in `signoff/pending`: setup slack at the
+top, the slews at the top (mostly on the ring hops that cross a
+partition), and the partitions' failing sign-off checks on their last
+signed-off layouts (clock slew behind some clock gates, scan outputs
+without a port buffer, which the stitch now keeps but no sign-off has
+checked, mutants drawn in the partitions' own modules, the sign-off
+record). No level has been signed off on the layouts of this flow.
+The top's drc check has not finished in a whole run, flat timing has
+not been rerun on the new layouts, and IR drop at the top with bump
+sources and the rebudget are not done.
+
+RTL freeze is not declared: the top's remaining setup miss runs through
+the crossbar's ready and lock paths and the far-memory stage's links at
+the global route of the last trial (`runs/top_closing.rst`), which may still call for RTL changes. The last
+RTL change is commit `9437184`.
+
+Two mutants of the top survive for want of a check that the
+specification supports, and a third (a slice's request payload bit
+stuck at 0 in the lookup's write decision) survives in the draw of the
+last CI run. The partitions' designs list eleven bench runs and leave
+out `test=ring_order`. The ring master orders configuration accesses by
+their arrival at the ring, not at the port, which no run covers yet
 (`doc/verification.rst`).
 
 ## Building and testing
