@@ -53,6 +53,7 @@
       "rtl/dcc_top_id_table.sv",
       "rtl/dcc_top_local_read.sv",
       "rtl/dcc_top_local_write.sv",
+      "rtl/dcc_top_pair_buffer.sv",
       "rtl/dcc_top_read_return.sv",
       "rtl/dcc_top_request_arbiter.sv",
       "rtl/dcc_top_response_buffer.sv",

@@ -80,7 +80,7 @@ module dcc_top_far_memory
   logic r_ready;
 
   // requests toward far memory
-  dcc_skid #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_aw (
+  dcc_top_pair_buffer #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_aw (
     .clk,
     .rst_n,
     .in_valid (wb_awvalid),
@@ -91,7 +91,7 @@ module dcc_top_far_memory
     .out_data ({fm_awid, fm_awaddr, fm_awlen, fm_awsize, fm_awburst})
   );
 
-  dcc_skid #(.WIDTH(W_W), .CONTROL(W_W'(1))) u_w (
+  dcc_top_pair_buffer #(.WIDTH(W_W), .CONTROL(W_W'(1))) u_w (
     .clk,
     .rst_n,
     .in_valid (wb_wvalid),
@@ -102,7 +102,7 @@ module dcc_top_far_memory
     .out_data ({fm_wdata, fm_wstrb, fm_wlast})
   );
 
-  dcc_skid #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_ar (
+  dcc_top_pair_buffer #(.WIDTH(AX_W), .CONTROL(AX_CONTROL)) u_ar (
     .clk,
     .rst_n,
     .in_valid (wb_arvalid),

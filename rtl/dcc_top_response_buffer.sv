@@ -27,6 +27,9 @@ module dcc_top_response_buffer
 );
 
   localparam int PAYLOAD_W = ID_W + 2 + DATA_W;
+  localparam int ENTRY_W = PAYLOAD_W + 2;
+  localparam int GATE_W = 34;
+  localparam int GATES = (ENTRY_W + GATE_W - 1) / GATE_W;
 
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
@@ -41,6 +44,7 @@ module dcc_top_response_buffer
   logic [PAYLOAD_W-1:0] head;
   logic                 next_last;
   logic                 next_write;
+  logic [ENTRY_W-1:0]   push_entry;
 
   // occupancy
   always_comb begin
@@ -108,29 +112,34 @@ module dcc_top_response_buffer
     end
   end
 
-  // entries, each behind its own clock gate
+  assign push_entry = {push_last, push_write, push_id, push_resp, push_data};
+
+  // Each entry is split over several clock gates, one for each group of
+  // GATE_W flops. One gate for a whole entry drove a clock subtree four
+  // levels deep across the strip, which set the latency of the top's tree.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic                 gated_clk;
-    logic                 stored_last;
-    logic                 stored_write;
-    logic [PAYLOAD_W-1:0] stored;
+    logic [ENTRY_W-1:0] stored;
 
-    dcc_clock_gate u_gate (
-      .clk,
-      .enable     (push & write_select[index]),
-      .test_enable(scan_en),
-      .gated_clk
-    );
+    for (genvar group = 0; group < GATES; group++) begin : g_group
+      localparam int LOW = group * GATE_W;
+      localparam int WIDTH = (ENTRY_W - LOW < GATE_W) ? ENTRY_W - LOW : GATE_W;
+      logic gated_clk;
 
-    always_ff @(posedge gated_clk) begin
-      stored_last <= push_last;
-      stored_write <= push_write;
-      stored <= {push_id, push_resp, push_data};
+      dcc_clock_gate u_gate (
+        .clk,
+        .enable     (push & write_select[index]),
+        .test_enable(scan_en),
+        .gated_clk
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored[LOW +: WIDTH] <= push_entry[LOW +: WIDTH];
+      end
     end
 
-    assign entry_last[index] = stored_last;
-    assign entry_write[index] = stored_write;
-    assign entry[index] = stored;
+    assign entry_last[index] = stored[ENTRY_W-1];
+    assign entry_write[index] = stored[ENTRY_W-2];
+    assign entry[index] = stored[PAYLOAD_W-1:0];
   end
 
   always_comb begin
