@@ -5,7 +5,10 @@ PNR_THREADS ?= 8
 
 # The platform sets its own list, so the flow gets it on the command line.
 # The scan flops are swapped in as SDFHx1, and the repair may size them up.
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# Of the SLVT cells only the two clock-tree buffers are left free.
+PNR_DONT_USE_SLVT = A*_SL C*_SL D*_SL F*_SL H*_SL I*_SL M*_SL N*_SL O*_SL S*_SL T*_SL X*_SL \
+	BUFx?_ASAP7_75t_SL BUFx?f_ASAP7_75t_SL BUFx1?_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* $(PNR_DONT_USE_SLVT)
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
@@ -35,3 +38,6 @@ export POST_DETAIL_ROUTE_TCL = $(abspath tools/routed_repair.tcl)
 
 # the router's own limits on the nets between partitions, for the top
 export LINK_ROUTING_TCL = $(abspath tools/link_routing.tcl)
+
+# a buffer of its own at every port, kept by every repair
+export PORT_BUFFERS_TCL = $(abspath tools/port_buffers.tcl)

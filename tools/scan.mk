@@ -21,17 +21,21 @@ SCAN_SWAP_dcc_writeback ?= 2:7
 SCAN_SWAP_kelson_dcc ?= 77:81
 
 SCAN_SIM = $(SIM_RUN) --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --timescale 1ns/1ps -nospecify \
-	$(SCAN_RVT_MODELS) $(SCAN_DIR)/cells_lvt.v $(wildcard macros/*.v)
+	$(SCAN_RVT_MODELS) $(SCAN_DIR)/cells_lvt.v $(SCAN_DIR)/cells_slvt.v $(wildcard macros/*.v)
 
 # a run passes on exit 0 with its pass line
 scan_run = status=0; /usr/bin/time -f 'run time %e s, %M KB' $(SCAN_SIM) --top scan_$1 +chains=$2 +window=$(SCAN_WINDOW) \
 	$3 tests/cases/scan_shift_tb.sv > $4 2>&1 || status=$$?; grep -q '^SCAN PASS $1 ' $4 && [ $$status -eq 0 ]
 
-# The kit models RVT cells only. The LVT ones behave alike, so their models
-# are copies with the names changed.
+# The kit models RVT cells only. The LVT and SLVT ones behave alike, so
+# their models are copies with the names changed.
 $(SCAN_DIR)/cells_lvt.v: $(SCAN_RVT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(SCAN_DIR)/cells_slvt.v: $(SCAN_RVT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
 
 .PHONY: scan
 scan: scan-kelson_dcc
@@ -51,12 +55,12 @@ $(SCAN_DIR)/$(1).chains: $$(SCAN_NETLISTS_$(1)) scripts/scan_chains.py
 	@grep -v '^chain' $(SCAN_DIR)/$(1).trace
 	@mv $$@.new $$@
 
-$(SCAN_DIR)/$(1).log: $(SCAN_DIR)/$(1).chains $$(SCAN_NETLISTS_$(1)) tests/cases/scan_shift_tb.sv $(SCAN_DIR)/cells_lvt.v
+$(SCAN_DIR)/$(1).log: $(SCAN_DIR)/$(1).chains $$(SCAN_NETLISTS_$(1)) tests/cases/scan_shift_tb.sv $(SCAN_DIR)/cells_lvt.v $(SCAN_DIR)/cells_slvt.v
 	@if $$(call scan_run,$(1),$$<,$$(SCAN_NETLISTS_$(1)),$$@.run); then mv $$@.run $$@; grep -E '^(SCAN PASS|run time)' $$@; \
 	else grep -E 'SCAN FAIL|run time|rror' $$@.run | head -n 30; echo "scan shift of $(1) failed"; exit 1; fi
 
 # a copy with two scan inputs swapped, run against the original's chains
-scan-fault-$(1): $(SCAN_DIR)/$(1).chains tests/cases/scan_shift_tb.sv $(SCAN_DIR)/cells_lvt.v
+scan-fault-$(1): $(SCAN_DIR)/$(1).chains tests/cases/scan_shift_tb.sv $(SCAN_DIR)/cells_lvt.v $(SCAN_DIR)/cells_slvt.v
 	scripts/scan_chains.py --top $(1) --swap $$(SCAN_SWAP_$(1)) --swap-out $(SCAN_DIR)/$(1)_fault.v $$(SCAN_NETLISTS_$(1))
 	@if scripts/scan_chains.py --top $(1) $(SCAN_DIR)/$(1)_fault.v $$(wordlist 2,9,$$(SCAN_NETLISTS_$(1))) \
 		> $(SCAN_DIR)/$(1)_fault.trace; then echo "trace of the faulty $(1) passed"; exit 1; fi

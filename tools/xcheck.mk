@@ -16,17 +16,21 @@ XCHECK_FAULT_dcc_writeback ?= u_tracker.init_done
 XCHECK_FAULT_kelson_dcc ?= all_done
 
 XCHECK_SIM = $(SIM_RUN) --timescale 1ns/1ps -nospecify rtl/dcc_pkg.sv \
-	$(XCHECK_RVT_MODELS) $(XCHECK_DIR)/cells_lvt.v $(wildcard macros/*.v)
+	$(XCHECK_RVT_MODELS) $(XCHECK_DIR)/cells_lvt.v $(XCHECK_DIR)/cells_slvt.v $(wildcard macros/*.v)
 
 # a run passes on exit 0 with its pass line
 xcheck_run = status=0; $(XCHECK_SIM) --top xcheck_$1 +cycles=$(XCHECK_CYCLES) $2 tests/cases/xcheck_tb.sv \
 	> $3 2>&1 || status=$$?; grep -q '^XCHECK PASS $1 ' $3 && [ $$status -eq 0 ]
 
-# The kit models RVT cells only. The LVT ones behave alike, so their models
-# are copies with the names changed.
+# The kit models RVT cells only. The LVT and SLVT ones behave alike, so
+# their models are copies with the names changed.
 $(XCHECK_DIR)/cells_lvt.v: $(XCHECK_RVT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(XCHECK_DIR)/cells_slvt.v: $(XCHECK_RVT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
 
 .PHONY: xcheck
 xcheck: $(addprefix xcheck-,$(LEVELS))
@@ -35,12 +39,12 @@ define xcheck_rules
 .PHONY: xcheck-$(1) xcheck-fault-$(1)
 xcheck-$(1): $(XCHECK_DIR)/$(1).log
 
-$(XCHECK_DIR)/$(1).log: $$(XCHECK_NETLISTS_$(1)) tests/cases/xcheck_tb.sv $(XCHECK_DIR)/cells_lvt.v
+$(XCHECK_DIR)/$(1).log: $$(XCHECK_NETLISTS_$(1)) tests/cases/xcheck_tb.sv $(XCHECK_DIR)/cells_lvt.v $(XCHECK_DIR)/cells_slvt.v
 	@if $$(call xcheck_run,$(1),$$(XCHECK_NETLISTS_$(1)),$$@.run); then mv $$@.run $$@; tail -n 1 $$@; \
 	else grep -v '^ *Time:' $$@.run | tail -n 20; echo "reset check of $(1) failed"; exit 1; fi
 
 # the same run on a copy whose fault must be found
-xcheck-fault-$(1): $$(XCHECK_NETLISTS_$(1)) tests/cases/xcheck_fault.py tests/cases/xcheck_tb.sv $(XCHECK_DIR)/cells_lvt.v
+xcheck-fault-$(1): $$(XCHECK_NETLISTS_$(1)) tests/cases/xcheck_fault.py tests/cases/xcheck_tb.sv $(XCHECK_DIR)/cells_lvt.v $(XCHECK_DIR)/cells_slvt.v
 	tests/cases/xcheck_fault.py $$(firstword $$(XCHECK_NETLISTS_$(1))) $$(XCHECK_FAULT_$(1)) $(XCHECK_DIR)/$(1)_fault.v
 	-@$$(call xcheck_run,$(1),$(XCHECK_DIR)/$(1)_fault.v $$(wordlist 2,9,$$(XCHECK_NETLISTS_$(1))),$(XCHECK_DIR)/$(1)_fault.log)
 	@if grep -q '^XCHECK FAIL $(1) ' $(XCHECK_DIR)/$(1)_fault.log; \

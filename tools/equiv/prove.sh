@@ -20,7 +20,7 @@ mkdir -p "$folder/in"
 # libraries in the order of synthesis, memories last
 libs=()
 lib_args=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
   for group in INVBUF SIMPLE AO OA SEQ; do
     libs+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*)")
   done
