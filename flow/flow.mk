@@ -31,7 +31,7 @@ ODB_route := 5_2_route
 
 # scripts read by each stage, in flow/common or the level's own folder
 STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
-STAGE_placement := keep_port_buffers.tcl scan_stitch.tcl place_moves.tcl
+STAGE_placement := keep_port_buffers.tcl port_buffers.tcl scan_stitch.tcl place_moves.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
 STAGE_routing := route_capacity.tcl
 STAGE_route := routed_repair.tcl
@@ -87,7 +87,7 @@ $$($(1)_WORK)/inputs.sum: $$(NETLIST_$(1)) $$(SDC_$(1)) $(2) FORCE
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
-$$($(1)_WORK)/synth.done: $$($(1)_WORK)/inputs.sum
+$$($(1)_WORK)/synth.done: $$($(1)_WORK)/inputs.sum $$($(1)_WORK)/synth.sum
 	@mkdir -p $$($(1)_RESULTS)
 	cmp -s $$(NETLIST_$(1)) $$($(1)_RESULTS)/1_2_yosys.v || cp $$(NETLIST_$(1)) $$($(1)_RESULTS)/1_2_yosys.v
 	cmp -s $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc || cp $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc

@@ -29,3 +29,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "buffers of constant outputs kept: $kept"
+
+# the router's own setting that keeps every port's buffer through repairs
+if {[info exists ::env(PORT_BUFFERS_TCL)]} {
+  source $::env(PORT_BUFFERS_TCL)
+}

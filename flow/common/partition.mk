@@ -1,4 +1,7 @@
-export ASAP7_USE_VT ?= RVT LVT
+# SLVT is loaded for the clock-tree buffers alone (the other SLVT cells are
+# not used), since an LVT tree took 330 ps in the writeback partition and
+# set the latency of every register at the top.
+export ASAP7_USE_VT ?= RVT LVT SLVT
 
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
@@ -16,7 +19,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 $(PNR_CTS_SKEW)
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 60 $(PNR_CTS_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

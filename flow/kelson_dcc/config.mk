@@ -9,7 +9,10 @@ export SDC_FILE = $(FLOW_SDC)
 export ADDITIONAL_LEFS = $(VIEWS_dcc_slice)/dcc_slice.lef $(VIEWS_dcc_writeback)/dcc_writeback.lef
 export BLOCK_SLOW_LIBS = $(VIEWS_dcc_slice)/dcc_slice_slow.lib $(VIEWS_dcc_writeback)/dcc_writeback_slow.lib
 export BLOCK_FAST_LIBS = $(VIEWS_dcc_slice)/dcc_slice_fast.lib $(VIEWS_dcc_writeback)/dcc_writeback_fast.lib
-export ASAP7_USE_VT ?= RVT LVT
+# SLVT is loaded for the clock-tree buffers alone (the other SLVT cells are
+# not used), since an LVT tree took 330 ps in the writeback partition and
+# set the latency of every register at the top.
+export ASAP7_USE_VT ?= RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BLOCK_FAST_LIBS)
@@ -34,7 +37,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kelson_dcc/place_moves.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 $(PNR_CTS_SKEW)
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 60 $(PNR_CTS_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 25
