@@ -1,4 +1,5 @@
-# The repair after detailed routing rebuilt the logic behind dc_req_ready
-# and took out its input buffer, which sign-off's port_buffers check
-# fails. Every port keeps its own buffer.
+# Sign-off asks for a buffer at every port that switches, so the repairs
+# keep the port buffers that the flow puts in. It does not restore one
+# that timing-driven global placement has already rebuilt, as happened to
+# the slice's dc_req_ready.
 set_opt_config -keep_port_buffers 1
