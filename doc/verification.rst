@@ -85,7 +85,9 @@ runs can hold the answer to a read or a write of one line for a chosen
 time, block writes, accept write addresses in only a chosen share of
 cycles, or answer a chosen line with SLVERR. The reset run can
 send the first beat of a chosen read and hold back its second, answering
-other reads in between.
+other reads in between. The hazard and config runs can park the reads of
+chosen lines, which far memory then answers only once the run releases
+them.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -186,15 +188,17 @@ Plusargs                    Cycles   Covers
                                      threshold 8
 ``+test=order``             3,600    Same-ID order after misses, four-target merges
 ``+test=stride``            2,100    Strided streams across the four links
-``+test=reset``             11,800   Resets in mid-traffic, back to back, during initialization and
-                                     between the two beats of a fill
-``+test=hazard``            61,600   Close encounters in one set, one MSHR and one tag fetch, credits,
-                                     the protocol models' counterexamples, a full writeback buffer
+``+test=reset``             13,800   Resets in mid-traffic, back to back, during initialization,
+                                     between the two beats of a fill and after dirty lines in every
+                                     tag-cache bank and way
+``+test=hazard``            65,600   Close encounters in one set, one MSHR and one tag fetch, credits,
+                                     the protocol models' counterexamples, a full writeback buffer,
+                                     every MSHR of a slice in turn
 ``+test=ecc``               26,800   Single and double errors in tag words, every data bit once
 ``+test=errors``            1,800    Malformed requests, the window on port 1, far-memory errors
 ``+test=latency``           1,400    Hit latency to the DRAM-cache link
-``+test=config``            20,300   Every register, the selector at rest and under load, cleaning,
-                                     packets during traffic
+``+test=config``            22,200   Every register, the selector at rest and under load, cleaning,
+                                     full clean queues, packets during traffic
 ``+test=ring_order``        1,100    A configuration read and write that reach the ring together,
                                      after a read and after a write
 =========================== ======== =====================================================================
@@ -282,8 +286,18 @@ release, since a fill would clear a link's state before it is tested.
 Twenty bypass writes to each slice are then sent at once. From the
 seventeenth on they need credits back over the writeback link, and all
 must be answered within 4,000 cycles, after which ``STATUS`` of every slice
-must show all credits and MSHRs free. More traffic and a full read-back
-follow.
+must show all credits and MSHRs free.
+
+A further case fills both ways of tag-cache rows 0, 1 and 255, and of the
+eight rows that differ from 255 in one bit, in both banks of every slice.
+With ``POLICY`` 1 and ``THRESHOLD`` 0, one dirty line is written into each
+of the 176 DRAM-cache sets so chosen. Every line must then hit with its
+data, with no far-memory read, and ``ECC`` of every slice must read zero.
+A 16-cycle reset follows, with reads of all 176 lines queued as above, and
+each must miss and return the far-memory contents. A row that the tag
+clear after reset skips, or two rows that share one place in a tag SRAM,
+make some of these lines hit on an entry from before the reset or lose
+their write. More traffic and a full read-back follow.
 
 hazard
 ~~~~~~
@@ -379,6 +393,23 @@ Counterexample                  Case
                                 the data of X.
 =============================== ===========================================================
 
+The run ends with a sweep of the MSHRs of slice 0 under ``POLICY`` 2.
+Entry by entry, from 0 to 18, the lowest free MSHR takes in turn a bypass
+write, the tag fetch of a read whose read-tags answer carries a double
+flip, and a miss of a new line that far memory parks. Four reads of that
+line are sent, two on each port and each on an ID of its own, so that three
+merge into the miss. ``STATUS`` must then show one MSHR in use for each
+parked miss. Fifteen more reads of the first line wait in the replay queue
+throughout, so that each later request takes the queue's last place and
+the tag fetches come from there. The bypass write must be answered and the
+read of the bad tag word must get SLVERR. Once far memory is released,
+every read must return on its own ID with the line's data, the bypassed
+lines must read back, ``ECC`` must count 19 uncorrectable words and
+``STATUS`` must show every MSHR and credit free. The depth of the replay
+queue is not specified, so a request of the sweep that is not answered
+within 1,500 cycles releases the first miss and the reads behind it, and
+the sweep goes on with one parked miss less.
+
 ecc
 ~~~
 
@@ -464,7 +495,7 @@ far memory unchanged until five fills of the first line's set evict it.
 That dirty victim must clean the region, so ``CLEANED`` rises by one and
 far memory receives both lines.
 
-Three more cases clean by count:
+Four more cases clean by count:
 
 * Four regions of one tracker set (region bits [7:0] equal to 2) and a
   fifth of another set each get two dirty lines with ``THRESHOLD`` 2, one
@@ -489,6 +520,16 @@ Three more cases clean by count:
   fifth waits for one of them. The lines of the first five must reach far
   memory and ``CLEANED`` must rise by at least five. The sixth arrives while
   the fifth waits and may stay dirty.
+* All 32 lines of one region are installed and 31 of them written, with
+  ``THRESHOLD`` 0. Reads of three other DRAM-cache sets of each line's
+  tag-cache set then evict every entry of the region from the tag caches.
+  A miss of each slice is parked in far memory, DRAM-cache answers come 80
+  cycles late, and the last line is written with ``THRESHOLD`` 32, which
+  cleans the region. Seven or eight clean requests of each slice then wait
+  for tag fetches, fill its clean queue and back up on its writeback link.
+  A clean request needs only the DRAM-cache link, so all 32 lines must
+  reach far memory within 3,000 cycles, while the misses are still parked,
+  and ``CLEANED`` must rise by one.
 
 Mixed traffic then runs while port 0
 writes ``SCRATCH``, ``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``,
@@ -650,6 +691,80 @@ of a fill. On a copy of the RTL without that reset the run failed with
    BENCH FAIL cycle 8799: bypass writes waited for credits after a reset between the beats of a fill
 
 
+Slice partition
+~~~~~~~~~~~~~~~
+
+The slice's own check (``signoff run signoff/dcc_slice.toml --only
+mutants``) draws its mutants over the slice's modules and runs the top's
+bench on each, the mutant being in all four slices. Before is a run of
+that check on the bench without the tag-cache rows case of the reset
+run, the MSHR sweep of the hazard run and the full clean queues of the
+config run, and after is a run with them (527 s), on the same RTL.
+
+======= ====== ================== ==================
+Draw    Bar    Before             After
+======= ====== ================== ==================
+all     85%    23 of 30 (76.7%)   28 of 30 (93.3%)
+control 70%    16 of 20 (80.0%)   18 of 20 (90.0%)
+======= ====== ================== ==================
+
+The seven survivors that are now caught were also applied by hand to a
+copy of the RTL, and the run named in the table failed on the copy in the
+simulator. Mutant 11 was run in Verilator instead, because in the
+four-state simulator its uncleared rows read as unknown and the run fails
+at power-up already. Applied the same way, mutant 25 passes the config
+run and mutant 106 the hazard run. Every run passes on the RTL itself.
+
+==== ================================================ ========================================================
+No.  Mutant                                           Outcome
+==== ================================================ ========================================================
+1    MSHR 14: bit 0 of the replay-queue place that    Caught by hazard, MSHR sweep: the read of the bad tag
+     started its tag fetch stuck at 0                 word gets OKAY and a read waiting in place 14 SLVERR
+11   Tag clear after reset starts at row 2            Caught by reset, tag-cache rows: lines of rows 0 and 1
+                                                      hit after the reset with the data written before it
+14   Tag-cache way 0 check: parity stuck at 1 in the  Survives, see below
+     correction of data bits
+16   Tag SRAM of bank 1, way 1: address bit 7 stuck   Caught by reset, tag-cache rows: the dirty lines in way 1
+     at 0                                             of row 127 of bank 1 read back far-memory data
+24   MSHR 8: a bypass write counted as started        Caught by hazard, MSHR sweep: the bypass write with
+                                                      eight misses held is never answered
+25   Clean queue place 3 comes out of reset waiting   Survives, see below
+31   Clean queue: place 2 writes the MSHR it waits    Caught by config, full clean queues: the region does not
+     for into place 0                                 reach far memory while the misses are held
+91   Writeback link input: its skid register loads    Caught by config, full clean queues: the region never
+     in every cycle                                   reaches far memory
+101  Lookup: an uncorrectable-word answer updates     Survives, see below
+     the tag-cache replacement bit
+106  Replay queue place 0 held in flight from reset   Survives, see below
+108  MSHR 11: merged reads' IDs stored in the wrong   Caught by hazard, MSHR sweep: R beats on an ID with no
+     places                                           read open
+==== ================================================ ========================================================
+
+Mutant 14 acts only on a tag-cache word with a double error. The tag
+SRAMs are cleared after every reset and written only with words that
+the slice has just encoded, and a bank is never read in a cycle in which
+it is written, so no input reaches such a word.
+
+Mutant 25 starts place 3 of the clean queue waiting after a reset, with
+the line that it held before. At a later retire of an MSHR it looks that
+line up as a clean request that no region waits for. A clean or absent
+line gives a clean skip, which the writeback partition drops. A line
+made dirty since the reset gives clean data, which the partition writes
+to far memory as it does a dirty victim. Either way every read still
+returns the right data and nothing else is seen at a port.
+
+Mutant 101 sets the replacement bit of a tag-cache set to the value that
+the install of the bad word set just before, unless another lookup of
+the set came in between. It changes only which tag-cache entry is
+replaced later, which the interface specification leaves open.
+
+Mutant 106 keeps one place of the replay queue busy from the release of
+reset on, so 15 requests can wait instead of 16. The depth of the queue
+is not specified, and only latency changes. The MSHR sweep releases its
+first miss when a request stays out for 1,500 cycles, so that it passes
+on such a queue, as it did on a copy of the RTL with this mutant.
+
+
 Coverage
 --------
 
@@ -684,23 +799,24 @@ failing run prints its last lines. ``make bench-verilator`` and
 ``make bench-sim`` run one of the two. ``BENCH_CELLS`` names models of the
 PDK cells that the RTL instantiates, for a tool that has none of its own.
 
-Run times on the RTL. The Verilator times are from the bench check of the
-top's CI sign-off step, which runs six at a time, and the simulator's are
-one run at a time, including its compilation. Together the Verilator runs
-take 13.9 s of the 40 s allowed (the check's ``rtl_simulation_s``).
+Run times on the RTL, each run alone: in Verilator on the binary that
+``make bench`` builds, and in the simulator including its compilation.
+Together the Verilator runs take 13.8 s of the 40 s allowed, against
+13.7 s before the cases added for the slice's mutants (see Mutants).
 
 ========== ============== ============== ==========
 Run        Verilator (s)  Simulator (s)  Cycles
 ========== ============== ============== ==========
-workload   0.9            1.2            6,192
-random 1   1.6            1.9            12,727
-random 2   1.6            2.0            14,707
-order      0.3            1.0            3,610
-stride     0.2            0.8            2,114
-reset      0.9            1.9            11,765
-hazard     4.4            3.5            61,637
-ecc        2.9            2.8            26,831
-errors     0.2            0.6            1,800
-latency    0.1            0.6            1,432
-config     1.5            2.3            20,314
+workload   0.8            0.9            6,192
+random 1   1.1            1.3            12,727
+random 2   1.2            1.4            14,707
+order      0.3            0.7            3,610
+stride     0.2            0.6            2,114
+reset      1.1            1.3            13,776
+hazard     4.8            2.4            65,602
+ecc        2.2            1.5            26,831
+errors     0.2            0.4            1,800
+latency    0.1            0.4            1,432
+config     1.8            1.4            22,237
+ring_order 0.1            0.4            1,096
 ========== ============== ============== ==========
