@@ -166,6 +166,26 @@ The tag SRAM with its halo takes 20.7 x 88.0 um and the fill data SRAM
 66 x 261 um hold these areas. The final outlines follow from the first
 synthesis and are given in the floorplan description.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The starting utilizations give these outlines for the netlists of the
+frozen RTL. The core is inset 1.08 um from the die on every side.
+
+================= ======== ====================== ============ ====================== ============ ===========
+Level             Cells    Die (um)               Die area     Core (um)              Core area    Starting
+                                                  (um2)                               (um2)        utilization
+================= ======== ====================== ============ ====================== ============ ===========
+``dcc_slice``     53,969   101.952 x 261.36       26,646       99.792 x 259.20        25,866       62.3%
+``dcc_writeback`` 56,501   89.856 x 261.36        23,485       87.696 x 259.20        22,731       62.9%
+``kelson_dcc``    42,932   570.132 x 390.00       222,351      567.972 x 387.84       220,282
+                  own
+================= ======== ====================== ============ ====================== ============ ===========
+
+The top's core holds the five partitions, 10.8 um channels between
+them, the 120 um north strip and the south and east edge strips; it has
+no utilization target.
+
 Die
 ~~~
 

@@ -72,6 +72,13 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `top_closing`_          every level   detailed     +0.4,     0,         +15.4,                     0, 0, 0       make ci, 989d3e8,
                                       route        +0.7,     0,         +15.3,                                   extracted after the
                                                    -58.2     -20,879    +6.2                                     routed repair
+`top_latency`_          kelson_dcc    detailed     -19.5     -190       +11.0                      0             two-entry far-memory
+                                      route                                                                        buffers, 4778354
+`top_latency`_          kelson_dcc    detailed     +0.9      0          +16.1                      0             trial X1, SLVT
+                                      route                                                                        clock trees
+`top_latency`_          every level   detailed     +27.2,    0, 0, 0    +15.1,                     0, 0, 0       SLVT clock trees,
+                                      route        +14.8,               +15.1,                                   hand-off views,
+                                                   +3.0                 +25.0                                    5f138e7
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -85,6 +92,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _signoff_partitions: signoff_partitions.rst
 .. _top_routing: top_routing.rst
 .. _top_closing: top_closing.rst
+.. _top_latency: top_latency.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing,

@@ -199,3 +199,41 @@ the layout before the fix.
 to GDS, the partitions' views from their final databases, each level's
 sign-off, and then the project's checks. The CI flow still gives the top
 the views from the partitions' global route.
+
+Slice on the routed repair's layout
+-----------------------------------
+
+The slice of commit ``ef45c8c`` (the repair on extracted wires after
+detailed routing, LVT clock tree) was signed off whole again with
+``signoff run signoff/dcc_slice.toml -j 4`` (73 minutes). It ended in
+``SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: clocks;
+open: mutants, electrical, record``::
+
+    PASS  slack       36 of 36 items; setup +7.1 ps, hold +10.6 ps
+    FAIL  clocks      fail pending/slew/*: nothing fails under the pending row dcc_slice:clocks:slew/*
+    OPEN  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad between: dc_req_ready
+    OPEN  mutants     fail all: 76.667 % (at least 85), 23 of 30 caught
+    OPEN  record      runs/signoff.csv has no row for dcc_slice
+
+Every other check passed: lvs, drc, equiv, rtl, gatesim, power, ir,
+bench, coverage, routing, placement, grid, macros, parasitics, corners,
+sdc, constrained and exceptions. Clock slew is now met, so its pending
+row was stale and has been removed. The stitch's fix of the
+``scan_out`` ports is confirmed: no scan port is left without a buffer.
+
+``dc_req_ready`` reaches an AND3 and a NAND2 with no buffer. Its input
+buffer is replaced by an inverter pair during timing-driven global
+placement (``rebuffer2751``, already there in ``3_3_place_gp.odb``),
+before the flow's repairs, so the router's setting that keeps port
+buffers (commit ``8b11f63``) does not save it. A trial that gave every
+input a buffer of its own after global placement and kept it from
+repair took the slice's routed repair to +6.8 ps, but detailed routing
+then ended with one violation after about 30 rounds, and the finish
+stage stopped on it; it was not taken. The item stays open in
+``signoff/pending``.
+
+The mutants and the second whole run on the SLVT clock tree of commit
+``5f138e7`` were not finished in this round: the second run was
+stopped after 25 minutes, since it read a final DEF older than its GDS
+(``make handoff-LEVEL`` refreshed only the GDS; ``make finish-LEVEL``
+copies all four files).
