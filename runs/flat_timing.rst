@@ -131,3 +131,30 @@ In the first run the top's wires were estimated from a global route
 that overflowed, and both partitions clocked some SRAMs through clock
 gates, since fixed. Crosstalk is not modelled, and the port slack
 before and after a rebudget has not been taken.
+
+Run on the SLVT clock trees
+---------------------------
+
+``make flat-timing`` on the main build of commit ``53f3571`` (every level
+routed and extracted, the top on the partitions' hand-off views) passed
+in both modes at both corners. Worst slack of the ends inside each
+instance, in ps:
+
+=============== ============ ============ ============= ============
+Instance        Setup, SS    Hold, SS     Setup, FF     Hold, FF
+                (func)       (func)       (func)        (func)
+=============== ============ ============ ============= ============
+``u_slice0``    +30.6        +21.9        +252.8        +15.1
+``u_slice1``    +30.6        +21.9        +258.0        +15.1
+``u_slice2``    +30.6        +21.9        +253.0        +15.1
+``u_slice3``    +23.5        +21.9        +252.6        +15.1
+``u_writeback`` +32.2        +40.2        +292.7        +15.1
+=============== ============ ============ ============= ============
+
+Shift mode meets setup by more than 2.2 ns and hold by 15.1 ps. The
+tightest port groups at SS are the DRAM-cache request outputs of
+``u_slice3`` (+5.3 ps), ``u_slice2`` (+11.7 ps) and ``u_slice1``
+(+15.2 ps), and ``u_slice3``'s ``scan_out`` (+10.3 ps). The ring hop and
+the crossbar paths that failed in the first run now meet. The
+``flat_timing`` row is removed from ``signoff/pending``. Crosstalk is
+still not modelled, and the rebudget has not been done.

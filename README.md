@@ -11,44 +11,46 @@ writeback partition and a top, about 310,000 cells and 30 SRAMs.
 
 ![The routed top: the north strip, filled with its cells and fillers, above the five partitions, with the far slices' links on M6 over u_slice1 and u_slice2](doc/kelson_dcc_placed.png)
 
-The design is **not signed off**. The RTL, the testbench and the layout
-flow are complete at full size, and every level is placed and routed
-with no router violation. Both partitions now meet setup and hold after
-detailed routing on extracted wires; the top misses setup by 58.2 ps.
-Every level has reached GDS and been through a whole sign-off run on an
-earlier layout, which fails; the checks listed below are open.
+The design is **not signed off**. The RTL is frozen, the testbench and
+the layout flow are complete at full size, and every level is placed
+and routed with no router violation. Both partitions meet setup and
+hold after detailed routing on extracted wires. The top, built on the
+partitions' hand-off views, meets setup and hold and passes the
+sign-off's slack checks; in CI, whose top reads the partitions' views
+from their global route, it misses setup by 1.6 ps. The open checks are
+listed below.
 
 ## Targets and results
 
-Layout figures come from the flow, equivalence and early steps of
-`make ci` on a clean checkout of commit `989d3e8`; the sign-off steps,
-with coverage and mutants, ran on a clean checkout of `608b1fb`, whose
-RTL and bench are the same. All steps passed. Sign-off figures come
-from `runs/signoff_partitions.rst` and `runs/signoff_top.rst`, on the
-layouts of commit `19f7224`. Layout slack after detailed routing rests
-on parasitics extracted by the router with the platform's rules and on
-the SRAMs' typical-only timing views, so it is an estimate.
+Layout and verification figures come from `make ci` on a clean
+checkout of commit `53f3571` (8 of 8 steps passed) unless the run
+column names another. The top on hand-off views and its sign-off
+checks are the main build of the same commit (`runs/top_latency.rst`).
+Layout slack rests on parasitics extracted by the router with the
+platform's rules and on the SRAMs' typical-only timing views, so it is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Design size | about 310,000 cells | 314,133 (4 x 53,969 + 56,501 + 41,756) | synthesis in CI, `runs/top_closing.rst` |
+| Design size | about 310,000 cells | 315,309 (4 x 53,969 + 56,501 + 42,932) | synthesis in CI |
 | MSHR entries per slice | 8 to 56 | 20 | `runs/synthesis.rst` |
-| Setup at 833 ps, SS, slice | no negative slack | +0.4 ps after detailed route | `runs/top_closing.rst` |
-| Setup at 833 ps, SS, writeback partition | no negative slack | +0.7 ps after detailed route | `runs/top_closing.rst` |
-| Setup at 833 ps, SS, top | no negative slack | -58.2 ps after detailed route (TNS -20,879 ps) | `runs/top_closing.rst` |
-| Hold, FF, slice, writeback, top | no negative slack | +15.4, +15.3 and +6.2 ps | `runs/top_closing.rst` |
-| Router violations, every level | none | 0, 0 and 0 | `make ci-flow` |
+| Setup at 833 ps, SS, slice and writeback partition | no negative slack | +27.2 and +14.8 ps after detailed route | `make ci` |
+| Setup at 833 ps, SS, top | no negative slack | -1.6 ps in CI (TNS -3 ps); +3.0 ps on hand-off views, and the sign-off's setup items pass | `make ci`, `runs/top_latency.rst` |
+| Hold, FF, slice, writeback, top | no negative slack | +15.1, +15.1 and +3.9 ps (+25.0 on hand-off views) | `make ci` |
+| Flat timing, every slice instance, both modes, SS and FF | no negative slack, one slice constraint set | setup +30.6, +30.6, +30.6, +23.5 ps, writeback +32.2 ps; hold +15.1 ps or more | `make flat-timing`, `doc/checks.rst` |
+| Router violations, every level | none | 0, 0 and 0 | `make ci` |
 | Starting utilization, slice and writeback | 62% and 63% | 62.3% and 62.9% | floorplan check |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | floorplan check |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting on the final netlists | scan shift simulation, `doc/scan.rst` |
-| SLVT share | at most 25% of cells | 0% | `make check-targets` |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting on the final netlists of commit `ef45c8c` | scan shift simulation, `doc/scan.rst` |
+| SLVT share | at most 25% of cells | 2.8%, 0.8% and 2.2% (clock-tree buffers) | `make check-targets` |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions; top not run | `runs/signoff_partitions.rst` |
-| Mutants caught, all and control (top) | 85% and 70% | 93.3% and 95% | `make ci`, `doc/verification.rst` |
-| Line and branch coverage | 90% | 98.6% and 97.7% | `make ci`, `doc/verification.rst` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | dcc_slice and dcc_writeback FAIL; top: 23 checks pass, electrical and slack fail, drc and mutants not finished at the time of the record | `runs/signoff_partitions.rst`, `runs/signoff_top.rst` |
+| Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions | `runs/signoff_partitions.rst` |
+| Mutants caught, all and control (top) | 85% and 70% | 93.3% and 100% | `make ci` |
+| Mutants caught, slice's own draw | 85% and 70% | 93.3% and 90% | `signoff run --only mutants`, `doc/verification.rst` |
+| Line and branch coverage | 90% | 98.6% and 97.8% | `make ci` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice FAIL on the layout of `ef45c8c` (24 checks pass); writeback FAIL on an earlier layout; top: slack, lvs, equiv, rtl and 14 more pass on `53f3571`, electrical (slews) open, drc not run | `runs/signoff_partitions.rst`, `runs/top_latency.rst` |
 
 ## Closed and open
 
@@ -59,38 +61,39 @@ top's reset outputs, and R19, the north strip, in
 `make model`), the RTL of every level at full size, the testbench with
 its reference model (twelve runs, in Verilator and in the four-state
 simulator), mutants and coverage in CI, the four-state reset check and
-the scan shift simulation on the final netlists of every level, equivalence of every level's last CI netlist with the RTL
-in CI, the constraints of both modes at every level with the partition
-budgets (`doc/budgets.rst`), synthesis and the sizing decision, the
-floorplan of every level with its check, the scan shift simulation
-through all 84 chains, the flow of every level to detailed routing with
-no router violation, the partitions' finish stage to GDS with their
-hand-off views, the flat timing and target checks (`doc/checks.rst`)
-and the integration notes (`doc/integration.rst`).
+the scan shift simulation on the final netlists of every level,
+equivalence of every level's last CI netlist with the RTL in CI, the
+constraints of both modes at every level with the partition budgets
+(`doc/budgets.rst`), synthesis and the sizing decision, the floorplan of
+every level with its check, the flow of every level to detailed routing
+with no router violation, setup and hold at every level on the
+hand-off views, flat timing on all four slice instances, the partitions'
+finish stage to GDS with their hand-off views, the target checks
+(`doc/checks.rst`) and the integration notes (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: setup slack at the
-top, the slews at the top (mostly on the ring hops that cross a
-partition), and the partitions' failing sign-off checks on their last
-signed-off layouts (clock slew behind some clock gates, scan outputs
-without a port buffer, which the stitch now keeps but no sign-off has
-checked, mutants drawn in the partitions' own modules, the sign-off
-record). No level has been signed off on the layouts of this flow.
-The top's drc check has not finished in a whole run, flat timing has
-not been rerun on the new layouts, and IR drop at the top with bump
-sources and the rebudget are not done.
+Open, each with its figure in `signoff/pending`: the top's slews (150
+pins at SS, on the ring hops and links between partitions and on six
+DRAM-cache request outputs of each slice), the top's setup in CI by
+1.6 ps, the slice's `dc_req_ready` without a port buffer, the
+writeback partition's failing checks on its last signed-off layout
+(output setup, clock slew, scan-out buffers, mutants of its own draw),
+and the sign-off records. No level has been signed off. The whole
+sign-off of the partitions has not been rerun on the SLVT clock trees,
+the top's drc check has not run to its end, and IR drop at the top with
+bump sources and the rebudget are not done.
 
-RTL freeze is not declared: the top's remaining setup miss runs through
-the crossbar's ready and lock paths and the far-memory stage's links at
-the global route of the last trial (`runs/top_closing.rst`), which may still call for RTL changes. The last
-RTL change is commit `9437184`.
+RTL freeze is declared at commit `4778354`, the last RTL change (the
+far-memory stage's two-entry buffers and a clock gate for each 34 flops
+of a response entry, `runs/top_latency.rst`). Later commits change only
+the bench, the layout flow and the documents; `doc/plan.rst` gives each
+level's outline at the freeze.
 
-Two mutants of the top survive for want of a check that the
-specification supports, and a third (a slice's request payload bit
-stuck at 0 in the lookup's write decision) survives in the draw of the
-last CI run. The partitions' designs list eleven bench runs and leave
-out `test=ring_order`. The ring master orders configuration accesses by
-their arrival at the ring, not at the port, which no run covers yet
-(`doc/verification.rst`).
+Two mutants of the top survive in the last CI draw, and four in the
+slice's own draw, for want of a case that the specification supports
+(`doc/verification.rst`). The partitions' designs list eleven bench
+runs and leave out `test=ring_order`. The ring master orders
+configuration accesses by their arrival at the ring, not at the port,
+which no run covers yet.
 
 ## Building and testing
 
