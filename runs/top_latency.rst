@@ -121,3 +121,30 @@ SLVT trees and the kept port buffers; its cause was not read. The repeaters that
 mend the ring hops do so only with the LVT trees, where setup then
 misses. The input ports' hold padding still costs their paths 150 ps or
 more.
+
+Sign-off checks of the top
+--------------------------
+
+On the main build of commit ``53f3571`` the sign-off command ran every
+check of the top but drc, bench, coverage, mutants and gatesim
+(``signoff run signoff/kelson_dcc.toml --only ... -j 4``, 52 minutes;
+CI runs the bench, coverage and mutants of the same RTL and bench). It
+ended in ``SIGNOFF FAIL kelson_dcc (not signed off): 20 passed; failed:
+slack, levels, goals; open: electrical``::
+
+    setup_slack_ns=0.004883 hold_slack_ns=0.020872 timed_endpoints=76728
+    FAIL  slack   fail pending/setup/*: nothing fails under the pending row kelson_dcc:slack:setup/*
+    OPEN  electrical  fail slew/func/SS: 150 pins over; worst u_slice2/cfg_in_data[0] 0.5212 ns (at most 0.3197)
+                      (70 pins at TT, 55 at FF, the same in shift mode)
+    FAIL  levels  dcc_slice, dcc_writeback: no run of its own has judged this GDS
+    ERROR goals   this run measured no figure bench_hit_lines_per_1000_cycles (the bench was left out)
+
+Setup (+4.9 ps) and hold (+20.9 ps) are met in both modes at every
+corner; the slack check fails only on the pending row, which CI still
+needs for its top on global-route views. Lock, size, structure, design,
+placement, crossings, equiv, rtl, grid, parasitics, corners, macros,
+power, ir, lvs, routing, exceptions, clocks, constrained and sdc pass.
+Static IR drop is 0.91% on VDD and 0.88% on VSS at TT, fed at the
+top's 23 M9 supply pins, against the top's share of 2%; it rests on the
+partitions' Liberty power and the SRAMs' stated power, so it is an
+estimate. The drc check and a whole run were not made in this round.
