@@ -46,11 +46,11 @@ an estimate.
 | Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8, all shifting on the final netlists of commit `ef45c8c` | scan shift simulation, `doc/scan.rst` |
 | SLVT share | at most 25% of cells | 2.8%, 0.8% and 2.2% (clock-tree buffers) | `make check-targets` |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Static IR drop | at most 3% per rail (1% in a partition) | sign-off's ir check passes on both partitions | `runs/signoff_partitions.rst` |
+| Static IR drop | at most 3% per rail (2% at the top, 1% in a partition) | top 0.91% (VDD) and 0.88% (VSS) from its M9 supply pins; ir passes on both partitions | `runs/top_latency.rst`, `runs/signoff_partitions.rst` |
 | Mutants caught, all and control (top) | 85% and 70% | 93.3% and 100% | `make ci` |
 | Mutants caught, slice's own draw | 85% and 70% | 93.3% and 90% | `signoff run --only mutants`, `doc/verification.rst` |
 | Line and branch coverage | 90% | 98.6% and 97.8% | `make ci` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice FAIL on the layout of `ef45c8c` (24 checks pass); writeback FAIL on an earlier layout; top: slack, lvs, equiv, rtl and 14 more pass on `53f3571`, electrical (slews) open, drc not run | `runs/signoff_partitions.rst`, `runs/top_latency.rst` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice FAIL on the layout of `ef45c8c` (24 checks pass); writeback FAIL on an earlier layout; top on `53f3571`: 20 checks pass with setup +4.9 and hold +20.9 ps, slack fails on the pending row that CI needs, electrical (150 slews) open, drc, bench, mutants and gatesim not run in that run | `runs/signoff_partitions.rst`, `runs/top_latency.rst` |
 
 ## Closed and open
 
