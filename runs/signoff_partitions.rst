@@ -237,3 +237,31 @@ The mutants and the second whole run on the SLVT clock tree of commit
 stopped after 25 minutes, since it read a final DEF older than its GDS
 (``make handoff-LEVEL`` refreshed only the GDS; ``make finish-LEVEL``
 copies all four files).
+
+Writeback partition on the SLVT tree
+------------------------------------
+
+The writeback partition of commit ``53f3571`` (SLVT clock tree, the
+repair on extracted wires, port buffers kept) was signed off whole with
+``signoff run signoff/dcc_writeback.toml -j 4`` (61 minutes). It ended in
+``SIGNOFF FAIL dcc_writeback (not signed off): 23 passed; failed: slack,
+electrical; open: mutants, clocks, record``::
+
+    setup_slack_ns=0.028425 hold_slack_ns=0.012883 timed_endpoints=72316
+    FAIL  slack       fail pending/output_setup/*: nothing fails under the pending row
+    FAIL  electrical  fail pending/port_buffers: nothing fails under the pending row
+    OPEN  clocks      fail slew/func/TT: 72.59 ps (at most 60), g_link_in[3].u_skid.skid_data[173]$_DFFE_PP_/CLK;
+                      58 of 16766 pins over (the same in shift mode)
+    OPEN  mutants     fail all: 76.667 % (at least 85), 23 of 30 caught
+    OPEN  record      runs/signoff.csv has no row for dcc_writeback
+
+Setup (+28.4 ps) and hold (+12.9 ps) are met, the far-memory output
+setup miss is gone, and every scan_out port now has its buffer, so the
+slack and electrical checks failed only on their stale pending rows,
+which are removed. Lvs, drc, equiv, rtl, gatesim, bench, coverage,
+power, ir, routing and the rest passed. The clock slew misses moved from
+the tracker's gated registers (94.6 ps on 32 pins with the LVT tree) to
+the link input skids; they are on the typical corner, while the tree
+aims at 60 ps at the slow one on estimated wires. The mutants drawn in
+the partition's own modules are unchanged at 23 of 30; the survivors are
+listed in the run's mutants.csv and are the next bench work.

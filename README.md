@@ -50,7 +50,7 @@ an estimate.
 | Mutants caught, all and control (top) | 85% and 70% | 93.3% and 100% | `make ci` |
 | Mutants caught, slice's own draw | 85% and 70% | 93.3% and 90% | `signoff run --only mutants`, `doc/verification.rst` |
 | Line and branch coverage | 90% | 98.6% and 97.8% | `make ci` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice FAIL on the layout of `ef45c8c` (24 checks pass); writeback FAIL on an earlier layout; top on `53f3571`: 20 checks pass with setup +4.9 and hold +20.9 ps, slack fails on the pending row that CI needs, electrical (150 slews) open, drc, bench, mutants and gatesim not run in that run | `runs/signoff_partitions.rst`, `runs/top_latency.rst` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice FAIL on the layout of `ef45c8c` (24 checks pass); writeback FAIL on `53f3571` (23 checks pass, setup +28.4 ps; clock slew, mutants and record open); top on `53f3571`: 20 checks pass with setup +4.9 and hold +20.9 ps, slack fails on the pending row that CI needs, electrical (150 slews) open, drc, bench, mutants and gatesim not run in that run | `runs/signoff_partitions.rst`, `runs/top_latency.rst` |
 
 ## Closed and open
 
@@ -75,11 +75,10 @@ Open, each with its figure in `signoff/pending`: the top's slews (150
 pins at SS, on the ring hops and links between partitions and on six
 DRAM-cache request outputs of each slice), the top's setup in CI by
 1.6 ps, the slice's `dc_req_ready` without a port buffer, the
-writeback partition's failing checks on its last signed-off layout
-(output setup, clock slew, scan-out buffers, mutants of its own draw),
-and the sign-off records. No level has been signed off. The whole
-sign-off of the partitions has not been rerun on the SLVT clock trees,
-the top's drc check has not run to its end, and IR drop at the top with
+writeback partition's clock slew at TT (72.6 ps on 58 pins) and the
+mutants of its own draw (76.7%), and the sign-off records. No level has
+been signed off. The slice's whole sign-off has not been rerun on its
+SLVT clock tree, the top's drc check has not run to its end, and IR drop at the top with
 bump sources and the rebudget are not done.
 
 RTL freeze is declared at commit `4778354`, the last RTL change (the
