@@ -188,17 +188,18 @@ Plusargs                    Cycles   Covers
                                      threshold 8
 ``+test=order``             3,600    Same-ID order after misses, four-target merges
 ``+test=stride``            2,100    Strided streams across the four links
-``+test=reset``             13,800   Resets in mid-traffic, back to back, during initialization,
-                                     between the two beats of a fill and after dirty lines in every
-                                     tag-cache bank and way
-``+test=hazard``            65,600   Close encounters in one set, one MSHR and one tag fetch, credits,
+``+test=reset``             20,100   Resets in mid-traffic, back to back, during initialization,
+                                     between the two beats of a fill, after dirty lines in every
+                                     tag-cache bank and way, and after regions in tracker rows
+``+test=hazard``            66,600   Close encounters in one set, one MSHR and one tag fetch, credits,
                                      the protocol models' counterexamples, a full writeback buffer,
-                                     every MSHR of a slice in turn
+                                     reads from the buffer, every MSHR of a slice in turn
 ``+test=ecc``               26,800   Single and double errors in tag words, every data bit once
 ``+test=errors``            1,800    Malformed requests, the window on port 1, far-memory errors
 ``+test=latency``           1,400    Hit latency to the DRAM-cache link
-``+test=config``            22,200   Every register, the selector at rest and under load, cleaning,
-                                     full clean queues, packets during traffic
+``+test=config``            26,700   Every register, the selector at rest and under load, cleaning,
+                                     full clean queues, fill data behind clean requests, packets
+                                     during traffic
 ``+test=ring_order``        1,100    A configuration read and write that reach the ring together,
                                      after a read and after a write
 =========================== ======== =====================================================================
@@ -297,7 +298,18 @@ A 16-cycle reset follows, with reads of all 176 lines queued as above, and
 each must miss and return the far-memory contents. A row that the tag
 clear after reset skips, or two rows that share one place in a tag SRAM,
 make some of these lines hit on an entry from before the reset or lose
-their write. More traffic and a full read-back follow.
+their write.
+
+The last case does the same for the region tracker. Regions in tracker
+rows 0, 1 and 255, and in the eight rows that differ from 255 in one bit,
+get two dirty lines each with ``THRESHOLD`` 3, one region at a time, and a
+16-cycle reset follows. With ``THRESHOLD`` 3 again, two new dirty lines of
+each region must leave ``CLEANED`` at zero and far memory without a write,
+and a third line of each region must clean it, so that ``CLEANED`` counts
+the regions one by one and far memory holds the third line. A row that the
+tracker clear skips keeps its mask from before the reset and cleans its
+region early, or leaves stale regions in the row. More traffic and a full
+read-back follow.
 
 hazard
 ~~~~~~
@@ -337,7 +349,7 @@ them back, so a lost write is seen as stale data from far memory.
   victim is clean and so takes no credit, must be answered within 1,500
   cycles while far-memory writes are still blocked.
 
-After the counterexamples below, two cases fill the writeback buffer while
+After the counterexamples below, three cases use the writeback buffer while
 far-memory writes are blocked:
 
 * Partial bypass writes. In each slice in turn, under ``POLICY`` 2, 16
@@ -352,6 +364,13 @@ far-memory writes are blocked:
   receive all 64 lines. The check of far-memory writes in every run sees
   that the copies of a line never overlap, and the read-back that the last
   copy lands last.
+* Reads from the buffer. Under ``POLICY`` 2 two new lines of each slice
+  are written, and far memory holds the response to the first line of
+  each slice for 600 cycles once writes are released. After far memory
+  has received all eight lines, a read of each first line misses, must
+  not reach far memory and must return the written data from the buffer.
+  The buffer has then read each line out once for its far-memory write,
+  and other lines have passed through it since.
 
 The run then repeats every counterexample of the protocol models
 (Protocol models, Counterexamples), each with reads of the lines involved
@@ -493,7 +512,11 @@ to clean lines of one region with ``THRESHOLD`` 2 must clean the region:
 ``THRESHOLD`` 0, two writes to clean lines of another region must leave
 far memory unchanged until five fills of the first line's set evict it.
 That dirty victim must clean the region, so ``CLEANED`` rises by one and
-far memory receives both lines.
+far memory receives both lines. Two regions of tracker set 2 then get one
+dirty line each, written on both ports in the same cycle with
+``THRESHOLD`` 1, and both must be cleaned, ``CLEANED`` rising by two. The
+two notices are in the partition together, and the first case below fills
+the same tracker set.
 
 Four more cases clean by count:
 
@@ -530,6 +553,18 @@ Four more cases clean by count:
   A clean request needs only the DRAM-cache link, so all 32 lines must
   reach far memory within 3,000 cycles, while the misses are still parked,
   and ``CLEANED`` must rise by one.
+
+Fill data behind clean requests. Six lines of one region in each slice are
+written with ``THRESHOLD`` 0 and lose their tag-cache entries as above,
+and each slice gets a DRAM-cache set whose entry is in the tag cache. Line
+0 of the region, which keeps its entry, is then written with ``THRESHOLD``
+25 and DRAM-cache answers late, which cleans the region. The six clean
+requests of each slice wait for tag fetches and stop its writeback link,
+and a bypass read miss in the prepared set of each slice, sent right after
+that write, gets its fill data while the link is stopped. Every read must
+return its data and ``CLEANED`` must rise by one. The case runs with
+DRAM-cache answers 80 and 81 cycles late, so that the fill data waits an
+odd number of cycles in one of the two.
 
 Mixed traffic then runs while port 0
 writes ``SCRATCH``, ``POLICY`` and ``THRESHOLD`` and reads ``SCRATCH``,
@@ -765,6 +800,111 @@ first miss when a request stays out for 1,500 cycles, so that it passes
 on such a queue, as it did on a copy of the RTL with this mutant.
 
 
+Writeback partition
+~~~~~~~~~~~~~~~~~~~
+
+The writeback partition's own check (``signoff run
+signoff/dcc_writeback.toml --only mutants``) draws 30 mutants over the
+partition's modules and 20 more in its control logic, and runs the top's
+bench on each. Before is the last run of that check, on the bench without
+the cases added for its survivors: the buffer reads of the hazard run, the
+tracker rows of the reset run, and the notice pair and the fill data
+behind clean requests of the config run.
+The check has not been run on the new bench, so there is no after column
+yet.
+
+======= ====== ==================
+Draw    Bar    Before
+======= ====== ==================
+all     85%    23 of 30 (76.7%)
+control 70%    15 of 20 (75.0%)
+======= ====== ==================
+
+Each survivor that is now caught was applied by hand to a copy of the RTL,
+and the run named in the table failed on the copy in the simulator, while
+it passes on the RTL itself. The others were not applied, except mutants
+28, 92 and 101, which pass the config and reset runs as expected.
+
+==== ================================================ ========================================================
+No.  Mutant                                           Outcome
+==== ================================================ ========================================================
+4    Response arbiter of link 0: ``copy_locked``      Survives, see below
+     held at 0
+9    Utilization: the full-window compare against 2   Equivalent, see below
+     instead of 3
+10   Ring node: ``cfg_out_write`` stuck at 1          Equivalent at the top, see below
+13   Buffer SRAM of beat 1: write enable stuck at 1   Caught by hazard, reads from the buffer: byte 32 of
+                                                      every first line reads as beat 1 of another line
+18   Buffer: ``newest`` bits set by reset             Equivalent, see below
+28   Cleaner: the count of one slice's lines four     Survives, see below
+     short when lines 2, 7, 8 and 13 are marked
+29   Output register of link 1: data bit 228 toggles  Caught by config, fill data behind clean requests:
+     in every cycle that the register holds           bit 4 of byte 28 of a fill of slice 1 is flipped, at
+                                                      both latencies
+92   Cleaner: the first admission check of a region   Survives, see below
+     uses the counts of the region before it
+93   Tracker clear after reset starts at row 4        Caught by reset, tracker rows: the regions of rows 0
+                                                      and 1 are not cleaned at their third line
+101  Tracker: a victim trigger ignores operations of  Survives, see below
+     its set in the read and lookup stages
+104  Buffer: byte mask 13 takes the beat-1 mask of    Equivalent, see below
+     a line whose first beat is full
+106  Tracker: combining entry 1 never freed           Caught by config, count case after the notice pair:
+                                                      ``CLEANED`` rises and a line reaches far memory after
+                                                      the first lines
+==== ================================================ ========================================================
+
+Mutant 93 failed the reset run in the simulator with unknown and with
+random initial values alike. With every register and memory starting at 0
+the regions of rows 0 and 1 were instead cleaned at their first new lines,
+and far memory received two lines too early.
+
+Mutant 4 lets a fill from far memory pass between the two beats of a fill
+that the buffer answers on link 0. The interface specification lets the
+beats of a fill be apart on the link (Writeback links), and the slices
+take them so, so only timing changes at the ports. This is the same case
+as mutant 11 of the top's draw above.
+
+Mutant 9 compares ``count_next[8:6]`` with 2 instead of 3. The two
+compares differ only when those bits are 3, and ``count_next[7:6]`` is then
+3 as well, so ``fm_util`` keeps its value.
+
+Mutant 10 sets the write bit of every packet that leaves the writeback
+partition. That partition is the last hop, and the ring master reads only
+the valid, done and data fields of a returning packet, so nothing changes
+at the top's ports.
+
+Mutant 18 resets every ``newest`` bit to 1. The bit is read only together
+with ``valid``, which resets to 0, and allocation sets it again. A freed
+line keeps its ``newest`` bit in the RTL as well.
+
+Mutant 104 lets byte mask 13 take the beat-1 mask of a line whose first
+beat needed no mask, whenever mask 13 was the first free one at the line's
+allocation. Only the decision stage takes masks, and the second beat of a
+line follows its first beat there, so mask 13 is then free or the line's
+own. A mask entry gets both of its stored masks whenever it is allocated,
+so the extra write is never read.
+
+Mutants 28 and 92 change the credits that the cleaner reserves for a
+region before it starts, so a region can start while a slice's credits are
+promised to regions that are still collecting. The slice then answers some
+of its clean requests with a clean skip and the lines stay dirty. The
+interface specification allows a skip whenever the slice has no credit
+(Region cleaning), a slice can run short of credits without the mutant as
+well (a credit comes back only at the write response), and no read returns
+other data. Only the set of lines that a clean writes back under credit
+pressure changes, which no check taken from the specification can fix.
+
+Mutant 101 can lose a notice. When a dirty victim reaches the tracker one
+or two cycles after a notice of the same region, the victim reads the
+tracker row without that notice, and its write clears the row after the
+notice has been merged. The line of the notice is then neither in the
+clean that the victim starts nor marked afterwards, so it is not written
+back until it is evicted. This is visible at the far-memory port, but only
+when the two messages meet in a window of two cycles inside the partition,
+which the bench cannot aim at from the ports. It is an open item.
+
+
 Coverage
 --------
 
@@ -801,8 +941,10 @@ PDK cells that the RTL instantiates, for a tool that has none of its own.
 
 Run times on the RTL, each run alone: in Verilator on the binary that
 ``make bench`` builds, and in the simulator including its compilation.
-Together the Verilator runs take 13.8 s of the 40 s allowed, against
-13.7 s before the cases added for the slice's mutants (see Mutants).
+Together the Verilator runs take 14.8 s of the 40 s allowed, against
+13.8 s before the cases added for the writeback partition's mutants (see
+Mutants). The simulator times of the reset, hazard and config runs were
+taken with one thread, the others with the four of ``SIM_RUN``.
 
 ========== ============== ============== ==========
 Run        Verilator (s)  Simulator (s)  Cycles
@@ -812,11 +954,11 @@ random 1   1.1            1.3            12,727
 random 2   1.2            1.4            14,707
 order      0.3            0.7            3,610
 stride     0.2            0.6            2,114
-reset      1.1            1.3            13,776
-hazard     4.8            2.4            65,602
+reset      1.5            1.9            20,132
+hazard     5.0            2.2            66,591
 ecc        2.2            1.5            26,831
 errors     0.2            0.4            1,800
 latency    0.1            0.4            1,432
-config     1.8            1.4            22,237
+config     2.1            1.4            26,666
 ring_order 0.1            0.4            1,096
 ========== ============== ============== ==========
