@@ -1,7 +1,12 @@
 # Timing on the routed wires, extracted, is repaired once more before the
-# database is written. The port budgets count from the built tree, so the
-# constraints are read again first.
+# database is written. The port budgets count from the clock arrivals at
+# the time the constraints are read, so the wires are extracted first.
+# Read on the tree's estimated wires, the budgets stood 3 to 18 ps looser
+# than in the final report, and the repair stopped short of them.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
