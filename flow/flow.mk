@@ -31,7 +31,7 @@ ODB_route := 5_2_route
 
 # scripts read by each stage, in flow/common or the level's own folder
 STAGE_floorplan := stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
-STAGE_placement := keep_port_buffers.tcl port_buffers.tcl scan_stitch.tcl place_moves.tcl
+STAGE_placement := keep_port_buffers.tcl port_buffers.tcl scan_stitch.tcl place_moves.tcl port_cells.tcl macro_util.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl
 STAGE_routing := route_capacity.tcl
 STAGE_route := routed_repair.tcl
@@ -44,9 +44,10 @@ FINISH_VARS = PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_blockages.tcl \
 FINISH_DEPS_kelson_dcc = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/final.gds)
 FINISH_VARS_kelson_dcc = ADDITIONAL_GDS="$(FINISH_DEPS_kelson_dcc)"
 
-# The views a partition hands to the top, from the global route in CI and
-# from the final database for sign-off (TOP_VIEWS=handoff).
-TOP_VIEWS ?= views
+# The views a partition hands to the top, from its final database. The
+# top on views from the partitions' global route (TOP_VIEWS=views) starts
+# earlier but read 4.6 ps less setup slack than on the final views.
+TOP_VIEWS ?= handoff
 
 # abstract and one timing view a corner of level $(1) from stage $(2),
 # each corner in a session of its own

@@ -8,7 +8,7 @@ for file in "$@"; do
   case $file in
     *.mk)
       awk -v stage="$stage" '
-        /^# (floorplan|placement|clock|routing|views)/ { section = $2 }
+        /^# (floorplan|placement|clock|routing|views)/ { section = $2; sub(/[^a-z]+$/, "", section) }
         section == "" && stage == "floorplan" { print; next }
         section == stage { print }
       ' "$file"

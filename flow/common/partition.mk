@@ -1,6 +1,8 @@
-# SLVT is loaded for the clock-tree buffers alone (the other SLVT cells are
-# not used), since an LVT tree took 330 ps in the writeback partition and
-# set the latency of every register at the top.
+# SLVT is loaded for the clock-tree buffers, since an LVT tree took 330 ps
+# in the writeback partition and set the latency of every register at the
+# top. The other SLVT cells are on the dont-use list, but the repair on
+# extracted wires still swaps some cells to SLVT (2.8% of the slice's
+# cells are SLVT, clock buffers included).
 export ASAP7_USE_VT ?= RVT LVT SLVT
 
 export CORNERS = slow fast
@@ -16,7 +18,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_cells.tcl
 
 # clock tree, whose repair waits for the constraints to be read again
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 60 $(PNR_CTS_SKEW)
@@ -32,3 +34,6 @@ export MAX_ROUTING_LAYER = M6
 # The flow passes HOLD_SLACK_MARGIN to the tree and global route only,
 # so the repair after detailed routing takes it under a name of its own.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The repair stops once setup is met, and the final report read the slice
+# 3.4 ps worse than the repair's last round, so it aims 10 ps higher.
+export ROUTED_SETUP_MARGIN = 10

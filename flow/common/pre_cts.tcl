@@ -14,32 +14,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 puts "sram clock pins off the tree: [llength $::sram_clock_pins]"
-
-# Outputs that drive a long wire at the top, such as a link that crosses
-# a neighbouring partition, start from a strong port buffer. The resizer
-# left them at BUFx3 with 28 fF and a 125 ps slew.
-if {[info exists ::env(STRONG_OUTPUTS)]} {
-  set strong 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set matched 0
-    foreach pattern $::env(STRONG_OUTPUTS) {
-      if {[string match $pattern [$bterm getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set buffer [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-        replace_cell [get_cells [$buffer getName]] $::env(STRONG_OUTPUT_CELL)
-        incr strong
-      }
-    }
-  }
-  puts "strong port buffers: $strong"
-}

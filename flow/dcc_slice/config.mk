@@ -24,6 +24,8 @@ export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/common/partition.mk
 
-# clock tree: the writeback link's outputs drive the wire over a slice
+# placement: the writeback link's outputs drive the wire over a slice, and
+# the ring hop from u_slice1 or u_slice3 the wire over the next partition
 export STRONG_OUTPUTS = wb_* cfg_out_*
-export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_R
+export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_L
+export MOVED_OUTPUTS = dc_req_* wb_* cfg_out_*

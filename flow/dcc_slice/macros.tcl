@@ -21,3 +21,23 @@ lassign [master_size [lindex $fills 0]] fill_width fill_height
 put_macro [lindex $fills 0] $core_lx $core_ly MY
 put_macro [lindex $fills 1] [expr {$core_ux - $fill_width}] $core_ly R0
 
+
+# The DRAM-cache pins under a fill SRAM reach their logic through the
+# corner beside its pin face, where the response link's skid buffers also
+# stand. With the link's port buffers moved to their pins, the detailed
+# route ended with 36 to 75 violations in that corner, so global placement
+# fills it only in part.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach fill $fills {
+  set box [$fill getBBox]
+  if {[$fill getOrient] eq "MY"} {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + round(12.0 * $dbu)}]
+  } else {
+    set x1 [expr {[$box xMin] - round(12.0 * $dbu)}]
+    set x2 [$box xMin]
+  }
+  set corner [odb::dbBlockage_create [ord::get_db_block] $x1 [$box yMin] $x2 [expr {[$box yMin] + round(15.0 * $dbu)}]]
+  $corner setSoft
+  $corner setMaxDensity 40
+}

@@ -24,6 +24,12 @@ export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/common/partition.mk
 
-# clock tree: the far links' outputs drive the wire over a slice
+# placement: the far links' outputs drive the wire over a slice
 export STRONG_OUTPUTS = slice0_* slice3_* cfg_out_*
-export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_R
+export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_L
+export MOVED_OUTPUTS = slice* cfg_out_*
+
+# clock tree: leaves of 64 registers read 72.6 ps of slew at TT on the
+# extracted wires, against the 60 ps limit, where the tree aimed at 60 ps
+# at the slow corner on estimated wires
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 45 $(PNR_CTS_SKEW)

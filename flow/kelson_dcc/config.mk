@@ -9,9 +9,11 @@ export SDC_FILE = $(FLOW_SDC)
 export ADDITIONAL_LEFS = $(VIEWS_dcc_slice)/dcc_slice.lef $(VIEWS_dcc_writeback)/dcc_writeback.lef
 export BLOCK_SLOW_LIBS = $(VIEWS_dcc_slice)/dcc_slice_slow.lib $(VIEWS_dcc_writeback)/dcc_writeback_slow.lib
 export BLOCK_FAST_LIBS = $(VIEWS_dcc_slice)/dcc_slice_fast.lib $(VIEWS_dcc_writeback)/dcc_writeback_fast.lib
-# SLVT is loaded for the clock-tree buffers alone (the other SLVT cells are
-# not used), since an LVT tree took 330 ps in the writeback partition and
-# set the latency of every register at the top.
+# SLVT is loaded for the clock-tree buffers, since an LVT tree took 330 ps
+# in the writeback partition and set the latency of every register at the
+# top. The other SLVT cells are on the dont-use list, but the repair on
+# extracted wires still swaps some cells to SLVT (2.2% of the top's own
+# cells are SLVT, clock buffers included).
 export ASAP7_USE_VT ?= RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BLOCK_SLOW_LIBS)
@@ -50,3 +52,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/kelson_dcc/route_capacity.tcl
 # The flow passes HOLD_SLACK_MARGIN to the tree and global route only,
 # so the repair after detailed routing takes it under a name of its own.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The repair stops once setup is met, and the final report read the slice
+# 3.4 ps worse than the repair's last round, so it aims 10 ps higher.
+export ROUTED_SETUP_MARGIN = 10

@@ -37,26 +37,41 @@ foreach {name orientation} {u_slice0 R0 u_slice1 R0 u_writeback R0 u_slice2 MY u
 # Nets from partition to partition cross at most one slice on the kept M6
 # tracks, where no repeater can stand. Left to repair, their buffers would
 # be legalized into the strips, hundreds of microns away, so the
-# partitions' own port cells drive them unbuffered.
+# partitions' own port cells drive them unbuffered. The ring hops are the
+# exception. Their pins all stand on the partitions' north edges, so they
+# run along the north strip, and the hops from u_slice1 and u_slice3 are
+# over 180 um long. Repair puts their repeaters in the strip.
 set direct 0
+set ring 0
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
     continue
   }
   set between_partitions 1
+  set on_north_edges 1
   foreach iterm $iterms {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
       set between_partitions 0
       break
     }
+    lassign [$iterm getAvgXY] found x y
+    if {[[$inst getBBox] yMax] - $y > $dbu} {
+      set on_north_edges 0
+    }
   }
-  if {$between_partitions} {
+  if {!$between_partitions} {
+    continue
+  }
+  if {$on_north_edges} {
+    incr ring
+  } else {
     $net setDoNotTouch 1
     incr direct
   }
 }
-puts "nets between partitions kept unbuffered: $direct"
+puts "nets between partitions kept unbuffered: $direct, ring hops left to repair: $ring"
 
 # Global placement puts no cells in the east strip beside the slice row:
 # the far-memory stage belongs beside the north strip, where its ports
