@@ -11,6 +11,11 @@ file mkdir $out
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 
+# The partition's own V5 cuts stand on its M5 pins at the edge, where the
+# top's router put its own 10 nm from them (V5 spacing at sign-off). The
+# abstract closes V5 over the whole partition, so the top reaches those
+# pins on M5 from outside.
+#
 # The abstract closes M6 over the whole partition. Open it again on the
 # tracks that the top keeps, leaving the partition's own wires and straps
 # closed. Between two kept tracks the obstruction is a 32 nm strip that
@@ -61,6 +66,7 @@ proc open_top_tracks {full_lef lef} {
       set in_obs 1
     } elseif {$in_obs && $word eq "END"} {
       lappend lines "    LAYER M6 ;" {*}$strips
+      lappend lines "    LAYER V5 ;" [format "      RECT %.3f %.3f %.3f %.3f ;" $die_lx $die_ly $die_ux $die_uy]
       set in_obs 0
       set skip 0
     } elseif {$in_obs && $word eq "LAYER"} {
