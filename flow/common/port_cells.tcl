@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/macro_util.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/port_restore.tcl
 
 # An output's port buffer costs global placement the same wire length
 # anywhere between its driver and its pin, and in the slice 450 of them
@@ -121,26 +122,3 @@ foreach bterm [$block getBTerms] {
 }
 puts "output port buffers moved to their pins: $moved, strong: $strong"
 
-# Timing-driven global placement rebuilt the slice's dc_req_ready input
-# buffer as an inverter pair ahead of the repairs that keep port buffers,
-# and sign-off asks for a buffer at every port that switches. An input
-# whose only load is not a buffer gets one again, at its pin.
-set restored {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk scan_en}} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name input_restored -net_name input_restored]
-  lappend restored [$bterm getName]
-}
-puts "input port buffers restored: [llength $restored] [lrange $restored 0 9]"

@@ -69,6 +69,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(MOVED_OUTPUTS)]} {
+  source $::env(FLOW_DIR)/common/port_restore.tcl
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

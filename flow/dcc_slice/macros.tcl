@@ -12,8 +12,13 @@ set tags [macros_of_master fakeram_256x128]
 lassign [master_size [lindex $tags 0]] tag_width tag_height
 put_macro [lindex $tags 0] $core_lx [expr {$core_uy - $tag_height}] MY
 put_macro [lindex $tags 1] $core_lx [expr {$core_uy - 2 * $tag_height - $stack_gap}] MY
-put_macro [lindex $tags 2] [expr {$core_ux - $tag_width}] [expr {$core_uy - $tag_height}] R0
-put_macro [lindex $tags 3] [expr {$core_ux - $tag_width}] [expr {$core_uy - 2 * $tag_height - $stack_gap}] R0
+# Against the east edge, the east column's pin edge fell under an M5 strap,
+# and the grid's M4 to M5 vias on the SRAMs' supply pins stood 25 nm from
+# the signal wires at the pins (M4 spacing at sign-off). The column stands
+# 0.216 um off the edge, clear of the strap.
+set tag_east [expr {$core_ux - $tag_width - 0.216}]
+put_macro [lindex $tags 2] $tag_east [expr {$core_uy - $tag_height}] R0
+put_macro [lindex $tags 3] $tag_east [expr {$core_uy - 2 * $tag_height - $stack_gap}] R0
 
 # fill data, in the south corners, pins facing the DRAM-cache link logic
 set fills [macros_of_master fakeram7_64x256]
