@@ -29,7 +29,9 @@ export STRONG_OUTPUTS = slice0_* slice3_* cfg_out_*
 export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_L
 export MOVED_OUTPUTS = slice* cfg_out_*
 
-# clock tree: leaves of 64 registers read 72.6 ps of slew at TT on the
-# extracted wires, against the 60 ps limit, where the tree aimed at 60 ps
-# at the slow corner on estimated wires
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 45 $(PNR_CTS_SKEW)
+# clock tree: leaves of 64 registers up to 38 um across read 72.6 ps of
+# slew at TT on the extracted wires, against the 60 ps limit, where the
+# tree aimed at 60 ps at the slow corner on estimated wires; with a 45 ps
+# aim 6 pins stayed over, so the leaves are also kept smaller
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 45 \
+	-sink_clustering_size 32 -sink_clustering_max_diameter 20 $(PNR_CTS_SKEW)
