@@ -2,7 +2,7 @@
 # the specification's part is in the locked signoff/kelson_dcc.limits.toml.
 # The partitions are hardened blocks: run signoff/dcc_slice.toml and
 # signoff/dcc_writeback.toml whole first.
-include = "signoff/kelson_dcc.limits.toml"
+include = ["signoff/kelson_dcc.limits.toml", "signoff/kelson_dcc.bumps.toml"]
 design = "designs/kelson_dcc.json"
 
 [files]
