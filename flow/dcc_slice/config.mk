@@ -29,3 +29,9 @@ include $(FLOW_DIR)/common/partition.mk
 export STRONG_OUTPUTS = wb_* cfg_out_*
 export STRONG_OUTPUT_CELL = BUFx12f_ASAP7_75t_L
 export MOVED_OUTPUTS = dc_req_* wb_* cfg_out_*
+
+# clock tree: with leaves of up to 64 registers the DRAM-cache response
+# skid registers read 67.5 ps of slew at TT on the extracted wires, against
+# the 60 ps limit, as the writeback partition's did
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 45 \
+	-sink_clustering_size 32 -sink_clustering_max_diameter 20 $(PNR_CTS_SKEW)
