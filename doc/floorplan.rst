@@ -133,6 +133,10 @@ SRAM                Count    Place                     Orientation
                                                        R0 east
 =================== ======== ========================= ===========
 
+The east column stands 0.216 um off the core's east edge, so that its
+pin edge is clear of an M5 strap: against the edge, the grid's M4 to M5
+vias on the SRAMs' supply pins stood 25 nm from the signal wires at the
+pins, an M4 spacing fault that only the sign-off's rule deck sees.
 Rows are cut 2 um around every SRAM (``MACRO_ROWS_HALO_X`` and
 ``_Y``). The stacked tag SRAMs stand 0.96 um apart: abutted, the pin at
 the corner of one could not be reached without an M4 spacing fault
@@ -161,6 +165,32 @@ Each chain's ``scan_in`` and ``scan_out`` stand side by side, spread
 over the north edge in the order of the chains, so that every chain
 starts and ends in its own stretch. No pin lies on a supply strap or on
 an M6 track that the top keeps.
+
+Port cells
+~~~~~~~~~~
+
+Global placement can put an output's port buffer anywhere on the line
+from its driver to its pin at the same wire length, and in the slice 450
+of them stood 40 to 150 um inside. The top then drove that wire as part
+of its own net. After global placement ``flow/common/port_cells.tcl``
+therefore moves the port buffer of every DRAM-cache request, writeback
+link and ring output that stands over 20 um from its pin to a spot 8 um
+inside the edge in front of the pin (``MOVED_OUTPUTS``), unless that spot
+lies under an SRAM. At the edge itself the buffers crowded the pins'
+access. The writeback link and ring outputs drive a long wire at the top,
+so their buffers become LVT ``BUFx12f`` cells that the repairs may not
+resize (``STRONG_OUTPUTS``). Before that, and again after the repair
+that follows the clock tree, ``flow/common/port_restore.tcl`` gives a
+buffer at its pin to every input whose only load is not a buffer and
+every output that no buffer drives. Timing-driven global placement had
+rebuilt the buffer of ``dc_req_ready`` as an inverter pair, and that
+repair had folded the buffer of ``rsp_valid`` into the AND gate ahead of
+it, despite the router's setting that keeps port buffers.
+
+The DRAM-cache pins under a fill SRAM reach their logic through the
+corner beside the SRAM's pin face, where the response link's skid
+buffers also stand. A soft blockage 12 um wide and 15 um tall in that
+corner, filled to 40% at most, keeps room for their wires.
 
 
 Writeback partition floorplan
@@ -212,6 +242,10 @@ On the north edge the far-memory payload comes first, from west to east,
 and the five far-memory valid and ready outputs stand next to ``rst_n``,
 which forces them low.
 
+The same placement hook moves and strengthens the port buffers of the
+links to ``u_slice0`` and ``u_slice3``, which cross a slice at the top,
+and of the ring output (``slice*`` and ``cfg_out_*``).
+
 Two placement regions keep port registers under their pins. The head
 entry of the write data queue, with the queue's three clock gates and
 its count, is placed in a band 12 um deep under the ``fm_wdata``,
@@ -229,11 +263,17 @@ The partitions are hardened blocks: placed FIRM by
 ``flow/kelson_dcc/macros.tcl``, with their LEF abstracts and one timing
 view per corner from their own runs. Rows are cut 6 um east and west of
 each partition, so the channels hold no cells, and 2 um north and south.
-The 2,776 nets from partition to partition are marked don't-touch and
-driven by the partitions' own port cells: they cross at most one slice
-on the kept M6 tracks, where no repeater can stand, and repeaters
-legalized into the strips had made nets of 1,000 um. Global placement
-puts no cells in the east strip beside the slice row.
+The 2,616 nets from partition to partition that run between the
+partitions' side edges are marked don't-touch and driven by the
+partitions' own port cells: they cross at most one slice on the kept M6
+tracks, where no repeater can stand, and repeaters legalized into the
+strips had made nets of 1,000 um. The 164 ring hops have both pins on
+the partitions' north edges and run through the north strip. The hops
+from ``u_slice1`` to ``u_slice2`` and from ``u_slice3`` to
+``u_writeback`` are 180 to 210 um long, and unrepeated they read up to
+573 ps of slew at the slow corner, so the ring hops are left to repair,
+which repeats them in the strip. Global placement puts no cells in the
+east strip beside the slice row.
 
 ======= ======== ============================================ ===================
 Edge    Layers   Place                                        Ports
@@ -258,7 +298,10 @@ track carries a routing blockage across the partition, which the
 partition's router avoids. The abstract LEF closes M1 to M5 over the
 whole partition and M6 everywhere but on these tracks, with the
 obstruction stopping 48 nm short of each one, so the top's router sees
-1,122 free M6 tracks over every partition.
+1,122 free M6 tracks over every partition. It also closes V5, because
+the top's router put vias on the partitions' M5 pins 10 nm from the
+partitions' own vias on the same pins, which an abstract does not show.
+The top reaches those pins on M5 from outside.
 
 
 Power grid
@@ -320,11 +363,15 @@ The top's chains use ``scan_in[83:76]`` and ``scan_out[83:76]``.
 Clock tree
 ----------
 
-Every level builds its tree from LVT ``BUFx12f`` and ``BUFx16f`` with a
-leaf slew aim of 60 ps, and times clock wires as M5. The library's own
-aim of 36 ps and RVT ``BUFx12`` gave nine levels and 390 to 415 ps of
-latency in the slice, against 279 to 302 ps with these settings on the
-same placement (``runs/clock_tree.rst``). The SRAMs' clock pins are taken off the
+Every level builds its tree from SLVT ``BUFx12f`` and ``BUFx16f`` with a
+leaf slew aim of 60 ps (45 ps in the writeback partition), and times
+clock wires as M5. The library's own aim of 36 ps and RVT ``BUFx12``
+gave nine levels and 390 to 415 ps of latency in the slice, against 279
+to 302 ps with LVT buffers and a 60 ps aim on the same placement
+(``runs/clock_tree.rst``), and SLVT buffers brought the partitions' trees
+to about 250 ps (``runs/top_latency.rst``). In the writeback partition,
+leaves of 64 registers read 72.6 ps of slew at the typical corner on the
+extracted wires with a 60 ps aim, against the sign-off's 60 ps limit. The SRAMs' clock pins are taken off the
 clock net before the tree is built and each joins the leaf net of its
 nearest flop afterwards, so that the SRAMs are clocked with their
 registers rather than on a macro tree of their own. The timing repair

@@ -43,15 +43,21 @@ The die is 570.132 x 390.0 um. Upstream ports are on the north edge
 edge under their slices, and far memory on the north part of the east
 edge. Signal pins are on M5 (north and south edges) and M4 and M6 (east
 edge). The top routes up to M7, and its supply grid ends on M8 and M9,
-to be fed from the SoC's bumps.
+to be fed from the SoC's bumps. The IR-drop check of the top assumes a
+bump map: for each rail a 16 um pad every 50 um in x and y on its own M9
+straps, the two rails in a checkerboard, each pad feeding its strap at
+four points (``signoff/kelson_dcc.bumps.toml``, written by
+``scripts/bump_sources.py``). The chip's bump map replaces it.
 
 Views
 -----
 
-``make views-LEVEL`` writes a partition's LEF abstract and one Liberty
-view for each corner, each in a session of the router with only its own
-corner loaded, from constraints without port drivers. A partition's LEF
-keeps every third M6 track open over the partition for the top's wires.
-The top's own views, and its GDS, are not built while its global route
-still overflows (``runs/top_routing.rst``). Figures that rest on the
-SRAMs' typical timing views are estimates.
+``make handoff-LEVEL`` writes a partition's LEF abstract and one Liberty
+view for each corner from its final database, each in a session of the
+router with only its own corner loaded, from constraints without port
+drivers (``make views-LEVEL`` writes the same from the global route). A
+partition's LEF keeps every third M6 track open over the partition for
+the top's wires. The top is built on the hand-off views, in CI too, and
+``make finish-LEVEL`` writes each level's GDS, DEF, netlist and SPEF
+under ``build/LEVEL/final.*``. Figures that rest on the SRAMs' typical
+timing views are estimates.

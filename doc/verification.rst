@@ -809,16 +809,24 @@ partition's modules and 20 more in its control logic, and runs the top's
 bench on each. Before is the last run of that check, on the bench without
 the cases added for its survivors: the buffer reads of the hazard run, the
 tracker rows of the reset run, and the notice pair and the fill data
-behind clean requests of the config run.
-The check has not been run on the new bench, so there is no after column
-yet.
+behind clean requests of the config run. After is the whole sign-off of
+the writeback partition on the new bench (layout of commit ``ce56b7a``),
+which drew the same mutants.
 
-======= ====== ==================
-Draw    Bar    Before
-======= ====== ==================
-all     85%    23 of 30 (76.7%)
-control 70%    15 of 20 (75.0%)
-======= ====== ==================
+======= ====== ================== ==================
+Draw    Bar    Before             After
+======= ====== ================== ==================
+all     85%    23 of 30 (76.7%)   25 of 30 (83.3%)
+control 70%    15 of 20 (75.0%)   16 of 20 (80.0%)
+======= ====== ================== ==================
+
+The all draw stays one short of its bar, with mutants 9, 10 and 18
+equivalent at the top's ports and mutants 4 and 28 changing only what the
+specification leaves free. A monitor of the ring at the partitions' ports
+caught mutant 10 in the config run, but the sign-off's design check does
+not let the bench reach inside the design, so it was not kept. A bench of
+the writeback partition alone, with the ring ports as its own, could
+catch it and is not written.
 
 Each survivor that is now caught was applied by hand to a copy of the RTL,
 and the run named in the table failed on the copy in the simulator, while
@@ -843,8 +851,9 @@ No.  Mutant                                           Outcome
                                                       both latencies
 92   Cleaner: the first admission check of a region   Survives, see below
      uses the counts of the region before it
-93   Tracker clear after reset starts at row 4        Caught by reset, tracker rows: the regions of rows 0
-                                                      and 1 are not cleaned at their third line
+93   Tracker clear after reset starts at row 4        Caught by reset in the simulator by hand (tracker rows:
+                                                      the regions of rows 0 and 1 are not cleaned at their
+                                                      third line); survives the sign-off's run, see below
 101  Tracker: a victim trigger ignores operations of  Survives, see below
      its set in the read and lookup stages
 104  Buffer: byte mask 13 takes the beat-1 mask of    Equivalent, see below
@@ -857,7 +866,9 @@ No.  Mutant                                           Outcome
 Mutant 93 failed the reset run in the simulator with unknown and with
 random initial values alike. With every register and memory starting at 0
 the regions of rows 0 and 1 were instead cleaned at their first new lines,
-and far memory received two lines too early.
+and far memory received two lines too early. The sign-off's check, which
+runs the bench in Verilator, still lists it as a survivor; why its run
+passes was not read.
 
 Mutant 4 lets a fill from far memory pass between the two beats of a fill
 that the buffer answers on link 0. The interface specification lets the

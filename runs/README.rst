@@ -79,6 +79,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `top_latency`_          every level   detailed     +27.2,    0, 0, 0    +15.1,                     0, 0, 0       SLVT clock trees,
                                       route        +14.8,               +15.1,                                   hand-off views,
                                                    +3.0                 +25.0                                    5f138e7
+`partition_links`_      every level   GDS          +13.7,    0, 0, 0    +15.5,                     0, 0, 0       port cells at their
+                                                   +12.9,               +15.1,                                   pins, ring repeated,
+                                                   +5.3                 +26.8                                    4aff7fa
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -93,10 +96,11 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_routing: top_routing.rst
 .. _top_closing: top_closing.rst
 .. _top_latency: top_latency.rst
+.. _partition_links: partition_links.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
-``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing,
-the partitions' views from their global route, and the checks of each
-level, in about 12 minutes on 8 threads per run with two runs at once.
+``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
+partitions to GDS with their hand-off views, which the top is built on,
+and the checks of each level.
 A stage reports slack on the global route's parasitics; the detailed
 route's are extracted only in the finish stage and by the sign-off.
