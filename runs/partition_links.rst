@@ -157,8 +157,9 @@ The writeback partition's whole sign-off on the layout of commit
 
 The leaf aim of 45 ps had taken the clock pins over the limit from 58 to
 6. The leaves of at most 32 registers and 20 um then followed (commit
-``0a626f0``); the sign-off's clock check of that layout had not ended
-when this record was written.
+``0a626f0``). On that layout the sign-off's clock, slack and electrical
+checks pass (``--only clocks,slack,electrical``, 89 minutes at
+``-j 2``), with setup +13.7 ps and hold +14.6 ps.
 
 The slice's whole sign-off on the layout of commit ``042afe2`` (70
 minutes at ``-j 4``, with ``--record``)::
@@ -184,7 +185,9 @@ buffers::
 
 The router's own report of that layout showed no pin over a limit, so
 the top's repairs now keep 10% of each slew limit in hand (commit
-``aad8d5f``). IR drop with the supply fed at the assumed bumps read
+``aad8d5f``). On the last layout (commit ``4aff7fa``) the top's slack
+and electrical checks pass, the electrical check failing only on the
+pending row that it reports as stale. IR drop with the supply fed at the assumed bumps read
 0.98% on VDD and 1.12% on VSS (6.9 and 7.9 mV at the typical corner's
 0.7 V). That run found no sign-off report of the slice, whose sign-off
 was running, so the slice's own power was not counted, and the figure is
@@ -202,5 +205,5 @@ The drc markers of the top's whole run each have a fix in the flow: a
 78 nm cut pitch on the grid's stacked vias (V6), V5 closed in the
 partitions' abstracts, and the slice's east tag column moved off the M5
 strap whose grid vias stood 25 nm from the signal wires at the SRAM's
-pins (M4). The smaller clock-tree leaves of both partitions and the
-top's slew margin are judged only by the router's own reports.
+pins (M4). The slice's smaller clock-tree leaves are judged only by the
+router's own report.

@@ -71,15 +71,16 @@ at every level, the top built on the hand-off views in CI, flat timing on all fo
 finish stage to GDS with their hand-off views, the target checks
 (`doc/checks.rst`) and the integration notes (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: the clock slew at TT in
-both partitions (27 and 6 pins over 60 ps in their last whole sign-off
-runs, mended in the flow by smaller leaves that no sign-off run has
-judged yet), 33 scan-enable pins of the top over the slew limit by up
-to 10 ps (mended in the flow by a 10% slew margin, not yet judged), the
-writeback partition's own mutant draw (83.3% against 85%, with three
-mutants that change nothing at the top's ports), the levels and record
-checks that follow from these, and the top's drc markers below. No
-level has been signed off.
+Open, each with its figure in `signoff/pending`: the slice's clock slew
+at TT (27 pins over 60 ps in its whole sign-off, mended in the flow by
+the smaller leaves that passed the sign-off's clock check in the
+writeback partition, not yet judged in the slice), the writeback
+partition's own mutant draw (83.3% against 85%, with three mutants that
+change nothing at the top's ports), the levels and record checks that
+follow from these, and the top's drc markers below. No level has been
+signed off. On the last layouts the sign-off's slack and electrical
+checks pass at the top and in the writeback partition, whose clock check
+passes too.
 
 Whole sign-off runs (`runs/partition_links.rst`): the top on the
 layout of commit `53f3571`, 25 checks passed, failed drc, slack (a
