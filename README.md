@@ -24,8 +24,8 @@ open checks are listed below.
 
 Layout figures come from the main build of commit `4aff7fa` (partitions
 at 4 threads, the top at 7), verification figures from `make ci` on a
-clean checkout of commit `092360b` (8 of 8 steps passed in 40 minutes,
-the same RTL and bench), unless the run column names another. Layout
+clean checkout of commit `34b26b4` (8 of 8 steps passed in 43 minutes;
+later commits change only documents and `signoff/pending`), unless the run column names another. Layout
 slack rests on parasitics extracted by the router with the platform's
 rules and on the SRAMs' typical-only timing views, so it is an estimate.
 
@@ -35,8 +35,8 @@ rules and on the SRAMs' typical-only timing views, so it is an estimate.
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | Design size | about 310,000 cells | 315,309 (4 x 53,969 + 56,501 + 42,932) | synthesis in CI |
 | MSHR entries per slice | 8 to 56 | 20 | `runs/synthesis.rst` |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +13.7, +12.9 and +5.3 ps after detailed route (CI of `092360b`: +9.1, +13.0 and +9.4 ps) | `runs/partition_links.rst`, `make ci` |
-| Hold, FF, slice, writeback, top | no negative slack | +15.5, +15.1 and +26.8 ps (CI of `092360b`: +15.2, +15.4 and +15.2 ps) | same |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +13.7, +12.9 and +5.3 ps after detailed route (CI: +9.1, +10.8 and +11.0 ps) | `runs/partition_links.rst`, `make ci` |
+| Hold, FF, slice, writeback, top | no negative slack | +15.5, +15.1 and +26.8 ps (CI: +13.7, +15.1 and +21.9 ps) | same |
 | Slew and load limits, every level | none over | 0, 0 and 0 pins (top 150 before this round) | router's final report; sign-off electrical |
 | Flat timing, every slice instance, both modes, SS and FF | no negative slack, one slice constraint set | setup +18.5 ps on all four slices, writeback +17.7 ps, tightest port +14.1 ps (`u_slice0` scan outputs); hold +15.1 ps or more | `make flat-timing` |
 | Router violations, every level | none | 0, 0 and 0 | `make ci` |
