@@ -3,6 +3,9 @@
 # the time the constraints are read, so the wires are extracted first.
 # Read on the tree's estimated wires, the budgets stood 3 to 18 ps looser
 # than in the final report, and the repair stopped short of them.
+# The detailed route session never reads the dont-use list, and without it
+# the repair swapped logic cells to SLVT (1.6 to 2.0% of the cells).
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
