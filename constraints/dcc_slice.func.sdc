@@ -30,52 +30,73 @@ set_load 10 [all_outputs]
 # set serves all four slices.
 set_load 25 [get_ports -filter "direction == output" {wb_* cfg_out_*}]
 
-# port budgets
+# port budgets, from flat timing of the routed levels (Kelson-DCC port
+# budgets, Rebudget from flat timing)
 source /opt/signoff/sdc.tcl
 set clock_arrival [at_mean_arrival clk]
 
 # clock, reset and straps
 set_input_delay {*}$clock_arrival -max 100 [get_ports {rst_n node_id*}]
 set_input_delay {*}$clock_arrival -min 0 [get_ports {rst_n node_id*}]
-set_output_delay {*}$clock_arrival -max 568 [get_ports init_done]
+set_output_delay {*}$clock_arrival -max 545 [get_ports init_done]
 set_output_delay {*}$clock_arrival -min 0 [get_ports init_done]
 
 # crossbar request and response
-set_input_delay {*}$clock_arrival -max 390 [get_ports {req_valid req_last req_write req_port req_id* req_line* req_data* req_strb* rsp_ready}]
-set_input_delay {*}$clock_arrival -min 0 [get_ports {req_valid req_last req_write req_port req_id* req_line* req_data* req_strb* rsp_ready}]
-set_output_delay {*}$clock_arrival -max 498 [get_ports {req_ready rsp_valid}]
-set_output_delay {*}$clock_arrival -min 0 [get_ports {req_ready rsp_valid}]
-set_output_delay {*}$clock_arrival -max 568 [get_ports {rsp_last rsp_write rsp_port rsp_id* rsp_resp* rsp_data*}]
+set_input_delay {*}$clock_arrival -max 450 [get_ports req_valid]
+set_input_delay {*}$clock_arrival -min 0 [get_ports req_valid]
+set_input_delay {*}$clock_arrival -max 410 [get_ports {req_last req_write req_port req_id* req_line* req_data* req_strb*}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {req_last req_write req_port req_id* req_line* req_data* req_strb*}]
+set_input_delay {*}$clock_arrival -max 375 [get_ports rsp_ready]
+set_input_delay {*}$clock_arrival -min 0 [get_ports rsp_ready]
+set_output_delay {*}$clock_arrival -max 530 [get_ports req_ready]
+set_output_delay {*}$clock_arrival -min 0 [get_ports req_ready]
+set_output_delay {*}$clock_arrival -max 505 [get_ports rsp_valid]
+set_output_delay {*}$clock_arrival -min 0 [get_ports rsp_valid]
+set_output_delay {*}$clock_arrival -max 550 [get_ports {rsp_last rsp_write rsp_port rsp_id* rsp_resp* rsp_data*}]
 set_output_delay {*}$clock_arrival -min 0 [get_ports {rsp_last rsp_write rsp_port rsp_id* rsp_resp* rsp_data*}]
 
 # DRAM-cache link
-set_input_delay {*}$clock_arrival -max 362 [get_ports -filter "direction == input" dc_*]
-set_input_delay {*}$clock_arrival -min 0 [get_ports -filter "direction == input" dc_*]
-set_output_delay {*}$clock_arrival -max 362 [get_ports -filter "direction == output" dc_*]
-set_output_delay {*}$clock_arrival -min 0 [get_ports -filter "direction == output" dc_*]
+set_input_delay {*}$clock_arrival -max 425 [get_ports dc_req_ready]
+set_input_delay {*}$clock_arrival -min 0 [get_ports dc_req_ready]
+set_input_delay {*}$clock_arrival -max 395 [get_ports dc_rsp_valid]
+set_input_delay {*}$clock_arrival -min 0 [get_ports dc_rsp_valid]
+set_input_delay {*}$clock_arrival -max 400 [get_ports {dc_rsp_id* dc_rsp_data* dc_rsp_last}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {dc_rsp_id* dc_rsp_data* dc_rsp_last}]
+set_output_delay {*}$clock_arrival -max 380 [get_ports dc_req_valid]
+set_output_delay {*}$clock_arrival -min 0 [get_ports dc_req_valid]
+set_output_delay {*}$clock_arrival -max 375 [get_ports dc_rsp_ready]
+set_output_delay {*}$clock_arrival -min 0 [get_ports dc_rsp_ready]
+set_output_delay {*}$clock_arrival -max 385 [get_ports {dc_req_cmd* dc_req_set* dc_req_way* dc_req_id* dc_req_data* dc_req_mask* dc_req_last}]
+set_output_delay {*}$clock_arrival -min 0 [get_ports {dc_req_cmd* dc_req_set* dc_req_way* dc_req_id* dc_req_data* dc_req_mask* dc_req_last}]
 
-# writeback link, timed for the far slices
-set_input_delay {*}$clock_arrival -max 470 [get_ports {wb_req_ready wb_rsp_valid}]
-set_input_delay {*}$clock_arrival -min 0 [get_ports {wb_req_ready wb_rsp_valid}]
-set_input_delay {*}$clock_arrival -max 400 [get_ports {wb_rsp_kind* wb_rsp_line* wb_rsp_mshr* wb_rsp_data* wb_rsp_last wb_rsp_err wb_fm_util*}]
-set_input_delay {*}$clock_arrival -min 0 [get_ports {wb_rsp_kind* wb_rsp_line* wb_rsp_mshr* wb_rsp_data* wb_rsp_last wb_rsp_err wb_fm_util*}]
-set_output_delay {*}$clock_arrival -max 498 [get_ports {wb_req_valid wb_rsp_ready}]
-set_output_delay {*}$clock_arrival -min 0 [get_ports {wb_req_valid wb_rsp_ready}]
-set_output_delay {*}$clock_arrival -max 568 [get_ports {wb_req_kind* wb_req_line* wb_req_mshr* wb_req_data* wb_req_mask* wb_req_last}]
+# writeback link, the worst of the four placements
+set_input_delay {*}$clock_arrival -max 385 [get_ports wb_req_ready]
+set_input_delay {*}$clock_arrival -min 0 [get_ports wb_req_ready]
+set_input_delay {*}$clock_arrival -max 380 [get_ports wb_rsp_valid]
+set_input_delay {*}$clock_arrival -min 0 [get_ports wb_rsp_valid]
+set_input_delay {*}$clock_arrival -max 330 [get_ports {wb_rsp_kind* wb_rsp_line* wb_rsp_mshr* wb_rsp_data* wb_rsp_last wb_rsp_err}]
+set_input_delay {*}$clock_arrival -min 0 [get_ports {wb_rsp_kind* wb_rsp_line* wb_rsp_mshr* wb_rsp_data* wb_rsp_last wb_rsp_err}]
+set_input_delay {*}$clock_arrival -max 340 [get_ports wb_fm_util*]
+set_input_delay {*}$clock_arrival -min 0 [get_ports wb_fm_util*]
+set_output_delay {*}$clock_arrival -max 410 [get_ports wb_req_valid]
+set_output_delay {*}$clock_arrival -min 0 [get_ports wb_req_valid]
+set_output_delay {*}$clock_arrival -max 445 [get_ports wb_rsp_ready]
+set_output_delay {*}$clock_arrival -min 0 [get_ports wb_rsp_ready]
+set_output_delay {*}$clock_arrival -max 520 [get_ports {wb_req_kind* wb_req_line* wb_req_mshr* wb_req_data* wb_req_mask* wb_req_last}]
 set_output_delay {*}$clock_arrival -min 0 [get_ports {wb_req_kind* wb_req_line* wb_req_mshr* wb_req_data* wb_req_mask* wb_req_last}]
 
 # configuration ring
-set_input_delay {*}$clock_arrival -max 510 [get_ports cfg_in_valid]
+set_input_delay {*}$clock_arrival -max 470 [get_ports cfg_in_valid]
 set_input_delay {*}$clock_arrival -min 0 [get_ports cfg_in_valid]
-set_input_delay {*}$clock_arrival -max 440 [get_ports {cfg_in_write cfg_in_done cfg_in_node* cfg_in_reg* cfg_in_data*}]
+set_input_delay {*}$clock_arrival -max 485 [get_ports {cfg_in_write cfg_in_done cfg_in_node* cfg_in_reg* cfg_in_data*}]
 set_input_delay {*}$clock_arrival -min 0 [get_ports {cfg_in_write cfg_in_done cfg_in_node* cfg_in_reg* cfg_in_data*}]
-set_output_delay {*}$clock_arrival -max 498 [get_ports cfg_out_valid]
+set_output_delay {*}$clock_arrival -max 530 [get_ports cfg_out_valid]
 set_output_delay {*}$clock_arrival -min 0 [get_ports cfg_out_valid]
-set_output_delay {*}$clock_arrival -max 568 [get_ports {cfg_out_write cfg_out_done cfg_out_node* cfg_out_reg* cfg_out_data*}]
+set_output_delay {*}$clock_arrival -max 575 [get_ports {cfg_out_write cfg_out_done cfg_out_node* cfg_out_reg* cfg_out_data*}]
 set_output_delay {*}$clock_arrival -min 0 [get_ports {cfg_out_write cfg_out_done cfg_out_node* cfg_out_reg* cfg_out_data*}]
 
 # scan
-set_input_delay {*}$clock_arrival -max 422 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$clock_arrival -max 510 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$clock_arrival -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$clock_arrival -max 422 [get_ports scan_out*]
+set_output_delay {*}$clock_arrival -max 540 [get_ports scan_out*]
 set_output_delay {*}$clock_arrival -min 0 [get_ports scan_out*]

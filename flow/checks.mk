@@ -48,6 +48,7 @@ flat-timing-$(1)-$(2): $(addprefix flat-parasitics-,$(LEVELS))
 		SDC=constraints/kelson_dcc.$(1).sdc ESTIMATE=$$(filter 1,$$(FLAT_ESTIMATE)) \
 		$$(foreach level,$$(LEVELS),SPEF_$$(level)=$$(call flat_base,$$(level)).spef) \
 		PENDING_FILE=$(abspath signoff/pending) TABLE=$$(FLAT_DIR)/$(1)_$(2).tsv PATHS=$$(FLAT_DIR)/$(1)_$(2)_paths.txt \
+		SHARES=$$(FLAT_DIR)/$(1)_$(2)_shares.tsv \
 		$$(PNR_RUN) scripts/flat_timing.tcl > $$(FLAT_DIR)/$(1)_$(2).log 2>&1; \
 	status=$$$$?; \
 	grep -E '^(ok|FAIL|note)|^flat_timing' $$(FLAT_DIR)/$(1)_$(2).log; \
@@ -57,6 +58,24 @@ flat-timing-$(1)-$(2): $(addprefix flat-parasitics-,$(LEVELS))
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))
+
+# port slack of each partition alone, and the budgets that flat timing's
+# shares give (runs/rebudget.rst)
+define port_slack_rules
+.PHONY: port-slack-$(1)
+port-slack-$(1): flat-parasitics-$(1)
+	@mkdir -p $$(FLAT_DIR)
+	@LEVEL=$(1) LIB_FILES="$$(strip $$(call flat_libs,SS))" NETLIST=$$(call flat_base,$(1)).v \
+		SPEF=$$(call flat_base,$(1)).spef SDC=constraints/$(1).func.sdc TABLE=$$(FLAT_DIR)/$(1)_ports.tsv \
+		$$(PNR_RUN) scripts/port_slack.tcl > $$(FLAT_DIR)/$(1)_ports.log 2>&1 || \
+		{ tail -5 $$(FLAT_DIR)/$(1)_ports.log; echo "FAIL  port slack of $(1)"; exit 1; }
+endef
+
+$(foreach level,dcc_slice dcc_writeback,$(eval $(call port_slack_rules,$(level))))
+
+.PHONY: rebudget
+rebudget: flat-timing-func-slow port-slack-dcc_slice port-slack-dcc_writeback
+	python3 scripts/rebudget.py $(FLAT_DIR)/func_slow_shares.tsv $(FLAT_DIR)/dcc_slice_ports.tsv $(FLAT_DIR)/dcc_writeback_ports.tsv
 
 .PHONY: flat-timing
 flat-timing: $(addprefix flat-parasitics-,$(LEVELS))

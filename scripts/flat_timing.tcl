@@ -196,18 +196,8 @@ foreach {instance level} $partitions {
   }
 }
 
-# slack at each partition's ports, a group for each interface and
-# direction, with every valid and ready port a group of its own
-proc port_group {name} {
-  regsub {\[\d+\]$} $name {} stem
-  if {[regexp {(valid|ready)$} $stem]} {
-    return $stem
-  }
-  if {[regexp {^(slice\d_(req|rsp|fm)|dc_(req|rsp)|wb_(req|rsp|fm)|req|rsp|cfg_in|cfg_out|fm)_} $stem -> prefix]} {
-    return $prefix
-  }
-  return $stem
-}
+# slack at each partition's ports, by port group
+source [file join [file dirname [info script]] port_groups.tcl]
 
 foreach {instance level} $partitions {
   set groups [dict create]
@@ -244,5 +234,109 @@ foreach {instance level} $partitions {
   }
 }
 close $table
+
+# Shares of the worst setup path through each port group, in ps. The
+# path is cut where it crosses a partition's edge. D is the driving
+# level's part, from its register's clock to its last pin, W the part
+# between the two levels (the top's wire and cells), and R the receiving
+# level's part from its first pin, setup included. A path that starts or
+# ends at a top register has the top's own part in D or R. Skew is the
+# launching register's clock less the capturing one's, after CRPR, so
+# that D + W + R + skew + slack is the period less the setup uncertainty.
+proc owner {pin} {
+  if {[regexp {^(u_slice\d|u_writeback)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+if {$mode eq "func" && [info exists ::env(SHARES)]} {
+  set shares [open $::env(SHARES) w]
+  puts $shares "instance\tgroup\tport\tslack\tD\tW\tR\tskew\tlevels"
+  foreach {instance level} $partitions {
+    set groups [dict create]
+    foreach pin [get_pins $instance/*] {
+      set port [get_name $pin]
+      if {[string match clk* $port]} {
+        continue
+      }
+      set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+      dict lappend groups [port_group $port].$direction $pin
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set path_end [lindex [find_timing_paths -through [dict get $groups $group] -path_delay max \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      # runs of consecutive points in one level: owner, first and last arrival
+      set runs {}
+      foreach point [$path_end points] {
+        set who [owner [$point pin]]
+        set arrival [$point arrival]
+        if {[llength $runs] > 0 && [lindex $runs end 0] eq $who} {
+          lset runs end 2 $arrival
+        } else {
+          lappend runs [list $who $arrival $arrival]
+        }
+      }
+      # the points start at the launching register's output, and the
+      # driver's share counts from its clock pin
+      set start [lindex $runs 0 1]
+      set first [[lindex [$path_end points] 0] pin]
+      if {[get_property $first direction] eq "output"} {
+        set cell [get_full_name [get_cells -of_objects $first]]
+        set clock_pins [get_pins -quiet $cell/* -filter "is_clock == 1"]
+        if {[llength $clock_pins] == 1} {
+          set start [expr {[get_property $clock_pins arrival_max_rise] * 1e-12}]
+        }
+      }
+      set end [expr {[$path_end data_arrival_time] + [$path_end margin]}]
+      # the crossing of this group's edge: the last run of the instance
+      # for an output, the first one after another level for an input
+      set cross -1
+      for {set k 0} {$k < [llength $runs]} {incr k} {
+        if {[lindex $runs $k 0] ne $instance} {
+          continue
+        }
+        if {[string match *.out $group] && $k < [llength $runs] - 1} {
+          set cross $k
+        }
+        if {[string match *.in $group] && $k > 0 && $cross < 0} {
+          set cross [expr {$k - 1}]
+          while {$cross > 0 && [lindex $runs $cross 0] eq "top"} {
+            incr cross -1
+          }
+        }
+      }
+      if {$cross < 0} {
+        continue
+      }
+      # driver: from the start to the last pin of the run before the edge;
+      # receiver: from the next partition's first pin, or the top's when none
+      set receive [expr {$cross + 1}]
+      while {$receive < [llength $runs] - 1 && [lindex $runs $receive 0] eq "top"} {
+        incr receive
+      }
+      set d [expr {[lindex $runs $cross 2] - $start}]
+      set w [expr {[lindex $runs $receive 1] - [lindex $runs $cross 2]}]
+      set r [expr {$end - [lindex $runs $receive 1]}]
+      if {[lindex $runs $receive 0] eq "top"} {
+        set w 0.0
+        set r [expr {$end - [lindex $runs $cross 2]}]
+      }
+      set capture [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time] + [$path_end check_crpr]}]
+      set levels {}
+      foreach run $runs {
+        lappend levels [lindex $run 0]
+      }
+      puts $shares [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $instance $group \
+        [get_name [lindex [dict get $groups $group] 0]] \
+        [expr {[$path_end slack] * 1e12}] [expr {$d * 1e12}] [expr {$w * 1e12}] [expr {$r * 1e12}] \
+        [expr {($start - $capture) * 1e12}] [join $levels >]]
+    }
+  }
+  close $shares
+}
 
 finish

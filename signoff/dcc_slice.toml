@@ -49,95 +49,125 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [0.0, 0.568]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.505]
 
 [[timing.port]]
-name = "req_*"
+name = "req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "rsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.568]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "dc_req_ready"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "dc_rsp_valid"
+modes = ["func"]
+input_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "dc_req_valid"
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "dc_rsp_ready"
+modes = ["func"]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = "dc_*"
 modes = ["func"]
-input_ns = [0.0, 0.362]
-output_ns = [0.0, 0.362]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = "wb_req_ready"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = "wb_rsp_valid"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "wb_req_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.41]
 load_ff = 25
 
 [[timing.port]]
 name = "wb_rsp_ready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.445]
 load_ff = 25
+
+[[timing.port]]
+name = "wb_fm_util*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "wb_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.568]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.52]
 load_ff = 25
 
 [[timing.port]]
 name = "cfg_in_valid"
 modes = ["func"]
-input_ns = [0.0, 0.51]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "cfg_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.485]
 
 [[timing.port]]
 name = "cfg_out_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.53]
 load_ff = 25
 
 [[timing.port]]
 name = "cfg_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.568]
+output_ns = [0.0, 0.575]
 load_ff = 25
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.422]
-output_ns = [0.0, 0.422]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "*"

@@ -56,91 +56,91 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [0.0, 0.568]
+output_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = "slice0_req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "slice0_rsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "slice0_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.42]
 load_ff = 25
 
 [[timing.port]]
 name = "slice0_rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.42]
 load_ff = 25
 
 [[timing.port]]
 name = "slice0_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.568]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.46]
 load_ff = 25
 
 [[timing.port]]
 name = "slice3_req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.435]
 
 [[timing.port]]
 name = "slice3_rsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.435]
 
 [[timing.port]]
 name = "slice3_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.415]
 load_ff = 25
 
 [[timing.port]]
 name = "slice3_rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.415]
 load_ff = 25
 
 [[timing.port]]
 name = "slice3_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.568]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.47]
 load_ff = 25
 
 [[timing.port]]
 name = "slice1_req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.395]
 
 [[timing.port]]
 name = "slice1_rsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.395]
 
 [[timing.port]]
 name = "slice1_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.408]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = "slice1_rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.408]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = "slice1_*"
 modes = ["func"]
-input_ns = [0.0, 0.31]
-output_ns = [0.0, 0.478]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "slice2_req_valid"
@@ -155,77 +155,102 @@ input_ns = [0.0, 0.38]
 [[timing.port]]
 name = "slice2_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.408]
+output_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = "slice2_rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.408]
+output_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = "slice2_*"
 modes = ["func"]
-input_ns = [0.0, 0.31]
-output_ns = [0.0, 0.478]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = "fm_awvalid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "fm_wvalid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "fm_arvalid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "fm_bready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "fm_rready"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.495]
+
+[[timing.port]]
+name = "fm_arready"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "fm_awready"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = "fm_wready"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "fm_bvalid"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "fm_rvalid"
+modes = ["func"]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "fm_*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.568]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = "cfg_in_valid"
 modes = ["func"]
-input_ns = [0.0, 0.51]
+input_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = "cfg_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = "cfg_out_valid"
 modes = ["func"]
-output_ns = [0.0, 0.498]
+output_ns = [0.0, 0.41]
 load_ff = 25
 
 [[timing.port]]
 name = "cfg_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.568]
+output_ns = [0.0, 0.445]
 load_ff = 25
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.422]
-output_ns = [0.0, 0.422]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "*"

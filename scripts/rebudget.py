@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Port budgets of the partitions from flat timing.
+
+usage: rebudget.py SHARES_TSV PORTS_TSV... [--before SHARES_TSV]
+
+SHARES_TSV is the table of shares that flat timing writes in the
+functional mode at the slow corner, PORTS_TSV each partition's slack by
+port group alone. Each group's budget moves so that the partition keeps
+half of the slack that flat timing finds at its worst placement. With
+--before, the slack of each group before and after is listed as well.
+"""
+import fnmatch
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CYCLE = 808.0
+LEVELS = {"u_slice0": "dcc_slice", "u_slice1": "dcc_slice", "u_slice2": "dcc_slice",
+          "u_slice3": "dcc_slice", "u_writeback": "dcc_writeback"}
+DELAY = re.compile(r"set_(input|output)_delay \{\*\}\$clock_arrival -max (\d+) \[get_ports (.*)\]$")
+LINK = re.compile(r"(slice\d) (\d+) (\d+) (\d+) (\d+)$")
+
+
+def budgets(level):
+    rules = []
+    for line in (ROOT / "constraints" / f"{level}.func.sdc").read_text().splitlines():
+        found = DELAY.match(line.strip())
+        if not found:
+            continue
+        direction, value, ports = found.groups()
+        filtered = re.match(r'-filter "direction == (input|output)" (.*)', ports)
+        if filtered:
+            patterns = filtered.group(2).split()
+        else:
+            patterns = ports.strip("{}").split()
+        rules.append((direction[:2] if direction == "input" else "out", int(value), patterns))
+        continue
+    for line in (ROOT / "constraints" / f"{level}.func.sdc").read_text().splitlines():
+        # the writeback partition's table of slice links
+        found = LINK.match(line.strip())
+        if found:
+            link, handshake_in, payload_in, handshake_out, payload_out = found.groups()
+            rules.append(("in", int(handshake_in), [f"{link}_req_valid", f"{link}_rsp_ready"]))
+            rules.append(("in", int(payload_in), [f"{link}_req_*"]))
+            rules.append(("out", int(handshake_out), [f"{link}_req_ready", f"{link}_rsp_valid"]))
+            rules.append(("out", int(payload_out), [f"{link}_rsp_*", f"{link}_fm_util*"]))
+    if not rules:
+        sys.exit(f"rebudget: no port budget read from constraints/{level}.func.sdc")
+    return rules
+
+
+def budget_of(rules, port, direction):
+    for rule_direction, value, patterns in rules:
+        if rule_direction == direction and any(fnmatch.fnmatchcase(port, p) for p in patterns):
+            return value
+    sys.exit(f"rebudget: no budget for {direction} port {port}")
+
+
+def read_shares(path):
+    rows = []
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    for line in lines[1:]:
+        row = dict(zip(header, line.split("\t")))
+        for key in ("slack", "D", "W", "R", "skew"):
+            row[key] = float(row[key])
+        rows.append(row)
+    if not rows:
+        sys.exit(f"rebudget: {path} holds no group")
+    return rows
+
+
+def main():
+    args = sys.argv[1:]
+    before = None
+    if "--before" in args:
+        at = args.index("--before")
+        before = read_shares(args[at + 1])
+        del args[at:at + 2]
+    if len(args) < 2:
+        sys.exit(__doc__)
+    shares = read_shares(args[0])
+    alone = {}
+    for path in args[1:]:
+        for line in Path(path).read_text().splitlines()[1:]:
+            level, group, port, slack = line.split("\t")
+            alone[(level, group)] = float(slack)
+    rules = {level: budgets(level) for level in set(LEVELS.values())}
+    groups = defaultdict(list)
+    for row in shares:
+        groups[(LEVELS[row["instance"]], row["group"])].append(row)
+
+    print("level\tgroup\tport\tbudget\tworst\tflat\talone\tnew")
+    for (level, group), rows in sorted(groups.items()):
+        direction = "out" if group.endswith(".out") else "in"
+        worst = min(rows, key=lambda r: r["slack"])
+        old = budget_of(rules[level], worst["port"], direction)
+        if (level, group) not in alone:
+            sys.exit(f"rebudget: no slack of {level} alone for {group}")
+        own = alone[(level, group)]
+        new = old + own - worst["slack"] / 2
+        new = 5 * math.ceil(new / 5)
+        print(f"{level}\t{group}\t{worst['port']}\t{old}\t{worst['instance']}\t{worst['slack']:.1f}\t"
+              f"{own:.1f}\t{new}")
+
+    if before:
+        after = {(r["instance"], r["group"]): r for r in shares}
+        print()
+        print("instance\tgroup\tbefore\tafter")
+        for row in before:
+            key = (row["instance"], row["group"])
+            slack = f"{after[key]['slack']:.1f}" if key in after else "missing"
+            print(f"{row['instance']}\t{row['group']}\t{row['slack']:.1f}\t{slack}")
+
+
+if __name__ == "__main__":
+    main()
