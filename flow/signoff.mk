@@ -12,7 +12,7 @@ SIGNOFF_STEPS = signoff-build $(addprefix finish-,$(PARTITIONS)) $(addprefix han
 .PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
 signoff: export TOP_VIEWS := handoff
 signoff:
-	bash scripts/ci.sh $(SIGNOFF_STEPS)
+	CI_LOGS=$(BUILD)/signoff-steps bash scripts/ci.sh $(subst $(eval) ,+,$(strip $(SIGNOFF_STEPS)))
 
 # signoff/*.toml name their layouts under build/, so that must be BUILD
 signoff-build:
