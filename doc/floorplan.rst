@@ -359,6 +359,31 @@ kelson_dcc     8      15,046       1,880 or 1,881
 
 The top's chains use ``scan_in[83:76]`` and ``scan_out[83:76]``.
 
+A shift link from ``QN`` to ``SI`` must hold at the fast corner against
+10 ps of hold uncertainty, the repair's margin of 15 ps and the hold time
+of the ``SI`` pin (4 to 5 ps). ``SDFHx1`` gives about 40 ps from its
+clock pin to ``SI``, which covers a link within one clock leaf, where
+the two clock arrivals differ by 0.2 ps on average. Between two leaves
+the capture clock came 12 ps later on average and up to 33 ps, of which
+about 5 ps is skew of the tree and the rest the 5% derate of the two
+branches below their common buffer. In the slice the placement's chains
+had 9,929 of their 16,158 links between two leaves, and 58% of those
+missed the margin before the hold repair, against 5% of the links
+within a leaf.
+
+The slice's chains are therefore stitched again once the tree is built,
+ahead of the tree stage's timing repair (``flow/common/scan_leaves.tcl``,
+run when ``SCAN_STITCH_BY_LEAF`` is 1). The scan flops are grouped by
+the net on their ``CLK`` pin. The leaves are sorted from west to east by
+their centre and cut into chains of the lengths that placement gave, so
+that a leaf is split only at the end of a chain. Each chain runs south
+along its western half and north along its eastern half, leaf by leaf,
+and within a leaf each flop is followed by the nearest one left,
+starting from the ``scan_in`` pin. Each chain keeps its ports and its
+port buffers, and the rule on the reset pipeline still holds. The slice
+then has 1,187 links between two leaves. The writeback partition and
+the top keep the placement's chains.
+
 
 Clock tree
 ----------

@@ -2,7 +2,8 @@ Scan
 ====
 
 Every flip-flop of the design is an ``SDFH`` scan flop, stitched into
-chains by placement as the Floorplan document describes in its Scan
+chains by placement and, in the slice, again by clock leaf once the
+clock tree is built, as the Floorplan document describes in its Scan
 section. ``SDFH`` has only ``QN``, so every flop inverts and a chain of
 odd length returns its input inverted. No inverter was found on any
 chain, so a chain's inversion is the parity of its length. Each chain has
@@ -114,11 +115,15 @@ both partitions after fill, with all 84 chains. ``make
 scan-fault-kelson_dcc`` on the same netlists found its swapped chains
 (``SCAN FAIL kelson_dcc 2 of 84 chains``).
 
-The hold repair of the clock tree stage puts a buffer before many
-``SI`` pins. In the placed slice one ``SI`` pin is driven through a
-buffer, in the routed slice 6,082 of 15,978, and in the whole design at
-the clock tree stage 36,954 of 95,460. The chains keep their lengths and
-pass.
+The hold repair puts a buffer or an inverter pair before an ``SI`` pin
+whose link misses the hold margin. In the slice, stitched by clock leaf,
+1,177 of the 16,158 links from flop to flop are buffered at the clock
+tree stage and 1,724 in the final layout, against 5,720 and 8,142 with
+the placement's chains on the same netlist. The first flop of each chain
+is fed through the port buffer of its ``scan_in`` bit. In the whole
+design, before the slice was stitched by leaf, 36,954 of 95,460 ``SI``
+pins were driven through a buffer at the clock tree stage. The chains
+keep their lengths and pass.
 
 The test proves that every chain shifts end to end with the length and
 inversion that the netlist gives it, that each ``scan_in`` reaches its

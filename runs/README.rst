@@ -82,6 +82,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `partition_links`_      every level   GDS          +13.7,    0, 0, 0    +15.5,                     0, 0, 0       port cells at their
                                                    +12.9,               +15.1,                                   pins, ring repeated,
                                                    +5.3                 +26.8                                    4aff7fa
+`scan_order`_           dcc_slice     GDS          +12.7     0          +16.7                      0     20,197  chains stitched by
+                                                                                                                 clock leaf, over
+                                                                                                                 cec76bd
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -97,6 +100,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_closing: top_closing.rst
 .. _top_latency: top_latency.rst
 .. _partition_links: partition_links.rst
+.. _scan_order: scan_order.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the

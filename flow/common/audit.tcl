@@ -18,18 +18,23 @@ proc fail {text} {
 read_db $::env(RESULTS_DIR)/$stage.odb
 set block [ord::get_db_block]
 set tree_built [expr {![string match {[123]_*} $stage]}]
-set ::clock_tree_built $tree_built
-read_sdc $::env(FLOW_SDC)
+
+# The port budgets take their reference register from the clock arrivals
+# when the constraints are read, so the wires come first. Read on
+# unextracted wires, the slice's reference stood behind a clock gate and
+# the audit read 17 ps less setup slack than the final report.
 source $::env(LAYER_PARASITICS_FILE)
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
 if {$stage eq "5_2_route"} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+set ::clock_tree_built $tree_built
+read_sdc $::env(FLOW_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # unconstrained endpoints

@@ -1,3 +1,8 @@
+# chains stitched again leaf by leaf, ahead of the hold repair
+if {[env_var_equals SCAN_STITCH_BY_LEAF 1]} {
+  source $::env(FLOW_DIR)/common/scan_leaves.tcl
+}
+
 # each SRAM clock pin joins the leaf net of the nearest flop
 set block [ord::get_db_block]
 set flops {}

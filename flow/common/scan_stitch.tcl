@@ -2,62 +2,22 @@
 # sorted west to east and cut into equal groups, one a chain, and each
 # group runs south along its western half and back north along its eastern
 # half, so that it starts and ends near its scan pins on the north edge.
+source $::env(FLOW_DIR)/common/scan_util.tcl
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 
-# First stages of the reset pipeline: a flop whose D comes from rst_n
-# through buffers and inverters alone. No chain ends on one.
-proc from_reset_port {net depth} {
-  if {$net eq "NULL" || $depth > 8} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "rst_n"} {
-      return 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} {
-        return [from_reset_port [$input getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return 0
-}
-
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [scan_flop $inst]
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set reset_stage [from_reset_port [[$inst findITerm D] getNet] 0]
-  lappend flops [list $inst $x $y $reset_stage]
 }
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
 if {$total < $chains} {
   utl::error FLW 920 "$total scan flops for $chains chains"
-}
-
-proc open_net {block name} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
 }
 
 set first 0
@@ -66,19 +26,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set group [lrange $flops $first [expr {$last - 1}]]
   set first $last
 
-  # south on the western half, north on the eastern half
-  set middle [expr {[llength $group] / 2}]
-  set down [lsort -real -decreasing -index 2 [lrange $group 0 [expr {$middle - 1}]]]
-  set up [lsort -real -increasing -index 2 [lrange $group $middle end]]
-  set order [concat $down $up]
-
-  set tail [llength $order]
-  while {$tail > 1 && [lindex $order [expr {$tail - 1}] 3]} {
-    incr tail -1
-  }
-  if {$tail < [llength $order]} {
-    set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] [list [lindex $order [expr {$tail - 1}]]]]
-  }
+  set order [reset_off_tail [snake_order $group]]
 
   set port [expr {$first_port + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -91,21 +39,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $in_net
   }
-  set previous $in_net
-  foreach entry $order {
-    set inst [lindex $entry 0]
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne "NULL"} {
-      $si disconnect
-    }
-    $si connect $previous
-    set qn_net [[$inst findITerm QN] getNet]
-    if {$qn_net eq "NULL"} {
-      set qn_net [odb::dbNet_create $block "[$inst getName]_scan"]
-      [$inst findITerm QN] connect $qn_net
-    }
-    set previous $qn_net
-  }
+  set previous [link_chain $in_net $order]
 
   # The RTL ties scan_out low until now, through a port buffer that is
   # kept from removal. The tie goes, and the buffer, still kept, then

@@ -46,6 +46,8 @@ export SLEW_MARGIN = 10
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 60 $(PNR_CTS_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+# the top's own chains are stitched again by clock leaf, as the partitions' are
+export SCAN_STITCH_BY_LEAF = 1
 export HOLD_SLACK_MARGIN = 25
 
 # routing, to M7 over the partitions' free M6 tracks
