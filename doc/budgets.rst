@@ -129,79 +129,90 @@ Estimate Share Path
 Slice
 -----
 
-One set serves all four slices. The writeback link takes the far case,
-and the ring takes the longest hop, so no placement is worse than the
-one that the set describes. The crossbar and DRAM-cache cases are the
-same under every slice, mirrored or not.
+One set serves all four slices. The first set took the far case of the
+writeback link and the longest ring hop, so that no placement was worse
+than the one that the set described. The budgets below are those of the
+rebudget (see Rebudget from flat timing), which keeps that rule with
+measured figures: each budget covers the worst of the four placements.
 
-================================================= === ====== ========== ======== ======== =====
-Ports                                             Dir Budget Case       Internal Estimate Spare
-================================================= === ====== ========== ======== ======== =====
-``rst_n``, ``node_id``                            in  100    reset      708      110      598
-``req_valid``, ``rsp_ready``                      in  390    crossbar   418      330      88
-``req_last`` to ``req_strb``                      in  390    crossbar   418      230      188
-``req_ready``, ``rsp_valid``                      out 498    crossbar   310      310      0
-``rsp_last`` to ``rsp_data``                      out 568    crossbar   240      200      40
-``dc_req_ready``, ``dc_rsp_valid``                in  362    DRAM-cache 446      330      116
-``dc_rsp_id``, ``dc_rsp_data``, ``dc_rsp_last``   in  362    DRAM-cache 446      230      216
-``dc_req_valid``, ``dc_rsp_ready``                out 362    DRAM-cache 446      420      26
-``dc_req_cmd`` to ``dc_req_last``                 out 362    DRAM-cache 446      200      246
-``wb_req_ready``, ``wb_rsp_valid``                in  470    far link   338      330      8
-``wb_rsp_kind`` to ``wb_rsp_err``, ``wb_fm_util`` in  400    far link   408      230      178
-``wb_req_valid``, ``wb_rsp_ready``                out 498    far link   310      310      0
-``wb_req_kind`` to ``wb_req_last``                out 568    far link   240      200      40
-``cfg_in_valid``                                  in  510    ring hop   298      110      188
-other ``cfg_in_*``                                in  440    ring hop   368      110      258
-``cfg_out_valid``                                 out 498    ring hop   310      310      0
-other ``cfg_out_*``, ``init_done``                out 568    ring hop   240      200      40
-``scan_en``, ``scan_in``                          in  422    scan       386      110      276
-``scan_out``                                      out 422    scan       386      200      186
-================================================= === ====== ========== ======== ======== =====
-
-Internal is the time that the budget leaves inside the slice. For the
-valid and ready outputs it is the time from the clock edge, of which
-``rst_n`` takes its 100 ps before the feed-through starts.
+================================================= === ====== ======
+Ports                                             Dir First  Budget
+================================================= === ====== ======
+``rst_n``, ``node_id``                            in  100    100
+``req_valid``                                     in  390    450
+``req_last`` to ``req_strb``                      in  390    410
+``rsp_ready``                                     in  390    375
+``req_ready``                                     out 498    530
+``rsp_valid``                                     out 498    505
+``rsp_last`` to ``rsp_data``                      out 568    550
+``dc_req_ready``                                  in  362    425
+``dc_rsp_valid``                                  in  362    395
+``dc_rsp_id``, ``dc_rsp_data``, ``dc_rsp_last``   in  362    400
+``dc_req_valid``                                  out 362    380
+``dc_rsp_ready``                                  out 362    375
+``dc_req_cmd`` to ``dc_req_last``                 out 362    385
+``wb_req_ready``                                  in  470    385
+``wb_rsp_valid``                                  in  470    380
+``wb_rsp_kind`` to ``wb_rsp_err``                 in  400    330
+``wb_fm_util``                                    in  400    340
+``wb_req_valid``                                  out 498    410
+``wb_rsp_ready``                                  out 498    445
+``wb_req_kind`` to ``wb_req_last``                out 568    520
+``cfg_in_valid``                                  in  510    470
+other ``cfg_in_*``                                in  440    485
+``cfg_out_valid``                                 out 498    530
+other ``cfg_out_*``                               out 568    575
+``init_done``                                     out 568    545
+``scan_en``, ``scan_in``                          in  422    510
+``scan_out``                                      out 422    540
+================================================= === ====== ======
 
 
 Writeback partition
 -------------------
 
-The writeback partition sees the near and far slices on separate ports,
-so its near links keep the time that the slice's far-case set leaves
-unused. Its ``rst_n`` pin stands beside the ``fm_`` valid and ready
-pins on the north edge, which shortens that feed-through.
+The writeback partition sees each slice on ports of its own, so each
+link has its own budgets.
 
-===================================================== === ====== ========== ======== ======== =====
-Ports                                                 Dir Budget Case       Internal Estimate Spare
-===================================================== === ====== ========== ======== ======== =====
-``rst_n``, ``node_id``                                in  100    reset      708      110      598
-``slice0_``, ``slice3_`` ``req_valid``, ``rsp_ready`` in  470    far link   338      330      8
-``slice0_``, ``slice3_`` ``req_kind`` to ``req_last`` in  400    far link   408      230      178
-``slice0_``, ``slice3_`` ``req_ready``, ``rsp_valid`` out 498    far link   310      310      0
-``slice0_``, ``slice3_`` ``rsp_kind`` to ``fm_util``  out 568    far link   240      200      40
-``slice1_``, ``slice2_`` ``req_valid``, ``rsp_ready`` in  380    near link  428      330      98
-``slice1_``, ``slice2_`` ``req_kind`` to ``req_last`` in  310    near link  498      230      268
-``slice1_``, ``slice2_`` ``req_ready``, ``rsp_valid`` out 408    near link  400      310      90
-``slice1_``, ``slice2_`` ``rsp_kind`` to ``fm_util``  out 478    near link  330      200      130
-``fm_`` inputs                                        in  440    far memory 368      330      38
-``fm_`` valid and ready outputs                       out 498    far memory 310      295      15
-other ``fm_`` outputs                                 out 568    far memory 240      200      40
-``cfg_in_valid``                                      in  510    ring hop   298      110      188
-other ``cfg_in_*``                                    in  440    ring hop   368      110      258
-``cfg_out_valid``                                     out 498    ring hop   310      310      0
-other ``cfg_out_*``, ``init_done``                    out 568    ring hop   240      200      40
-``scan_en``, ``scan_in``                              in  422    scan       386      110      276
-``scan_out``                                          out 422    scan       386      200      186
-===================================================== === ====== ========== ======== ======== =====
-
-The handshakes of the far links and of the far-memory link have no
-spare. The top's far-memory register stage receives the partition's
-valid outputs with 498 - 170 - 30 = 298 ps, 32 ps less than a skid
-buffer of that width takes, and the top's crossbar receives the
-slice's valid outputs with 348 ps, 18 ps more. A skid buffer that
-loads its data registers whenever the output stage is free, and keeps
-the valid input out of that enable, would take about 150 ps off every
-valid input.
+===================================================== === ====== ======
+Ports                                                 Dir First  Budget
+===================================================== === ====== ======
+``rst_n``, ``node_id``                                in  100    100
+``slice0_req_valid``, ``slice0_rsp_ready``            in  470    425
+``slice0_req_kind`` to ``slice0_req_last``            in  400    340
+``slice0_req_ready``, ``slice0_rsp_valid``            out 498    420
+``slice0_rsp_kind`` to ``slice0_fm_util``             out 568    460
+``slice1_req_valid``, ``slice1_rsp_ready``            in  380    395
+``slice1_req_kind`` to ``slice1_req_last``            in  310    305
+``slice1_req_ready``, ``slice1_rsp_valid``            out 408    385
+``slice1_rsp_kind`` to ``slice1_fm_util``             out 478    400
+``slice2_req_valid``, ``slice2_rsp_ready``            in  380    380
+``slice2_req_kind`` to ``slice2_req_last``            in  310    300
+``slice2_req_ready``, ``slice2_rsp_valid``            out 408    370
+``slice2_rsp_kind`` to ``slice2_fm_util``             out 478    405
+``slice3_req_valid``, ``slice3_rsp_ready``            in  470    435
+``slice3_req_kind`` to ``slice3_req_last``            in  400    355
+``slice3_req_ready``, ``slice3_rsp_valid``            out 498    415
+``slice3_rsp_kind`` to ``slice3_fm_util``             out 568    470
+``fm_arready``                                        in  440    450
+``fm_awready``                                        in  440    465
+``fm_wready``                                         in  440    420
+``fm_bvalid``                                         in  440    505
+``fm_rvalid``                                         in  440    380
+other ``fm_`` inputs                                  in  440    415
+``fm_awvalid``                                        out 498    510
+``fm_wvalid``                                         out 498    470
+``fm_arvalid``, ``fm_bready``                         out 498    500
+``fm_rready``                                         out 498    495
+other ``fm_`` outputs                                 out 568    590
+``cfg_in_valid``                                      in  510    465
+other ``cfg_in_*``                                    in  440    490
+``cfg_out_valid``                                     out 498    410
+other ``cfg_out_*``                                   out 568    445
+``init_done``                                         out 568    490
+``scan_en``, ``scan_in``                              in  422    500
+``scan_out``                                          out 422    525
+===================================================== === ====== ======
 
 
 Shift mode
@@ -263,6 +274,50 @@ The budgets hold on these conditions, which the floorplan must keep:
 Rebudget from flat timing
 -------------------------
 
-The budgets are checked once against flat timing of the routed levels
-with extracted parasitics, and the port slack before and after the
-rebudget is recorded here. The rebudget has not been run yet.
+The first budgets rest on the first floorplan and on estimated wires.
+They were set once more from flat timing of the routed levels, with
+parasitics extracted at both levels, in the functional mode at the slow
+corner (``make rebudget``, on the layouts of commit 4aff7fa). Flat
+timing cuts the worst path through each port group where it crosses a
+partition's edge and reports the four shares: the driving level's part
+from its register's clock pin to its last pin (``D``), the top's part
+between the two levels (``W``), the receiving level's part from its
+first pin with setup (``R``), and the skew between the launching and
+capturing registers after reconvergence. The same groups are timed in
+each partition alone against its own budgets (``scripts/port_slack.tcl``).
+
+Each group's budget then moves by the partition's own slack less half
+of the slack that flat timing finds at the worst placement, rounded up
+to 5 ps:
+
+    new budget = budget + slack alone - (worst flat slack) / 2
+
+After the rebudget the partition meets each port group with about half
+of the real spare of the link, and the top keeps the other half. A
+budget that moves up was optimistic about the top, and one that moves
+down gives back time that the top never used. ``rst_n`` and ``node_id``
+keep 100 ps, because the worst paths through them run on to the valid
+and ready outputs, whose budgets already take the reset feed-through's
+spare; counting it on both ports would claim it twice.
+
+The shares show where the first floorplan's figures were wrong:
+
+=============== ============================================ =================== ========================================================
+Link            Measured (worst placement)                   First derivation    Budgets moved
+=============== ============================================ =================== ========================================================
+writeback, near ``W`` 1 to 5 ps, skew 15 to 70 ps            ``W`` 40, ``M`` 30  down by up to 88 ps
+writeback, far  ``W`` 61 to 81 ps, skew 15 to 74 ps          ``W`` 130, ``M`` 30 down by up to 108 ps
+ring hop        ``W`` 95 to 326 ps                           ``W`` 170           up by 7 to 50 ps, or down by up to 123 ps toward the top
+DRAM-cache      the top's part 72 to 103 ps past its 292 ps  ``W`` 40            up by 13 to 63 ps
+scan            the top's part 167 to 300 ps past its 292 ps ``W`` 100           up by 78 to 118 ps
+far memory      the top's part to its register stage, 612 ps ``W`` 170           down by 60 ps to up by 65 ps
+=============== ============================================ =================== ========================================================
+
+The slices' registers are clocked about 80 ps later than the writeback
+partition's, since the top balances its tree to each partition's own
+insertion delay, so a link from a slice to the writeback partition
+loses 68 to 74 ps to skew where the first derivation allowed 30, and
+the links back gain it. The scan outputs reach the die's north pins
+over the 120 um strip (R19 of the design review), 40 um more than the
+first floorplan's. The run, the shares of every group and the slack
+before and after are in ``runs/rebudget.rst``.

@@ -38,7 +38,13 @@ def budgets(level):
             patterns = ports.strip("{}").split()
         rules.append((direction[:2] if direction == "input" else "out", int(value), patterns))
         continue
-    for line in (ROOT / "constraints" / f"{level}.func.sdc").read_text().splitlines():
+    text = (ROOT / "constraints" / f"{level}.func.sdc").read_text()
+    # loops over ports with a budget each
+    for pairs, body in re.findall(r"foreach \{port budget\} \{([^}]*)\} \{\n\s*set_(input|output)_delay", text):
+        words = pairs.split()
+        for port, value in zip(words[0::2], words[1::2]):
+            rules.insert(0, ("in" if body == "input" else "out", int(value), [port]))
+    for line in text.splitlines():
         # the writeback partition's table of slice links
         found = LINK.match(line.strip())
         if found:
@@ -107,14 +113,36 @@ def main():
               f"{own:.1f}\t{new}")
 
     if before:
-        after = {(r["instance"], r["group"]): r for r in shares}
         print()
-        print("instance\tgroup\tbefore\tafter")
-        for row in before:
-            key = (row["instance"], row["group"])
-            slack = f"{after[key]['slack']:.1f}" if key in after else "missing"
-            print(f"{row['instance']}\t{row['group']}\t{row['slack']:.1f}\t{slack}")
+        print(slack_table(before, shares))
 
+
+def slack_table(before, after):
+    """The worst flat slack of each port group at each placement, before
+    and after, as a reStructuredText table."""
+    instances = ["u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_writeback"]
+    old = {(r["instance"], r["group"]): r["slack"] for r in before}
+    new = {(r["instance"], r["group"]): r["slack"] for r in after}
+    groups = sorted({(LEVELS[i], g) for i, g in old} | {(LEVELS[i], g) for i, g in new})
+    rows = []
+    for level, group in groups:
+        cells = []
+        for instance in instances:
+            if LEVELS[instance] != level:
+                cells.append("")
+                continue
+            a = old.get((instance, group))
+            b = new.get((instance, group))
+            cells.append(f"{a:.0f} / {b:.0f}" if a is not None and b is not None else
+                         f"{a:.0f} / -" if a is not None else f"- / {b:.0f}" if b is not None else "")
+        rows.append([level, f"``{group}``"] + cells)
+    header = ["Level", "Group"] + [f"``{i}``" for i in instances]
+    widths = [max(len(str(r[k])) for r in rows + [header]) for k in range(len(header))]
+    rule = " ".join("=" * w for w in widths)
+    lines = [rule, " ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+    lines += [" ".join(str(c).ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
+    lines.append(rule)
+    return "\n".join(lines)
 
 if __name__ == "__main__":
     main()
