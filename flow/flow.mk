@@ -182,7 +182,7 @@ congestion-$(1):
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) views-$(1) route-$(1) finish-$(1) handoff-$(1)
 views-$(1): $$($(1)_WORK)/views.done
-handoff-$(1): $$($(1)_WORK)/handoff.done
+handoff-$(1): $$($(1)_WORK)/handoff.done $$(addprefix $$($(1)_WORK)/final.,def gds v spef)
 finish-$(1): $$(addprefix $$($(1)_WORK)/final.,def gds v spef)
 route-$(1): $$($(1)_WORK)/route.done
 floorplan-$(1): $$($(1)_WORK)/floorplan.done
