@@ -2,18 +2,171 @@ Integration notes
 =================
 
 Kelson-DCC is delivered as one top, ``kelson_dcc``, built on two
-hardened partitions: ``dcc_slice``, placed four times, and
-``dcc_writeback``. The chip sees only the top. Its ports, registers and
-link protocols are given in the interface specification, and its port
-budgets in the budget description. This page lists what the SoC must
-provide and what it receives.
+hardened partitions: ``dcc_slice``, placed four times from one abstract,
+and ``dcc_writeback``. The SoC sees only the top. Its ports, registers
+and link protocols are given in the interface specification, and the
+partitions' port budgets in the budget description. The figures below
+come from the layouts of commit ac2d37a unless a table names another
+run. Figures that rest on the SRAMs' typical-only timing views or on the
+specification's SRAM power are estimates.
 
-Clock and reset
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds what is out of date and collects the views of
+every level under ``build/handoff/LEVEL`` with a generated
+``MANIFEST.tsv``, which lists each file's size, SHA-256, commit and the
+make target that wrote it. Nothing in it is committed.
+
+============= =================================== ==================================================
+View          Files                               Written by
+============= =================================== ==================================================
+GDS           ``LEVEL.gds``; the top's holds the  ``make finish-LEVEL``, from the final database
+              partitions' layouts merged
+LEF abstract  ``dcc_slice.lef``,                  ``make handoff-LEVEL`` (``flow/common/views.tcl``)
+              ``dcc_writeback.lef``
+Liberty       ``LEVEL_SS.lib``, ``_TT``, ``_FF``  ``make handoff-LEVEL``, one router session a
+              for each partition                  corner with only that corner loaded
+Netlist       ``LEVEL.v``                         ``make finish-LEVEL``
+SPEF          ``LEVEL_SS.spef``, ``_TT``, ``_FF`` ``make finish-LEVEL``; the kit's extraction
+                                                  rules have one corner, so the three files
+                                                  hold the same extraction
+SDC           ``LEVEL.func.sdc``,                 committed in ``constraints/``; a partition's
+              ``LEVEL.shift.sdc``                 SDC files are its budget files
+Clock figures ``clock/clock_insertion.tsv``       ``make clock-insertion``
+============= =================================== ==================================================
+
+The Liberty views are written from the final database with extracted
+parasitics and from constraints without port drivers, since a driving
+cell on ``clk`` would count into every arc. The one slice abstract and
+the one set of slice views serve all four instances.
+
+
+Placement
+---------
+
+=============== =========== ============ ============ ===================
+Instance        Orientation x (um)       y (um)       Size (um)
+=============== =========== ============ ============ ===================
+``u_slice0``    R0          5.376        8.64         101.952 x 261.36
+``u_slice1``    R0          118.128      8.64         101.952 x 261.36
+``u_writeback`` R0          230.880      8.64         89.856 x 261.36
+``u_slice2``    MY          331.560      8.64         101.952 x 261.36
+``u_slice3``    MY          444.312      8.64         101.952 x 261.36
+=============== =========== ============ ============ ===================
+
+The die is 570.132 x 390.0 um. The top's own logic stands in the north
+strip (y from 270.0 to 390.0 um) and in the east strip beside it. An R0
+partition starts on a multiple of 48 nm and a mirrored slice ends at
+24 nm modulo 48 nm, so that every partition's M5 pins fall on the top's
+M5 tracks (Floorplan, Die and strips). The top cuts its rows 6 um east
+and west of each partition and 2 um north and south of it, so the 10.8 um
+channels hold no cells.
+
+
+Pins and layers
 ---------------
 
+================= ===== ====== =====================================================
+Partition         Edge  Layers Ports
+================= ===== ====== =====================================================
+``dcc_slice``     north M5     ``req_*``, ``rsp_*``, ``cfg_*``, ``clk``, ``rst_n``,
+                               ``node_id``, ``init_done``, ``scan_*``
+``dcc_slice``     south M5     ``dc_req_*``, ``dc_rsp_*``
+``dcc_slice``     east  M4, M6 ``wb_req_*``, ``wb_rsp_*``, ``wb_fm_util`` (west in
+                               the mirrored ``u_slice2`` and ``u_slice3``)
+``dcc_writeback`` west  M4, M6 ``slice0_*``, ``slice1_*``, interleaved
+``dcc_writeback`` east  M4, M6 ``slice2_*``, ``slice3_*``, interleaved
+``dcc_writeback`` north M5     ``fm_*``, ``cfg_*``, ``clk``, ``rst_n``, ``node_id``,
+                               ``init_done``, ``scan_*``
+================= ===== ====== =====================================================
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. The
+abstracts close M1 to M5 and V5 over the whole partition, so the top
+reaches the M5 pins from outside, and close M6 except on the tracks that
+the top owns. The top owns every third M6 track over each partition: the
+tracks whose index from the die origin is a multiple of three, at
+y = 0.016 um plus steps of 0.192 um, 1,122 tracks over a partition. A
+partition keeps a routing blockage on each of them where no M6 strap
+lies. The links from ``u_slice0`` and ``u_slice3`` to the writeback
+partition cross ``u_slice1`` and ``u_slice2`` on those tracks,
+unrepeated, so their drivers are LVT ``BUFx12f`` cells with a 25 fF load
+in the partitions' budgets.
+
+The top's pins are on M5 on the north and south edges and on M4 and M6
+on the east edge (Floorplan, Top floorplan).
+
+
+Power
+-----
+
+============ ===== ========== ========== ========= =====================================
+Level        Layer Width (um) Pitch (um) Direction Use
+============ ===== ========== ========== ========= =====================================
+partitions   M5    0.12       4.32       north     VDD and VSS straps over the rows and
+                                                   the SRAMs' M4 rails
+partitions   M6    0.288      4.32       east-west VDD and VSS straps, the partitions'
+                                                   supply pins
+top          M7    0.544      10.8       north     over the whole die
+top          M8    1.6        25.0       east-west
+top          M9    1.6        25.0       north     the top's supply pins
+============ ===== ========== ========== ========= =====================================
+
+The top meets each partition's M6 straps from its own M7 straps through
+vias with a cut pitch of 0.078 um, which keeps the rule deck's V6 spacing.
+The SoC feeds the top's M9 straps from its bumps. The drop limit of 3%
+is shared out: 1.0% to each partition and 2.0% to the top's grid, since
+the drops of the levels add. The top's IR check assumes a bump map
+that the chip's replaces: for each rail a 16 um pad every 50 um in x
+and y on its own M9 straps, the rails in a checkerboard, each pad
+feeding its strap at four points (96 VDD and 77 VSS pads,
+``signoff/kelson_dcc.bumps.toml``, written by ``scripts/bump_sources.py``).
+The drop on each rail is given in the README's table of targets, with
+the run that measured it.
+
+
+Clock
+-----
+
 The block runs on one clock, ``clk``, at 833 ps, with no asynchronous
-input. ``rst_n`` is synchronous and active low, and must be driven from
-a register on ``clk`` and held low for at least 16 cycles.
+input. The top builds its tree to the partitions' clock pins and
+balances it to the insertion delay that each partition's Liberty view
+gives. Each partition's own tree, measured from its ``clk`` pin on its
+final netlist and extracted wires (``make clock-insertion``, layouts of
+commit ac2d37a), is:
+
+================= ====== ============= =========== ========== =========== =====================
+Partition         Corner Registers     Minimum     Mean       Maximum     Port registers,
+                                       (ps)        (ps)       (ps)        spread (ps)
+================= ====== ============= =========== ========== =========== =====================
+``dcc_slice``     SS     16,254        93.5        242.2      259.4       22.3 (235.7 to 258.0)
+``dcc_slice``     FF     16,254        68.7        162.5      179.4       24.5 (152.8 to 177.3)
+``dcc_writeback`` SS     16,887        130.9       259.9      287.0       22.5 (250.0 to 272.5)
+``dcc_writeback`` FF     16,887        98.7        181.2      208.1       28.0 (166.0 to 194.0)
+================= ====== ============= =========== ========== =========== =====================
+
+The shift mode gives the same figures. The minimum belongs to the
+SRAMs' clock pins, which hang on the first leaves. Port registers are
+those that capture an input or launch an output. The sign-off holds
+them within 41.65 ps of the mean arrival (5% of the period).
+
+The slew at the partitions' clock pins in the top's layout, read with
+the top's constraints and extracted wires, is 40.9 to 48.3 ps at SS and
+32.0 to 41.8 ps at FF at the slices, and 18.7 and 14.6 ps at the
+writeback partition. The sign-off's limit on any clock pin is 60 ps at
+the typical corner, and the partitions' trees were built to 45 ps.
+
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It must be driven from a
+register on ``clk`` and held low for at least 16 cycles: two register
+stages to the partitions, two more inside them, and twelve cycles for
+the last configuration packet to leave the ring. The top registers
+``rst_n`` once and drives a registered copy to each partition's
+``rst_n`` pin from a register beside that pin.
 
 A reset of the block is a reset of its whole clock domain. The two mesh
 stops on the upstream ports, the four DRAM-cache channel controllers
@@ -25,39 +178,65 @@ accepts in the first cycle of a reset is lost at both ends. AXI4 allows
 a partner to hold its ready signals high during reset, so the SoC must
 gate them with the same reset where it does so.
 
+
 Scan
 ----
 
-Scan shift runs at 200 MHz with ``scan_en`` high. The 84 chains have
-their own ports, ``scan_in[83:0]`` and ``scan_out[83:0]``: sixteen for
-each slice (``[16N+15:16N]`` for ``u_sliceN``), twelve for the writeback
-partition (``[75:64]``) and eight for the top (``[83:76]``). Chain
-lengths are given in the scan description.
+Scan shift runs at 200 MHz with ``scan_en`` high. Each of the 84 chains
+has its own pair of top ports, and the top joins a partition's local
+chain ports through buffers alone.
 
-Physical
---------
+========= ================================= =============== ====== ==============
+Chains    ``scan_in`` and ``scan_out`` bits Instance        Chains Flops a chain
+========= ================================= =============== ====== ==============
+slice N   ``[16N+15:16N]``                  ``u_sliceN``    16     1,010 or 1,011
+writeback ``[75:64]``                       ``u_writeback`` 12     1,397 or 1,398
+top       ``[83:76]``                       ``kelson_dcc``  8      1,881 or 1,882
+========= ================================= =============== ====== ==============
 
-The die is 570.132 x 390.0 um. Upstream ports are on the north edge
-(port 0 in the west half, port 1 in the east half, with ``clk``,
-``rst_n`` and scan between them), the DRAM-cache links on the south
-edge under their slices, and far memory on the north part of the east
-edge. Signal pins are on M5 (north and south edges) and M4 and M6 (east
-edge). The top routes up to M7, and its supply grid ends on M8 and M9,
-to be fed from the SoC's bumps. The IR-drop check of the top assumes a
-bump map: for each rail a 16 um pad every 50 um in x and y on its own M9
-straps, the two rails in a checkerboard, each pad feeding its strap at
-four points (``signoff/kelson_dcc.bumps.toml``, written by
-``scripts/bump_sources.py``). The chip's bump map replaces it.
+Chain ``k`` of a level uses bit ``k`` of its range. Every flop inverts
+(``SDFH`` has only ``QN``), so a chain of odd length returns its input
+inverted. The lengths and inversions of every chain are written by
+``scripts/scan_chains.py`` when ``make scan`` runs the shift test.
 
-Views
------
 
-``make handoff-LEVEL`` writes a partition's LEF abstract and one Liberty
-view for each corner from its final database, each in a session of the
-router with only its own corner loaded, from constraints without port
-drivers (``make views-LEVEL`` writes the same from the global route). A
-partition's LEF keeps every third M6 track open over the partition for
-the top's wires. The top is built on the hand-off views, in CI too, and
-``make finish-LEVEL`` writes each level's GDS, DEF, netlist and SPEF
-under ``build/LEVEL/final.*``. Figures that rest on the SRAMs' typical
-timing views are estimates.
+Budgets
+-------
+
+The partitions' SDC files are their budget files. Each input and output
+of a partition has a maximum delay from the clock's mean arrival at the
+partition's registers, and a minimum of 0. They were set once from flat
+timing of the routed levels, so that each partition keeps about half of
+the spare of every link and the top the other half (budget description,
+Rebudget from flat timing). They assume of the top's wires what flat
+timing measured on the layouts of commit 4aff7fa, at the worst of the
+four slice placements:
+
+=========================== ===================================== ===========
+Link                        The top's part                        Skew
+=========================== ===================================== ===========
+slice to writeback, near    1 to 5 ps, across one channel         68 to 70 ps
+slice to writeback, far     61 to 81 ps, over a slice, unrepeated 68 to 74 ps
+ring hop across a partition up to 326 ps, repeated in the strip   37 to 65 ps
+slice DRAM-cache outputs    72 to 103 ps past the top's 292 ps    36 to 59 ps
+partitions' scan outputs    167 to 300 ps past the top's 292 ps   35 to 58 ps
+=========================== ===================================== ===========
+
+A change of the top's floorplan that lengthens one of these runs must
+be checked by flat timing before the partitions are reused.
+
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top with the partitions' netlists in
+place of their views, with each level's extracted parasitics
+(``read_spef -path`` for each instance), in both modes at SS and FF,
+against the top's constraints. It writes ``build/flat/MODE_CORNER.tsv``
+(worst slack of each instance and of each port group), the worst paths,
+and in the functional mode at SS the shares of each port group's worst
+path (``func_slow_shares.tsv``). ``make rebudget`` adds each partition's
+own port slack and prints the budgets that the rule gives. On the
+layouts of commit ac2d37a flat timing passes in every mode and corner:
+setup +21.6 ps or more in the slices and +37.9 ps in the writeback
+partition, hold +15.0 ps or more (``runs/rebudget.rst``).
