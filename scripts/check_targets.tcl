@@ -62,6 +62,40 @@ if {$cells == 0} {
   }
 }
 
+# standard cells by origin, and scan links padded for hold
+set origins [dict create hold 0 clock 0 repair 0 logic 0]
+set scan_inputs 0
+set padded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]] ||
+      [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    dict incr origins hold
+  } elseif {[regexp {^(clkbuf|clkload|clknet)} $name]} {
+    dict incr origins clock
+  } elseif {[regexp {^(rebuffer|split|wire|input|output|load_slew|max_cap|max_length|place|gate_clone)} $name]} {
+    dict incr origins repair
+  } else {
+    dict incr origins logic
+  }
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    incr scan_inputs
+    foreach iterm [[$scan_input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr padded
+      }
+    }
+  }
+}
+puts [format "note  cells: %d standard cells without fill and taps at %s: %d logic, %d clock tree, %d hold buffers, %d other repair cells" \
+  $cells $stage [dict get $origins logic] [dict get $origins clock] [dict get $origins hold] [dict get $origins repair]]
+puts [format "note  scan: %d of %d SI pins driven through a buffer or inverter at %s" $padded $scan_inputs $stage]
+
 # routing layers of the signal wires
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set m6 [$tech findLayer M6]

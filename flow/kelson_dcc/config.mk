@@ -48,7 +48,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # the top's own chains are stitched again by clock leaf, as the partitions' are
 export SCAN_STITCH_BY_LEAF = 1
-export HOLD_SLACK_MARGIN = 25
+# A shift link within one clock leaf has about 25 ps of hold slack at FF
+# after the 10 ps uncertainty, so a 25 ps margin padded 11,754 of the
+# 15,053 SI pins; the partitions' 15 ps leaves those links alone.
+export HOLD_SLACK_MARGIN = 15
 
 # routing, to M7 over the partitions' free M6 tracks
 export MIN_ROUTING_LAYER = M2
