@@ -36,6 +36,7 @@ export PNR_CLOSE_REACHABLE = 1
 # took both to positive setup and hold slack in 15 s.
 export POST_DETAIL_ROUTE_TCL = $(abspath tools/routed_repair.tcl)
 export FOOTPRINT_TCL = $(abspath tools/floorplan_dont_use.tcl)
+export PNR_SESSION_TCL = $(abspath tools/session.tcl)
 
 # the router's own limits on the nets between partitions, for the top
 export LINK_ROUTING_TCL = $(abspath tools/link_routing.tcl)
