@@ -30,7 +30,7 @@ ODB_groute := 5_1_grt
 ODB_route := 5_2_route
 
 # scripts read by each stage, in flow/common or the level's own folder
-STAGE_floorplan := floorplan_dont_use.tcl stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
+STAGE_floorplan := floorplan_dont_use.tcl session.tcl stage.tcl scan_swap.tcl macro_util.tcl pins.tcl partition_pdn.tcl macros.tcl pdn.tcl
 STAGE_placement := keep_port_buffers.tcl port_buffers.tcl scan_util.tcl scan_stitch.tcl place_moves.tcl port_cells.tcl port_restore.tcl macro_util.tcl
 STAGE_clock := pre_cts.tcl post_cts.tcl scan_util.tcl scan_leaves.tcl port_restore.tcl
 STAGE_routing := route_capacity.tcl
