@@ -178,8 +178,9 @@ a request outside the one-line form does. A write to a read-only
 register has no effect.
 
 The top answers a configuration access only after its packet has gone
-round the ring, so the access completes after every earlier
-configuration access and takes about 16 cycles.
+round the ring, so the access completes after every configuration
+access that reached the ring master before it (see Configuration ring)
+and takes about 16 cycles.
 
 Slice registers (nodes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,6 +453,23 @@ value on ``data``, and sets ``done``. Every other packet passes
 unchanged. The top's own registers are taken at the top before the
 packet leaves. The straps are 0 to 3 for the slices and 4 for the
 writeback partition.
+
+The top's ring master sends one packet at a time, and the next one
+only after the previous packet has come back. It orders configuration
+accesses by their arrival at the ring master, not by their handshakes
+at port 0. The top passes on one configuration read and one
+configuration write at a time. A read arrives once the read before it
+has returned its last beat, and a write arrives after its last W beat
+once the B of the write before it has been taken. When neither waits,
+a read whose AR is taken in the cycle after the last W beat of a write
+arrives in the same cycle as that write. Of a read and a write that
+arrive in the same cycle, the write is sent first.
+
+A read of a register therefore returns the value of the last write to
+it that arrived at the ring master before the read or in the same
+cycle, and never that of a write that arrived later. Note that an
+access waiting in the top behind one of its own kind can be overtaken
+by a later access of the other kind.
 
 
 Partition ports

@@ -592,7 +592,11 @@ with a write as the previous packet on the ring. A read of ``SCRATCH`` is
 sent 0 to 5 cycles after a write to it. A read whose AR comes after the last
 W beat of the write must be answered after the write and return its value.
 When the AR comes one cycle after that beat, the read and the write reach
-the ring master in the same cycle, and the write must go first.
+the ring master in the same cycle, and the write must go first. A read
+whose AR comes no later than that beat reaches the ring master first, so
+it must be answered before the write and return the old value. Each of
+the two cases fails unless at least one of its rounds brings the read and
+the write to the ring master in the same cycle.
 
 The ring master orders configuration accesses by their arrival at the
 ring master, not at the port. A configuration write that waits inside
@@ -851,9 +855,8 @@ No.  Mutant                                           Outcome
                                                       both latencies
 92   Cleaner: the first admission check of a region   Survives, see below
      uses the counts of the region before it
-93   Tracker clear after reset starts at row 4        Caught by reset in the simulator by hand (tracker rows:
-                                                      the regions of rows 0 and 1 are not cleaned at their
-                                                      third line); survives the sign-off's run, see below
+93   Tracker: bit 2 of the next clear row inverted,   Equivalent, see below
+     in reset and after it
 101  Tracker: a victim trigger ignores operations of  Survives, see below
      its set in the read and lookup stages
 104  Buffer: byte mask 13 takes the beat-1 mask of    Equivalent, see below
@@ -863,12 +866,21 @@ No.  Mutant                                           Outcome
                                                       the first lines
 ==== ================================================ ========================================================
 
-Mutant 93 failed the reset run in the simulator with unknown and with
-random initial values alike. With every register and memory starting at 0
-the regions of rows 0 and 1 were instead cleaned at their first new lines,
-and far memory received two lines too early. The sign-off's check, which
-runs the bench in Verilator, still lists it as a survivor; why its run
-passes was not read.
+Mutant 93 inverts bit 2 of the value that ``init_row`` loads in every
+cycle, not only of its reset value. The clearing walk then starts at row 4
+and runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and so on. It visits each of the
+256 rows once and reaches row 255 in the same cycle as the walk from row
+0, so every SRAM row and replacement tree is cleared and ``init_done``
+rises in the same cycle. After the walk ``init_row`` is not read. Every
+bench run passes with it, in Verilator from zeros, from ones and from
+random values, and in the simulator, and its log lines equal those of the
+RTL. Its proof ran out of time, so the check keeps it as a survivor.
+
+The copy first applied by hand set only the reset value to 4, so rows 0
+to 3 were never cleared. That is another mutant, and the reset run fails
+on it in Verilator as well as in the simulator: with unknown initial
+values the regions of rows 0 and 1 are not cleaned at their third line,
+and with zeros they are cleaned at their first new lines.
 
 Mutant 4 lets a fill from far memory pass between the two beats of a fill
 that the buffer answers on link 0. The interface specification lets the
