@@ -196,6 +196,12 @@ VIEW_FILES = $(foreach level,$(PARTITIONS),$(addprefix $(abspath $(BUILD))/$(lev
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,)))
 $(eval $(call level_rules,kelson_dcc,$(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/$(TOP_VIEWS).done),$(VIEW_FILES)))
 
+# the routed top with its partitions' own layouts, from the merged GDS
+.PHONY: gds-picture-kelson_dcc
+gds-picture-kelson_dcc: $(kelson_dcc_WORK)/final.gds
+	GDS=$< PARTITIONS="$(PARTITIONS)" LEFS="$(sort $(foreach level,$(PARTITIONS),$(PICTURE_LEFS_$(level))))" \
+		PNG=$(kelson_dcc_WORK)/kelson_dcc_layout.png WIDTH=1400 HEIGHT=960 klayout -zz -r $(FLOW_DIR)/gds_picture.py
+
 # every level at full size, as far as the flow goes, with its checks
 .PHONY: ci-flow
 ci-flow: $(foreach level,$(PARTITIONS) kelson_dcc,check-$(level) audit-$(level))
