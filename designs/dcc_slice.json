@@ -81,7 +81,8 @@
       "+test=ecc",
       "+test=errors",
       "+test=latency",
-      "+test=config"
+      "+test=config",
+      "+test=ring_order"
     ],
     "instance": "dut.u_slice0"
   },

@@ -13,7 +13,7 @@ SLICE_COMMON = ["dcc_skid.sv", "dcc_secded_enc.sv", "dcc_secded_dec.sv", "dcc_cf
 WB_COMMON = ["dcc_skid.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv", "dcc_sram_256x64.sv", "dcc_sram_64x256.sv"]
 PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=order", "+test=stride",
             "+test=reset", "+test=hazard", "+test=ecc", "+test=errors", "+test=latency", "+test=config"]
-# the ring order run checks only the top's own logic, so the partitions leave it out
+# the ring order run, which the slice's bench has too
 TOP_PLUSARGS = PLUSARGS + ["+test=ring_order"]
 MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
 
@@ -64,7 +64,7 @@ wb_files = r(["dcc_pkg.sv"] + WB_COMMON + wb_units + ["dcc_writeback.sv"])
 design("kelson_dcc", all_rtl, TB, None, MACROS, {"figure": "bench_hit_lines_per_1000_cycles", "claimed": None},
        TOP_PLUSARGS)
 design("dcc_slice", slice_files, [f for f in all_rtl if f not in slice_files] + TB, "dut.u_slice0",
-       ["fakeram_256x128", "fakeram7_64x256"], None)
+       ["fakeram_256x128", "fakeram7_64x256"], None, TOP_PLUSARGS)
 design("dcc_writeback", wb_files, [f for f in all_rtl if f not in wb_files] + TB, "dut.u_writeback",
        ["fakeram_256x64", "fakeram7_64x256"], None)
 print("\n".join(all_rtl))
