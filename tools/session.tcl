@@ -1,5 +1,10 @@
 # At high effort the repair also wrote logic anew from nearby nets, and on
 # the slice's tree stage it fed wb_req_q[34] from wb_req_q[279], which the
-# equivalence checks of both the sign-off and eqcheck found. No repair
-# rebuilds logic or swaps pins now; sizing and buffering are left.
-set_opt_config -keep_logic 1
+# equivalence checks of both the sign-off and eqcheck found. A level that
+# sets REBUILD_CONES keeps rebuilding cones, from their own leaves alone;
+# every other level keeps its logic and only sizes and buffers.
+if {[info exists ::env(REBUILD_CONES)] && $::env(REBUILD_CONES) eq "1"} {
+  set_opt_config -keep_cones 1
+} else {
+  set_opt_config -keep_logic 1
+}
