@@ -2,9 +2,10 @@
 # the slice's tree stage it fed wb_req_q[34] from wb_req_q[279], which the
 # equivalence checks of both the sign-off and eqcheck found. A level that
 # sets REBUILD_CONES keeps rebuilding cones, from their own leaves alone;
-# every other level keeps its logic and only sizes and buffers.
+# every other level keeps its logic and only sizes and buffers. The
+# database keeps these settings, so both are given each time.
 if {[info exists ::env(REBUILD_CONES)] && $::env(REBUILD_CONES) eq "1"} {
-  set_opt_config -keep_cones 1
+  set_opt_config -keep_logic 0 -keep_cones 1
 } else {
   set_opt_config -keep_logic 1
 }
