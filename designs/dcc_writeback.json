@@ -32,41 +32,12 @@
     "sync": true
   },
   "bench": {
-    "top": "kelson_dcc_tb",
+    "top": "dcc_writeback_tb",
     "files": [
-      "rtl/dcc_secded_enc.sv",
-      "rtl/dcc_secded_dec.sv",
-      "rtl/dcc_sram_256x128.sv",
-      "rtl/dcc_slice_dc_link.sv",
-      "rtl/dcc_slice_fifo.sv",
-      "rtl/dcc_slice_fill_buffer.sv",
-      "rtl/dcc_slice_lookup.sv",
-      "rtl/dcc_slice_mshr.sv",
-      "rtl/dcc_slice_regs.sv",
-      "rtl/dcc_slice_response.sv",
-      "rtl/dcc_slice_sampler.sv",
-      "rtl/dcc_slice_tag_array.sv",
-      "rtl/dcc_slice_wb_link.sv",
-      "rtl/dcc_slice_wdata.sv",
-      "rtl/dcc_top_decode.sv",
-      "rtl/dcc_top_far_memory.sv",
-      "rtl/dcc_top_id_table.sv",
-      "rtl/dcc_top_local_read.sv",
-      "rtl/dcc_top_local_write.sv",
-      "rtl/dcc_top_pair_buffer.sv",
-      "rtl/dcc_top_read_return.sv",
-      "rtl/dcc_top_request_arbiter.sv",
-      "rtl/dcc_top_response_buffer.sv",
-      "rtl/dcc_top_ring_master.sv",
-      "rtl/dcc_top_upstream.sv",
-      "rtl/dcc_top_write_return.sv",
-      "rtl/dcc_slice.sv",
-      "rtl/kelson_dcc.sv",
-      "tb/dcc_tb_pkg.sv",
-      "tb/dcc_tb_channel.sv",
-      "tb/dcc_tb_far_memory.sv",
-      "tb/dcc_tb_upstream.sv",
-      "tb/kelson_dcc_tb.sv"
+      "tb/writeback/dcc_wb_tb_pkg.sv",
+      "tb/writeback/dcc_wb_tb_slice.sv",
+      "tb/writeback/dcc_wb_tb_far_memory.sv",
+      "tb/writeback/dcc_writeback_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,16 +45,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=order",
-      "+test=stride",
-      "+test=reset",
-      "+test=hazard",
-      "+test=ecc",
       "+test=errors",
-      "+test=latency",
-      "+test=config"
-    ],
-    "instance": "dut.u_writeback"
+      "+test=partial",
+      "+test=partial +seed=2",
+      "+test=reset",
+      "+test=ring_order",
+      "+test=cleaning"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -606,6 +606,141 @@ AR came after its W beats, and that read then returns the old value.
 No run covers this case yet, and it is an open item.
 
 
+Writeback partition testbench
+-----------------------------
+
+The writeback partition has a testbench of its own, ``dcc_writeback_tb``,
+which the partition's sign-off runs in place of the top-level bench. It
+drives the partition at its own ports, so the configuration ring,
+``fm_util`` and the writeback links are checked where the top-level bench
+cannot see them. It was written from the interface specification
+(Writeback links, Far-memory port, Configuration ring, Partition ports,
+Region cleaning, Reset and the writeback partition's registers) and does
+not look inside the design.
+
+=========================================== =====================================================
+File                                        Contents
+=========================================== =====================================================
+``tb/writeback/dcc_wb_tb_pkg.sv``           Line records, reference model, settings and counts
+``tb/writeback/dcc_wb_tb_slice.sv``         Slice side of one writeback link
+``tb/writeback/dcc_wb_tb_far_memory.sv``    Far-memory AXI4 slave
+``tb/writeback/dcc_writeback_tb.sv``        Clock, reset, ring driver and monitor, the
+                                            ``fm_util`` check and the runs
+=========================================== =====================================================
+
+The files are kept in their own folder, so the top-level bench's file list
+does not take them. The partition's sign-off builds and runs the bench
+(``signoff run signoff/dcc_writeback.toml --only design,bench``).
+
+Each slice model holds 16 credits after reset and sends a message that
+takes one only while it holds one. It keeps each of its lines absent,
+clean or dirty, and sends far-memory reads of absent lines, a dirty notice
+for the first write to a clean line, dirty victims, and bypass writes with
+full, partial or empty masks. It answers a clean request 2 to 24 cycles
+later, with clean data when the line is dirty and a credit is free, and
+otherwise with a clean skip. It queues up to four clean requests and holds
+``rsp_ready`` low while the queue is full. As a slice blocks the line, no
+write of a line is sent while a far-memory read of it is outstanding.
+
+The far-memory slave answers after a random latency, in any order across
+IDs, and lets beats of other reads pass between the two beats of a read.
+Most runs hold ``awready`` and ``wready`` low for 300 cycles in every 1,000
+(in every 500 in the second half of the partial runs), so that every slice
+runs out of credits and the whole buffer fills. The errors run answers 15%
+of reads and writes with SLVERR.
+
+The reference model follows every copy of a line handed over on a link,
+from its last beat to its write response. The bench checks that:
+
+* every far-memory request has the one-line form and an ID of
+  ``{slice, mshr}`` or ``{slice, buffer line}`` whose slice is the line's,
+  and no ID is reused while open
+* a far-memory read has a read message behind it and is never sent while
+  a copy of the line handed over before it has no write response
+* each write carries exactly the bytes and masks of the oldest copy of its
+  line, and no write of a line starts before the previous one's response
+* fill data returns, beat 0 then beat 1, far memory's line merged with
+  every copy handed over before the read, and ``err`` is set on a beat
+  exactly when far memory answered the read with an error
+* a credit reaches a slice only after a write response of one of its
+  lines, and a slice never holds more than 16
+* a clean request goes to the slice that owns the line, and no line gets
+  more clean requests than dirty notices
+* a cleaned line is written only after every clean request of its region
+  that was out when it arrived has its answer
+* every ``fm_util`` value matches one phase of 256-cycle windows of AR and
+  W transfers, and the four links carry the same value
+* once all is quiet, far memory holds the reference of every line, and
+  ``WRITES``, ``WERRORS``, ``NOTICES`` and ``STATUS`` agree with the
+  bench's counts
+
+The ring driver sends packets for every node, some with ``done`` already
+set, and the monitor takes each packet two cycles after the partition
+captured it, in order. Packets for other nodes, or already taken, must
+pass unchanged. Those for node 4 must come back with ``done`` set and,
+for a read, the register's value. A counter must read between the bench's
+count 14 cycles before the read and its count at the read.
+
+Every run starts with a reset and with a read on the ring and on link 0
+in the first cycle after it. The valid and ready outputs must be low in
+every cycle of a reset, and ``init_done`` must rise 256 to 300 cycles
+after it. A watchdog ends a run at 60,000 cycles, and a run fails when the
+partition has not come to rest 5,000 cycles after its traffic ends.
+
+=========================== ======= ================================================================
+Run                         Cycles  Contents
+=========================== ======= ================================================================
+``+test=workload``          10,592  All four links busy against a fast far memory, cleaning active,
+                                    with a phase of full-line writes alone that keeps W busy for
+                                    whole utilization windows. Gives ``FIGURE cycles``
+``+test=random +seed=1``    8,680   Random traffic on 96 lines of each slice, far-memory write
+                                    stalls, ring packets in between
+``+test=random +seed=2``    8,686   The same with another seed
+``+test=errors``            6,672   As random, with SLVERR on 15% of reads and writes
+``+test=partial``           11,825  Partial bypass writes and reads of the same lines, then bypass
+                                    writes of eight lines in each slice behind stalled writes, so
+                                    that copies of one line pile up in the buffer
+``+test=partial +seed=2``   11,855  The same with another seed
+``+test=reset``             6,879   Three resets of 16 to 40 cycles in mid-traffic
+``+test=ring_order``        2,770   600 packets on consecutive cycles, reads and writes for node 4
+                                    and for other nodes, then writes to read-only registers
+``+test=cleaning``          14,588  Cleaning at 16 and at 3 lines, none with ``THRESHOLD`` 0, a
+                                    dirty victim, notices 2 cycles before to 3 cycles after a dirty
+                                    victim of their region, and 1,120 regions for the tracker
+=========================== ======= ================================================================
+
+The cycles are those of a Verilator run with every register starting at
+zero. The sign-off's runs start from random values and take slightly
+different numbers of cycles (10,285 for the workload). The nine runs take
+about 4 s together in Verilator.
+
+The bench takes these readings where the interface specification leaves a
+choice:
+
+* The phase of the ``fm_util`` windows and the delay to the port are not
+  given. Every phase with a delay of 0 to 7 cycles is tried, and one of
+  them must explain every value since the reset. A window of 256 busy
+  cycles shows 3.
+* When a partition's ring input is live after its ``rst_n`` rises is not
+  given. The partition's logic leaves reset a cycle after its pin, and a
+  packet in the first cycle after the release is lost, so the bench lets
+  that packet alone be lost.
+* A region's lines are collected before they are written. Only that order
+  is checked, not that the writes follow each other. A cleaned line with a
+  newer copy of the same line behind it may be written early, so that the
+  newer copy does not wait on the region.
+* ``NOTICES`` counts every notice once, as merged or as dropped.
+* ``CLEANED`` is compared exactly only in the cleaning run, where one
+  region is cleaned at a time. Elsewhere it must not fall or exceed the
+  clean requests.
+* A write answered with an error leaves the bytes of its line open until
+  a later write covers them.
+* A merged notice takes part in the next cleaning of its region, and with
+  cleaning by count off at least the marked regions beyond 1,024, less the
+  dropped notices, are cleaned.
+* Registers are compared on their defined bits only.
+
+
 Design review findings
 ----------------------
 
@@ -809,62 +944,70 @@ Writeback partition
 
 The writeback partition's own check (``signoff run
 signoff/dcc_writeback.toml --only mutants``) draws 30 mutants over the
-partition's modules and 20 more in its control logic, and runs the top's
-bench on each. Before is the last run of that check, on the bench without
-the cases added for its survivors: the buffer reads of the hazard run, the
-tracker rows of the reset run, and the notice pair and the fill data
-behind clean requests of the config run. After is the whole sign-off of
-the writeback partition on the new bench (layout of commit ``ce56b7a``),
-which drew the same mutants.
+partition's modules and 20 more in its control logic. Before is the whole
+sign-off of the layout of commit ``ce56b7a`` on the top-level bench, and
+after is the check on the partition's own testbench, with the same draw.
 
 ======= ====== ================== ==================
 Draw    Bar    Before             After
 ======= ====== ================== ==================
-all     85%    23 of 30 (76.7%)   25 of 30 (83.3%)
-control 70%    15 of 20 (75.0%)   16 of 20 (80.0%)
+all     85%    25 of 30 (83.3%)   27 of 30 (90.0%)
+control 70%    16 of 20 (80.0%)   16 of 20 (80.0%)
 ======= ====== ================== ==================
 
-The all draw stays one short of its bar, with mutants 9, 10 and 18
-equivalent at the top's ports and mutants 4 and 28 changing only what the
-specification leaves free. A monitor of the ring at the partitions' ports
-caught mutant 10 in the config run, but the sign-off's design check does
-not let the bench reach inside the design, so it was not kept. A bench of
-the writeback partition alone, with the ring ports as its own, could
-catch it and is not written.
-
-Each survivor that is now caught was applied by hand to a copy of the RTL,
-and the run named in the table failed on the copy in the simulator, while
-it passes on the RTL itself. The others were not applied, except mutants
-28, 92 and 101, which pass the config and reset runs as expected.
+The check replaced one mutant of the earlier draw (a ``pred`` bit of
+buffer line 38 stuck at 0, number 21). The coverage check reaches every
+line and branch of the partition's RTL with this bench.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
+3    Buffer: ``mask_index`` of one line loaded in     Caught by partial: the line's write carries another
+     every cycle                                      entry's strobes
 4    Response arbiter of link 0: ``copy_locked``      Survives, see below
      held at 0
 9    Utilization: the full-window compare against 2   Equivalent, see below
      instead of 3
-10   Ring node: ``cfg_out_write`` stuck at 1          Equivalent at the top, see below
-13   Buffer SRAM of beat 1: write enable stuck at 1   Caught by hazard, reads from the buffer: byte 32 of
-                                                      every first line reads as beat 1 of another line
-18   Buffer: ``newest`` bits set by reset             Equivalent, see below
+10   Ring node: ``cfg_out_write`` stuck at 1          Caught by every run, first by ring_order: a read packet
+                                                      for another node leaves as a write
+18   Buffer: ``newest`` bits set by reset             Caught by partial: a line handed over twice is written
+                                                      with the wrong copy or not at all
+21   Buffer: bit 1 of ``pred`` of line 38 stuck at 0  Caught by partial: a newer copy is written before the
+                                                      older copy's response
+23   Buffer: line 31 never eligible for writing       Caught by errors and random: slice 1's last credit
+                                                      never comes back
+25   Buffer: bit 2 of the ``pred`` that line 42       Caught by partial, as mutant 21
+     stores inverted
+26   Buffer: line 33's held bit cleared at every      Caught by every run: a cleaned line is written while
+     allocation                                       clean requests of its region are unanswered
 28   Cleaner: the count of one slice's lines four     Survives, see below
      short when lines 2, 7, 8 and 13 are marked
-29   Output register of link 1: data bit 228 toggles  Caught by config, fill data behind clean requests:
-     in every cycle that the register holds           bit 4 of byte 28 of a fill of slice 1 is flipped, at
-                                                      both latencies
-92   Cleaner: the first admission check of a region   Survives, see below
-     uses the counts of the region before it
-93   Tracker: bit 2 of the next clear row inverted,   Equivalent, see below
-     in reset and after it
-101  Tracker: a victim trigger ignores operations of  Survives, see below
-     its set in the read and lookup stages
-104  Buffer: byte mask 13 takes the beat-1 mask of    Equivalent, see below
-     a line whose first beat is full
-106  Tracker: combining entry 1 never freed           Caught by config, count case after the notice pair:
-                                                      ``CLEANED`` rises and a line reaches far memory after
-                                                      the first lines
+101  Tracker: a victim trigger ignores operations of  Caught by cleaning: a notice 0 cycles before a dirty
+     its set in the read and lookup stages            victim of its region gets no clean request
 ==== ================================================ ========================================================
+
+Mutant 4 lets a fill from far memory pass between the two beats of a fill
+that the buffer answers on link 0. The interface specification lets the
+beats of a fill be apart on the link (Writeback links), each beat carrying
+its own ``mshr`` and ``err``, so only timing changes at the ports. This is
+the same case as mutant 11 of the top's draw above.
+
+Mutant 9 compares ``count_next[8:6]`` with 2 instead of 3. The two
+compares differ only when those bits are 3, and ``count_next[7:6]`` is then
+3 as well, so ``fm_util`` keeps its value.
+
+Mutants 28 and 92 change the credits that the cleaner reserves for a
+region before it starts, so a region can start while a slice's credits are
+promised to regions that are still collecting. The slice then answers some
+of its clean requests with a clean skip and the lines stay dirty. The
+interface specification allows a skip whenever the slice has no credit
+(Region cleaning), a slice can run short of credits without the mutant as
+well (a credit comes back only at the write response), and no read returns
+other data. Only the set of lines that a clean writes back under credit
+pressure changes, which no check taken from the specification can fix.
+
+In the control draw, mutants 92, 93, 104 and 106 survive, and mutant 101,
+which survived the top-level bench, is caught.
 
 Mutant 93 inverts bit 2 of the value that ``init_row`` loads in every
 cycle, not only of its reset value. The clearing walk then starts at row 4
@@ -882,25 +1025,6 @@ on it in Verilator as well as in the simulator: with unknown initial
 values the regions of rows 0 and 1 are not cleaned at their third line,
 and with zeros they are cleaned at their first new lines.
 
-Mutant 4 lets a fill from far memory pass between the two beats of a fill
-that the buffer answers on link 0. The interface specification lets the
-beats of a fill be apart on the link (Writeback links), and the slices
-take them so, so only timing changes at the ports. This is the same case
-as mutant 11 of the top's draw above.
-
-Mutant 9 compares ``count_next[8:6]`` with 2 instead of 3. The two
-compares differ only when those bits are 3, and ``count_next[7:6]`` is then
-3 as well, so ``fm_util`` keeps its value.
-
-Mutant 10 sets the write bit of every packet that leaves the writeback
-partition. That partition is the last hop, and the ring master reads only
-the valid, done and data fields of a returning packet, so nothing changes
-at the top's ports.
-
-Mutant 18 resets every ``newest`` bit to 1. The bit is read only together
-with ``valid``, which resets to 0, and allocation sets it again. A freed
-line keeps its ``newest`` bit in the RTL as well.
-
 Mutant 104 lets byte mask 13 take the beat-1 mask of a line whose first
 beat needed no mask, whenever mask 13 was the first free one at the line's
 allocation. Only the decision stage takes masks, and the second beat of a
@@ -908,24 +1032,12 @@ line follows its first beat there, so mask 13 is then free or the line's
 own. A mask entry gets both of its stored masks whenever it is allocated,
 so the extra write is never read.
 
-Mutants 28 and 92 change the credits that the cleaner reserves for a
-region before it starts, so a region can start while a slice's credits are
-promised to regions that are still collecting. The slice then answers some
-of its clean requests with a clean skip and the lines stay dirty. The
-interface specification allows a skip whenever the slice has no credit
-(Region cleaning), a slice can run short of credits without the mutant as
-well (a credit comes back only at the write response), and no read returns
-other data. Only the set of lines that a clean writes back under credit
-pressure changes, which no check taken from the specification can fix.
-
-Mutant 101 can lose a notice. When a dirty victim reaches the tracker one
-or two cycles after a notice of the same region, the victim reads the
-tracker row without that notice, and its write clears the row after the
-notice has been merged. The line of the notice is then neither in the
-clean that the victim starts nor marked afterwards, so it is not written
-back until it is evicted. This is visible at the far-memory port, but only
-when the two messages meet in a window of two cycles inside the partition,
-which the bench cannot aim at from the ports. It is an open item.
+Mutant 106 keeps combining entry 1 of the tracker from being freed. The
+top-level bench's config run catches it in its count case after the
+notice pair, and no run of this bench does. The interface specification
+lets the partition drop any notice (Writeback links), and the bench checks
+only that every notice is counted once, so this bench has no case that
+tells the lost entry from dropped notices. It is an open item.
 
 
 Coverage

@@ -36,8 +36,8 @@ all_rtl = r(["dcc_pkg.sv"] + COMMON + slice_units + wb_units + top_units + ["dcc
 (rtl / "files.f").write_text("\n".join(all_rtl) + "\n")
 
 
-def design(name, files, bench_files, instance, macros, goal, plusargs=PLUSARGS):
-    bench = {"top": "kelson_dcc_tb", "files": bench_files, "inc": [], "data": [], "plusargs": plusargs}
+def design(name, files, bench_files, instance, macros, goal, plusargs=PLUSARGS, bench_top="kelson_dcc_tb"):
+    bench = {"top": bench_top, "files": bench_files, "inc": [], "data": [], "plusargs": plusargs}
     if instance:
         bench["instance"] = instance
     d = {
@@ -65,6 +65,11 @@ design("kelson_dcc", all_rtl, TB, None, MACROS, {"figure": "bench_hit_lines_per_
        TOP_PLUSARGS)
 design("dcc_slice", slice_files, [f for f in all_rtl if f not in slice_files] + TB, "dut.u_slice0",
        ["fakeram_256x128", "fakeram7_64x256"], None, TOP_PLUSARGS)
-design("dcc_writeback", wb_files, [f for f in all_rtl if f not in wb_files] + TB, "dut.u_writeback",
-       ["fakeram_256x64", "fakeram7_64x256"], None)
+# the writeback partition has a bench of its own at its ports, in tb/writeback/
+WB_TB = [f"tb/writeback/{n}" for n in ["dcc_wb_tb_pkg.sv", "dcc_wb_tb_slice.sv", "dcc_wb_tb_far_memory.sv",
+                                        "dcc_writeback_tb.sv"]]
+WB_PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=partial",
+               "+test=partial +seed=2", "+test=reset", "+test=ring_order", "+test=cleaning"]
+design("dcc_writeback", wb_files, WB_TB, None, ["fakeram_256x64", "fakeram7_64x256"], None, WB_PLUSARGS,
+       "dcc_writeback_tb")
 print("\n".join(all_rtl))

@@ -16,11 +16,6 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
-# the other partition's SRAM, for the top-level bench only
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dcc_writeback.func.sdc"]
