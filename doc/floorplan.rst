@@ -352,9 +352,9 @@ through buffers alone. The placement's buffer repair then builds the
 ============== ====== ============ ===============
 Level          Chains Scan flops   Flops a chain
 ============== ====== ============ ===============
-dcc_slice      16     15,978       998 or 999
-dcc_writeback  12     16,502       1,375 or 1,376
-kelson_dcc     8      15,046       1,880 or 1,881
+dcc_slice      16     16,174       1,010 or 1,011
+dcc_writeback  12     16,766       1,397 or 1,398
+kelson_dcc     8      15,053       1,881 or 1,882
 ============== ====== ============ ===============
 
 The top's chains use ``scan_in[83:76]`` and ``scan_out[83:76]``.
@@ -371,7 +371,7 @@ had 9,929 of their 16,158 links between two leaves, and 58% of those
 missed the margin before the hold repair, against 5% of the links
 within a leaf.
 
-The slice's chains are therefore stitched again once the tree is built,
+Every level's chains are therefore stitched again once the tree is built,
 ahead of the tree stage's timing repair (``flow/common/scan_leaves.tcl``,
 run when ``SCAN_STITCH_BY_LEAF`` is 1). The scan flops are grouped by
 the net on their ``CLK`` pin. The leaves are sorted from west to east by
@@ -381,8 +381,11 @@ along its western half and north along its eastern half, leaf by leaf,
 and within a leaf each flop is followed by the nearest one left,
 starting from the ``scan_in`` pin. Each chain keeps its ports and its
 port buffers, and the rule on the reset pipeline still holds. The slice
-then has 1,187 links between two leaves. The writeback partition and
-the top keep the placement's chains.
+then has 1,205 links between two leaves of its 16,158, the writeback
+partition 878 of 16,754 and the top 970 of 15,045. The top repairs hold
+to the partitions' margin of 15 ps: a link within one leaf has about
+25 ps of hold slack at FF, so the top's earlier margin of 25 ps padded
+11,754 of its 15,053 ``SI`` pins.
 
 
 Clock tree

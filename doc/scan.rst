@@ -2,32 +2,31 @@ Scan
 ====
 
 Every flip-flop of the design is an ``SDFH`` scan flop, stitched into
-chains by placement and, in the slice, again by clock leaf once the
-clock tree is built, as the Floorplan document describes in its Scan
-section. ``SDFH`` has only ``QN``, so every flop inverts and a chain of
+chains by placement and again by clock leaf once the clock tree is
+built, as the Floorplan document describes in its Scan section. ``SDFH`` has only ``QN``, so every flop inverts and a chain of
 odd length returns its input inverted. No inverter was found on any
 chain, so a chain's inversion is the parity of its length. Each chain has
 its own pair of top ports, and each partition has a local pair per chain
 that the top connects through buffers alone.
 
-================ ====== ========================= ========== ================ ============ =============
-Level            Chains Top ports                 Scan flops Flops a chain    Clock gates  Flops behind
-                                                                                           a clock gate
-================ ====== ========================= ========== ================ ============ =============
-dcc_slice N      16     ``[16N+15:16N]``          15,978     998 or 999       74           7,956
-dcc_writeback    12     ``[75:64]``               16,502     1,375 or 1,376   112          6,377
-kelson_dcc       8      ``[83:76]``               15,046     1,880 or 1,881   96           9,868
-whole design     84     ``[83:0]``                95,460     998 to 1,881     504          48,069
-================ ====== ========================= ========== ================ ============ =============
+================ ====== ========================= ========== ================
+Level            Chains Top ports                 Scan flops Flops a chain
+================ ====== ========================= ========== ================
+dcc_slice N      16     ``[16N+15:16N]``          16,174     1,010 or 1,011
+dcc_writeback    12     ``[75:64]``               16,766     1,397 or 1,398
+kelson_dcc       8      ``[83:76]``               15,053     1,881 or 1,882
+whole design     84     ``[83:0]``                96,515     1,010 to 1,882
+================ ====== ========================= ========== ================
 
-The figures are those of the placed netlists. Chains of 999, 1,375 and
-1,881 flops invert. Every scan flop's ``SE`` and every clock gate's test
-enable come from the ``scan_en`` port through buffers alone, and no chain
-ends on a flop of the reset pipeline.
+The figures are those of the chain table that the shift test wrote from
+the final netlists of the layouts of commit d99defe (partitions) and of
+the top built after it. Every scan flop's ``SE`` and every clock gate's
+test enable come from the ``scan_en`` port through buffers alone, and no
+chain ends on a flop of the reset pipeline.
 
 The lengths are balanced to one flop within each level but not across
 levels, because the number of chains is fixed for each level. The top's
-own chains are the longest, so a scan load takes 1,881 shift cycles
+own chains are the longest, so a scan load takes 1,882 shift cycles
 (9.4 us at the 200 MHz shift clock), where 84 equal chains would take
 1,137.
 
@@ -116,14 +115,26 @@ scan-fault-kelson_dcc`` on the same netlists found its swapped chains
 (``SCAN FAIL kelson_dcc 2 of 84 chains``).
 
 The hold repair puts a buffer or an inverter pair before an ``SI`` pin
-whose link misses the hold margin. In the slice, stitched by clock leaf,
-1,177 of the 16,158 links from flop to flop are buffered at the clock
-tree stage and 1,724 in the final layout, against 5,720 and 8,142 with
-the placement's chains on the same netlist. The first flop of each chain
-is fed through the port buffer of its ``scan_in`` bit. In the whole
-design, before the slice was stitched by leaf, 36,954 of 95,460 ``SI``
-pins were driven through a buffer at the clock tree stage. The chains
-keep their lengths and pass.
+whose link misses the hold margin. With the chains stitched by clock
+leaf at every level and a hold margin of 15 ps at every level, the
+count is:
+
+================ ============== ============== ======================
+Level            Clock tree     Final          Before
+================ ============== ============== ======================
+dcc_slice        1,085          1,687          5,736 and 8,158
+dcc_writeback    684            1,121
+kelson_dcc       710            1,430          11,754 (final)
+================ ============== ============== ======================
+
+The counts are of ``SI`` pins out of the level's own scan flops
+(``make check-targets``, note ``scan``). Before, the slice's chains
+came from placement alone, with the same netlist
+(``runs/scan_order.rst``), and the top's were stitched by leaf with a
+hold margin of 25 ps, which padded nearly every link. In the whole
+design, before either change, 36,954 of 95,460 ``SI`` pins were driven
+through a buffer at the clock tree stage. The chains keep their lengths
+and pass.
 
 The test proves that every chain shifts end to end with the length and
 inversion that the netlist gives it, that each ``scan_in`` reaches its
