@@ -37,10 +37,10 @@ export SCAN_FIRST_PORT = 76
 export PLACE_DENSITY = 0.18
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/keep_port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kelson_dcc/place_moves.tcl
-# The scan-enable tree of the response buffers read up to 330 ps of slew at
-# SS in sign-off against 320, where the router's own report read none, so
-# its repairs keep 10% of each slew limit in hand.
-export SLEW_MARGIN = 10
+# The scan-enable tree of the response buffers read up to 350 ps of slew at
+# SS in sign-off against 320 (a BUFx2 driving 202 um), where the router's
+# own report read none, so its repairs keep 25% of each slew limit in hand.
+export SLEW_MARGIN = 25
 
 # clock tree, whose repair waits for the constraints to be read again
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_slew 60 $(PNR_CTS_SKEW)
@@ -53,7 +53,7 @@ export SCAN_STITCH_BY_LEAF = 1
 # 15,053 SI pins; the partitions' 15 ps leaves those links alone.
 export HOLD_SLACK_MARGIN = 15
 # Without rebuilt cones in its repairs the top missed setup by 41 ps after
-# detailed routing, so it rebuilds them from their own leaves.
+# detailed routing, so it keeps them.
 export REBUILD_CONES = 1
 
 # routing, to M7 over the partitions' free M6 tracks
