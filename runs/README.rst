@@ -85,6 +85,12 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `scan_order`_           dcc_slice     GDS          +12.7     0          +16.7                      0     20,197  chains stitched by
                                                                                                                  clock leaf, over
                                                                                                                  cec76bd
+`rebudget`_             every level   GDS          +17.6,    0          +16.0,                     0             new budgets, dont-use
+                                                   +11.9,    0          +15.0,                     0             in every session,
+                                                   +8.9      0          +17.7                      0             chains by leaf
+`rebudget`_             every level   GDS          +10.4,    0          +15.4,                     0             no rebuilt logic in
+                                                   +10.8,    0          +15.0,                     0             the partitions, top
+                                                   +10.3     0          +15.8                      0             hold margin 15 ps
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -101,6 +107,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_latency: top_latency.rst
 .. _partition_links: partition_links.rst
 .. _scan_order: scan_order.rst
+.. _rebudget: rebudget.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
