@@ -12,7 +12,8 @@ protocol models by their file in ``model/``. Rows R18 and R19 are
 changes that placement of the top called for. Each was reviewed in the
 same way, by a reviewer who had no part in it and was given the
 requirements, the plan and the change, and the fix includes what that
-review found.
+review found. Rows C1 to C5 are faults that later runs found during
+closure, each with the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,50 @@ review found.
        clean or evict the line until its transfer on the writeback link.
      - ``model/messages.m``; ``test=hazard`` (clean with credits
        exhausted, then a miss in the set and a read of the line)
+   * - C1
+     - The port budgets rested on the first floorplan. In flat timing of
+       the routed levels the slices' scan outputs kept 14 ps while the
+       slice alone met them with 124 ps, and the writeback links kept
+       124 to 376 ps that neither level could use.
+     - moderate
+     - One rebudget from the measured shares: each partition keeps half
+       of the flat slack of each port group at its worst placement.
+     - ``make rebudget`` and ``make flat-timing``
+       (``runs/rebudget.rst``)
+   * - C2
+     - A configuration packet offered to a partition in the first cycle
+       after its ``rst_n`` rises is lost, since the ring logic leaves
+       reset one cycle after the pin.
+     - minor
+     - None in the RTL: the top's ports stay closed until every
+       ``init_done`` is high, so the top never sends one then. The
+       interface specification states it (Configuration ring).
+     - writeback partition's bench, ``test=reset`` (the one packet it
+       allows to be lost)
+   * - C3
+     - The order of configuration accesses was not stated, and a read
+       waiting in the top behind another read can be overtaken by a
+       later write to the same register.
+     - minor
+     - The interface specification states the ring master's order by
+       arrival, a write first on a tie, and the overtaking.
+     - ``test=ring_order`` in the bench of every level
+   * - C4
+     - The router's repair at high effort rebuilt a cone of the slice
+       from a nearby net and fed ``wb_req_q[34]`` from
+       ``wb_req_q[279]``; the routed netlist differed from synthesis at
+       ``wb_req_mask[22]``.
+     - serious
+     - The partitions' repairs keep the netlist's logic. The top, which
+       needs the rebuilt cones, is proved equal to the RTL in CI and at
+       sign-off like every level.
+     - sign-off ``equiv`` and ``make equiv`` (``runs/signoff_levels.rst``)
+   * - C5
+     - The hold repair padded 36,954 of the design's 95,460 shift links,
+       about a tenth of its cells, because placement's chains ran across
+       clock leaves and the top repaired hold to 25 ps.
+     - moderate
+     - The chains are stitched again by clock leaf after the tree, and
+       the top repairs hold to 15 ps like the partitions.
+     - ``make check-targets`` (note ``scan``), ``make scan``
+       (``runs/scan_order.rst``)

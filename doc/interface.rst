@@ -454,6 +454,11 @@ unchanged. The top's own registers are taken at the top before the
 packet leaves. The straps are 0 to 3 for the slices and 4 for the
 writeback partition.
 
+A partition's ring logic leaves reset one cycle after its ``rst_n`` pin
+rises, so it takes packets from the second cycle after the release on. A
+packet offered in the first cycle is lost. The top never sends one then,
+because its ports stay closed until every ``init_done`` is high.
+
 The top's ring master sends one packet at a time, and the next one
 only after the previous packet has come back. It orders configuration
 accesses by their arrival at the ring master, not by their handshakes
