@@ -6,8 +6,8 @@ hardened partitions: ``dcc_slice``, placed four times from one abstract,
 and ``dcc_writeback``. The SoC sees only the top. Its ports, registers
 and link protocols are given in the interface specification, and the
 partitions' port budgets in the budget description. The figures below
-come from the layouts of commit ac2d37a unless a table names another
-run. Figures that rest on the SRAMs' typical-only timing views or on the
+come from the layouts of the signed-off build (``runs/signoff_levels.rst``)
+unless a table names another run. Figures that rest on the SRAMs' typical-only timing views or on the
 specification's SRAM power are estimates.
 
 
@@ -133,18 +133,16 @@ The block runs on one clock, ``clk``, at 833 ps, with no asynchronous
 input. The top builds its tree to the partitions' clock pins and
 balances it to the insertion delay that each partition's Liberty view
 gives. Each partition's own tree, measured from its ``clk`` pin on its
-final netlist and extracted wires (``make clock-insertion``, layouts of
-commit ac2d37a), is:
+final netlist and extracted wires (``make clock-insertion``), is:
 
-================= ====== ============= =========== ========== =========== =====================
-Partition         Corner Registers     Minimum     Mean       Maximum     Port registers,
-                                       (ps)        (ps)       (ps)        spread (ps)
-================= ====== ============= =========== ========== =========== =====================
-``dcc_slice``     SS     16,254        93.5        242.2      259.4       22.3 (235.7 to 258.0)
-``dcc_slice``     FF     16,254        68.7        162.5      179.4       24.5 (152.8 to 177.3)
-``dcc_writeback`` SS     16,887        130.9       259.9      287.0       22.5 (250.0 to 272.5)
-``dcc_writeback`` FF     16,887        98.7        181.2      208.1       28.0 (166.0 to 194.0)
-================= ====== ============= =========== ========== =========== =====================
+================= ====== ========= ============ ========= ============ ===========================
+Partition         Corner Registers Minimum (ps) Mean (ps) Maximum (ps) Port registers, spread (ps)
+================= ====== ========= ============ ========= ============ ===========================
+``dcc_slice``     SS     16,254    112.8        250.7     268.0        22.9 (244.2 to 267.2)
+``dcc_slice``     FF     16,254    82.8         168.7     183.9        25.9 (157.5 to 183.4)
+``dcc_writeback`` SS     16,887    118.0        256.2     277.3        21.8 (247.6 to 269.4)
+``dcc_writeback`` FF     16,887    89.8         176.8     195.0        29.1 (161.0 to 190.1)
+================= ====== ========= ============ ========= ============ ===========================
 
 The shift mode gives the same figures. The minimum belongs to the
 SRAMs' clock pins, which hang on the first leaves. Port registers are
@@ -152,9 +150,10 @@ those that capture an input or launch an output. The sign-off holds
 them within 41.65 ps of the mean arrival (5% of the period).
 
 The slew at the partitions' clock pins in the top's layout, read with
-the top's constraints and extracted wires, is 40.9 to 48.3 ps at SS and
-32.0 to 41.8 ps at FF at the slices, and 18.7 and 14.6 ps at the
-writeback partition. The sign-off's limit on any clock pin is 60 ps at
+the top's constraints, extracted wires and the partitions' views, is
+22.5 to 33.8 ps at SS and 18.3 to 29.2 ps at FF at the slices, and 26.9
+and 20.2 ps at the writeback partition. The top's tree reaches those
+pins 149.0 to 159.2 ps after its ``clk`` port at SS. The sign-off's limit on any clock pin is 60 ps at
 the typical corner, and the partitions' trees were built to 45 ps.
 
 
@@ -237,6 +236,7 @@ against the top's constraints. It writes ``build/flat/MODE_CORNER.tsv``
 and in the functional mode at SS the shares of each port group's worst
 path (``func_slow_shares.tsv``). ``make rebudget`` adds each partition's
 own port slack and prints the budgets that the rule gives. On the
-layouts of commit ac2d37a flat timing passes in every mode and corner:
-setup +21.6 ps or more in the slices and +37.9 ps in the writeback
-partition, hold +15.0 ps or more (``runs/rebudget.rst``).
+signed-off layouts (``runs/signoff_levels.rst``) flat timing passes in
+every mode and corner: setup +12.1 ps at every slice instance and
++13.5 ps in the writeback partition, hold +15.1 ps or more
+(``runs/rebudget.rst``).
