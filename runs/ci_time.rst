@@ -1,0 +1,29 @@
+CI time
+=======
+
+``make ci`` ran its eight steps one after another and took 42 minutes
+on a clean checkout of commit 34b26b4. The top's bench with coverage
+and mutants alone took 15 minutes, and the partitions' benches 8.5,
+because both partitions were then tested inside the top-level bench.
+
+The steps now run in three groups side by side (``scripts/ci.sh``,
+``CI_GROUPS`` in the Makefile), and the three early checks side by side
+within their group. The writeback partition has its own bench, whose
+runs take seconds. No check was dropped.
+
+================================= ================= =================
+Step                              Before (34b26b4)  After (53d835f)
+================================= ================= =================
+``signoff-ci-kelson_dcc``         902 s             953 s
+``signoff-ci-dcc_slice``          236 s             204 s
+``signoff-ci-dcc_writeback``      273 s             41 s
+``flow-ci``                       447 s             403 s
+``equiv-ci``                      41 s              39 s
+``early-*``                       636 s in turn     280 s side by side
+whole of ``make ci``              2,535 s           953 s
+================================= ================= =================
+
+The after column comes from ``.ci/run`` on a clean clone of commit
+53d835f with an empty ``HOME``: ``ci: 6 passed, 0 failed in 953 s``,
+16 minutes in all with the package step. The top's mutation check now
+sets the time, and the flow's group ends after about 12 minutes.
