@@ -16,8 +16,9 @@ Hand-off views
 
 ``make handoff`` rebuilds what is out of date and collects the views of
 every level under ``build/handoff/LEVEL`` with a generated
-``MANIFEST.tsv``, which lists each file's size, SHA-256, the commit at which it was collected, the
-make target that wrote it. Nothing in it is committed.
+``MANIFEST.tsv``, which lists each file's size, SHA-256, the commit at which it
+was collected, and the make target that wrote it. Nothing in it is
+committed.
 
 ============= =================================== ==================================================
 View          Files                               Written by
