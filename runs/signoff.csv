@@ -17,3 +17,16 @@ dcc_slice,setup_slack_ns,0.017098
 dcc_slice,synth_cells,53964
 dcc_slice,timed_endpoints,68854
 dcc_slice,wire_length_um,708375
+dcc_writeback,bench_cycles,10285
+dcc_writeback,cell_area_um2,11628.7
+dcc_writeback,core_area_um2,22730.8
+dcc_writeback,die_area_um2,23484.8
+dcc_writeback,excepted_endpoints,0
+dcc_writeback,exceptions,2
+dcc_writeback,hold_slack_ns,0.014347
+dcc_writeback,period_ns,0.833
+dcc_writeback,power_mw,76.3156
+dcc_writeback,setup_slack_ns,0.018418
+dcc_writeback,synth_cells,56749
+dcc_writeback,timed_endpoints,72316
+dcc_writeback,wire_length_um,683592
