@@ -58,3 +58,33 @@ mutants     all 93.333 % (at least 85), 28 of 30 caught; control 90 %,
 coverage    lines 98.213 %, branches 96.846 %
 drc         ran 258 rules on 60 of the die's windows, 0 violations
 =========== ==================================================================
+
+
+Writeback partition
+-------------------
+
+``SIGNOFF FAIL dcc_writeback (not signed off): 28 passed; failed:
+record``, in 48.1 minutes. The run read ``signoff/pending`` at its
+start, while it still held the row ``dcc_writeback:record``, and the
+record check then reported ``nothing fails under the pending row
+dcc_writeback:record: remove the row``. The row was already gone from
+the list when the run ended. Every other check passed, and the figures
+are in ``runs/signoff.csv``. The run was not repeated in this round, so
+the partition's report does not say PASS and the top's levels check
+stays open.
+
+=========== ==================================================================
+Check       Lines of the report
+=========== ==================================================================
+slack       setup/func/SS 0.018418 ns, ``cfg_in_data[16]`` to
+            ``u_node.in_data[16]``; hold 0.014347 ns
+clocks      slew/func/TT 41.593 ps (at most 60), 0 of 16766 pins over;
+            port_skew/func/SS 0.013286 ns (at most 0.04165)
+electrical  slew/func/SS 0 pins over, worst 0.3008 ns (at most 0.32)
+ir          drop/VDD 0.71514 % (at most 1); drop/VSS 0.65957 %
+power       76.32 mW on the run test=workload, mode func, corner TT
+equiv       1722 of 1722 outputs and 16766 of 16766 registers proved equal
+mutants     all 90 %, 27 of 30 caught, on the partition's own bench;
+            control 80 %, 16 of 20
+coverage    lines 100 %, 808 of 808; branches 100 %, 353 of 353
+=========== ==================================================================
