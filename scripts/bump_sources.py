@@ -8,9 +8,9 @@ strap at four points.
 """
 import sys
 
-STRAP_PITCH = 25.0
-VDD_STRAP = 8.28
-VSS_STRAP = 5.08
+STRAP_PITCH = 12.5
+VDD_STRAP = 8.88
+VSS_STRAP = 5.28
 BUMP_PITCH = 50.0
 PAD_POINTS = (-6.0, -2.0, 2.0, 6.0)
 DIE_WIDTH = 570.132
@@ -45,7 +45,7 @@ def points(first_strap, first_x, first_y):
 def main():
     rails = {
         "VDD": points(VDD_STRAP, VDD_STRAP, 25.0),
-        "VSS": points(VSS_STRAP, VSS_STRAP + STRAP_PITCH, 50.0),
+        "VSS": points(VSS_STRAP, VSS_STRAP + BUMP_PITCH / 2, 50.0),
     }
     out = sys.stdout
     out.write("# Written by scripts/bump_sources.py: the assumed bumps of the top,\n")

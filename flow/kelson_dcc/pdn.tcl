@@ -9,8 +9,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+# The sign-off takes M7 to M9 at 0.4 ohm a square, so the straps above M7
+# carry most of the drop to the partitions: at 1.6 um every 25 um the top
+# dropped 3.78% of VDD at the writeback partition. The widest strap (2 um)
+# at half the pitch took it to 1.94%.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacked vias from the M2 rails to the M7 straps put their V6 cuts
 # 34 nm apart, where the rules want 45: 91,030 markers in the sign-off's
