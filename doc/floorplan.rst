@@ -320,8 +320,8 @@ partitions  M6             0.288   4.32    east-west VDD and VSS straps, 0.096
                                                      supply pins
 top         M1, M2         0.018   0.54    east-west rails of the strips
 top         M7             0.544   10.8    north     over the whole die
-top         M8             1.6     25.0    east-west
-top         M9             1.6     25.0    north     the top's supply pins
+top         M8             2.0     12.5    east-west
+top         M9             2.0     12.5    north     the top's supply pins
 =========== ============== ======= ======= ========= ==========================
 
 The SRAMs' supplies are M4 rails across their width, joined by vias from
@@ -329,7 +329,11 @@ every M5 strap that crosses them. The top joins the partitions' M6
 straps from its M7 straps with a cut pitch of 0.078 um, and its strip
 rails to M7 with via stacks. M8 and M9 get the resistance of the
 extraction rules (8.4 and 8.9 mOhm per square) in the flow, since the
-platform gives them none. No drop was analysed yet.
+platform gives them none. The sign-off takes M7 to M9 at 0.4 ohm a
+square, so M8 and M9 carry 2 um straps, the widest that the layers allow,
+every 12.5 um: at 1.6 um every 25 um the top dropped 3.78% at the
+writeback partition, and at 2 um every 12.5 um 1.94% (run record Whole
+sign-off of every level).
 
 
 Scan

@@ -110,8 +110,8 @@ partitions   M5    0.12       4.32       north     VDD and VSS straps over the r
 partitions   M6    0.288      4.32       east-west VDD and VSS straps, the partitions'
                                                    supply pins
 top          M7    0.544      10.8       north     over the whole die
-top          M8    1.6        25.0       east-west
-top          M9    1.6        25.0       north     the top's supply pins
+top          M8    2.0        12.5       east-west
+top          M9    2.0        12.5       north     the top's supply pins
 ============ ===== ========== ========== ========= =====================================
 
 The top meets each partition's M6 straps from its own M7 straps through
@@ -123,8 +123,23 @@ that the chip's replaces: for each rail a 16 um pad every 50 um in x
 and y on its own M9 straps, the rails in a checkerboard, each pad
 feeding its strap at four points (96 VDD and 77 VSS pads,
 ``signoff/kelson_dcc.bumps.toml``, written by ``scripts/bump_sources.py``).
-The drop on each rail is given in the README's table of targets, with
-the run that measured it.
+The drop on each rail, from the whole sign-off of each partition and the
+IR check of the top with both partitions' power (run record Whole
+sign-off of every level), is an estimate, because it rests on the
+specification's SRAM power:
+
+================= ========== ========== ========
+Level             VDD        VSS        Limit
+================= ========== ========== ========
+``dcc_slice``     0.47%      0.43%      1%
+``dcc_writeback`` 0.72%      0.66%      1%
+``kelson_dcc``    1.94%      1.89%      2%
+sum, worst        2.66%      2.55%      3%
+================= ========== ========== ========
+
+The worst points of the top lie at the centres of the writeback
+partition (VDD) and of ``u_slice3`` (VSS), so the sum adds each
+partition's own drop to the top's at that partition.
 
 
 Clock
