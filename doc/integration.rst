@@ -137,9 +137,9 @@ Level             VDD        VSS        Limit
 sum, worst        2.66%      2.55%      3%
 ================= ========== ========== ========
 
-The worst points of the top lie at the centres of the writeback
-partition (VDD) and of ``u_slice3`` (VSS), so the sum adds each
-partition's own drop to the top's at that partition.
+The sum adds the top's worst drop to the worst partition's, an upper
+bound: the top's worst points lie at the centres of the writeback
+partition (VDD) and of ``u_slice3`` (VSS).
 
 
 Clock
