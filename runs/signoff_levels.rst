@@ -88,3 +88,53 @@ mutants     all 90 %, 27 of 30 caught, on the partition's own bench;
             control 80 %, 16 of 20
 coverage    lines 100 %, 808 of 808; branches 100 %, 353 of 353
 =========== ==================================================================
+
+
+Top
+---
+
+``SIGNOFF FAIL kelson_dcc (not signed off): 27 passed; failed: ir;
+open: levels``, in 106.8 minutes at ``-j 6``, after both partitions'
+runs, so that its IR check read their power (386.3 mW in all).
+
+=========== ==================================================================
+Check       Lines of the report
+=========== ==================================================================
+slack       setup/func/SS 0.012729 ns, ``fm_rdata[25]`` to
+            ``u_far_memory.u_r.payload_q[28]``; hold 0.017177 ns
+clocks      slew/func/TT 34.793 ps, 0 of 15053 pins over; port_skew/func/SS
+            0.0097897 ns
+electrical  slew/func/SS 0 pins over, worst ``u_slice2/wb_rsp_data[44]``
+            0.2305 ns (at most 0.2387)
+drc         ran 258 rules on 453 windows, no marker of a judged rule
+equiv       2292 of 2292 outputs and 15053 of 15053 registers proved equal
+mutants     all 93.333 %, 28 of 30; control 100 %, 20 of 20
+coverage    lines 98.633 %, branches 97.788 %
+ir          fail drop/VDD: 3.783 % (at most 2), 26.5 mV at u_writeback;
+            fail drop/VSS: 3.1066 % (at most 2), 21.7 mV at u_slice3
+levels      dcc_slice says PASS; dcc_writeback says FAIL
+=========== ==================================================================
+
+The drc check closes the three rules that the earlier layout broke: V6
+spacing in the grid's via stacks (91,030 markers before), V5 at the
+partitions' M5 pins and M4 at the slice's east tag SRAMs.
+
+The IR check was the first with both partitions' power, and the top's
+drop doubled from the 0.98% read without it. The sign-off takes M7 to M9
+at 0.4 ohm a square, close to M6, so the top's 1.6 um straps every 25 um
+on M8 and M9 carried most of the drop from the bumps to the partitions'
+centres. M8 and M9 now carry 2 um straps, the widest that the layers
+allow, every 12.5 um, with the assumed bumps unchanged. A top rebuilt
+on that grid read:
+
+======== ================================ ========================================
+Rail     1.6 um every 25 um (whole run)   2 um every 12.5 um (``--only grid,ir``)
+======== ================================ ========================================
+VDD      3.783 % at ``u_writeback``       1.9361 % at ``u_writeback``
+VSS      3.1066 % at ``u_slice3``         1.8909 % at ``u_slice3``
+======== ================================ ========================================
+
+That top met setup by 10.5 ps and hold by 18.0 ps after detailed routing and
+passed the grid check, but it has had no whole run, so its drc on the
+denser straps is not judged. The IR item stays in ``signoff/pending``
+until a whole run of the top judges it.
