@@ -7,140 +7,145 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top, about 310,000 cells and 30 SRAMs.
+writeback partition and a top: 406,533 placed cells and 30 SRAMs.
 
-![The routed top: the north strip, filled with its cells and fillers, above the five partitions, with the far slices' links on M6 over u_slice1 and u_slice2](doc/kelson_dcc_placed.png)
+![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
-The design is **not signed off**. The RTL is frozen, the testbench and
-the layout flow are complete at full size, and every level is placed
-and routed to GDS with no router violation. Every level meets setup and
-hold after detailed routing on extracted wires, the top being built on
-the partitions' hand-off views in CI as well, and no pin at any level is
-over a slew or load limit. Flat timing across the hierarchy passes on
-all four slice instances. Each level has had a whole sign-off run; the
-open checks are listed below.
+The design is **not signed off**, and release 1.0 is not made yet. The
+slice (`dcc_slice`) is signed off: its whole sign-off gave SIGNOFF PASS
+on the layout of commit `d99defe`. The writeback partition's whole run
+passed 28 checks and failed only its record check, on a pending row
+that was removed after the run had read the list. The top's whole run passed 27 checks, the rule deck among them,
+failed its IR check at 3.78% (VDD) and 3.11% (VSS) against its 2% once
+both partitions' power was counted, and left its levels check open for
+the writeback partition's report. A denser grid in the flow since then
+reads 1.94% and 1.89%, but no whole run has judged it. Every
+level meets setup and hold after detailed routing on extracted wires,
+flat timing passes on all four slice instances under the one slice
+constraint set after the rebudget, and no pin is over a slew or load
+limit.
 
 ## Targets and results
 
-Layout figures come from the main build of commit `4aff7fa` (partitions
-at 4 threads, the top at 7), verification figures from `make ci` on a
-clean checkout of commit `34b26b4` (8 of 8 steps passed in 43 minutes;
-later commits change only documents and `signoff/pending`), unless the run column names another. Layout
-slack rests on parasitics extracted by the router with the platform's
-rules and on the SRAMs' typical-only timing views, so it is an estimate.
+The layout figures come from the main build: the partitions of commit
+`d99defe` at 4 threads, and the top of the flow of commit `6c2c510` at 8 threads on
+them (`runs/signoff_levels.rst`). The verification figures come from
+the whole sign-off runs in the same table, and the CI figures from
+`make ci` on a clean checkout of commit `872e63e`. Layout slack
+rests on the SRAMs' typical-only timing views, and IR drop on the
+specification's SRAM power, so both are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload` |
+| Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload`, slice sign-off |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Design size | about 310,000 cells | 315,309 (4 x 53,969 + 56,501 + 42,932) | synthesis in CI |
-| MSHR entries per slice | 8 to 56 | 20 | `runs/synthesis.rst` |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +13.7, +12.9 and +5.3 ps after detailed route (CI: +9.1, +10.8 and +11.0 ps) | `runs/partition_links.rst`, `make ci` |
-| Hold, FF, slice, writeback, top | no negative slack | +15.5, +15.1 and +26.8 ps (CI: +13.7, +15.1 and +21.9 ps) | same |
-| Slew and load limits, every level | none over | 0, 0 and 0 pins (top 150 before this round) | router's final report; sign-off electrical |
-| Flat timing, every slice instance, both modes, SS and FF | no negative slack, one slice constraint set | setup +18.5 ps on all four slices, writeback +17.7 ps, tightest port +14.1 ps (`u_slice0` scan outputs); hold +15.1 ps or more | `make flat-timing` |
-| Router violations, every level | none | 0, 0 and 0 | `make ci` |
+| Placed cells, without fill and taps | about 310,000 | 406,533: 4 x 66,779 + 71,428 + 67,989 (synthesis 315,537) | `make check-targets` |
+| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,484 and 222,351 um2 | sign-off goals |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.1, +18.4 and +12.7 ps (audit after detailed routing: +10.4, +10.8 and +13.0 ps) | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +14.0, +14.3 and +17.2 ps (audit: +15.4, +15.0 and +14.5 ps) | sign-off slack |
+| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +12.1 ps at every slice, +13.5 ps in the writeback partition, tightest port group +17.5 ps; hold +15.1 ps or more | `make flat-timing`, `runs/rebudget.rst` |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.43%; 0.72% and 0.66%; 3.78% and 3.11% in the whole run, 1.94% and 1.89% with the new grid (`--only grid,ir`); worst sum 2.66% with the new grid | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5, 41.6 and 34.8 ps | sign-off clocks |
+| SLVT share, slice, writeback, top | at most 25% of cells | 2.6%, 1.6% and 2.4%, the clock-tree buffers alone | `make check-targets` |
 | Starting utilization, slice and writeback | 62% and 63% | 62.4% and 62.9% | floorplan check |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | floorplan check |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists | `make scan`, `doc/scan.rst` |
-| SLVT share | at most 25% of cells | 2.0%, 1.6% and 2.0% | `make check-targets` |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 2,394 shift cycles | `make scan` |
+| Shift links padded for hold, slice, writeback, top | | 1,687, 1,121 and 1,384 of 16,174, 16,766 and 15,053 | `make check-targets`, `runs/scan_order.rst` |
+| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90%; 90.0% and 80%; 93.3% and 100% (CI) | sign-off mutants, `make ci` |
+| Line and branch coverage, slice, writeback, top | 90% | 98.2% and 96.8%; 100% and 100%; 98.6% and 97.8% (CI) | sign-off coverage, `make ci` |
+| Router violations, every level | none | 0, 0 and 0 | audit |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Static IR drop | at most 3% per rail (2% at the top, 1% in a partition) | top fed at assumed bumps: see `runs/partition_links.rst`; ir passes on both partitions | sign-off ir |
-| Mutants caught, all and control (top) | 85% and 70% | 93.3% and 100% | `make ci` |
-| Mutants caught, slice's own draw | 85% and 70% | 93.3% and 90% | `doc/verification.rst` |
-| Mutants caught, writeback's own draw | 85% and 70% | 83.3% and 80% | whole sign-off, `doc/verification.rst` |
-| Line and branch coverage | 90% | 98.6% and 97.8% | `make ci` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | see Closed and open | `runs/partition_links.rst` |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice SIGNOFF PASS; writeback 28 of 29 applicable checks passed, FAIL on record alone; top 27 passed, FAIL on ir, levels open | `runs/signoff_levels.rst` |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
-review table with two later changes reviewed the same way (R18, the
-top's reset outputs, and R19, the north strip, in
-`doc/design_review.rst`), the protocol models (`doc/models.rst`,
-`make model`), the RTL of every level at full size, the testbench with
-its reference model (twelve runs, in Verilator and in the four-state
-simulator), mutants and coverage in CI, the four-state reset check and
-the scan shift simulation on the final netlists of every level,
-equivalence of every level's last CI netlist with the RTL in CI, the
-constraints of both modes at every level with the partition budgets
-(`doc/budgets.rst`), synthesis and the sizing decision, the floorplan of
-every level with its check, the flow of every level to detailed routing
-with no router violation, setup and hold and the slew and load limits
-at every level, the top built on the hand-off views in CI, flat timing on all four slice instances, the partitions'
-finish stage to GDS with their hand-off views, the target checks
-(`doc/checks.rst`) and the integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with the
+order of configuration accesses, the review table with the findings of
+closure (`doc/design_review.rst`), the protocol models (`make model`),
+the RTL of every level at full size (frozen at commit `4778354`), the
+top-level testbench and the writeback partition's own testbench, the
+constraints of both modes with the partitions' budgets rebudgeted once
+from flat timing (`doc/budgets.rst`, `runs/rebudget.rst`), the flow of
+every level to GDS with its checks, the scan chains stitched by clock
+leaf (`runs/scan_order.rst`), the dont-use list in every session of the
+flow, the equivalence of every level's routed netlist with the RTL, the
+slice's SIGNOFF PASS, the project's own checks on the final layouts
+(scan shift through all 84 chains, the four-state reset check, flat
+timing and check-targets), the hand-off script and its manifest, the
+partitions' clock figures and the integration notes
+(`doc/integration.rst`), and CI in three groups (16 minutes).
 
-Open, each with its figure in `signoff/pending`: the slice's clock slew
-at TT (27 pins over 60 ps in its whole sign-off, mended in the flow by
-the smaller leaves that passed the sign-off's clock check in the
-writeback partition, not yet judged in the slice), the writeback
-partition's own mutant draw (83.3% against 85%, with three mutants that
-change nothing at the top's ports), the levels and record checks that
-follow from these, and the top's drc markers below. No level has been
-signed off. On the last layouts the sign-off's slack and electrical
-checks pass at the top and in the writeback partition, whose clock check
-passes too.
+Open, each with its figure in `signoff/pending`:
 
-Whole sign-off runs (`runs/partition_links.rst`): the top on the
-layout of commit `53f3571`, 25 checks passed, failed drc, slack (a
-stale pending row), levels and record, open electrical (150 slews since
-mended); the writeback partition on `ce56b7a`, 25 passed, open mutants,
-clocks and record; the slice on `042afe2`, 25 passed, failed clocks and
-two stale pending rows, its figures recorded in `runs/signoff.csv`. The
-top's drc found V6 spacing in the grid's via stacks (91,030 markers in
-its sample), V5 spacing at the partitions' M5 pins and M4 spacing at the
-slice's east tag SRAMs; each has a fix in the flow (commits `ce56b7a`,
-`d755ba6`, `042afe2`) that the rule deck has not judged yet. IR drop at
-the top fed at assumed bumps read 0.98% and 1.12% in a run that did not
-count the slice's power, and the rebudget is not done.
+- `kelson_dcc:ir:drop/*`: 3.78% and 3.11% in the top's whole run. The
+  grid of commit `952bd00` (M8 and M9 straps of 2 um every 12.5 um) read
+  1.94% and 1.89% on a rebuilt top, not yet in a whole run.
+- `kelson_dcc:levels`: the writeback partition's report says FAIL, on
+  its record check alone (a pending row removed after the run read the
+  list). Every other check of it passed.
 
-RTL freeze is declared at commit `4778354`, the last RTL change (the
-far-memory stage's two-entry buffers and a clock gate for each 34 flops
-of a response entry, `runs/top_latency.rst`). Later commits change only
-the bench, the layout flow and the documents; `doc/plan.rst` gives each
-level's outline at the freeze.
+Not done yet: one `make signoff` of every level from a clean checkout,
+`make handoff` from the same commit, and the release runs
+(`signoff run signoff/NAME.toml --release`). The placed design holds
+406,533 cells against the specification's about 310,000: synthesis gives
+315,537, and the clock trees, port buffers, repairs and hold buffers add
+the rest (`make check-targets`).
 
-Two mutants of the top survive in the last CI draw, and four in the
-slice's own draw, for want of a case that the specification supports
-(`doc/verification.rst`). The partitions' designs list eleven bench
-runs and leave out `test=ring_order`. The ring master orders
-configuration accesses by their arrival at the ring, not at the port,
-which no run covers yet.
+## Hand-off
+
+`make handoff` rebuilds what is out of date and collects the views of
+every level under `build/handoff/LEVEL`, with a generated
+`MANIFEST.tsv` of every file, its SHA-256, its commit and the target
+that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
+
+| View | Where | Built by |
+|---|---|---|
+| GDS of each level; the top's with the partitions merged | `build/handoff/LEVEL/LEVEL.gds` | `make finish-LEVEL` |
+| LEF abstract of the slice (all four instances) and of the writeback partition | `build/handoff/LEVEL/LEVEL.lef` | `make handoff-LEVEL` |
+| Liberty of each partition at SS, TT and FF, one router session a corner | `build/handoff/LEVEL/LEVEL_CORNER.lib` | `make handoff-LEVEL` |
+| Final netlist and SPEF of each level | `build/handoff/LEVEL/LEVEL.v`, `LEVEL_CORNER.spef` | `make finish-LEVEL` |
+| SDC of both modes; the partitions' SDC files are their budget files | `constraints/LEVEL.MODE.sdc` | committed |
+| Clock insertion and port-register skew of each partition | `build/handoff/clock/clock_insertion.tsv` | `make clock-insertion` |
+
+The integration notes (`doc/integration.rst`) give the placement, pins,
+M6 tracks, power, clock, reset, scan map and budgets that the chip's
+integration needs, and the budget description (`doc/budgets.rst`) the
+derivation and the rebudget.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean
-checkout. It runs the sign-off command's lock, design and bench checks
-at every level and its coverage and mutation checks at the top, the flow
-of every level at full size to detailed routing, the floorplan check
-and the audit of each level's last stage, the equivalence of each
-level's routed netlist with the RTL, and the sign-off command's early
-constraint checks on each placed design. A step fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal
-macro, an unconnected supply, an unrouted net, a netlist that differs
-from the RTL, or a router violation or negative slack that
-`signoff/pending` does not list.
+checkout. It runs three groups side by side: the sign-off command's
+lock, design, bench, coverage and mutation checks at the top; its lock,
+design and bench checks in each partition; and the flow of every level
+at full size to detailed routing, with the floorplan check and audit of
+each level, the equivalence of each level's routed netlist with the
+RTL, and the sign-off command's early checks on each placed design. A
+step fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro, an unconnected supply, an unrouted net, a
+netlist that differs from the RTL, or a router violation or negative
+slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e` it passed all six steps in 16 minutes (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
 | `make bench` | every testbench run in Verilator and in the four-state simulator |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
 | `make synth` | synthesis of every level into `build/LEVEL/` |
-| `make ci-flow` | floorplan, placement, clock tree and routing of every level as far as CI takes them |
-| `make check-LEVEL` | the floorplan and scan targets on the placed level |
-| `make scan`, `make scan-LEVEL` | the scan shift simulation through every chain |
-| `make finish-LEVEL`, `make handoff-LEVEL` | a level to GDS, and a partition's LEF and Liberty views from it |
-| `make signoff` | every level to GDS, the sign-off command at every level, then the project's own checks |
-| `make flat-timing`, `make check-targets` | flat timing across the hierarchy, and the plan's targets that the sign-off does not measure |
-| `make equiv`, `make xcheck` | equivalence with the RTL, and the four-state reset check |
+| `make ci-flow` | every level to detailed routing, with its checks |
+| `make finish-LEVEL`, `make handoff-LEVEL` | a level to GDS, and a partition's LEF and Liberty views |
+| `make signoff` | every level to GDS, the sign-off command at every level (partitions first), then the project's own checks |
+| `make handoff` | the hand-off views of every level with their manifest |
+| `make flat-timing`, `make rebudget` | flat timing across the hierarchy, and the budgets that its shares give |
+| `make check-targets`, `make clock-insertion` | the targets that the sign-off does not measure, and the partitions' clock figures |
+| `make scan`, `make xcheck`, `make equiv` | the scan shift simulation, the four-state reset check and the equivalence with the RTL |
+| `make gds-picture-kelson_dcc` | the picture above, from the merged GDS |
 
-The project needs the installed `signoff` command, which is its
-sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform, Verilator, KLayout, and the team's synthesis, layout,
-simulation and equivalence tools. `tools/README.rst` names those tools
-with their versions and says which runs each step. `build/` holds every
-result and is never committed.
+The project's sign-off is the installed `signoff` command, configured in
+`signoff/` for each level; only its SIGNOFF PASS counts as signed off.
+The project also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its
+ASAP7 platform, Verilator, KLayout, and the team's synthesis, layout,
+simulation and equivalence tools, which `tools/README.rst` names with
+their versions and the steps that each one runs.
 
 ## Repository
 
@@ -148,13 +153,13 @@ result and is never committed.
 |---|---|
 | `rtl/` | the SystemVerilog of every level, one module per file; `rtl/files.f` is the order |
 | `macros/` | simulation models of the SRAM macros |
-| `tb/` | the top-level testbench, its reference model and its make include |
+| `tb/` | the top-level testbench and its reference model; `tb/writeback/` the writeback partition's own |
 | `model/` | the Murphi protocol models |
 | `constraints/` | the SDC of each level and mode |
 | `flow/` | the layout flow: settings and hooks of each level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design files that the sign-off command reads, written by `scripts/gen_designs.py` |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off |
 | `tests/cases/` | test inputs and testbenches of the project's own checks |
 | `tools/` | everything that names the team's tools |
 | `doc/` | the specification, the plan and the reference documents of the project |
