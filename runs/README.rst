@@ -91,6 +91,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `rebudget`_             every level   GDS          +10.4,    0          +15.4,                     0             no rebuilt logic in
                                                    +10.8,    0          +15.0,                     0             the partitions, top
                                                    +10.3     0          +15.8                      0             hold margin 15 ps
+`signoff_levels`_       kelson_dcc    GDS          +10.5     0          +18.0                      0             M8 and M9 straps of
+                                                                                                                 2 um every 12.5 um
+                                                                                                                 (IR 1.94%, 1.89%)
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -108,6 +111,8 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _partition_links: partition_links.rst
 .. _scan_order: scan_order.rst
 .. _rebudget: rebudget.rst
+.. _signoff_levels: signoff_levels.rst
+.. _ci_time: ci_time.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
