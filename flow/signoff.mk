@@ -1,4 +1,6 @@
 SIGNOFF_JOBS ?= 4
+# extra flags for every level's run, e.g. --release --record for a release
+SIGNOFF_FLAGS ?=
 
 # the project's own checks that run after the sign-off of every level
 PROJECT_CHECKS ?= xcheck scan flat-timing check-targets
@@ -22,4 +24,4 @@ signoff-build:
 # The sign-off judges whatever stands in the build folder, so it does not
 # wait for the level's flow, and a level whose flow failed fails here too.
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
