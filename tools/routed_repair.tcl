@@ -13,3 +13,18 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
+# limits on the scan-enable tree
+# Both modes hold scan_en by case analysis, and the router's timing then
+# carries no slew on the nets behind it, so its repair never saw a weak
+# driver there (the top's sign-off read 15 SE pins at 393 to 427 ps, against
+# 320). Those nets are judged once more with scan_en free and its paths false.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "scan-enable tree: $over pins over their slew or load limit with scan_en free"
+if {$over > 0} {
+  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  puts "scan-enable tree: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over after repair"
+}
