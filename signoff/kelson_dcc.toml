@@ -4,6 +4,10 @@
 # signoff/dcc_writeback.toml whole first.
 include = ["signoff/kelson_dcc.limits.toml", "signoff/kelson_dcc.bumps.toml"]
 design = "designs/kelson_dcc.json"
+# The top's timing audit runs on one thread for about an hour. In the
+# release run of f15708a it passed the default time-out of 60 minutes
+# while other jobs loaded the machine, and four checks could not run.
+patience = 6
 
 [files]
 synth = "build/kelson_dcc/synth.v"
