@@ -94,6 +94,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `signoff_levels`_       kelson_dcc    GDS          +10.5     0          +18.0                      0             M8 and M9 straps of
                                                                                                                  2 um every 12.5 um
                                                                                                                  (IR 1.94%, 1.89%)
+`signoff_release`_      kelson_dcc    GDS          +10.5     0          +18.0                      0             scan-enable tree
+                                                                                                                 repaired with scan_en
+                                                                                                                 free, f15708a
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -113,6 +116,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _rebudget: rebudget.rst
 .. _signoff_levels: signoff_levels.rst
 .. _ci_time: ci_time.rst
+.. _signoff_release: signoff_release.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
