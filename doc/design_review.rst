@@ -12,7 +12,7 @@ protocol models by their file in ``model/``. Rows R18 and R19 are
 changes that placement of the top called for. Each was reviewed in the
 same way, by a reviewer who had no part in it and was given the
 requirements, the plan and the change, and the fix includes what that
-review found. Rows C1 to C5 are faults that later runs found during
+review found. Rows C1 to C6 are faults that later runs found during
 closure, each with the run that showed it.
 
 .. list-table::
@@ -232,3 +232,14 @@ closure, each with the run that showed it.
        the top repairs hold to 15 ps like the partitions.
      - ``make check-targets`` (note ``scan``), ``make scan``
        (``runs/scan_order.rst``)
+   * - C6
+     - On the top's denser M8 and M9 grid, one ``BUFx2`` of the
+       scan-enable tree drove 13 ``SE`` pins and a 173 um branch at
+       392 ps against the 320 ps slew limit. The router's repair never
+       saw it, because both modes hold ``scan_en`` constant and its
+       timing carries no slew on a constant net.
+     - moderate
+     - The repair on extracted wires judges the slew and load limits a
+       second time with ``scan_en`` free and repairs what is over.
+     - sign-off ``electrical`` at the top
+       (``runs/signoff_release.rst``)

@@ -6,8 +6,10 @@ hardened partitions: ``dcc_slice``, placed four times from one abstract,
 and ``dcc_writeback``. The SoC sees only the top. Its ports, registers
 and link protocols are given in the interface specification, and the
 partitions' port budgets in the budget description. The figures below
-come from the layouts of the signed-off build (``runs/signoff_levels.rst``)
-unless a table names another run. Figures that rest on the SRAMs' typical-only timing views or on the
+come from the layouts of the release build of commit f15708a
+(``runs/signoff_release.rst``) unless a table names another run. The
+partitions' layouts there equal those of the earlier whole runs
+(``runs/signoff_levels.rst``). Figures that rest on the SRAMs' typical-only timing views or on the
 specification's SRAM power are estimates.
 
 
@@ -123,9 +125,9 @@ that the chip's replaces: for each rail a 16 um pad every 50 um in x
 and y on its own M9 straps, the rails in a checkerboard, each pad
 feeding its strap at four points (96 VDD and 77 VSS pads,
 ``signoff/kelson_dcc.bumps.toml``, written by ``scripts/bump_sources.py``).
-The drop on each rail, from the whole sign-off of each partition and the
-IR check of the top with both partitions' power (run record Whole
-sign-off of every level), is an estimate, because it rests on the
+The drop on each rail, from the release sign-off of each level, in
+which the top's IR check read both partitions' power (run record Release
+sign-off from a clean checkout), is an estimate, because it rests on the
 specification's SRAM power:
 
 ================= ========== ========== ========
@@ -149,7 +151,7 @@ The block runs on one clock, ``clk``, at 833 ps, with no asynchronous
 input. The top builds its tree to the partitions' clock pins and
 balances it to the insertion delay that each partition's Liberty view
 gives. Each partition's own tree, measured from its ``clk`` pin on its
-final netlist and extracted wires (``make clock-insertion``), is:
+final netlist and extracted wires (``make clock-insertion`` in ``make handoff`` of commit 067fbd1 on the release build), is:
 
 ================= ====== ========= ============ ========= ============ ===========================
 Partition         Corner Registers Minimum (ps) Mean (ps) Maximum (ps) Port registers, spread (ps)
@@ -165,7 +167,9 @@ SRAMs' clock pins, which hang on the first leaves. Port registers are
 those that capture an input or launch an output. The sign-off holds
 them within 41.65 ps of the mean arrival (5% of the period).
 
-The slew at the partitions' clock pins in the top's layout, read with
+The slew at the partitions' clock pins in the top's layout before the
+change to its M8 and M9 grid (not measured again on the release
+layout), read with
 the top's constraints, extracted wires and the partitions' views, is
 22.5 to 33.8 ps at SS and 18.3 to 29.2 ps at FF at the slices, and 26.9
 and 20.2 ps at the writeback partition. The top's tree reaches those
@@ -252,7 +256,9 @@ against the top's constraints. It writes ``build/flat/MODE_CORNER.tsv``
 and in the functional mode at SS the shares of each port group's worst
 path (``func_slow_shares.tsv``). ``make rebudget`` adds each partition's
 own port slack and prints the budgets that the rule gives. On the
-signed-off layouts (``runs/signoff_levels.rst``) flat timing passes in
-every mode and corner: setup +12.1 ps at every slice instance and
-+13.5 ps in the writeback partition, hold +15.1 ps or more
-(``runs/rebudget.rst``).
+release layouts (``runs/signoff_release.rst``) flat timing passes in
+every mode and corner: setup +12.1 ps at ``u_slice0`` to ``u_slice2``,
++4.9 ps at ``u_slice3`` (its ``wb_rsp_valid`` input from the writeback
+partition) and +13.5 ps in the writeback partition, hold +15.1 ps or
+more. Before the top's M8 and M9 change every slice instance had
++12.1 ps (``runs/rebudget.rst``).

@@ -7,55 +7,66 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top: 406,533 placed cells and 30 SRAMs.
+writeback partition and a top: 407,485 placed cells and 30 SRAMs.
 
 ![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made yet. The
-slice (`dcc_slice`) is signed off: its whole sign-off gave SIGNOFF PASS
-on the layout of commit `d99defe`. The writeback partition's whole run
-passed 28 checks and failed only its record check, on a pending row
-that was removed after the run had read the list. The top's whole run passed 27 checks, the rule deck among them,
-failed its IR check at 3.78% (VDD) and 3.11% (VSS) against its 2% once
-both partitions' power was counted, and left its levels check open for
-the writeback partition's report. A denser grid in the flow since then
-reads 1.94% and 1.89%, but no whole run has judged it. Every
-level meets setup and hold after detailed routing on extracted wires,
-flat timing passes on all four slice instances under the one slice
-constraint set after the rebudget, and no pin is over a slew or load
-limit.
+## Release 1.0
+
+Release 1.0 is commit `f15708a`. One `make signoff` on a clean clone of
+it, with `SIGNOFF_FLAGS=--release`, rebuilt every level to GDS and ran
+`signoff run signoff/LEVEL.toml --release` at every level, partitions
+first, then the project's own checks (`runs/signoff_release.rst`):
+
+| Level | Verdict | Time |
+|---|---|---|
+| `dcc_slice` | SIGNOFF PASS, 29 checks passed | 53.1 min |
+| `dcc_writeback` | SIGNOFF PASS, 29 checks passed | 55.2 min |
+| `kelson_dcc` | SIGNOFF FAIL: 25 checks passed; clocks, sdc, constrained and exceptions could not run, because the timing audit was cut off at its 60-minute time-out, and record then missed the audit's three figures | 89.3 min |
+| `make xcheck scan flat-timing check-targets` | pass (four-state reset, scan shift through all 84 chains, flat timing, check-targets) | |
+
+The partitions are signed off; **the top is not signed off**, and so
+the design is not. Every check of the top that ran passed, the rule
+deck on 453 windows, IR drop with both partitions' power, the slew
+limits and the levels check among them. The four checks that read the
+top's timing audit (one thread, about an hour) timed out while a CI run
+at low priority loaded the machine. The top's configuration now allows
+six times the base time-out (commit `067fbd1`, which changes nothing
+else). Each open item stands in `signoff/pending`, and the next step is
+the top's whole run again on the same layout. The hand-off views were
+collected by `make handoff` from the same build at commit `067fbd1`.
 
 ## Targets and results
 
-The layout figures come from the main build: the partitions of commit
-`d99defe` at 4 threads, and the top of the flow of commit `6c2c510` at 8 threads on
-them (`runs/signoff_levels.rst`). The verification figures come from
-the whole sign-off runs in the same table, and the CI figures from
-`make ci` on a clean checkout of commit `872e63e`. Layout slack
-rests on the SRAMs' typical-only timing views, and IR drop on the
-specification's SRAM power, so both are estimates.
+Every figure comes from the release run of commit `f15708a` on a
+clean clone (`runs/signoff_release.rst`): the sign-off reports of each
+level and the project's checks that `make signoff` ran after them.
+Layout slack rests on the SRAMs' typical-only timing views, and IR drop
+and power on the specification's SRAM power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload`, slice sign-off |
+| Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload`, sign-off bench |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Placed cells, without fill and taps | about 310,000 | 406,533: 4 x 66,779 + 71,428 + 67,989 (synthesis 315,537) | `make check-targets` |
-| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,484 and 222,351 um2 | sign-off goals |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.1, +18.4 and +12.7 ps (audit after detailed routing: +10.4, +10.8 and +13.0 ps) | sign-off slack |
-| Hold, FF, slice, writeback, top | no negative slack | +14.0, +14.3 and +17.2 ps (audit: +15.4, +15.0 and +14.5 ps) | sign-off slack |
-| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +12.1 ps at every slice, +13.5 ps in the writeback partition, tightest port group +17.5 ps; hold +15.1 ps or more | `make flat-timing`, `runs/rebudget.rst` |
-| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.43%; 0.72% and 0.66%; 3.78% and 3.11% in the whole run, 1.94% and 1.89% with the new grid (`--only grid,ir`); worst sum 2.66% with the new grid | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5, 41.6 and 34.8 ps | sign-off clocks |
+| Placed cells, without fill and taps | about 310,000 | 407,485: 4 x 66,779 + 71,428 + 68,941 (synthesis 315,537) | `make check-targets` |
+| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,350 um2 | sign-off goals |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.1, +18.4 and +5.7 ps | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +14.0, +14.3 and +17.2 ps | sign-off slack |
+| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +12.1 ps at `u_slice0` to `u_slice2`, +4.9 ps at `u_slice3` (its `wb_rsp_valid` input), +13.5 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.43%; 0.72% and 0.66%; 1.94% and 1.89%; worst sum 2.66% and 2.55% | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5 and 41.6 ps; top not judged in the release run (34.8 ps on the layout before the M8 and M9 change) | sign-off clocks |
+| Slew at SS, every pin | at most 320 ps, less at partition pins | 300.1, 300.8 and 230.8 ps (at a partition pin, limit 238.7), 0 pins over | sign-off electrical |
 | SLVT share, slice, writeback, top | at most 25% of cells | 2.6%, 1.6% and 2.4%, the clock-tree buffers alone | `make check-targets` |
-| Starting utilization, slice and writeback | 62% and 63% | 62.4% and 62.9% | floorplan check |
-| Channels between partitions | at most 12 um | 10.8 to 10.824 um | floorplan check |
+| Starting utilization, slice and writeback | 62% and 63% | 62.5% and 63.0% | `make check-targets` |
+| Channels between partitions | at most 12 um | 10.8 to 10.824 um | `make check-targets` |
 | Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 2,394 shift cycles | `make scan` |
-| Shift links padded for hold, slice, writeback, top | | 1,687, 1,121 and 1,384 of 16,174, 16,766 and 15,053 | `make check-targets`, `runs/scan_order.rst` |
-| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90%; 90.0% and 80%; 93.3% and 100% (CI) | sign-off mutants, `make ci` |
-| Line and branch coverage, slice, writeback, top | 90% | 98.2% and 96.8%; 100% and 100%; 98.6% and 97.8% (CI) | sign-off coverage, `make ci` |
-| Router violations, every level | none | 0, 0 and 0 | audit |
+| Shift links padded for hold, slice, writeback, top | | 1,687, 1,121 and 1,334 of 16,174, 16,766 and 15,053 | `make check-targets` |
+| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90%; 90.0% and 80%; 93.3% and 100% | sign-off mutants |
+| Line and branch coverage, slice, writeback, top | 90% | 98.2% and 96.8%; 100% and 100%; 98.6% and 97.8% | sign-off coverage |
+| Power at TT, `test=workload` | | 68.96 mW a slice, 76.32 mW writeback, 386.3 mW in all | sign-off power |
+| Rule deck | no judged marker | none at any level (60, 49 and 453 windows) | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | slice SIGNOFF PASS; writeback 28 of 29 applicable checks passed, FAIL on record alone; top 27 passed, FAIL on ir, levels open | `runs/signoff_levels.rst` |
+| Sign-off (`signoff run --release`, whole) | SIGNOFF PASS at every level | slice and writeback SIGNOFF PASS; top FAIL on four checks cut off by a time-out and on record | `runs/signoff_release.rst` |
 
 ## Closed and open
 
@@ -68,28 +79,24 @@ constraints of both modes with the partitions' budgets rebudgeted once
 from flat timing (`doc/budgets.rst`, `runs/rebudget.rst`), the flow of
 every level to GDS with its checks, the scan chains stitched by clock
 leaf (`runs/scan_order.rst`), the dont-use list in every session of the
-flow, the equivalence of every level's routed netlist with the RTL, the
-slice's SIGNOFF PASS, the project's own checks on the final layouts
-(scan shift through all 84 chains, the four-state reset check, flat
-timing and check-targets), the hand-off script and its manifest, the
-partitions' clock figures and the integration notes
-(`doc/integration.rst`), and CI in three groups (16 minutes).
+flow, the repair of the scan-enable tree's slew with `scan_en` free,
+the equivalence of every level's routed netlist with the RTL, both partitions' SIGNOFF PASS in the release run, the top's electrical, slack, drc, ir and levels checks in that run, the project's own checks on the release layouts (scan shift through all 84 chains, the four-state reset check, flat timing and check-targets),
+the hand-off script and its manifest, the partitions' clock figures and
+the integration notes (`doc/integration.rst`), and CI in three groups.
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending`:
 
-- `kelson_dcc:ir:drop/*`: 3.78% and 3.11% in the top's whole run. The
-  grid of commit `952bd00` (M8 and M9 straps of 2 um every 12.5 um) read
-  1.94% and 1.89% on a rebuilt top, not yet in a whole run.
-- `kelson_dcc:levels`: the writeback partition's report says FAIL, on
-  its record check alone (a pending row removed after the run read the
-  list). Every other check of it passed.
+- `kelson_dcc:clocks`, `kelson_dcc:sdc`, `kelson_dcc:constrained`,
+  `kelson_dcc:exceptions`: not judged in the release run. The timing
+  audit at func and SS reached the 60-minute time-out. Patience is now
+  6, and the checks have not run to an end on this layout yet.
+- `kelson_dcc:record`: the three audit figures (excepted and timed
+  endpoints, exceptions) were not measured in that run. Every measured
+  figure was within 2% of the record.
 
-Not done yet: one `make signoff` of every level from a clean checkout,
-`make handoff` from the same commit, and the release runs
-(`signoff run signoff/NAME.toml --release`). The placed design holds
-406,533 cells against the specification's about 310,000: synthesis gives
-315,537, and the clock trees, port buffers, repairs and hold buffers add
-the rest (`make check-targets`).
+The placed design holds 407,485 cells against the specification's about
+310,000: synthesis gives 315,537, and the clock trees, port buffers,
+repairs and hold buffers add the rest (`make check-targets`).
 
 ## Hand-off
 
@@ -97,6 +104,8 @@ the rest (`make check-targets`).
 every level under `build/handoff/LEVEL`, with a generated
 `MANIFEST.tsv` of every file, its SHA-256, its commit and the target
 that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
+On the release build, `make handoff` at commit `067fbd1` rebuilt nothing
+and collected 30 files of the three levels.
 
 | View | Where | Built by |
 |---|---|---|
@@ -124,7 +133,7 @@ RTL, and the sign-off command's early checks on each placed design. A
 step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
-slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e` it passed all six steps in 16 minutes (`runs/ci_time.rst`).
+slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e`, alone on the machine, it passed all six steps in 16 minutes (`runs/ci_time.rst`). On a clean checkout of the release commit `f15708a` it passed all six in 27 minutes, at low priority beside the top's release sign-off.
 
 | Target | What it does |
 |---|---|
