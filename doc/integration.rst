@@ -6,9 +6,10 @@ hardened partitions: ``dcc_slice``, placed four times from one abstract,
 and ``dcc_writeback``. The SoC sees only the top. Its ports, registers
 and link protocols are given in the interface specification, and the
 partitions' port budgets in the budget description. The figures below
-come from the layouts of the release build of commit f15708a
-(``runs/signoff_release.rst``) unless a table names another run. The
-partitions' layouts there equal those of the earlier whole runs
+come from the layouts of the release build of commit 1ffd699
+(``runs/signoff_release.rst``) unless a table names another run. Every
+level's layout there equals that of the run of commit f15708a, and the
+partitions' layouts equal those of the earlier whole runs
 (``runs/signoff_levels.rst``). Figures that rest on the SRAMs' typical-only timing views or on the
 specification's SRAM power are estimates.
 
@@ -43,7 +44,19 @@ Clock figures ``clock/clock_insertion.tsv``       ``make clock-insertion``
 The Liberty views are written from the final database with extracted
 parasitics and from constraints without port drivers, since a driving
 cell on ``clk`` would count into every arc. The one slice abstract and
-the one set of slice views serve all four instances.
+the one set of slice views serve all four instances. Each corner's view is
+written in a session of its own, because with several corners loaded
+the fast view takes the slow corner's clock-to-output and hides hold
+misses at the top. The views of the release build keep the corners
+apart, for example the rising ``init_done`` at the smallest clock slew
+and load of its table:
+
+================= ========= ========= =========
+Clock to output   SS (ps)   TT (ps)   FF (ps)
+================= ========= ========= =========
+``dcc_slice``     355.5     269.1     221.9
+``dcc_writeback`` 387.1     291.8     240.1
+================= ========= ========= =========
 
 
 Placement
@@ -151,7 +164,7 @@ The block runs on one clock, ``clk``, at 833 ps, with no asynchronous
 input. The top builds its tree to the partitions' clock pins and
 balances it to the insertion delay that each partition's Liberty view
 gives. Each partition's own tree, measured from its ``clk`` pin on its
-final netlist and extracted wires (``make clock-insertion`` in ``make handoff`` of commit 067fbd1 on the release build), is:
+final netlist and extracted wires (``make clock-insertion`` in ``make handoff`` of commit 1ffd699 on the release build), is:
 
 ================= ====== ========= ============ ========= ============ ===========================
 Partition         Corner Registers Minimum (ps) Mean (ps) Maximum (ps) Port registers, spread (ps)

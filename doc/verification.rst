@@ -840,9 +840,18 @@ In the draw after the ring fix, mutants 9 and 11 survive again, and a
 new one, 31, survives too: the write enable of one of the writeback
 partition's tracker SRAMs stuck at 0. The tracker is a hint, so with
 that way never written the regions are only cleaned when a dirty victim
-leaves a slice, and every line still reaches far memory. No run yet
-checks that a region is cleaned when its mask reaches the configured
-count, which would catch it. It is an open item.
+leaves a slice, and every line still reaches far memory. The config run
+now checks that a region is cleaned once its mask reaches the
+configured count.
+
+The release sign-off of commit 1ffd699 draws the same mutations under
+the numbers 10, 12 and 32. Mutants 10 and 12 (9 and 11 above) survive,
+and 32 is caught by the config run, so the all draw catches 28 of 30
+(93.3%) and the control draw 20 of 20. Among the lines of its run is
+
+.. code-block:: text
+
+   BENCH FAIL cycle 16417: line 000003e6046 not in far memory after its region reached THRESHOLD 2
 
 Mutant 9 makes a port-1 write wait one cycle when its AW reaches the head
 in the cycle after a one-line write with another ID left it. Only a write

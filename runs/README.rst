@@ -97,6 +97,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `signoff_release`_      kelson_dcc    GDS          +10.5     0          +18.0                      0             scan-enable tree
                                                                                                                  repaired with scan_en
                                                                                                                  free, f15708a
+`signoff_release`_      kelson_dcc    GDS          +10.5     0          +18.0                      0             same layouts; SIGNOFF
+                                                                                                                 PASS at all levels,
+                                                                                                                 1ffd699
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst

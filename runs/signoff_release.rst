@@ -58,8 +58,8 @@ setup at +10.5 ps and hold at +18.0 ps before and after. The run was
 stopped and started again on the new commit.
 
 
-Release run, commit f15708a
----------------------------
+Second run, commit f15708a
+--------------------------
 
 The builds passed again, and the partitions' ``final.def`` files were
 identical to those of the first run. The run took 211.6 minutes in all (builds 12 minutes, sign-off 3 hours 15 minutes, project checks 69 seconds).
@@ -166,12 +166,63 @@ rebuilt nothing: ``handoff: 30 files of 3 levels``. Its clock insertion
 figures equal those in the integration notes.
 
 
-Not done
---------
+Release run, commit 1ffd699
+---------------------------
 
-The top has no whole run that passed. A partial run of the four audit
-checks and record with the new patience was started on the release
-build (``signoff run signoff/kelson_dcc.toml --only
-clocks,sdc,constrained,exceptions,record``) and was stopped after 7 minutes, before its end, so that the work could
-land within the session. It gave no verdict. The next step is the
-top's whole run with ``--release`` on the same layout.
+Commit 1ffd699 empties ``signoff/pending`` and is otherwise the layout
+of f15708a with ``patience = 6`` in the top's configuration. The run
+had the machine to itself. It took 161.8 minutes in all: builds 11
+minutes (slice 176 s, writeback partition 155 s, their views 20 and
+21 s, top 320 s), sign-off 2 hours 29 minutes and project checks 81
+seconds. Every level's ``final.def`` and final netlist are identical to
+those of the run of f15708a, so its figures repeat.
+
+================= ========================================================= =========
+Level             Verdict                                                   Time
+================= ========================================================= =========
+``dcc_slice``     ``SIGNOFF PASS dcc_slice: 29 passed; not applicable:      40.9 min
+                  frozen, antenna, rebuilt, levels, faults``
+``dcc_writeback`` ``SIGNOFF PASS dcc_writeback: 29 passed; not applicable:  40.7 min
+                  frozen, antenna, rebuilt, levels, faults``
+``kelson_dcc``    ``SIGNOFF PASS kelson_dcc: 30 passed; not applicable:     67.4 min
+                  frozen, antenna, rebuilt, faults``
+================= ========================================================= =========
+
+The top's timing audit ran to its end in about 61 minutes, so the four
+checks that read it passed at 3,693 to 3,701 s::
+
+  PASS  exceptions   3 of 3 items passed, 3693 s
+  PASS  clocks       10 of 10 items passed, 3694 s
+  PASS  constrained  19 of 19 items passed, 3694 s
+  PASS  sdc          20 of 20 items passed, 3701 s
+  PASS  drc          3 of 3 items passed, 4032 s
+  PASS  record       20 of 20 items passed, 0 s
+
+=========== ==================================================================
+Check       Lines of the top's report
+=========== ==================================================================
+clocks      slew/func/TT 35.848 ps (at most 60), 0 of 15,053 pins over;
+            port_skew/func/SS 12.869 ps (at most 41.65), 0 of 3,723 port
+            registers over
+constrained 0 unconstrained endpoints, inputs or outputs in either mode
+exceptions  2 exceptions, each with its reason, each matching a path
+sdc         every item holds at 3 corners in both modes
+record      20 of 20 items; setup slack 5.696 ps against 12.729 recorded
+            (within 16.7), 76,728 timed endpoints, 0 excepted
+=========== ==================================================================
+
+The other lines of every level's report equal those of the run of
+f15708a above (slack, electrical, ir, power, drc, mutants, coverage,
+goals). The project's checks passed with the same figures (four-state
+reset in 517 cycles at each level, 84 chains in 2,394 shift cycles,
+flat setup +4.9 ps at ``u_slice3`` and +12.1 ps at the other slices,
+``check_targets`` passed at every level).
+
+``make handoff`` then ran in the same clone at the same commit and
+rebuilt nothing: ``handoff: 30 files of 3 levels``, commit 1ffd699.
+Its netlists and the slice's LEF are byte-identical to those of the
+run of f15708a, and its clock insertion figures equal those in the
+integration notes. The GDS files differ from that run's only in the
+date stamps of the library and structure headers: every other record
+is equal, read record by record.
+

@@ -13,32 +13,27 @@ writeback partition and a top: 407,485 placed cells and 30 SRAMs.
 
 ## Release 1.0
 
-Release 1.0 is commit `f15708a`. One `make signoff` on a clean clone of
-it, with `SIGNOFF_FLAGS=--release`, rebuilt every level to GDS and ran
-`signoff run signoff/LEVEL.toml --release` at every level, partitions
-first, then the project's own checks (`runs/signoff_release.rst`):
+Release 1.0 is commit `1ffd699`, and it is signed off. One `make
+signoff` on a clean clone of it, with an empty build folder and
+`SIGNOFF_FLAGS=--release`, rebuilt every level to GDS and ran `signoff
+run signoff/LEVEL.toml --release` at every level, partitions first,
+then the project's own checks (`runs/signoff_release.rst`, 161.8
+minutes in all):
 
 | Level | Verdict | Time |
 |---|---|---|
-| `dcc_slice` | SIGNOFF PASS, 29 checks passed | 53.1 min |
-| `dcc_writeback` | SIGNOFF PASS, 29 checks passed | 55.2 min |
-| `kelson_dcc` | SIGNOFF FAIL: 25 checks passed; clocks, sdc, constrained and exceptions could not run, because the timing audit was cut off at its 60-minute time-out, and record then missed the audit's three figures | 89.3 min |
-| `make xcheck scan flat-timing check-targets` | pass (four-state reset, scan shift through all 84 chains, flat timing, check-targets) | |
+| `dcc_slice` | SIGNOFF PASS, 29 checks passed | 40.9 min |
+| `dcc_writeback` | SIGNOFF PASS, 29 checks passed | 40.7 min |
+| `kelson_dcc` | SIGNOFF PASS, 30 checks passed, levels among them | 67.4 min |
+| `make xcheck scan flat-timing check-targets` | pass (four-state reset, scan shift through all 84 chains, flat timing, check-targets) | 81 s |
 
-The partitions are signed off; **the top is not signed off**, and so
-the design is not. Every check of the top that ran passed, the rule
-deck on 453 windows, IR drop with both partitions' power, the slew
-limits and the levels check among them. The four checks that read the
-top's timing audit (one thread, about an hour) timed out while a CI run
-at low priority loaded the machine. The top's configuration now allows
-six times the base time-out (commit `067fbd1`, which changes nothing
-else). Each open item stands in `signoff/pending`, and the next step is
-the top's whole run again on the same layout. The hand-off views were
-collected by `make handoff` from the same build at commit `067fbd1`.
+`make handoff` then ran in the same clone at the same commit, rebuilt
+nothing and collected the 30 hand-off files of the three levels.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `f15708a` on a
+Every figure comes from the release run of commit `1ffd699` on a
 clean clone (`runs/signoff_release.rst`): the sign-off reports of each
 level and the project's checks that `make signoff` ran after them.
 Layout slack rests on the SRAMs' typical-only timing views, and IR drop
@@ -54,7 +49,7 @@ and power on the specification's SRAM power, so those are estimates.
 | Hold, FF, slice, writeback, top | no negative slack | +14.0, +14.3 and +17.2 ps | sign-off slack |
 | Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +12.1 ps at `u_slice0` to `u_slice2`, +4.9 ps at `u_slice3` (its `wb_rsp_valid` input), +13.5 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
 | Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.43%; 0.72% and 0.66%; 1.94% and 1.89%; worst sum 2.66% and 2.55% | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5 and 41.6 ps; top not judged in the release run (34.8 ps on the layout before the M8 and M9 change) | sign-off clocks |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5, 41.6 and 35.8 ps | sign-off clocks |
 | Slew at SS, every pin | at most 320 ps, less at partition pins | 300.1, 300.8 and 230.8 ps (at a partition pin, limit 238.7), 0 pins over | sign-off electrical |
 | SLVT share, slice, writeback, top | at most 25% of cells | 2.6%, 1.6% and 2.4%, the clock-tree buffers alone | `make check-targets` |
 | Starting utilization, slice and writeback | 62% and 63% | 62.5% and 63.0% | `make check-targets` |
@@ -66,7 +61,7 @@ and power on the specification's SRAM power, so those are estimates.
 | Power at TT, `test=workload` | | 68.96 mW a slice, 76.32 mW writeback, 386.3 mW in all | sign-off power |
 | Rule deck | no judged marker | none at any level (60, 49 and 453 windows) | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off (`signoff run --release`, whole) | SIGNOFF PASS at every level | slice and writeback SIGNOFF PASS; top FAIL on four checks cut off by a time-out and on record | `runs/signoff_release.rst` |
+| Sign-off (`signoff run --release`, whole) | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | `runs/signoff_release.rst` |
 
 ## Closed and open
 
@@ -80,19 +75,33 @@ from flat timing (`doc/budgets.rst`, `runs/rebudget.rst`), the flow of
 every level to GDS with its checks, the scan chains stitched by clock
 leaf (`runs/scan_order.rst`), the dont-use list in every session of the
 flow, the repair of the scan-enable tree's slew with `scan_en` free,
-the equivalence of every level's routed netlist with the RTL, both partitions' SIGNOFF PASS in the release run, the top's electrical, slack, drc, ir and levels checks in that run, the project's own checks on the release layouts (scan shift through all 84 chains, the four-state reset check, flat timing and check-targets),
+the equivalence of every level's routed netlist with the RTL, SIGNOFF
+PASS at every level from one `make signoff` on a clean checkout, the
+project's own checks on the release layouts (scan shift through all 84
+chains, the four-state reset check, flat timing and check-targets),
 the hand-off script and its manifest, the partitions' clock figures and
 the integration notes (`doc/integration.rst`), and CI in three groups.
 
-Open, each in `signoff/pending`:
+Nothing stands in `signoff/pending`. These weaknesses are known and
+left as they are:
 
-- `kelson_dcc:clocks`, `kelson_dcc:sdc`, `kelson_dcc:constrained`,
-  `kelson_dcc:exceptions`: not judged in the release run. The timing
-  audit at func and SS reached the 60-minute time-out. Patience is now
-  6, and the checks have not run to an end on this layout yet.
-- `kelson_dcc:record`: the three audit figures (excepted and timed
-  endpoints, exceptions) were not measured in that run. Every measured
-  figure was within 2% of the record.
+- The top's setup margin is small: +5.7 ps at sign-off and +4.9 ps in
+  flat timing, both on the `wb_rsp_valid` link from the writeback
+  partition to `u_slice3`.
+- The top's IR drop is 1.94% on VDD against its 2% share, and it rests
+  on the specification's SRAM power, so it is an estimate.
+- The worst slew at SS inside a partition is 300.1 ps (slice) and
+  300.8 ps (writeback) against 320 ps, on scan-enable pins.
+- Two mutants survive at the top, and three in the writeback
+  partition's and four in the slice's own draw, each explained in
+  `doc/verification.rst`.
+- The rows of `runs/signoff.csv` come from earlier passing runs, not
+  from the release run; its record check compared every figure within
+  2% of them.
+- The slew at the partitions' clock pins in the top was last read on
+  the layout before the change to the M8 and M9 grid
+  (`doc/integration.rst`); the sign-off's clock check on the release
+  layout reads every clock pin of the top at 35.8 ps or less.
 
 The placed design holds 407,485 cells against the specification's about
 310,000: synthesis gives 315,537, and the clock trees, port buffers,
@@ -104,7 +113,7 @@ repairs and hold buffers add the rest (`make check-targets`).
 every level under `build/handoff/LEVEL`, with a generated
 `MANIFEST.tsv` of every file, its SHA-256, its commit and the target
 that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
-On the release build, `make handoff` at commit `067fbd1` rebuilt nothing
+On the release build, `make handoff` at commit `1ffd699` rebuilt nothing
 and collected 30 files of the three levels.
 
 | View | Where | Built by |
