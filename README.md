@@ -142,7 +142,7 @@ RTL, and the sign-off command's early checks on each placed design. A
 step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
-slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e`, alone on the machine, it passed all six steps in 16 minutes (`runs/ci_time.rst`). On a clean checkout of the release commit `f15708a` it passed all six in 27 minutes, at low priority beside the top's release sign-off. On a clean checkout of commit `e676d3a`, alone on the machine, it passed all six in 972 s (16 minutes).
+slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e`, alone on the machine, it passed all six steps in 16 minutes (`runs/ci_time.rst`). On a clean checkout of the release commit `f15708a` it passed all six in 27 minutes, at low priority beside the top's release sign-off. On a clean checkout of commit `e676d3a`, alone on the machine, it passed all six in 972 s (16 minutes). On a clean checkout of commit `d0d0e66`, alone on the machine, it passed all six in 868 s (14.5 minutes).
 
 | Target | What it does |
 |---|---|
