@@ -2,6 +2,11 @@
 # the specification's part is in the locked signoff/dcc_writeback.limits.toml.
 include = "signoff/dcc_writeback.limits.toml"
 design = "designs/dcc_writeback.json"
+# The timing audit runs on one thread for about 40 minutes at this level, and
+# ran past the default 60 minutes on a slower machine. Six times the default
+# time-outs keeps every check's limit at more than twice its longest run
+# on any machine so far (runs/signoff_release.rst).
+patience = 6
 
 [files]
 synth = "build/dcc_writeback/synth.v"

@@ -4,9 +4,9 @@
 # signoff/dcc_writeback.toml whole first.
 include = ["signoff/kelson_dcc.limits.toml", "signoff/kelson_dcc.bumps.toml"]
 design = "designs/kelson_dcc.json"
-# The top's timing audit runs on one thread for about an hour. In the
-# release run of f15708a it passed the default time-out of 60 minutes
-# while other jobs loaded the machine, and four checks could not run.
+# The timing audit runs on one thread for about an hour at this level.
+# Six times the default time-outs keeps every check's limit at more than
+# twice its longest run on any machine so far (runs/signoff_release.rst).
 patience = 6
 
 [files]
