@@ -293,8 +293,16 @@ to 5 ps:
     new budget = budget + slack alone - (worst flat slack) / 2
 
 After the rebudget the partition meets each port group with about half
-of the real spare of the link, and the top keeps the other half. A
-budget that moves up was optimistic about the top, and one that moves
+of the real spare of the link, and the top keeps the other half. On the
+links between a slice and the writeback partition both ends are
+partitions and each keeps half, so the two budgets together keep the
+whole spare that flat timing measured, and the top keeps only the wire
+and skew measured on the layouts of 4aff7fa. On ``wb_rsp_valid`` into
+``u_slice3``, for example, 231.0 ps of flat slack became 114.1 ps in
+hand at the slice (24.1 ps alone, budget 470 to 380 ps) and 112.2 ps at
+the writeback partition (24.2 ps alone, budget 498 to 410 ps), and flat
+timing of the release layouts shows +4.9 ps on that link. A budget that
+moves up was optimistic about the top, and one that moves
 down gives back time that the top never used. ``rst_n`` and ``node_id``
 keep 100 ps, because the worst paths through them run on to the valid
 and ready outputs, whose budgets already take the reset feed-through's

@@ -62,7 +62,8 @@ closure, each with the run that showed it.
        no spare cycle.
      - minor
      - The table counts clock edges, and tags are compared on the raw
-       word. 7 of the 8 edges are used.
+       word. All 8 edges are used, the last by the slice's DRAM-cache
+       port register.
      - ``test=latency`` (asserts at most 8 cycles)
    * - R6
      - A slice hash of low address bits kept power-of-two strides on one

@@ -240,7 +240,13 @@ of a partition has a maximum delay from the clock's mean arrival at the
 partition's registers, and a minimum of 0. They were set once from flat
 timing of the routed levels, so that each partition keeps about half of
 the spare of every link and the top the other half (budget description,
-Rebudget from flat timing). They assume of the top's wires what flat
+Rebudget from flat timing). On the links between a slice and the
+writeback partition both ends are partitions and each keeps half, so
+the two budgets together keep the whole spare of the link and the top
+keeps only its wire and skew: on ``wb_rsp_valid`` into ``u_slice3``,
+231.0 ps of flat slack became 114.1 ps in hand at the slice and
+112.2 ps at the writeback partition, and flat timing of the release
+layouts shows +4.9 ps. They assume of the top's wires what flat
 timing measured on the layouts of commit 4aff7fa, at the worst of the
 four slice placements:
 

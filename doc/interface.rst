@@ -105,14 +105,19 @@ AXI ID, counting the requests that the top answers itself (errors and
 configuration). A request whose ID already has one of its kind
 outstanding waits in the top, and so do the requests behind it on the
 same channel. Responses of one ID therefore leave a port in the order
-of their requests. Requests of different IDs complete in any order. The
-two beats of a read leave back to back, with no other beat between them.
+of their requests. Requests of different IDs complete in any order.
+Each beat of a read after the first is valid in the cycle after the
+transfer of the beat before it, with no beat of another read between
+them. This holds for every read, the error answers of ``arlen + 1``
+beats included, and every beat of a read carries the same ``rresp``.
 
-To keep both R channels busy, each port must have as many read IDs in
-flight as the number of cycles in the hit round trip divided by two.
-The round trip is 16 cycles inside the controller plus the DRAM-cache
-read latency, so with a DRAM cache that answers in 8 cycles a port needs
-12 IDs in flight. The testbench uses 32.
+To keep both R channels busy, each port must have at least as many read
+IDs in flight as the number of cycles in the hit round trip divided by
+two. The round trip is 16 cycles inside the controller plus the
+DRAM-cache read latency, so with a DRAM cache that answers in 8 cycles
+a port needs at least 12 IDs in flight. That count has no margin for
+contention: while the slices contend for a port, a port needs more to
+keep its R channel busy, and the testbench uses 32.
 
 Memory semantics
 ~~~~~~~~~~~~~~~~
@@ -131,8 +136,8 @@ follows.
 =============================================== ===========================================================
 Case                                            Outcome
 =============================================== ===========================================================
-read and write of one line outstanding together The order is free. The read returns the line from before or
-(either port, any IDs)                          after the write, never a mix of the two within a byte.
+read and write of one line outstanding together The order is free. The read returns the whole line from
+(either port, any IDs)                          before or after the write.
 two writes of one line outstanding together     The order is free. The final line is that of one of the two
                                                 serial orders.
 same AXI ID, same channel                       In order of the requests, as stated above.
@@ -171,7 +176,8 @@ A write takes the register value from ``wdata[31:0]`` of beat 0,
 whatever its strobes, and ignores beat 1. A read returns the register
 in ``rdata[31:0]`` of beat 0, with every other data bit zero. A read of
 a register that does not exist returns zero, and a write to it has no
-effect. Nodes 6 and 7 do not exist and get SLVERR.
+effect. Bits that a register table below does not name read as zero.
+Nodes 6 and 7 do not exist and get SLVERR.
 
 Any access to the window on port 1 gets SLVERR, with zero read data, as
 a request outside the one-line form does. A write to a read-only
@@ -179,8 +185,9 @@ register has no effect.
 
 The top answers a configuration access only after its packet has gone
 round the ring, so the access completes after every configuration
-access that reached the ring master before it (see Configuration ring)
-and takes about 16 cycles.
+access that reached the ring master before it (see Configuration ring).
+On an idle ring a read's first beat leaves 16 cycles after its AR
+transfer, and a write's B 17 cycles after its last W beat.
 
 Slice registers (nodes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +216,8 @@ Reg Name           Access Reset Description
 1   ``CLEANED``    RO     0     Regions cleaned, 32-bit wrapping count
 2   ``WRITES``     RO     0     Write responses from far memory, 32-bit wrapping count
 3   ``NOTICES``    RO     0     Bits [15:0] notices merged, [31:16] notices dropped, each
-                                  wrapping at 16 bits
+                                  wrapping at 16 bits. Every notice counts in exactly one of
+                                  the two fields
 4   ``WERRORS``    RO     0     Far-memory write responses other than OKAY, 32-bit wrapping
                                   count
 5   ``STATUS``     RO     --    Bit 0 ``init_done``, bits [7:1] buffer lines in use
@@ -261,7 +269,8 @@ Code   Command          Transfers Answer
 ====== ================ ========= ========================================================
 0      read line        1         Two beats, bytes 0 to 31 then 32 to 63, ``last`` on the
                                   second
-1      write line       2         None. Beat 0 then beat 1, each with its byte mask
+1      write line       2         None. Two consecutive transfers with the same set, way
+                                  and ID, beat 0 then beat 1, each with its byte mask
 2      read tags        1         One beat with the set's tag word in [127:0]
 3      write tags       1         None. The tag word is in ``req_data[127:0]``
 4      initialize tags  1         One beat, once every tag word of the slice is zero
@@ -317,7 +326,8 @@ non-zero       0            double error, uncorrectable
 The pseudo-LRU tree points at the victim: bit 88 chooses the half (0
 ways 0 and 1, 1 ways 2 and 3), bit 89 the way in the lower half and bit
 90 the way in the upper half. An access to a way sets the bits on its
-path to point away from it. A fill takes the lowest invalid way, or the
+path to point away from it. A hit or a fill is an access. A fill takes
+the lowest invalid way, or the
 way that the tree points at when all four are valid.
 
 The entry fields (bits [103:91]) describe the copy in the tag cache.
@@ -463,18 +473,16 @@ The top's ring master sends one packet at a time, and the next one
 only after the previous packet has come back. It orders configuration
 accesses by their arrival at the ring master, not by their handshakes
 at port 0. The top passes on one configuration read and one
-configuration write at a time. A read arrives once the read before it
-has returned its last beat, and a write arrives after its last W beat
-once the B of the write before it has been taken. When neither waits,
+configuration write at a time. An access that waits behind one of its
+own kind arrives after it, and its order against an access of the
+other kind that is outstanding at the same time is free. When neither waits,
 a read whose AR is taken in the cycle after the last W beat of a write
 arrives in the same cycle as that write. Of a read and a write that
 arrive in the same cycle, the write is sent first.
 
 A read of a register therefore returns the value of the last write to
 it that arrived at the ring master before the read or in the same
-cycle, and never that of a write that arrived later. Note that an
-access waiting in the top behind one of its own kind can be overtaken
-by a later access of the other kind.
+cycle, and never that of a write that arrived later.
 
 
 Partition ports
@@ -559,7 +567,10 @@ response follows the command's transfer on the DRAM-cache link.
 
 A read-line command of a hit leaves the slice's DRAM-cache port at most
 8 cycles after the request was captured in the top's upstream input
-register, when no other request contends for the same resources.
+register, counted from the edge of the AR transfer, which loads the
+upstream input register, to the edge on which the slice first drives the
+read-line command onto the link, when no other request contends for the
+same resources.
 
 A read miss allocates an MSHR and sends a far-memory read. When the
 line arrives it is returned upstream and, if the policy of the set is
@@ -603,27 +614,40 @@ The selector is a 10-bit saturating counter that resets to 512. A miss
 in a fill leader adds ``1 + dc_util`` and a miss in a bypass leader
 subtracts ``1 + fm_util``. ``dc_util`` is the number of cycles with a
 command transfer on the slice's DRAM-cache link in the last complete
-window of 256 cycles, divided by 64, and ``fm_util`` is the value that
-the writeback partition sends, computed the same way over the far-memory
-AR and W channels. Followers bypass while the selector is 512 or more
-and fill below that. ``POLICY`` 1 or 2 makes every set, leaders
-included, fill or bypass.
+window of 256 cycles, divided by 64 and rounded down, so ``dc_util`` is
+0 to 4. ``fm_util`` is the value that the writeback partition sends,
+computed the same way over the far-memory AR and W channels: a cycle
+with an AR or a W transfer, or both, counts once, and a full window is
+sent as 3. Followers bypass while the selector is 512 or more and fill
+below that. ``POLICY`` 1 or 2 makes every set, leaders included, fill or
+bypass. The selector counts leader misses under every ``POLICY`` value,
+and each read that merges into a miss counts as a miss.
 
 Region cleaning
 ~~~~~~~~~~~~~~~
 
 The writeback partition tracks up to 1,024 regions, each with a 32-bit
-mask of lines that it was told are dirty. It cleans a region when the
-region is evicted from the tracker, when the mask reaches ``THRESHOLD``
-lines, or when a dirty victim of the region arrives. To clean, it sends
-a clean request for each marked line to the slice that owns it, and
-each slice answers with clean data or a clean skip. A clean request
-may leave a dirty line dirty (clean skip) when the slice has no credit
-or MSHR to spare, because waiting for a credit behind its own link could
-deadlock. The partition
-collects the region's lines in the writeback buffer and writes them to
-far memory back to back. A write that reaches a line after its clean
-makes it dirty again, with a new notice.
+mask of lines that it was told are dirty. The tracker is 4-way
+set-associative over region bits [7:0] (``addr[18:11]``), with a
+pseudo-LRU tree in each set. A notice for a region that its full set
+does not hold evicts and cleans the region that the tree points at.
+
+The partition cleans a region when the region is evicted from the
+tracker, when the mask reaches ``THRESHOLD`` lines, or when a dirty
+victim of the region arrives. To clean, it sends a clean request for
+each marked line to the slice that owns it, and each slice answers with
+clean data or a clean skip. A clean request may leave a dirty line
+dirty (clean skip) when the slice has no credit or MSHR to spare,
+because waiting for a credit behind its own link could deadlock. The
+partition collects the region's lines in the writeback buffer and
+writes them to far memory back to back. A write that reaches a line
+after its clean makes it dirty again, with a new notice.
+
+A dirty victim's own mark leaves the region's mask with it. The
+region's other marked lines, if there are any, are then cleaned, and
+only then does the region count in ``CLEANED``. A dirty victim that
+arrives while the previous one still waits for the tracker changes
+nothing.
 
 
 Reset
@@ -680,7 +704,8 @@ undefined while valid is low.
 
 A reset discards the DRAM cache's contents, dirty lines included, and
 clears every counter, credit and configuration register to its reset
-value.
+value. Whether a write whose B has not been transferred when a reset
+starts reaches far memory is free.
 
 After ``rst_n`` rises, each slice clears its tag SRAMs (256 cycles) and
 sends one initialize-tags command on its DRAM-cache link, and the

@@ -151,8 +151,9 @@ that was never dirty is not covered (a clean request still finds its
 line clean when an eviction or an earlier clean comes first). The
 install of another set is asked for only while S is in the tag cache.
 The model also leaves out the second bank, the compare of bank, row and
-way (every record matches the single position), data, the spare edge
-after the decision and every arbitration order but the one above.
+way (every record matches the single position), data, the port
+register after the decision and every arbitration order but the one
+above.
 
 
 Running the models

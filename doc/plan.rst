@@ -36,9 +36,10 @@ timed with a 10% derate, and every figure that rests on them is an
 estimate.
 
 The sizing parameter is ``MSHR_ENTRIES`` in ``rtl/dcc_pkg.sv``, one
-value for every slice, between 8 and 56 with 48 planned. Outstanding
-misses are four times the MSHR count, because each MSHR takes up to
-four read targets.
+value for every slice, between 8 and 56 with 48 planned.
+``MSHR_ENTRIES`` is 20. Outstanding misses are four times the MSHR
+count, because each MSHR takes up to four read targets, so a slice
+holds up to 20 lines and 80 misses outstanding.
 
 
 Clocking and reset
@@ -80,7 +81,7 @@ Hit path
 ~~~~~~~~
 
 The hit path is counted in clock edges from the top's upstream input
-register. At most 8 are allowed, and 7 are used.
+register. At most 8 are allowed, and all 8 are used.
 
 ==== ================================== =============================================================
 Edge Register loaded                    Work in the cycle before it
@@ -94,14 +95,15 @@ Edge Register loaded                    Work in the cycle before it
 5    tag SRAM output, match summary     SRAM read (218 ps typical), reduction of the match bits
 6    compare register                   tag compare on the raw word beside the SEC-DED check,
                                         forwarding of newer entries
-7    DRAM-cache request register        decision, late MSHR match, command build
+7    command register                   decision, late MSHR match, command build
+8    slice DRAM-cache port register     choice between the command and a fill's install beat; the
+                                        command is first driven on the link after this edge
 ==== ================================== =============================================================
 
-The spare edge is kept for timing closure, most likely as a transport
-register between the tag SRAMs near the north edge and the DRAM-cache
-port on the south edge. A lookup whose entry needs a correction is
-replayed with the corrected word, so the fast compare never acts on a
-bad word.
+Every partition output is driven from a register, so the port register
+at edge 8 is part of the hit path. A lookup whose entry needs a
+correction is replayed with the corrected word, so the fast compare
+never acts on a bad word.
 
 MSHR match
 ~~~~~~~~~~
