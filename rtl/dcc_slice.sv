@@ -449,7 +449,6 @@ module dcc_slice
   logic [MSHR_ID_W-1:0]    free_high;
   logic                    free_one;
   logic                    free_two;
-  logic                    free_three;
   logic [5:0]              mshrs_in_use;
   logic                    alloc_valid;
   logic [MSHR_ID_W-1:0]    alloc_id;
@@ -565,7 +564,6 @@ module dcc_slice
     .free_high           (free_high),
     .free_one            (free_one),
     .free_two            (free_two),
-    .free_three          (free_three),
     .alloc_valid         (alloc_valid),
     .alloc_id            (alloc_id),
     .alloc_kind          (alloc_kind),
@@ -680,7 +678,6 @@ module dcc_slice
     .free_high        (free_high),
     .free_one         (free_one),
     .free_two         (free_two),
-    .free_three       (free_three),
     .in_use           (mshrs_in_use),
     .alloc_valid      (alloc_valid),
     .alloc_id         (alloc_id),

@@ -55,7 +55,6 @@ module dcc_slice_lookup
   input  logic [MSHR_ID_W-1:0] free_high,
   input  logic                 free_one,
   input  logic                 free_two,
-  input  logic                 free_three,
   output logic                 alloc_valid,
   output logic [MSHR_ID_W-1:0] alloc_id,
   output logic [2:0]           alloc_kind,
@@ -222,7 +221,6 @@ module dcc_slice_lookup
 
   // clean queue
   logic [1:0]        clean_state [CLEANS];
-  logic [CLEANS-1:0] clean_any;
   logic [MSHR_ID_W-1:0] clean_wait [CLEANS];
   logic [LINE_W-1:0] clean_store [CLEANS];
 
@@ -822,10 +820,8 @@ module dcc_slice_lookup
       end else if (tag_block) begin
         outcome = OUT_WAIT;
         outcome_wait = tag_block_id;
-      end else if (!tag_hit) begin
-        if (!free_one) begin
-          outcome = OUT_ANY;
-        end else if (cmd_space) begin
+      end else if (!tag_hit && free_one) begin
+        if (cmd_space) begin
           alloc_valid = 1'b1;
           alloc_kind = KIND_TAG_FETCH;
           cmd_push = 1'b1;
@@ -834,7 +830,7 @@ module dcc_slice_lookup
           outcome = OUT_WAIT;
           outcome_wait = free_low;
         end
-      end else if (line_hit_dc && way_dirty(word, hit_way) && credit_free && free_two && cmd_space) begin
+      end else if (tag_hit && line_hit_dc && way_dirty(word, hit_way) && credit_free && free_one && cmd_space) begin
         alloc_valid = 1'b1;
         alloc_kind = KIND_CLEAN;
         alloc_way = hit_way;
@@ -848,8 +844,8 @@ module dcc_slice_lookup
         w_next_data[103] = 1'b1;
         outcome = OUT_FREE;
       end else begin
-        // a dirty line is skipped when no credit is free, so that a clean request never waits for a credit
-        // that may be queued behind it on the same link
+        // the line is skipped while no credit or MSHR is free, so that a clean request never waits for a
+        // credit or a fill that may be queued behind it on the same link
         note_push = note_space;
         outcome = note_space ? OUT_FREE : OUT_READY;
       end
@@ -872,7 +868,7 @@ module dcc_slice_lookup
       outcome = OUT_WAIT;
       outcome_wait = set_block_id;
     end else if (!tag_hit) begin
-      if (!free_two) begin
+      if (!free_one) begin
         outcome = OUT_ANY;
       end else if (cmd_space) begin
         alloc_valid = 1'b1;
@@ -901,7 +897,7 @@ module dcc_slice_lookup
         outcome = OUT_FREE;
       end
     end else if (fill_policy) begin
-      if (victim_dirty ? !(free_three && credit_free) : !free_two) begin
+      if (victim_dirty ? !(free_two && credit_free) : !free_one) begin
         outcome = OUT_ANY;
       end else if (!victim_dirty || cmd_space) begin
         alloc_valid = 1'b1;
@@ -930,7 +926,7 @@ module dcc_slice_lookup
         outcome = OUT_FREE;
       end
     end else begin
-      if (!free_two || (d_write && !credit_free)) begin
+      if (!free_one || (d_write && !credit_free)) begin
         outcome = OUT_ANY;
       end else begin
         alloc_valid = 1'b1;
@@ -1095,8 +1091,7 @@ module dcc_slice_lookup
             OUT_READY: clean_state[slot] <= STATE_READY;
             default: clean_state[slot] <= STATE_WAIT;
           endcase
-        end else if (clean_state[slot] == STATE_WAIT
-                     && ((clean_any[slot] && (|retired || credit_arrived)) || (!clean_any[slot] && retired_at[clean_wait[slot]]))) begin
+        end else if (clean_state[slot] == STATE_WAIT && retired_at[clean_wait[slot]]) begin
           clean_state[slot] <= STATE_READY;
         end
       end
@@ -1104,7 +1099,6 @@ module dcc_slice_lookup
 
     always_ff @(posedge clk) begin
       if (decide) begin
-        clean_any[slot] <= outcome == OUT_ANY;
         clean_wait[slot] <= outcome_wait;
       end
       if (allocate) begin

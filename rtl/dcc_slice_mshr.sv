@@ -25,7 +25,6 @@ module dcc_slice_mshr
   output logic [MSHR_ID_W-1:0] free_high,
   output logic                 free_one,
   output logic                 free_two,
-  output logic                 free_three,
   output logic [5:0]           in_use,
 
   // allocation, merge and probes from the decision stage
@@ -308,7 +307,6 @@ module dcc_slice_mshr
   assign free_high = last_one(~valid);
   assign free_one = free_count >= 7'd1;
   assign free_two = free_count >= 7'd2;
-  assign free_three = free_count >= 7'd3;
   assign in_use = 6'(7'(ENTRIES) - free_count);
 
   always_ff @(posedge clk) begin
