@@ -890,6 +890,9 @@ module dcc_slice_lookup
         hit_push = !d_write;
         w_next_valid = 1'b1;
         w_next_data[90:88] = lru_touch(word[90:88], hit_way);
+        if (lru_touch(word[90:88], hit_way) != word[90:88]) begin
+          w_next_data[103] = 1'b1;
+        end
         if (d_write && !way_dirty(word, hit_way)) begin
           w_next_data[22 * hit_way + 21] = 1'b1;
           w_next_data[103] = 1'b1;
