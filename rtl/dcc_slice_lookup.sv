@@ -153,6 +153,9 @@ module dcc_slice_lookup
   localparam logic [1:0] OUT_ANY = 2'd2;
   localparam logic [1:0] OUT_READY = 2'd3;
 
+  // every way lost: valid 0 and dirty 1, tree zero
+  localparam logic [90:0] LOST_WAYS = {3'b000, {4{1'b1, 1'b0, 20'd0}}};
+
   // tag word fields
   function automatic logic [19:0] way_tag(input logic [103:0] word, input logic [1:0] index);
     way_tag = word[22 * index +: 20];
@@ -298,6 +301,7 @@ module dcc_slice_lookup
   logic [103:0]         d_word [2];
   logic [1:0]           d_entry_hit;
   logic [3:0]           d_way_hit [2];
+  logic [1:0]           d_lost;
   logic [1:0]           d_single;
   logic [1:0]           d_double;
   logic [103:0]         d_tag_data;
@@ -540,6 +544,7 @@ module dcc_slice_lookup
   logic [1:0]   double;
   logic [1:0]   entry_hit;
   logic [3:0]   way_hit [2];
+  logic [1:0]   lost;
   logic [103:0] tag_decoded;
   logic         tag_single;
   logic         tag_double;
@@ -570,6 +575,9 @@ module dcc_slice_lookup
       assign way_hit[way][index] = forward_word[way][22 * index + 20]
         && forward_word[way][22 * index +: 20] == c_line[41:22];
     end
+
+    assign lost[way] = |{forward_word[way][87:86] == 2'b10, forward_word[way][65:64] == 2'b10,
+                         forward_word[way][43:42] == 2'b10, forward_word[way][21:20] == 2'b10};
   end
 
   logic [7:0] tag_unused_check;
@@ -603,6 +611,7 @@ module dcc_slice_lookup
       d_way_hit[way] <= way_hit[way];
     end
     d_entry_hit <= entry_hit;
+    d_lost <= lost;
     d_single <= single & ~forwarded;
     d_double <= double & ~forwarded;
     d_tag_data <= tag_decoded;
@@ -623,6 +632,7 @@ module dcc_slice_lookup
   logic [2:0]   d_late;
   logic         tag_way;
   logic         tag_hit;
+  logic         set_lost;
   logic [103:0] word;
   logic [3:0]   hit_vector;
   logic         line_hit_dc;
@@ -666,6 +676,7 @@ module dcc_slice_lookup
     word = tag_way ? d_word[1] : d_word[0];
     hit_vector = tag_way ? d_way_hit[1] : d_way_hit[0];
     line_hit_dc = |hit_vector;
+    set_lost = tag_way ? d_lost[1] : d_lost[0];
     hit_way = encode4(hit_vector);
 
     squash = w_valid && {w_row, w_bank} == d_line[10:2];
@@ -708,12 +719,12 @@ module dcc_slice_lookup
     error_way = !(d_single[0] || d_double[0]);
     fixed_word = error_way ? d_word[1] : d_word[0];
     if (d_double[error_way]) begin
-      fixed_word = {1'b1, fixed_word[102:91], 91'd0};
+      fixed_word = {1'b1, fixed_word[102:91], LOST_WAYS};
     end
 
     victim_tag_way = !d_word[0][102] ? 1'b0 : (!d_word[1][102] ? 1'b1 : d_replace);
     victim_entry = victim_tag_way ? d_word[1] : d_word[0];
-    installed_word = {d_tag_double, 1'b1, d_line[21:11], d_tag_double ? 91'd0 : d_tag_data[90:0]};
+    installed_word = {d_tag_double, 1'b1, d_line[21:11], d_tag_double ? LOST_WAYS : d_tag_data[90:0]};
   end
 
   assign probe_id = d_line_id;
@@ -882,6 +893,13 @@ module dcc_slice_lookup
         cmd_id = {2'b01, free_low};
         outcome = OUT_WAIT;
         outcome_wait = free_low;
+      end
+    end else if (set_lost) begin
+      // a set whose ways were lost to a tag error answers every request with an error until reset
+      if (error_space) begin
+        error_push = 1'b1;
+        wdb_release = d_write;
+        outcome = OUT_FREE;
       end
     end else if (line_hit_dc) begin
       if (cmd_space && (d_write || hit_space)) begin
