@@ -473,8 +473,19 @@ module dcc_slice
   logic [MSHR_ID_W-1:0]    tag_probe_id;
   logic [LINE_W-1:0]       tag_probe_line;
   logic [4:0]              tag_probe_origin;
+  logic [1:0]              tag_probe_way;
+  logic                    tag_probe_failed;
   logic                    tag_retire;
   logic [MSHR_ID_W-1:0]    tag_retire_id;
+  logic                    undo_valid;
+  logic [MSHR_ID_W-1:0]    undo_id;
+  logic [LINE_W-1:0]       undo_line;
+  logic                    undo_write;
+  logic                    undo_port;
+  logic [ID_W-1:0]         undo_axid;
+  logic [2:0]              undo_wdb;
+  logic                    undo_take;
+  logic                    refetch;
 
   logic                    cmd_push;
   logic [2:0]              cmd_code;
@@ -588,8 +599,19 @@ module dcc_slice
     .tag_probe_id        (tag_probe_id),
     .tag_probe_line      (tag_probe_line),
     .tag_probe_origin    (tag_probe_origin),
+    .tag_probe_way       (tag_probe_way),
+    .tag_probe_failed    (tag_probe_failed),
     .tag_retire          (tag_retire),
     .tag_retire_id       (tag_retire_id),
+    .undo_valid          (undo_valid),
+    .undo_id             (undo_id),
+    .undo_line           (undo_line),
+    .undo_write          (undo_write),
+    .undo_port           (undo_port),
+    .undo_axid           (undo_axid),
+    .undo_wdb            (undo_wdb),
+    .undo_take           (undo_take),
+    .refetch             (refetch),
     .cmd_push            (cmd_push),
     .cmd_code            (cmd_code),
     .cmd_set             (cmd_set),
@@ -704,6 +726,18 @@ module dcc_slice
     .tag_probe_id     (tag_probe_id),
     .tag_probe_line   (tag_probe_line),
     .tag_probe_origin (tag_probe_origin),
+    .tag_probe_way    (tag_probe_way),
+    .tag_probe_failed (tag_probe_failed),
+    .undo_valid       (undo_valid),
+    .undo_id          (undo_id),
+    .undo_line        (undo_line),
+    .undo_write       (undo_write),
+    .undo_port        (undo_port),
+    .undo_axid        (undo_axid),
+    .undo_wdb         (undo_wdb),
+    .undo_take        (undo_take),
+    .refetch          (refetch),
+    .refetch_id       (alloc_id),
     .fill_done        (fill_done),
     .fill_done_id     (fill_done_id),
     .fill_done_err    (fill_done_err),
@@ -895,7 +929,6 @@ module dcc_slice
     .stage_wdb        (stage_wdb),
     .stage_port       (stage_port),
     .stage_axid       (stage_axid),
-    .stage_err        (stage_err),
     .stage_data       (stage_data),
     .stage_pop        (stage_pop_link),
     .wdb_slot         (link_wdb_slot),

@@ -33,7 +33,6 @@ module dcc_slice_dc_link
   input  logic [2:0]           stage_wdb,
   input  logic                 stage_port,
   input  logic [ID_W-1:0]      stage_axid,
-  input  logic                 stage_err,
   input  logic [DATA_W-1:0]    stage_data,
   output logic                 stage_pop,
 
@@ -232,7 +231,7 @@ module dcc_slice_dc_link
       push_data = {128'd0, 16'h0000, tag_check, head_tag};
     end else if (buffer_data) begin
       push_data = wdb_data;
-    end else if (stage_merge && !stage_err) begin
+    end else if (stage_merge) begin
       push_data = merged;
     end else begin
       push_data = stage_data;
@@ -281,7 +280,6 @@ module dcc_slice_dc_link
         push_answer = stage_merge;
         push_port = stage_port;
         push_axid = stage_axid;
-        push_resp = stage_err ? AXI_SLVERR : AXI_OKAY;
         stage_pop = 1'b1;
         wdb_release = stage_merge;
         wdb_release_slot = stage_wdb;

@@ -78,8 +78,19 @@ module dcc_slice_lookup
   output logic [MSHR_ID_W-1:0] tag_probe_id,
   input  logic [LINE_W-1:0]    tag_probe_line,
   input  logic [4:0]           tag_probe_origin,
+  input  logic [1:0]           tag_probe_way,
+  input  logic                 tag_probe_failed,
   output logic                 tag_retire,
   output logic [MSHR_ID_W-1:0] tag_retire_id,
+  input  logic                 undo_valid,
+  input  logic [MSHR_ID_W-1:0] undo_id,
+  input  logic [LINE_W-1:0]    undo_line,
+  input  logic                 undo_write,
+  input  logic                 undo_port,
+  input  logic [ID_W-1:0]      undo_axid,
+  input  logic [2:0]           undo_wdb,
+  output logic                 undo_take,
+  output logic                 refetch,
 
   // DRAM-cache commands
   output logic                 cmd_push,
@@ -135,6 +146,7 @@ module dcc_slice_lookup
   localparam logic [1:0] OP_REQUEST = 2'd0;
   localparam logic [1:0] OP_CLEAN = 2'd1;
   localparam logic [1:0] OP_TAG = 2'd2;
+  localparam logic [1:0] OP_UNDO = 2'd3;
 
   localparam logic [1:0] STATE_FREE = 2'd0;
   localparam logic [1:0] STATE_PIPE = 2'd1;
@@ -228,6 +240,16 @@ module dcc_slice_lookup
   logic [CLEANS-1:0] clean_any;
   logic [MSHR_ID_W-1:0] clean_wait [CLEANS];
   logic [LINE_W-1:0] clean_store [CLEANS];
+
+  // failed fill taken back through the pipeline
+  logic [1:0]           undo_state;
+  logic [MSHR_ID_W-1:0] undo_wait;
+  logic [MSHR_ID_W-1:0] undo_slot_id;
+  logic [LINE_W-1:0]    undo_slot_line;
+  logic                 undo_slot_write;
+  logic                 undo_slot_port;
+  logic [ID_W-1:0]      undo_slot_axid;
+  logic [2:0]           undo_slot_wdb;
 
   // tag answer in flight
   logic                 tag_busy;
@@ -330,6 +352,7 @@ module dcc_slice_lookup
   logic [1:0]        clean_slot;
   logic [1:0]        clean_new_slot;
   logic              grant_tag;
+  logic              grant_undo;
   logic              grant_clean;
   logic              grant_replay;
   logic              grant_new;
@@ -413,24 +436,28 @@ module dcc_slice_lookup
   // a bank whose way SRAM is written this cycle cannot be read
   always_comb begin
     logic tag_ok;
+    logic undo_ok;
     logic clean_ok;
     logic replay_ok;
     logic new_ok;
     tag_ok = tag_valid && tag_set_ok && !tag_busy && !bank_busy[tag_set[0]];
+    undo_ok = undo_state == STATE_READY && !bank_busy[undo_slot_line[2]];
     clean_ok = clean_any_ready && !bank_busy[clean_head[2]];
     replay_ok = replay_any && !bank_busy[replay_line[2]];
     new_ok = new_valid && |queue_free_vec && !bank_busy[new_line[2]];
     grant_tag = tags_ready && tag_ok;
-    grant_clean = tags_ready && !tag_ok && clean_ok;
-    grant_replay = tags_ready && !tag_ok && !clean_ok && replay_ok;
-    grant_new = tags_ready && !tag_ok && !clean_ok && !replay_ok && new_ok;
+    grant_undo = tags_ready && !tag_ok && undo_ok;
+    grant_clean = tags_ready && !tag_ok && !undo_ok && clean_ok;
+    grant_replay = tags_ready && !tag_ok && !undo_ok && !clean_ok && replay_ok;
+    grant_new = tags_ready && !tag_ok && !undo_ok && !clean_ok && !replay_ok && new_ok;
   end
 
   assign new_take = grant_new;
   assign clean_take = clean_valid && |clean_free_vec;
+  assign undo_take = undo_valid && undo_state == STATE_FREE;
 
   always_comb begin
-    a_valid = grant_tag || grant_clean || grant_replay || grant_new;
+    a_valid = grant_tag || grant_undo || grant_clean || grant_replay || grant_new;
     a_op = OP_REQUEST;
     a_line = new_line;
     a_index = MSHR_ID_W'(new_slot);
@@ -443,6 +470,14 @@ module dcc_slice_lookup
       a_op = OP_TAG;
       a_line = {20'h00000, tag_set, 2'b00};
       a_index = tag_id;
+    end else if (grant_undo) begin
+      a_op = OP_UNDO;
+      a_line = undo_slot_line;
+      a_index = undo_slot_id;
+      a_write = undo_slot_write;
+      a_port = undo_slot_port;
+      a_axid = undo_slot_axid;
+      a_wdb = undo_slot_wdb;
     end else if (grant_clean) begin
       a_op = OP_CLEAN;
       a_line = clean_head;
@@ -654,6 +689,7 @@ module dcc_slice_lookup
   logic         victim_tag_way;
   logic [103:0] victim_entry;
   logic [103:0] installed_word;
+  logic         undo_clear;
   logic [1:0]   outcome;
   logic [MSHR_ID_W-1:0] outcome_wait;
   logic         w_next_valid;
@@ -724,7 +760,15 @@ module dcc_slice_lookup
 
     victim_tag_way = !d_word[0][102] ? 1'b0 : (!d_word[1][102] ? 1'b1 : d_replace);
     victim_entry = victim_tag_way ? d_word[1] : d_word[0];
-    installed_word = {d_tag_double, 1'b1, d_line[21:11], d_tag_double ? LOST_WAYS : d_tag_data[90:0]};
+    // a word fetched again for a failed fill drops the fill's way while it is still valid
+    undo_clear = tag_probe_failed && !d_tag_double && way_valid(d_tag_data, tag_probe_way);
+    installed_word = {d_tag_double || undo_clear, 1'b1, d_line[21:11], d_tag_double ? LOST_WAYS : d_tag_data[90:0]};
+    for (int way = 0; way < 4; way++) begin
+      if (undo_clear && tag_probe_way == 2'(way)) begin
+        installed_word[22 * way + 20] = 1'b0;
+        installed_word[22 * way + 21] = 1'b0;
+      end
+    end
   end
 
   assign probe_id = d_line_id;
@@ -784,6 +828,7 @@ module dcc_slice_lookup
     tag_take = 1'b0;
     tag_retire = 1'b0;
     tag_retire_id = d_index;
+    refetch = 1'b0;
     mark_error = 1'b0;
     mark_error_slot = d_index[3:0];
     count_hit = 1'b0;
@@ -818,7 +863,7 @@ module dcc_slice_lookup
         tag_retire = 1'b1;
         count_corrected = d_tag_single;
         count_uncorrectable = d_tag_double;
-        mark_error = d_tag_double && !tag_probe_origin[4];
+        mark_error = d_tag_double && !tag_probe_origin[4] && !tag_probe_failed;
         mark_error_slot = tag_probe_origin[3:0];
         replace_update = 1'b1;
         replace_value = !victim_tag_way;
@@ -863,6 +908,34 @@ module dcc_slice_lookup
         // that may be queued behind it on the same link
         note_push = note_space;
         outcome = note_space ? OUT_FREE : OUT_READY;
+      end
+    end else if (d_op == OP_UNDO) begin
+      // The failed fill's own MSHR blocks the set, so only a tag fetch in
+      // flight is waited for. A write is answered here and changes nothing.
+      if (retired_now) begin
+        outcome = OUT_READY;
+      end else if (tag_block) begin
+        outcome = OUT_WAIT;
+        outcome_wait = tag_block_id;
+      end else if ((tag_hit || cmd_space) && (!d_write || error_space)) begin
+        error_push = d_write;
+        wdb_release = d_write;
+        if (tag_hit) begin
+          w_next_valid = line_hit_dc;
+          w_next_data[22 * hit_way + 20] = 1'b0;
+          w_next_data[22 * hit_way + 21] = 1'b0;
+          w_next_data[103] = 1'b1;
+          tag_retire = 1'b1;
+        end else begin
+          // the entry left the tag cache, so the word is fetched again under the fill's id
+          alloc_id = d_index;
+          alloc_kind = KIND_TAG_FETCH;
+          refetch = 1'b1;
+          cmd_push = 1'b1;
+          cmd_code = DC_READ_TAGS;
+          cmd_id = {2'b01, d_index};
+        end
+        outcome = OUT_FREE;
       end
     end else if (d_error) begin
       if (error_space) begin
@@ -981,7 +1054,7 @@ module dcc_slice_lookup
       w_valid <= w_next_valid;
       e_valid <= w_valid;
       e1_valid <= e_valid;
-      alloc_seen <= alloc_valid;
+      alloc_seen <= alloc_valid || refetch;
     end
     w_bank <= d_line[2];
     w_row <= d_line[10:3];
@@ -1131,6 +1204,43 @@ module dcc_slice_lookup
       if (allocate) begin
         clean_store[slot] <= clean_line;
       end
+    end
+  end
+
+  // failed fill slot update
+  logic undo_decide;
+
+  assign undo_decide = d_valid && d_op == OP_UNDO;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      undo_state <= STATE_FREE;
+    end else if (undo_take) begin
+      undo_state <= STATE_READY;
+    end else if (grant_undo) begin
+      undo_state <= STATE_PIPE;
+    end else if (undo_decide) begin
+      case (outcome)
+        OUT_FREE: undo_state <= STATE_FREE;
+        OUT_READY: undo_state <= STATE_READY;
+        default: undo_state <= STATE_WAIT;
+      endcase
+    end else if (undo_state == STATE_WAIT && retired_at[undo_wait]) begin
+      undo_state <= STATE_READY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (undo_decide) begin
+      undo_wait <= outcome_wait;
+    end
+    if (undo_take) begin
+      undo_slot_id <= undo_id;
+      undo_slot_line <= undo_line;
+      undo_slot_write <= undo_write;
+      undo_slot_port <= undo_port;
+      undo_slot_axid <= undo_axid;
+      undo_slot_wdb <= undo_wdb;
     end
   end
 

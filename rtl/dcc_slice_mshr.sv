@@ -51,6 +51,20 @@ module dcc_slice_mshr
   input  logic [MSHR_ID_W-1:0] tag_probe_id,
   output logic [LINE_W-1:0]    tag_probe_line,
   output logic [4:0]           tag_probe_origin,
+  output logic [1:0]           tag_probe_way,
+  output logic                 tag_probe_failed,
+
+  // failed fills, one at a time to the lookup
+  output logic                 undo_valid,
+  output logic [MSHR_ID_W-1:0] undo_id,
+  output logic [LINE_W-1:0]    undo_line,
+  output logic                 undo_write,
+  output logic                 undo_port,
+  output logic [ID_W-1:0]      undo_axid,
+  output logic [2:0]           undo_wdb,
+  input  logic                 undo_take,
+  input  logic                 refetch,
+  input  logic [MSHR_ID_W-1:0] refetch_id,
 
   // events
   input  logic                 fill_done,
@@ -134,6 +148,8 @@ module dcc_slice_mshr
   logic [ENTRIES-1:0] respond_work;
   logic [ENTRIES-1:0] send_work;
   logic [ENTRIES-1:0] bypass_work;
+  logic [ENTRIES-1:0] undo_work;
+  logic [ENTRIES-1:0] undo_taken;
 
   logic [ENTRIES-1:0] retire_now;
   logic [ENTRIES-1:0] read_done_retire;
@@ -325,6 +341,8 @@ module dcc_slice_mshr
     && !data_ok_at[probe_id] && count_at[probe_id] != 3'd4;
   assign tag_probe_line = line_at[tag_probe_id];
   assign tag_probe_origin = origin_at[tag_probe_id];
+  assign tag_probe_way = way_at[tag_probe_id];
+  assign tag_probe_failed = error_at[tag_probe_id];
 
   // reader job selection
   logic [ENTRIES-1:0] read_work;
@@ -335,7 +353,7 @@ module dcc_slice_mshr
     for (int entry = 0; entry < ENTRIES; entry++) begin
       logic fill_kind;
       fill_kind = kind[entry] == KIND_READ_FILL || kind[entry] == KIND_WRITE_FILL;
-      install_work[entry] = valid[entry] && data_ok[entry] && fill_kind && !installed[entry]
+      install_work[entry] = valid[entry] && data_ok[entry] && !error[entry] && fill_kind && !installed[entry]
         && !victim_wait[entry] && !busy[entry];
       respond_work[entry] = valid[entry] && data_ok[entry]
         && (kind[entry] == KIND_READ_BYPASS || kind[entry] == KIND_READ_FILL)
@@ -422,6 +440,38 @@ module dcc_slice_mshr
       end
     end
   end
+
+  // A failed fill is offered once its reads are answered and its victim
+  // command has left, because retiring earlier would let a new owner of the
+  // id take that command's clear or the fill buffer row.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      undo_work[entry] = valid[entry] && error[entry] && !undo_taken[entry] && !victim_wait[entry] && !busy[entry]
+        && (kind[entry] == KIND_WRITE_FILL || (kind[entry] == KIND_READ_FILL && served[entry] == target_count[entry]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      undo_valid <= 1'b0;
+    end else if (!undo_valid) begin
+      undo_valid <= |undo_work;
+    end else if (undo_take) begin
+      undo_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!undo_valid) begin
+      undo_id <= first_one(undo_work);
+    end
+  end
+
+  assign undo_line = line_at[undo_id];
+  assign undo_write = kind_at[undo_id] == KIND_WRITE_FILL;
+  assign undo_port = port_at[undo_id][0];
+  assign undo_axid = axid_at[undo_id][0];
+  assign undo_wdb = wdb_at[undo_id];
 
   assign link_job_line = line_at[link_job_id];
   assign link_job_wdb = wdb_at[link_job_id];
@@ -512,6 +562,7 @@ module dcc_slice_mshr
         sent[entry] <= 1'b0;
         started[entry] <= 1'b0;
         served[entry] <= '0;
+        undo_taken[entry] <= 1'b0;
       end else if (victim_here) begin
         kind[entry] <= KIND_VICTIM;
         data_ok[entry] <= 1'b0;
@@ -521,7 +572,15 @@ module dcc_slice_mshr
         sent[entry] <= 1'b0;
         started[entry] <= 1'b0;
         served[entry] <= '0;
+        undo_taken[entry] <= 1'b0;
       end else begin
+        // the tag word is fetched again under the same id, which keeps the set blocked
+        if (refetch && refetch_id == MSHR_ID_W'(entry)) begin
+          kind[entry] <= KIND_TAG_FETCH;
+        end
+        if (undo_valid && undo_take && undo_id == MSHR_ID_W'(entry)) begin
+          undo_taken[entry] <= 1'b1;
+        end
         if ((fill_done && fill_done_id == MSHR_ID_W'(entry)) || (line_done && line_done_id == MSHR_ID_W'(entry))) begin
           data_ok[entry] <= 1'b1;
         end
