@@ -395,6 +395,9 @@ module dcc_slice_lookup
   logic [2:0]        replay_wdb;
   logic              replay_error;
   logic [LINE_W-1:0] clean_head;
+  logic              clean_undo;
+  logic [MSHR_ID_W-1:0] clean_index;
+  logic              undo_left;
   logic [1:0]        bank_busy;
 
   always_comb begin
@@ -403,10 +406,13 @@ module dcc_slice_lookup
       replay_left[replay_slot] = 1'b0;
     end
     clean_left = clean_ready_vec;
-    if (grant_clean) begin
+    if (grant_clean && !clean_undo) begin
       clean_left[clean_slot] = 1'b0;
     end
   end
+
+  // a failed fill goes ahead of the clean queue in the clean candidate, so that it adds no source to the grant
+  assign undo_left = undo_state == STATE_READY && !grant_undo;
 
   assign replay_next = first_of16(replay_left);
   assign clean_next = first_of4(clean_left);
@@ -418,7 +424,7 @@ module dcc_slice_lookup
       bank_busy <= '0;
     end else begin
       replay_any <= |replay_left;
-      clean_any_ready <= |clean_left;
+      clean_any_ready <= |clean_left || undo_left;
       bank_busy[0] <= w_valid && !w_bank;
       bank_busy[1] <= w_valid && w_bank;
     end
@@ -430,34 +436,35 @@ module dcc_slice_lookup
     replay_wdb <= queue_wdb[replay_next];
     replay_error <= queue_error[replay_next];
     clean_slot <= clean_next;
-    clean_head <= clean_store[clean_next];
+    clean_head <= undo_left ? undo_slot_line : clean_store[clean_next];
+    clean_undo <= undo_left;
+    clean_index <= undo_left ? undo_slot_id : MSHR_ID_W'(clean_next);
   end
 
   // a bank whose way SRAM is written this cycle cannot be read
   always_comb begin
     logic tag_ok;
-    logic undo_ok;
     logic clean_ok;
     logic replay_ok;
     logic new_ok;
     tag_ok = tag_valid && tag_set_ok && !tag_busy && !bank_busy[tag_set[0]];
-    undo_ok = undo_state == STATE_READY && !bank_busy[undo_slot_line[2]];
     clean_ok = clean_any_ready && !bank_busy[clean_head[2]];
     replay_ok = replay_any && !bank_busy[replay_line[2]];
     new_ok = new_valid && |queue_free_vec && !bank_busy[new_line[2]];
     grant_tag = tags_ready && tag_ok;
-    grant_undo = tags_ready && !tag_ok && undo_ok;
-    grant_clean = tags_ready && !tag_ok && !undo_ok && clean_ok;
-    grant_replay = tags_ready && !tag_ok && !undo_ok && !clean_ok && replay_ok;
-    grant_new = tags_ready && !tag_ok && !undo_ok && !clean_ok && !replay_ok && new_ok;
+    grant_clean = tags_ready && !tag_ok && clean_ok;
+    grant_replay = tags_ready && !tag_ok && !clean_ok && replay_ok;
+    grant_new = tags_ready && !tag_ok && !clean_ok && !replay_ok && new_ok;
   end
+
+  assign grant_undo = grant_clean && clean_undo;
 
   assign new_take = grant_new;
   assign clean_take = clean_valid && |clean_free_vec;
   assign undo_take = undo_valid && undo_state == STATE_FREE;
 
   always_comb begin
-    a_valid = grant_tag || grant_undo || grant_clean || grant_replay || grant_new;
+    a_valid = grant_tag || grant_clean || grant_replay || grant_new;
     a_op = OP_REQUEST;
     a_line = new_line;
     a_index = MSHR_ID_W'(new_slot);
@@ -470,18 +477,14 @@ module dcc_slice_lookup
       a_op = OP_TAG;
       a_line = {20'h00000, tag_set, 2'b00};
       a_index = tag_id;
-    end else if (grant_undo) begin
-      a_op = OP_UNDO;
-      a_line = undo_slot_line;
-      a_index = undo_slot_id;
+    end else if (grant_clean) begin
+      a_op = clean_undo ? OP_UNDO : OP_CLEAN;
+      a_line = clean_head;
+      a_index = clean_index;
       a_write = undo_slot_write;
       a_port = undo_slot_port;
       a_axid = undo_slot_axid;
       a_wdb = undo_slot_wdb;
-    end else if (grant_clean) begin
-      a_op = OP_CLEAN;
-      a_line = clean_head;
-      a_index = MSHR_ID_W'(clean_slot);
     end else if (grant_replay) begin
       a_line = replay_line;
       a_index = MSHR_ID_W'(replay_slot);
@@ -1181,7 +1184,7 @@ module dcc_slice_lookup
       end else begin
         if (allocate) begin
           clean_state[slot] <= STATE_READY;
-        end else if (grant_clean && clean_slot == 2'(slot)) begin
+        end else if (grant_clean && !clean_undo && clean_slot == 2'(slot)) begin
           clean_state[slot] <= STATE_PIPE;
         end else if (decide) begin
           case (outcome)
