@@ -77,8 +77,19 @@ module dcc_slice_lookup
   output logic [MSHR_ID_W-1:0] tag_probe_id,
   input  logic [LINE_W-1:0]    tag_probe_line,
   input  logic [4:0]           tag_probe_origin,
+  input  logic [1:0]           tag_probe_way,
+  input  logic                 tag_probe_failed,
   output logic                 tag_retire,
   output logic [MSHR_ID_W-1:0] tag_retire_id,
+  input  logic                 undo_valid,
+  input  logic [MSHR_ID_W-1:0] undo_id,
+  input  logic [LINE_W-1:0]    undo_line,
+  input  logic                 undo_write,
+  input  logic                 undo_port,
+  input  logic [ID_W-1:0]      undo_axid,
+  input  logic [2:0]           undo_wdb,
+  output logic                 undo_take,
+  output logic                 refetch,
 
   // DRAM-cache commands
   output logic                 cmd_push,
@@ -134,6 +145,7 @@ module dcc_slice_lookup
   localparam logic [1:0] OP_REQUEST = 2'd0;
   localparam logic [1:0] OP_CLEAN = 2'd1;
   localparam logic [1:0] OP_TAG = 2'd2;
+  localparam logic [1:0] OP_UNDO = 2'd3;
 
   localparam logic [1:0] STATE_FREE = 2'd0;
   localparam logic [1:0] STATE_PIPE = 2'd1;
@@ -151,6 +163,9 @@ module dcc_slice_lookup
   localparam logic [1:0] OUT_WAIT = 2'd1;
   localparam logic [1:0] OUT_ANY = 2'd2;
   localparam logic [1:0] OUT_READY = 2'd3;
+
+  // every way lost: valid 0 and dirty 1, tree zero
+  localparam logic [90:0] LOST_WAYS = {3'b000, {4{1'b1, 1'b0, 20'd0}}};
 
   // tag word fields
   function automatic logic [19:0] way_tag(input logic [103:0] word, input logic [1:0] index);
@@ -224,6 +239,16 @@ module dcc_slice_lookup
   logic [MSHR_ID_W-1:0] clean_wait [CLEANS];
   logic [LINE_W-1:0] clean_store [CLEANS];
 
+  // failed fill taken back through the pipeline
+  logic [1:0]           undo_state;
+  logic [MSHR_ID_W-1:0] undo_wait;
+  logic [MSHR_ID_W-1:0] undo_slot_id;
+  logic [LINE_W-1:0]    undo_slot_line;
+  logic                 undo_slot_write;
+  logic                 undo_slot_port;
+  logic [ID_W-1:0]      undo_slot_axid;
+  logic [2:0]           undo_slot_wdb;
+
   // tag answer in flight
   logic                 tag_busy;
   logic                 tag_set_ok;
@@ -296,6 +321,7 @@ module dcc_slice_lookup
   logic [103:0]         d_word [2];
   logic [1:0]           d_entry_hit;
   logic [3:0]           d_way_hit [2];
+  logic [1:0]           d_lost;
   logic [1:0]           d_single;
   logic [1:0]           d_double;
   logic [103:0]         d_tag_data;
@@ -324,6 +350,7 @@ module dcc_slice_lookup
   logic [1:0]        clean_slot;
   logic [1:0]        clean_new_slot;
   logic              grant_tag;
+  logic              grant_undo;
   logic              grant_clean;
   logic              grant_replay;
   logic              grant_new;
@@ -366,6 +393,9 @@ module dcc_slice_lookup
   logic [2:0]        replay_wdb;
   logic              replay_error;
   logic [LINE_W-1:0] clean_head;
+  logic              clean_undo;
+  logic [MSHR_ID_W-1:0] clean_index;
+  logic              undo_left;
   logic [1:0]        bank_busy;
 
   always_comb begin
@@ -374,10 +404,13 @@ module dcc_slice_lookup
       replay_left[replay_slot] = 1'b0;
     end
     clean_left = clean_ready_vec;
-    if (grant_clean) begin
+    if (grant_clean && !clean_undo) begin
       clean_left[clean_slot] = 1'b0;
     end
   end
+
+  // a failed fill goes ahead of the clean queue in the clean candidate, so that it adds no source to the grant
+  assign undo_left = undo_state == STATE_READY && !grant_undo;
 
   assign replay_next = first_of16(replay_left);
   assign clean_next = first_of4(clean_left);
@@ -389,7 +422,7 @@ module dcc_slice_lookup
       bank_busy <= '0;
     end else begin
       replay_any <= |replay_left;
-      clean_any_ready <= |clean_left;
+      clean_any_ready <= |clean_left || undo_left;
       bank_busy[0] <= w_valid && !w_bank;
       bank_busy[1] <= w_valid && w_bank;
     end
@@ -401,7 +434,9 @@ module dcc_slice_lookup
     replay_wdb <= queue_wdb[replay_next];
     replay_error <= queue_error[replay_next];
     clean_slot <= clean_next;
-    clean_head <= clean_store[clean_next];
+    clean_head <= undo_left ? undo_slot_line : clean_store[clean_next];
+    clean_undo <= undo_left;
+    clean_index <= undo_left ? undo_slot_id : MSHR_ID_W'(clean_next);
   end
 
   // a bank whose way SRAM is written this cycle cannot be read
@@ -420,8 +455,11 @@ module dcc_slice_lookup
     grant_new = tags_ready && !tag_ok && !clean_ok && !replay_ok && new_ok;
   end
 
+  assign grant_undo = grant_clean && clean_undo;
+
   assign new_take = grant_new;
   assign clean_take = clean_valid && |clean_free_vec;
+  assign undo_take = undo_valid && undo_state == STATE_FREE;
 
   always_comb begin
     a_valid = grant_tag || grant_clean || grant_replay || grant_new;
@@ -438,9 +476,13 @@ module dcc_slice_lookup
       a_line = {20'h00000, tag_set, 2'b00};
       a_index = tag_id;
     end else if (grant_clean) begin
-      a_op = OP_CLEAN;
+      a_op = clean_undo ? OP_UNDO : OP_CLEAN;
       a_line = clean_head;
-      a_index = MSHR_ID_W'(clean_slot);
+      a_index = clean_index;
+      a_write = undo_slot_write;
+      a_port = undo_slot_port;
+      a_axid = undo_slot_axid;
+      a_wdb = undo_slot_wdb;
     end else if (grant_replay) begin
       a_line = replay_line;
       a_index = MSHR_ID_W'(replay_slot);
@@ -538,6 +580,7 @@ module dcc_slice_lookup
   logic [1:0]   double;
   logic [1:0]   entry_hit;
   logic [3:0]   way_hit [2];
+  logic [1:0]   lost;
   logic [103:0] tag_decoded;
   logic         tag_single;
   logic         tag_double;
@@ -568,6 +611,9 @@ module dcc_slice_lookup
       assign way_hit[way][index] = forward_word[way][22 * index + 20]
         && forward_word[way][22 * index +: 20] == c_line[41:22];
     end
+
+    assign lost[way] = |{forward_word[way][87:86] == 2'b10, forward_word[way][65:64] == 2'b10,
+                         forward_word[way][43:42] == 2'b10, forward_word[way][21:20] == 2'b10};
   end
 
   logic [7:0] tag_unused_check;
@@ -601,6 +647,7 @@ module dcc_slice_lookup
       d_way_hit[way] <= way_hit[way];
     end
     d_entry_hit <= entry_hit;
+    d_lost <= lost;
     d_single <= single & ~forwarded;
     d_double <= double & ~forwarded;
     d_tag_data <= tag_decoded;
@@ -621,6 +668,7 @@ module dcc_slice_lookup
   logic [2:0]   d_late;
   logic         tag_way;
   logic         tag_hit;
+  logic         set_lost;
   logic [103:0] word;
   logic [3:0]   hit_vector;
   logic         line_hit_dc;
@@ -642,6 +690,7 @@ module dcc_slice_lookup
   logic         victim_tag_way;
   logic [103:0] victim_entry;
   logic [103:0] installed_word;
+  logic         undo_clear;
   logic [1:0]   outcome;
   logic [MSHR_ID_W-1:0] outcome_wait;
   logic         w_next_valid;
@@ -664,6 +713,7 @@ module dcc_slice_lookup
     word = tag_way ? d_word[1] : d_word[0];
     hit_vector = tag_way ? d_way_hit[1] : d_way_hit[0];
     line_hit_dc = |hit_vector;
+    set_lost = tag_way ? d_lost[1] : d_lost[0];
     hit_way = encode4(hit_vector);
 
     squash = w_valid && {w_row, w_bank} == d_line[10:2];
@@ -706,12 +756,20 @@ module dcc_slice_lookup
     error_way = !(d_single[0] || d_double[0]);
     fixed_word = error_way ? d_word[1] : d_word[0];
     if (d_double[error_way]) begin
-      fixed_word = {1'b1, fixed_word[102:91], 91'd0};
+      fixed_word = {1'b1, fixed_word[102:91], LOST_WAYS};
     end
 
     victim_tag_way = !d_word[0][102] ? 1'b0 : (!d_word[1][102] ? 1'b1 : d_replace);
     victim_entry = victim_tag_way ? d_word[1] : d_word[0];
-    installed_word = {d_tag_double, 1'b1, d_line[21:11], d_tag_double ? 91'd0 : d_tag_data[90:0]};
+    // a word fetched again for a failed fill drops the fill's way while it is still valid
+    undo_clear = tag_probe_failed && !d_tag_double && way_valid(d_tag_data, tag_probe_way);
+    installed_word = {d_tag_double || undo_clear, 1'b1, d_line[21:11], d_tag_double ? LOST_WAYS : d_tag_data[90:0]};
+    for (int way = 0; way < 4; way++) begin
+      if (undo_clear && tag_probe_way == 2'(way)) begin
+        installed_word[22 * way + 20] = 1'b0;
+        installed_word[22 * way + 21] = 1'b0;
+      end
+    end
   end
 
   assign probe_id = d_line_id;
@@ -771,6 +829,7 @@ module dcc_slice_lookup
     tag_take = 1'b0;
     tag_retire = 1'b0;
     tag_retire_id = d_index;
+    refetch = 1'b0;
     mark_error = 1'b0;
     mark_error_slot = d_index[3:0];
     count_hit = 1'b0;
@@ -805,7 +864,7 @@ module dcc_slice_lookup
         tag_retire = 1'b1;
         count_corrected = d_tag_single;
         count_uncorrectable = d_tag_double;
-        mark_error = d_tag_double && !tag_probe_origin[4];
+        mark_error = d_tag_double && !tag_probe_origin[4] && !tag_probe_failed;
         mark_error_slot = tag_probe_origin[3:0];
         replace_update = 1'b1;
         replace_value = !victim_tag_way;
@@ -849,6 +908,34 @@ module dcc_slice_lookup
         note_push = note_space;
         outcome = note_space ? OUT_FREE : OUT_READY;
       end
+    end else if (d_op == OP_UNDO) begin
+      // The failed fill's own MSHR blocks the set, so only a tag fetch in
+      // flight is waited for. A write is answered here and changes nothing.
+      if (retired_now) begin
+        outcome = OUT_READY;
+      end else if (tag_block) begin
+        outcome = OUT_WAIT;
+        outcome_wait = tag_block_id;
+      end else if ((tag_hit || cmd_space) && (!d_write || error_space)) begin
+        error_push = d_write;
+        wdb_release = d_write;
+        if (tag_hit) begin
+          w_next_valid = line_hit_dc;
+          w_next_data[22 * hit_way + 20] = 1'b0;
+          w_next_data[22 * hit_way + 21] = 1'b0;
+          w_next_data[103] = 1'b1;
+          tag_retire = 1'b1;
+        end else begin
+          // the entry left the tag cache, so the word is fetched again under the fill's id
+          alloc_id = d_index;
+          alloc_kind = KIND_TAG_FETCH;
+          refetch = 1'b1;
+          cmd_push = 1'b1;
+          cmd_code = DC_READ_TAGS;
+          cmd_id = {2'b01, d_index};
+        end
+        outcome = OUT_FREE;
+      end
     end else if (d_error) begin
       if (error_space) begin
         error_push = 1'b1;
@@ -879,6 +966,13 @@ module dcc_slice_lookup
         outcome = OUT_WAIT;
         outcome_wait = free_low;
       end
+    end else if (set_lost) begin
+      // a set whose ways were lost to a tag error answers every request with an error until reset
+      if (error_space) begin
+        error_push = 1'b1;
+        wdb_release = d_write;
+        outcome = OUT_FREE;
+      end
     end else if (line_hit_dc) begin
       if (cmd_space && (d_write || hit_space)) begin
         cmd_push = 1'b1;
@@ -886,6 +980,9 @@ module dcc_slice_lookup
         hit_push = !d_write;
         w_next_valid = 1'b1;
         w_next_data[90:88] = lru_touch(word[90:88], hit_way);
+        if (lru_touch(word[90:88], hit_way) != word[90:88]) begin
+          w_next_data[103] = 1'b1;
+        end
         if (d_write && !way_dirty(word, hit_way)) begin
           w_next_data[22 * hit_way + 21] = 1'b1;
           w_next_data[103] = 1'b1;
@@ -956,7 +1053,7 @@ module dcc_slice_lookup
       w_valid <= w_next_valid;
       e_valid <= w_valid;
       e1_valid <= e_valid;
-      alloc_seen <= alloc_valid;
+      alloc_seen <= alloc_valid || refetch;
     end
     w_bank <= d_line[2];
     w_row <= d_line[10:3];
@@ -1083,7 +1180,7 @@ module dcc_slice_lookup
       end else begin
         if (allocate) begin
           clean_state[slot] <= STATE_READY;
-        end else if (grant_clean && clean_slot == 2'(slot)) begin
+        end else if (grant_clean && !clean_undo && clean_slot == 2'(slot)) begin
           clean_state[slot] <= STATE_PIPE;
         end else if (decide) begin
           case (outcome)
@@ -1104,6 +1201,43 @@ module dcc_slice_lookup
       if (allocate) begin
         clean_store[slot] <= clean_line;
       end
+    end
+  end
+
+  // failed fill slot update
+  logic undo_decide;
+
+  assign undo_decide = d_valid && d_op == OP_UNDO;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      undo_state <= STATE_FREE;
+    end else if (undo_take) begin
+      undo_state <= STATE_READY;
+    end else if (grant_undo) begin
+      undo_state <= STATE_PIPE;
+    end else if (undo_decide) begin
+      case (outcome)
+        OUT_FREE: undo_state <= STATE_FREE;
+        OUT_READY: undo_state <= STATE_READY;
+        default: undo_state <= STATE_WAIT;
+      endcase
+    end else if (undo_state == STATE_WAIT && retired_at[undo_wait]) begin
+      undo_state <= STATE_READY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (undo_decide) begin
+      undo_wait <= outcome_wait;
+    end
+    if (undo_take) begin
+      undo_slot_id <= undo_id;
+      undo_slot_line <= undo_line;
+      undo_slot_write <= undo_write;
+      undo_slot_port <= undo_port;
+      undo_slot_axid <= undo_axid;
+      undo_slot_wdb <= undo_wdb;
     end
   end
 
