@@ -67,7 +67,6 @@ module dcc_wb_buffer
 );
 
   localparam int LINES = 64;
-  localparam int MASKS = 16;
 
   // line table
   logic [LINES-1:0]             valid;
@@ -79,14 +78,10 @@ module dcc_wb_buffer
   logic [LINES-1:0]             queued;
   logic [LINES-1:0][1:0]        owner;
   logic [LINES-1:0][5:0]        pred;
-  logic [LINES-1:0][3:0]        mask_index;
   logic [LINES-1:0][LINE_W-1:0] line_address;
+  logic [LINES-1:0][STRB_W-1:0] first_mask;
+  logic [LINES-1:0][STRB_W-1:0] second_mask;
   logic [LINES-1:0]             free_vector;
-
-  // byte masks, kept only for lines with a strobe clear
-  logic [MASKS-1:0]             mask_free;
-  logic [MASKS-1:0][STRB_W-1:0] mask_first;
-  logic [MASKS-1:0][STRB_W-1:0] mask_second;
 
   // decision stage
   logic                         decide_valid;
@@ -209,16 +204,11 @@ module dcc_wb_buffer
   logic       read_far;
   logic       copy_free;
   logic       strobes_full;
-  logic       mask_needed;
-  logic       mask_stall;
   logic       fire;
   logic       allocate;
   logic       second_beat;
   logic       copy_start;
   logic [5:0] match_slot;
-  logic       message_partial;
-  logic [3:0] message_mask;
-  logic [3:0] mask_pick;
   logic [1:0] hit_held;
 
   assign decide_match = decide_upper & decide_lower;
@@ -236,13 +226,10 @@ module dcc_wb_buffer
   assign copy_free = (hit_held == '0) & ~copy_valid & ~copy_second;
 
   assign strobes_full = &decide_mask;
-  assign mask_needed = is_write & ~strobes_full & (decide_first | ~message_partial);
-  assign mask_stall = mask_needed & (mask_free == '0);
-  assign mask_pick = first_of_16(mask_free);
 
   // A read of a line whose newest copy is partial waits here for that
   // copy's write response, because the buffer cannot merge it with far memory.
-  assign stall = decide_valid & ((read_buffer & ~copy_free) | read_wait | (read_far & ~ar_ready) | mask_stall);
+  assign stall = decide_valid & ((read_buffer & ~copy_free) | read_wait | (read_far & ~ar_ready));
   assign fire = decide_valid & ~stall;
   assign allocate = fire & is_write & decide_first;
   assign second_beat = fire & is_write & ~decide_first;
@@ -274,86 +261,8 @@ module dcc_wb_buffer
   logic             held_new;
   logic             pred_new;
 
-  // A partial line is never held for its region, so every line that owns a
-  // mask entry leaves the buffer without waiting on a slice.
-  assign held_new = (decide_kind == WB_CLEAN_DATA) & context_found & strobes_full;
+  assign held_new = (decide_kind == WB_CLEAN_DATA) & context_found;
   assign pred_new = (decide_match & valid & ~free_vector) != '0;
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      message_partial <= mask_needed;
-      message_mask <= mask_pick;
-    end
-  end
-
-  // A mask entry is released in the cycle after its line, from the values
-  // that the line held when it left.
-  logic       mask_release;
-  logic [3:0] mask_release_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mask_release <= 1'b0;
-    end else begin
-      mask_release <= free_valid & partial[free_slot];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    mask_release_index <= mask_index[free_slot];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mask_free <= '1;
-    end else begin
-      for (int m = 0; m < MASKS; m++) begin
-        if (fire & mask_needed & (mask_pick == 4'(m))) begin
-          mask_free[m] <= 1'b0;
-        end else if (mask_release & (mask_release_index == 4'(m))) begin
-          mask_free[m] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  for (genvar m = 0; m < MASKS; m++) begin : g_mask
-    logic              first_here;
-    logic              second_here;
-    logic              first_clk;
-    logic              second_clk;
-    logic [STRB_W-1:0] first_stored;
-    logic [STRB_W-1:0] second_stored;
-
-    // a line whose first beat is full gets its entry on the second beat
-    assign first_here = fire & mask_needed & (mask_pick == 4'(m));
-    assign second_here = second_beat & (message_partial ? (message_mask == 4'(m)) : first_here);
-
-    dcc_clock_gate u_first_gate (
-      .clk        (clk),
-      .enable     (first_here),
-      .test_enable(scan_en),
-      .gated_clk  (first_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      first_stored <= decide_first ? decide_mask : '1;
-    end
-
-    dcc_clock_gate u_second_gate (
-      .clk        (clk),
-      .enable     (second_here),
-      .test_enable(scan_en),
-      .gated_clk  (second_clk)
-    );
-
-    always_ff @(posedge second_clk) begin
-      second_stored <= decide_mask;
-    end
-
-    assign mask_first[m] = first_stored;
-    assign mask_second[m] = second_stored;
-  end
 
   for (genvar i = 0; i < LINES; i++) begin : g_line
     logic allocate_here;
@@ -361,6 +270,7 @@ module dcc_wb_buffer
     logic release_here;
     logic force_here;
     logic line_clk;
+    logic second_clk;
 
     assign allocate_here = allocate & (decide_slot == 6'(i));
     assign second_here = second_beat & (decide_slot == 6'(i));
@@ -383,7 +293,7 @@ module dcc_wb_buffer
           valid[i] <= 1'b1;
           newest[i] <= 1'b1;
           complete[i] <= 1'b0;
-          partial[i] <= mask_needed;
+          partial[i] <= ~strobes_full;
           held[i] <= held_new;
           has_pred[i] <= pred_new;
           queued[i] <= 1'b0;
@@ -397,10 +307,10 @@ module dcc_wb_buffer
           if (second_here) begin
             complete[i] <= 1'b1;
           end
-          if (second_here & mask_needed) begin
+          if (second_here & ~strobes_full) begin
             partial[i] <= 1'b1;
           end
-          if (force_here | release_here | (second_here & mask_needed)) begin
+          if (force_here | release_here) begin
             held[i] <= 1'b0;
           end
           if (free_valid & (pred[i] == free_slot)) begin
@@ -418,9 +328,6 @@ module dcc_wb_buffer
         owner[i] <= context_index;
         pred[i] <= match_slot;
       end
-      if ((allocate_here | second_here) & mask_needed) begin
-        mask_index[i] <= mask_pick;
-      end
     end
 
     dcc_clock_gate u_line_gate (
@@ -431,12 +338,29 @@ module dcc_wb_buffer
     );
 
     logic [LINE_W-1:0] line_stored;
+    logic [STRB_W-1:0] first_stored;
 
     always_ff @(posedge line_clk) begin
       line_stored <= decide_line;
+      first_stored <= decide_mask;
+    end
+
+    dcc_clock_gate u_second_gate (
+      .clk        (clk),
+      .enable     (second_here),
+      .test_enable(scan_en),
+      .gated_clk  (second_clk)
+    );
+
+    logic [STRB_W-1:0] second_stored;
+
+    always_ff @(posedge second_clk) begin
+      second_stored <= decide_mask;
     end
 
     assign line_address[i] = line_stored;
+    assign first_mask[i] = first_stored;
+    assign second_mask[i] = second_stored;
   end
 
   always_ff @(posedge clk) begin
@@ -518,20 +442,21 @@ module dcc_wb_buffer
     end
   end
 
-  // masks of the line that the write engine reads now
-  logic       engine_partial;
-  logic [3:0] engine_mask;
+  // masks of the line that the write engine reads now, with the beat picked
+  // last, because it is one register that would otherwise drive every mask bit
+  logic [STRB_W-1:0] engine_first;
+  logic [STRB_W-1:0] engine_second;
 
   always_comb begin
-    engine_partial = 1'b0;
-    engine_mask = '0;
+    engine_first = '0;
+    engine_second = '0;
     for (int i = 0; i < LINES; i++) begin
-      engine_partial = engine_partial | (engine_select[i] & partial[i]);
-      engine_mask = engine_mask | (engine_select[i] ? mask_index[i] : '0);
+      engine_first = engine_first | (engine_select[i] ? first_mask[i] : '0);
+      engine_second = engine_second | (engine_select[i] ? second_mask[i] : '0);
     end
   end
 
-  assign mask_value = ~engine_partial ? '1 : (mask_beat ? mask_second[engine_mask] : mask_first[engine_mask]);
+  assign mask_value = mask_beat ? engine_second : engine_first;
 
   // fill copy from the buffer, beat 0 then beat 1
 
