@@ -36,9 +36,10 @@ module dcc_wb_buffer
   input  logic                  release_valid,
   input  logic [1:0]            release_context,
 
-  // write responses free their lines
-  input  logic                  free_valid,
-  input  logic [5:0]            free_slot,
+  // write responses, an error sends its line again
+  input  logic                  response_valid,
+  input  logic                  response_error,
+  input  logic [5:0]            response_slot,
 
   // write order and the write engine's reads
   output logic                  order_valid,
@@ -81,6 +82,7 @@ module dcc_wb_buffer
   logic [LINES-1:0][LINE_W-1:0] line_address;
   logic [LINES-1:0][STRB_W-1:0] first_mask;
   logic [LINES-1:0][STRB_W-1:0] second_mask;
+  logic                         free_valid;
   logic [LINES-1:0]             free_vector;
 
   // decision stage
@@ -105,7 +107,8 @@ module dcc_wb_buffer
   logic [MSHR_ID_W-1:0]         copy_mshr;
   logic                         copy_second;
 
-  assign free_vector = free_valid ? (LINES'(1) << free_slot) : '0;
+  assign free_valid = response_valid & ~response_error;
+  assign free_vector = free_valid ? (LINES'(1) << response_slot) : '0;
 
   // lookup: compare with the newest copy of every line, in two halves that
   // are joined in the decision stage
@@ -269,6 +272,7 @@ module dcc_wb_buffer
     logic second_here;
     logic release_here;
     logic force_here;
+    logic retry_here;
     logic line_clk;
     logic second_clk;
 
@@ -278,6 +282,7 @@ module dcc_wb_buffer
     // An older copy still held for its region is released at once, so that
     // the newer copy never waits on a region that is still collecting.
     assign force_here = decide_match[i] & (allocate | (decide_valid & read_wait));
+    assign retry_here = response_valid & response_error & (response_slot == 6'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -313,11 +318,13 @@ module dcc_wb_buffer
           if (force_here | release_here) begin
             held[i] <= 1'b0;
           end
-          if (free_valid & (pred[i] == free_slot)) begin
+          if (free_valid & (pred[i] == response_slot)) begin
             has_pred[i] <= 1'b0;
           end
           if (order_vector[i]) begin
             queued[i] <= 1'b1;
+          end else if (retry_here) begin
+            queued[i] <= 1'b0;
           end
         end
       end

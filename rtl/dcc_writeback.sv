@@ -315,6 +315,7 @@ module dcc_writeback
   logic                 b_valid;
   logic [ID_W-1:0]      b_id;
   logic [1:0]           b_resp;
+  logic                 write_failed;
 
   dcc_skid #(
     .WIDTH(ID_W + 2)
@@ -330,6 +331,7 @@ module dcc_writeback
   );
 
   assign fm_bready = b_in_ready & rst_n;
+  assign write_failed = b_resp != AXI_OKAY;
 
   // writeback buffer
 
@@ -395,8 +397,9 @@ module dcc_writeback
     .answer_index   (answer_index),
     .release_valid  (release_valid),
     .release_context(release_context),
-    .free_valid     (b_valid),
-    .free_slot      (b_id[5:0]),
+    .response_valid (b_valid),
+    .response_error (write_failed),
+    .response_slot  (b_id[5:0]),
     .order_valid    (order_valid),
     .order_slot     (order_slot),
     .engine_read0   (engine_read0),
@@ -507,7 +510,7 @@ module dcc_writeback
     .request_taken  (request_taken)
   );
 
-  // credits, one per line that leaves the buffer
+  // credits, one per line freed by an OKAY write response
 
   logic [SLICES-1:0][4:0] credit_count;
   logic [SLICES-1:0]      credit_take;
@@ -515,7 +518,7 @@ module dcc_writeback
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     logic returned;
 
-    assign returned = b_valid & (b_id[7:6] == 2'(s));
+    assign returned = b_valid & ~write_failed & (b_id[7:6] == 2'(s));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -671,7 +674,7 @@ module dcc_writeback
     .lines_in_use  (lines_in_use),
     .region_cleaned(release_valid),
     .line_written  (b_valid),
-    .write_error   (b_valid & (b_resp != AXI_OKAY)),
+    .write_error   (b_valid & write_failed),
     .notice_merged (notice_merged),
     .notice_dropped(notice_dropped),
     .threshold     (threshold)
