@@ -35,6 +35,7 @@ module dcc_wb_buffer
   output logic [4:0]            answer_index,
   input  logic                  release_valid,
   input  logic [1:0]            release_context,
+  output logic                  release_ready,
 
   // write responses, an error sends its line again
   input  logic                  response_valid,
@@ -77,6 +78,7 @@ module dcc_wb_buffer
   logic [LINES-1:0]             held;
   logic [LINES-1:0]             has_pred;
   logic [LINES-1:0]             queued;
+  logic [LINES-1:0]             released;
   logic [LINES-1:0][1:0]        owner;
   logic [LINES-1:0][5:0]        pred;
   logic [LINES-1:0][LINE_W-1:0] line_address;
@@ -293,6 +295,7 @@ module dcc_wb_buffer
         held[i] <= 1'b0;
         has_pred[i] <= 1'b0;
         queued[i] <= 1'b0;
+        released[i] <= 1'b0;
       end else begin
         if (allocate_here) begin
           valid[i] <= 1'b1;
@@ -302,6 +305,7 @@ module dcc_wb_buffer
           held[i] <= held_new;
           has_pred[i] <= pred_new;
           queued[i] <= 1'b0;
+          released[i] <= 1'b0;
         end else begin
           if (free_vector[i]) begin
             valid[i] <= 1'b0;
@@ -325,6 +329,11 @@ module dcc_wb_buffer
             queued[i] <= 1'b1;
           end else if (retry_here) begin
             queued[i] <= 1'b0;
+          end
+          if (release_here & held[i] & ~force_here) begin
+            released[i] <= 1'b1;
+          end else if (order_vector[i]) begin
+            released[i] <= 1'b0;
           end
         end
       end
@@ -383,10 +392,30 @@ module dcc_wb_buffer
   // lines ready for far memory, in write order
 
   logic [LINES-1:0] eligible;
+  logic [LINES-1:0] region_candidate;
+  logic [LINES-1:0] other_candidate;
+  logic             burst;
 
+  // A released region's lines are picked alone once every one of them can
+  // go, so that they leave as one run. Until then the other lines go on,
+  // and the next region waits until this one is queued, so neither can hold
+  // the other for ever.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst <= 1'b0;
+      release_ready <= 1'b0;
+    end else begin
+      burst <= (released != '0) & ((released & ~(complete & ~has_pred)) == '0);
+      release_ready <= (released == '0) & ~release_valid;
+    end
+  end
+
+  // the burst register picks between two encoders, to keep its fanout off them
   assign eligible = valid & complete & ~held & ~has_pred & ~queued;
-  assign order_valid = eligible != '0;
-  assign order_slot = first_of_64(eligible);
+  assign region_candidate = eligible & released;
+  assign other_candidate = eligible & ~released;
+  assign order_valid = burst ? (region_candidate != '0) : (other_candidate != '0);
+  assign order_slot = burst ? first_of_64(region_candidate) : first_of_64(other_candidate);
   assign order_vector = order_valid ? (LINES'(1) << order_slot) : '0;
 
   // SRAM ports, the decision stage first and the write engine last

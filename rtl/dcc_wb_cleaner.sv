@@ -24,9 +24,11 @@ module dcc_wb_cleaner
   input  logic [1:0]              answer_context,
   input  logic [4:0]              answer_index,
 
-  // a region whose answers are all in
+  // a region whose answers are all in, released once the buffer has queued
+  // the lines of the one before
   output logic                    release_valid,
   output logic [1:0]              release_context,
+  input  logic                    release_ready,
 
   // clean requests to the slices
   output logic                    request_valid,
@@ -171,7 +173,7 @@ module dcc_wb_cleaner
   logic                finish;
   logic [1:0]          finish_context;
 
-  // registered, so the release follows the last answer by two cycles
+  // registered, so the release follows the last answer by two cycles or more
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_finished
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -191,7 +193,7 @@ module dcc_wb_cleaner
     end
   end
 
-  assign finish = finished != '0;
+  assign finish = (finished != '0) & release_ready & ~release_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -347,6 +347,7 @@ module dcc_writeback
   logic [4:0]           answer_index;
   logic                 release_valid;
   logic [1:0]           release_context;
+  logic                 release_ready;
   logic                 order_valid;
   logic [5:0]           order_slot;
   logic                 engine_read0;
@@ -397,6 +398,7 @@ module dcc_writeback
     .answer_index   (answer_index),
     .release_valid  (release_valid),
     .release_context(release_context),
+    .release_ready  (release_ready),
     .response_valid (b_valid),
     .response_error (write_failed),
     .response_slot  (b_id[5:0]),
@@ -504,6 +506,7 @@ module dcc_writeback
     .answer_index   (answer_index),
     .release_valid  (release_valid),
     .release_context(release_context),
+    .release_ready  (release_ready),
     .request_valid  (request_valid),
     .request_slice  (request_slice),
     .request_line   (request_line),
