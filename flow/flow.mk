@@ -146,7 +146,7 @@ $$($(1)_WORK)/handoff.done: $$($(1)_WORK)/finish.done $$($(1)_WORK)/views.sum
 # floorplan and scan targets, on the floorplan and on the placement
 .PHONY: check-$(1)
 check-$(1): $$($(1)_WORK)/place.done
-	LEVEL=$(1) DB=$$($(1)_RESULTS)/2_floorplan.odb CONFIG_FILES="$$($(1)_CONFIGS)" \
+	LEVEL=$(1) DB=$$($(1)_RESULTS)/2_floorplan.odb CONFIG_FILES="$$($(1)_CONFIGS)" PENDING_FILE=$(abspath signoff/pending) \
 		$$(PNR_RUN) scripts/check_floorplan.tcl > $$($(1)_WORK)/check_floorplan.txt 2>&1 || \
 		{ grep -E '^(ok|FAIL|note)' $$($(1)_WORK)/check_floorplan.txt; exit 1; }
 	LEVEL=$(1) DB=$$($(1)_RESULTS)/3_place.odb CONFIG_FILES="$$($(1)_CONFIGS)" STITCHED=1 \

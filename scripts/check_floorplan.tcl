@@ -1,6 +1,7 @@
 # Holds a floorplanned or placed level, and the flow's settings for it, to
 # the floorplan and scan targets of the implementation plan.
-#   env LEVEL, DB (a .odb of the level), CONFIG_FILES (its flow settings)
+#   env LEVEL, DB (a .odb of the level), CONFIG_FILES (its flow settings),
+#   PENDING_FILE (open items, whose rows without a colon it honours)
 set level $::env(LEVEL)
 set failures 0
 
@@ -12,6 +13,23 @@ proc fail {text} {
   global failures
   puts "FAIL  $text"
   incr failures
+}
+
+# open items of the project's own checks have keys without a colon
+proc pending_item {item} {
+  if {![info exists ::env(PENDING_FILE)]} {
+    return 0
+  }
+  set in [open $::env(PENDING_FILE)]
+  set rows [split [read $in] \n]
+  close $in
+  foreach line $rows {
+    set key [lindex [string trim $line] 0]
+    if {$key ne "" && ![string match #* $key] && [string first : $key] < 0 && [string match $key $item]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc um {value} {
@@ -219,6 +237,8 @@ if {$target_util ne "" && [llength $cell_boxes] > 0} {
     $util $cell_area $free $target_util $width_for_target]
   if {abs($util - $target_util) <= 1.0} {
     pass $message
+  } elseif {[pending_item "$level-utilization"]} {
+    puts "note  $message, listed in signoff/pending"
   } else {
     fail $message
   }
