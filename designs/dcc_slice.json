@@ -74,13 +74,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=order",
+      "+test=order,mshr_all,mshr_merged,mshr_clean",
       "+test=stride",
       "+test=reset",
       "+test=hazard",
-      "+test=ecc",
-      "+test=errors",
-      "+test=latency",
+      "+test=ecc,lost_set",
+      "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
+      "+test=latency,read_hit_tree,write_hit_tree",
       "+test=config",
       "+test=ring_order"
     ],
