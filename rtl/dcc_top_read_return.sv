@@ -8,6 +8,7 @@ module dcc_top_read_return
   input  logic [SLICES-1:0] buffer_complete,
   input  logic [SLICES-1:0] buffer_write,
   input  logic [SLICES-1:0] buffer_last,
+  input  logic [SLICES-1:0] buffer_urgent,
   input  logic [ID_W-1:0]   buffer_id [SLICES],
   input  logic [1:0]        buffer_resp [SLICES],
   input  logic [DATA_W-1:0] buffer_data [SLICES],
@@ -39,6 +40,8 @@ module dcc_top_read_return
   localparam logic [BEAT_W-1:0] BEAT_CONTROL = {1'b1, {ID_W{1'b0}}, 2'b11, {DATA_W{1'b0}}};
 
   logic [SOURCES-1:0] candidate;
+  logic [SOURCES-1:0] ready_answer;
+  logic [SOURCES-1:0] urgent;
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] select;
   logic [SOURCES-1:1] after_grant;
@@ -50,11 +53,14 @@ module dcc_top_read_return
   logic               out_valid;
   logic [BEAT_W-1:0]  beat;
 
-  assign candidate[SLICES-1:0] = buffer_complete & ~buffer_write;
-  assign candidate[SLICES] = local_valid;
+  assign ready_answer[SLICES-1:0] = buffer_complete & ~buffer_write;
+  assign ready_answer[SLICES] = local_valid;
+  assign urgent = ready_answer & {1'b0, buffer_urgent};
+  assign candidate = (urgent != '0 && !locked) ? urgent : ready_answer;
   assign masked = candidate & {after_grant, 1'b0};
 
-  // round robin over whole answers, held until the last beat
+  // round robin over whole answers, held until the last beat, among the
+  // buffers whose slice waits for room if there are any
   always_comb begin
     select = '0;
     if (locked) begin

@@ -167,7 +167,7 @@ module kelson_dcc
   output logic [83:0]           scan_out
 );
 
-  localparam int RESPONSE_DEPTH = 3;
+  localparam int RESPONSE_DEPTH = 4;
   localparam int HOPS = SLICES + 2;
 
   logic                   top_rst_n;
@@ -196,6 +196,7 @@ module kelson_dcc
   logic [SLICES-1:0]      buffer_complete [2];
   logic [SLICES-1:0]      buffer_write [2];
   logic [SLICES-1:0]      buffer_last [2];
+  logic [SLICES-1:0]      buffer_urgent [2];
   logic [ID_W-1:0]        buffer_id [2][SLICES];
   logic [1:0]             buffer_resp [2][SLICES];
   logic [DATA_W-1:0]      buffer_data [2][SLICES];
@@ -372,6 +373,7 @@ module kelson_dcc
     .buffer_complete    (buffer_complete[0]),
     .buffer_write       (buffer_write[0]),
     .buffer_last        (buffer_last[0]),
+    .buffer_urgent      (buffer_urgent[0]),
     .buffer_id          (buffer_id[0]),
     .buffer_resp        (buffer_resp[0]),
     .buffer_data        (buffer_data[0]),
@@ -440,6 +442,7 @@ module kelson_dcc
     .buffer_complete    (buffer_complete[1]),
     .buffer_write       (buffer_write[1]),
     .buffer_last        (buffer_last[1]),
+    .buffer_urgent      (buffer_urgent[1]),
     .buffer_id          (buffer_id[1]),
     .buffer_resp        (buffer_resp[1]),
     .buffer_data        (buffer_data[1]),
@@ -521,13 +524,32 @@ module kelson_dcc
     end
   end
 
-  // rsp_ready is registered, so it stays high only while both buffers of the
-  // slice have room for the next beat, whichever port that beat is for
+  // rsp_ready is registered. While the slice holds a beat, or has sent the
+  // first beat of a read, the next beat's port is known and only that
+  // port's buffer needs room. Otherwise both buffers must have room.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       slice_rsp_ready <= '0;
     end else begin
-      slice_rsp_ready <= buffer_space[0] & buffer_space[1];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice_rsp_valid[slice] && (!slice_rsp_ready[slice] || !slice_rsp_last[slice])) begin
+          slice_rsp_ready[slice] <= buffer_space[slice_rsp_port[slice]][slice];
+        end else begin
+          slice_rsp_ready[slice] <= buffer_space[0][slice] & buffer_space[1][slice];
+        end
+      end
+    end
+  end
+
+  // A slice held back by a full buffer blocks its answers to the other port
+  // too, so that buffer's port serves it first.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      buffer_urgent[0] <= '0;
+      buffer_urgent[1] <= '0;
+    end else begin
+      buffer_urgent[0] <= slice_rsp_valid & ~slice_rsp_ready & ~slice_rsp_port;
+      buffer_urgent[1] <= slice_rsp_valid & ~slice_rsp_ready & slice_rsp_port;
     end
   end
 
