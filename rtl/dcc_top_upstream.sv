@@ -38,18 +38,18 @@ module dcc_top_upstream
   output logic [1:0]            rresp,
   output logic                  rlast,
 
-  // order registers toward the request crossbar
-  output logic [SLICES-1:0]     read_offer,
-  output logic [ID_W-1:0]       read_id,
-  output logic [LINE_W-1:0]     read_line,
-  input  logic                  read_taken,
-  output logic [SLICES-1:0]     write_offer,
-  output logic [ID_W-1:0]       write_id,
-  output logic [LINE_W-1:0]     write_line,
-  output logic                  write_last,
-  output logic [DATA_W-1:0]     write_data,
-  output logic [STRB_W-1:0]     write_strb,
-  input  logic                  write_taken,
+  // order registers toward the request crossbar, two of each kind
+  output logic [SLICES-1:0]     read_offer [2],
+  output logic [ID_W-1:0]       read_id [2],
+  output logic [LINE_W-1:0]     read_line [2],
+  input  logic [1:0]            read_taken,
+  output logic [SLICES-1:0]     write_offer [2],
+  output logic [ID_W-1:0]       write_id [2],
+  output logic [LINE_W-1:0]     write_line [2],
+  output logic [1:0]            write_last,
+  output logic [DATA_W-1:0]     write_data [2],
+  output logic [STRB_W-1:0]     write_strb [2],
+  input  logic [1:0]            write_taken,
 
   // response buffers of this port
   input  logic [SLICES-1:0]     buffer_valid,
@@ -118,24 +118,19 @@ module dcc_top_upstream
   logic [STRB_W-1:0]     w_strb;
   logic                  w_pop;
 
-  logic                  read_valid;
-  logic [SLICES-1:0]     read_target;
-  logic                  read_free;
+  logic [1:0]            read_valid;
+  logic [SLICES-1:0]     read_target [2];
+  logic [1:0]            read_load;
 
-  logic                  write_valid;
-  logic                  write_sent;
-  logic                  write_second;
-  logic [SLICES-1:0]     write_target;
-  logic [DATA_W-1:0]     beat_data;
-  logic [STRB_W-1:0]     beat_strb;
-  logic                  beat_load;
-  logic                  beat_from_second;
-  logic [DATA_W-1:0]     second_data;
-  logic [STRB_W-1:0]     second_strb;
+  logic [1:0]            write_valid;
+  logic [1:0]            write_sent;
+  logic [1:0]            write_second;
+  logic [SLICES-1:0]     write_target [2];
+  logic [1:0]            write_free;
+  logic [1:0]            write_load;
+  logic [1:0]            second_waiting;
   logic                  second_pending;
-  logic                  second_load;
-  logic                  write_free;
-  logic                  second_clk;
+  logic                  write_space;
 
   logic                  local_read_idle;
   logic                  local_beat_valid;
@@ -221,29 +216,38 @@ module dcc_top_upstream
     .clear_id(read_clear_id)
   );
 
-  assign read_free = ~read_valid | read_taken;
-  assign ar_to_order = ar_valid & ~ar_local & ~ar_busy & read_free;
+  // A read waiting for a busy slice holds one order register while the
+  // other takes the next read, so one hot slice does not stall the port.
+  // Only a register that is already empty takes a read, which keeps the
+  // grants out of the AR pop.
+  assign ar_to_order = ar_valid & ~ar_local & ~ar_busy & ~&read_valid;
   assign ar_to_local = ar_valid & ar_local & ~ar_busy & local_read_idle;
   assign ar_pop = ar_to_order | ar_to_local;
+  assign read_load[0] = ar_to_order & ~read_valid[0];
+  assign read_load[1] = ar_to_order & read_valid[0];
 
-  // read order register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else if (read_free) begin
-      read_valid <= ar_to_order;
+  // read order registers
+  for (genvar slot = 0; slot < 2; slot++) begin : g_read
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_valid[slot] <= 1'b0;
+      end else if (read_load[slot]) begin
+        read_valid[slot] <= 1'b1;
+      end else if (read_taken[slot]) begin
+        read_valid[slot] <= 1'b0;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (ar_to_order) begin
-      read_id <= ar_id;
-      read_line <= ar_addr[ADDR_W-1:6];
-      read_target <= ar_slice;
+    always_ff @(posedge clk) begin
+      if (read_load[slot]) begin
+        read_id[slot] <= ar_id;
+        read_line[slot] <= ar_addr[ADDR_W-1:6];
+        read_target[slot] <= ar_slice;
+      end
     end
-  end
 
-  assign read_offer = read_target & {SLICES{read_valid}};
+    assign read_offer[slot] = read_target[slot] & {SLICES{read_valid[slot]}};
+  end
 
   // write decode and ID check
   dcc_top_decode #(.CONFIG_PORT(CONFIG_PORT)) u_aw_decode (
@@ -269,80 +273,98 @@ module dcc_top_upstream
   );
 
   // W beats are taken in AW order, so the W head goes first to the second
-  // beat of the write in the order register, then to a write answered here,
-  // and only then to the first beat of the write at the head of AW
-  assign second_pending = write_valid & ~write_second;
-  assign second_load = second_pending & w_valid;
+  // beat of a write in an order register, then to a write answered here,
+  // and only then to the first beat of the write at the head of AW. Two
+  // order registers let one write wait for its slice while the next one
+  // goes to another, so the W channel keeps flowing.
   assign write_free = ~write_valid | (write_taken & write_sent);
-  assign aw_to_order = aw_valid & ~aw_local & ~aw_busy & write_free & w_valid & ~second_pending & ~local_draining;
+  assign second_waiting = write_valid & ~write_second;
+  assign second_pending = |second_waiting;
+  assign write_space = |write_free;
+  assign aw_to_order = aw_valid & ~aw_local & ~aw_busy & write_space & w_valid & ~second_pending & ~local_draining;
   assign aw_to_local = aw_valid & aw_local & ~aw_busy & local_write_idle;
   assign aw_pop = aw_to_order | aw_to_local;
-  assign w_pop = aw_to_order | second_load | local_w_take;
+  assign w_pop = aw_to_order | (second_pending & w_valid) | local_w_take;
+  assign write_load[0] = aw_to_order & write_free[0];
+  assign write_load[1] = aw_to_order & ~write_free[0];
 
-  // write order register, holding both beats
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_sent <= 1'b0;
-      write_second <= 1'b0;
-    end else if (aw_to_order) begin
-      write_valid <= 1'b1;
-      write_sent <= 1'b0;
-      write_second <= 1'b0;
-    end else if (write_taken && write_sent) begin
-      write_valid <= 1'b0;
-    end else begin
-      if (write_taken) begin
-        write_sent <= 1'b1;
+  // write order registers, each holding both beats of one write
+  for (genvar slot = 0; slot < 2; slot++) begin : g_write
+    logic              second_load;
+    logic              beat_load;
+    logic              beat_from_second;
+    logic [DATA_W-1:0] beat_data;
+    logic [STRB_W-1:0] beat_strb;
+    logic [DATA_W-1:0] second_data;
+    logic [STRB_W-1:0] second_strb;
+    logic              second_clk;
+
+    assign second_load = second_waiting[slot] & w_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[slot] <= 1'b0;
+        write_sent[slot] <= 1'b0;
+        write_second[slot] <= 1'b0;
+      end else if (write_load[slot]) begin
+        write_valid[slot] <= 1'b1;
+        write_sent[slot] <= 1'b0;
+        write_second[slot] <= 1'b0;
+      end else if (write_taken[slot] && write_sent[slot]) begin
+        write_valid[slot] <= 1'b0;
+      end else begin
+        if (write_taken[slot]) begin
+          write_sent[slot] <= 1'b1;
+        end
+        if (second_load) begin
+          write_second[slot] <= 1'b1;
+        end
       end
-      if (second_load) begin
-        write_second <= 1'b1;
+    end
+
+    // The header and the offered beat load through enables, not a clock
+    // gate: the grant that decides the load comes from the arbiters across
+    // the strip, and a gate is clocked too early in the tree for it.
+    always_ff @(posedge clk) begin
+      if (write_load[slot]) begin
+        write_id[slot] <= aw_id;
+        write_line[slot] <= aw_addr[ADDR_W-1:6];
+        write_target[slot] <= aw_slice;
       end
     end
-  end
 
-  // The header and the offered beat load through enables, not a clock
-  // gate: the grant that decides the load comes from the arbiters across
-  // the strip, and a gate is clocked too early in the tree for it.
-  always_ff @(posedge clk) begin
-    if (aw_to_order) begin
-      write_id <= aw_id;
-      write_line <= aw_addr[ADDR_W-1:6];
-      write_target <= aw_slice;
+    // The crossbar takes the offered beat straight from its register. The
+    // second beat moves in when the first is taken, from the order register
+    // or from the W head.
+    assign beat_load = write_load[slot] | (write_taken[slot] & ~write_sent[slot]);
+    assign beat_from_second = write_valid[slot] & ~write_sent[slot] & write_second[slot];
+
+    always_ff @(posedge clk) begin
+      if (beat_load) begin
+        beat_data <= beat_from_second ? second_data : w_data;
+        beat_strb <= beat_from_second ? second_strb : w_strb;
+      end
     end
-  end
 
-  // The crossbar takes the offered beat straight from its register. The
-  // second beat moves in when the first is taken, from the order register
-  // or from the W head.
-  assign beat_load = aw_to_order | (write_taken & ~write_sent);
-  assign beat_from_second = write_valid & ~write_sent & write_second;
+    dcc_clock_gate u_second_gate (
+      .clk,
+      .enable     (second_load),
+      .test_enable(scan_en),
+      .gated_clk  (second_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      beat_data <= beat_from_second ? second_data : w_data;
-      beat_strb <= beat_from_second ? second_strb : w_strb;
+    always_ff @(posedge second_clk) begin
+      second_data <= w_data;
+      second_strb <= w_strb;
     end
+
+    // the first beat may cross while the second is still at the W head,
+    // because it is loaded into the order register in the same cycle
+    assign write_offer[slot] = write_target[slot] & {SLICES{write_valid[slot] & (write_sent[slot] | write_second[slot] | w_valid)}};
+    assign write_last[slot] = write_sent[slot];
+    assign write_data[slot] = beat_data;
+    assign write_strb[slot] = beat_strb;
   end
-
-  dcc_clock_gate u_second_gate (
-    .clk,
-    .enable     (second_load),
-    .test_enable(scan_en),
-    .gated_clk  (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    second_data <= w_data;
-    second_strb <= w_strb;
-  end
-
-  // the first beat may cross while the second is still at the W head,
-  // because it is loaded into the order register in the same cycle
-  assign write_offer = write_target & {SLICES{write_valid & (write_sent | write_second | w_valid)}};
-  assign write_last = write_sent;
-  assign write_data = beat_data;
-  assign write_strb = beat_strb;
 
   // answers made in the top
   dcc_top_local_read u_local_read (

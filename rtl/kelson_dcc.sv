@@ -179,18 +179,18 @@ module kelson_dcc
   logic [4:0]             partition_done;
   logic                   all_done;
 
-  logic [SLICES-1:0]      read_offer [2];
-  logic [ID_W-1:0]        read_id [2];
-  logic [LINE_W-1:0]      read_line [2];
-  logic [1:0]             read_taken;
-  logic [SLICES-1:0]      write_offer [2];
-  logic [ID_W-1:0]        write_id [2];
-  logic [LINE_W-1:0]      write_line [2];
-  logic [1:0]             write_last;
-  logic [DATA_W-1:0]      write_data [2];
-  logic [STRB_W-1:0]      write_strb [2];
-  logic [1:0]             write_taken;
-  logic [3:0]             grant [SLICES];
+  logic [SLICES-1:0]      read_offer [2][2];
+  logic [ID_W-1:0]        read_id [2][2];
+  logic [LINE_W-1:0]      read_line [2][2];
+  logic [1:0]             read_taken [2];
+  logic [SLICES-1:0]      write_offer [2][2];
+  logic [ID_W-1:0]        write_id [2][2];
+  logic [LINE_W-1:0]      write_line [2][2];
+  logic [1:0]             write_last [2];
+  logic [DATA_W-1:0]      write_data [2][2];
+  logic [STRB_W-1:0]      write_strb [2][2];
+  logic [1:0]             write_taken [2];
+  logic [7:0]             grant [SLICES];
 
   logic [SLICES-1:0]      buffer_valid [2];
   logic [SLICES-1:0]      buffer_complete [2];
@@ -468,7 +468,8 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
-      .offer     ({write_offer[1][slice], read_offer[1][slice], write_offer[0][slice], read_offer[0][slice]}),
+      .offer     ({write_offer[1][1][slice], write_offer[1][0][slice], read_offer[1][1][slice], read_offer[1][0][slice],
+                   write_offer[0][1][slice], write_offer[0][0][slice], read_offer[0][1][slice], read_offer[0][0][slice]}),
       .grant     (grant[slice]),
       .read_id,
       .read_line,
@@ -490,11 +491,13 @@ module kelson_dcc
   end
 
   always_comb begin
-    read_taken = '0;
-    write_taken = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      read_taken = read_taken | {grant[slice][2], grant[slice][0]};
-      write_taken = write_taken | {grant[slice][3], grant[slice][1]};
+    for (int port = 0; port < 2; port++) begin
+      read_taken[port] = '0;
+      write_taken[port] = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        read_taken[port] = read_taken[port] | grant[slice][4*port +: 2];
+        write_taken[port] = write_taken[port] | grant[slice][4*port + 2 +: 2];
+      end
     end
   end
 
