@@ -167,7 +167,7 @@ module kelson_dcc
   output logic [83:0]           scan_out
 );
 
-  localparam int RESPONSE_DEPTH = 4;
+  localparam int RESPONSE_DEPTH = 5;
   localparam int HOPS = SLICES + 2;
 
   logic                   top_rst_n;
