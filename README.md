@@ -35,13 +35,17 @@ nothing and collected the 30 hand-off files of the three levels.
 
 Every figure comes from the release run of commit `1ffd699` on a
 clean clone (`runs/signoff_release.rst`): the sign-off reports of each
-level and the project's checks that `make signoff` ran after them.
+level and the project's checks that `make signoff` ran after them,
+except the three hit throughput figures, which the bench gives in the
+simulator on the current RTL.
 Layout slack rests on the SRAMs' typical-only timing views, and IR drop
 and power on the specification's SRAM power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, both ports | 1000 lines per 1000 cycles | 1358 | bench `test=workload`, sign-off bench |
+| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 | bench `test=read_hits`, simulator |
+| Hit throughput, write hits alone, both ports | 1000 lines per 1000 cycles | 992 | bench `test=write_hits`, simulator |
+| Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload`, simulator |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | Placed cells, without fill and taps | about 310,000 | 407,485: 4 x 66,779 + 71,428 + 68,941 (synthesis 315,537) | `make check-targets` |
 | Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,350 um2 | sign-off goals |
