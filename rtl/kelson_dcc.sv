@@ -167,7 +167,7 @@ module kelson_dcc
   output logic [83:0]           scan_out
 );
 
-  localparam int RESPONSE_DEPTH = 3;
+  localparam int RESPONSE_DEPTH = 5;
   localparam int HOPS = SLICES + 2;
 
   logic                   top_rst_n;
@@ -179,23 +179,24 @@ module kelson_dcc
   logic [4:0]             partition_done;
   logic                   all_done;
 
-  logic [SLICES-1:0]      read_offer [2];
-  logic [ID_W-1:0]        read_id [2];
-  logic [LINE_W-1:0]      read_line [2];
-  logic [1:0]             read_taken;
-  logic [SLICES-1:0]      write_offer [2];
-  logic [ID_W-1:0]        write_id [2];
-  logic [LINE_W-1:0]      write_line [2];
-  logic [1:0]             write_last;
-  logic [DATA_W-1:0]      write_data [2];
-  logic [STRB_W-1:0]      write_strb [2];
-  logic [1:0]             write_taken;
-  logic [3:0]             grant [SLICES];
+  logic [SLICES-1:0]      read_offer [2][2];
+  logic [ID_W-1:0]        read_id [2][2];
+  logic [LINE_W-1:0]      read_line [2][2];
+  logic [1:0]             read_taken [2];
+  logic [SLICES-1:0]      write_offer [2][2];
+  logic [ID_W-1:0]        write_id [2][2];
+  logic [LINE_W-1:0]      write_line [2][2];
+  logic [1:0]             write_last [2];
+  logic [DATA_W-1:0]      write_data [2][2];
+  logic [STRB_W-1:0]      write_strb [2][2];
+  logic [1:0]             write_taken [2];
+  logic [7:0]             grant [SLICES];
 
   logic [SLICES-1:0]      buffer_valid [2];
   logic [SLICES-1:0]      buffer_complete [2];
   logic [SLICES-1:0]      buffer_write [2];
   logic [SLICES-1:0]      buffer_last [2];
+  logic [SLICES-1:0]      buffer_urgent [2];
   logic [ID_W-1:0]        buffer_id [2][SLICES];
   logic [1:0]             buffer_resp [2][SLICES];
   logic [DATA_W-1:0]      buffer_data [2][SLICES];
@@ -372,6 +373,7 @@ module kelson_dcc
     .buffer_complete    (buffer_complete[0]),
     .buffer_write       (buffer_write[0]),
     .buffer_last        (buffer_last[0]),
+    .buffer_urgent      (buffer_urgent[0]),
     .buffer_id          (buffer_id[0]),
     .buffer_resp        (buffer_resp[0]),
     .buffer_data        (buffer_data[0]),
@@ -440,6 +442,7 @@ module kelson_dcc
     .buffer_complete    (buffer_complete[1]),
     .buffer_write       (buffer_write[1]),
     .buffer_last        (buffer_last[1]),
+    .buffer_urgent      (buffer_urgent[1]),
     .buffer_id          (buffer_id[1]),
     .buffer_resp        (buffer_resp[1]),
     .buffer_data        (buffer_data[1]),
@@ -465,7 +468,8 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
-      .offer     ({write_offer[1][slice], read_offer[1][slice], write_offer[0][slice], read_offer[0][slice]}),
+      .offer     ({write_offer[1][1][slice], write_offer[1][0][slice], read_offer[1][1][slice], read_offer[1][0][slice],
+                   write_offer[0][1][slice], write_offer[0][0][slice], read_offer[0][1][slice], read_offer[0][0][slice]}),
       .grant     (grant[slice]),
       .read_id,
       .read_line,
@@ -487,11 +491,13 @@ module kelson_dcc
   end
 
   always_comb begin
-    read_taken = '0;
-    write_taken = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      read_taken = read_taken | {grant[slice][2], grant[slice][0]};
-      write_taken = write_taken | {grant[slice][3], grant[slice][1]};
+    for (int port = 0; port < 2; port++) begin
+      read_taken[port] = '0;
+      write_taken[port] = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        read_taken[port] = read_taken[port] | grant[slice][4*port +: 2];
+        write_taken[port] = write_taken[port] | grant[slice][4*port + 2 +: 2];
+      end
     end
   end
 
@@ -521,13 +527,32 @@ module kelson_dcc
     end
   end
 
-  // rsp_ready is registered, so it stays high only while both buffers of the
-  // slice have room for the next beat, whichever port that beat is for
+  // rsp_ready is registered. While the slice holds a beat, or has sent the
+  // first beat of a read, the next beat's port is known and only that
+  // port's buffer needs room. Otherwise both buffers must have room.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       slice_rsp_ready <= '0;
     end else begin
-      slice_rsp_ready <= buffer_space[0] & buffer_space[1];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice_rsp_valid[slice] && (!slice_rsp_ready[slice] || !slice_rsp_last[slice])) begin
+          slice_rsp_ready[slice] <= buffer_space[slice_rsp_port[slice]][slice];
+        end else begin
+          slice_rsp_ready[slice] <= buffer_space[0][slice] & buffer_space[1][slice];
+        end
+      end
+    end
+  end
+
+  // A slice held back by a full buffer blocks its answers to the other port
+  // too, so that buffer's port serves it first.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      buffer_urgent[0] <= '0;
+      buffer_urgent[1] <= '0;
+    end else begin
+      buffer_urgent[0] <= slice_rsp_valid & ~slice_rsp_ready & ~slice_rsp_port;
+      buffer_urgent[1] <= slice_rsp_valid & ~slice_rsp_ready & slice_rsp_port;
     end
   end
 
