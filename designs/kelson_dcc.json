@@ -75,13 +75,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order,mshr_all,mshr_merged,mshr_clean",
-      "+test=stride",
+      "+test=stride,read_hits,write_hits",
       "+test=reset",
       "+test=hazard",
       "+test=ecc,lost_set",
       "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
       "+test=latency,read_hit_tree,write_hit_tree",
-      "+test=config",
+      "+test=config,partial_writes,write_errors,region_order",
       "+test=ring_order"
     ]
   },
