@@ -154,7 +154,7 @@ clean request against a write to the same line  Serialised in the slice. Far mem
                                                 cleaned before the write, and the write leaves the line
                                                 dirty with a new notice.
 far-memory read against a writeback of the line If the writeback buffer holds the whole line the read is
-                                                answered from the buffer. Otherwise it waits for the write
+                                                answered from the buffer. Otherwise it waits for the OKAY
                                                 response of the line's newest write. Far memory never
                                                 returns data older than a write that a slice has handed
                                                 over.
@@ -201,8 +201,9 @@ Reg Name          Access Reset Description
 3   ``MISSES``    RO     0     Requests that missed in the DRAM cache, merged reads included,
                                  32-bit wrapping count
 4   ``ECC``       RO     0     Bits [15:0] corrected tag entries, [31:16] uncorrectable ones
-5   ``STATUS``    RO     --    Bit 0 ``init_done``, bits [13:8] MSHRs in use, bits [20:16]
-                                 credits neither used nor reserved
+5   ``STATUS``    RO     --    Bit 0 ``init_done``, bits [13:8] MSHRs in use (up to
+                                 ``MSHR_ENTRIES``), bits [20:16] credits neither used nor
+                                 reserved
 === ============= ====== ===== ==============================================================
 
 Writeback partition registers (node 4)
@@ -290,7 +291,8 @@ One tag word holds the four tags of one DRAM-cache set. The same
 ========== ===== =========================================================
 Bits       Width Field
 ========== ===== =========================================================
-[21:0]     22    way 0: tag [19:0], valid [20], dirty [21]
+[21:0]     22    way 0: tag [19:0], valid [20], dirty [21]; valid 0 with dirty 1
+                 marks the way lost (see Tag errors)
 [43:22]    22    way 1, same layout
 [65:44]    22    way 2
 [87:66]    22    way 3
@@ -326,8 +328,9 @@ non-zero       0            double error, uncorrectable
 The pseudo-LRU tree points at the victim: bit 88 chooses the half (0
 ways 0 and 1, 1 ways 2 and 3), bit 89 the way in the lower half and bit
 90 the way in the upper half. An access to a way sets the bits on its
-path to point away from it. A hit or a fill is an access. A fill takes
-the lowest invalid way, or the
+path to point away from it. A hit or a fill is an access, and a hit
+that changes the tree marks the entry modified. A fill takes the lowest
+invalid way, or the
 way that the tree points at when all four are valid.
 
 The entry fields (bits [103:91]) describe the copy in the tag cache.
@@ -375,7 +378,7 @@ Code Kind              Transfers Meaning
                                  is now clean in the slice. Takes one credit
 3    clean skip        1         The answer to a clean request that writes nothing back:
                                  the line is clean or absent, or the slice has no
-                                 credit or MSHR to spare and the line stays dirty
+                                 credit or no free MSHR and the line stays dirty
 4    bypass write      2         A write that bypasses the DRAM cache, with its byte
                                  masks. Takes one credit
 5    dirty notice      1         The first write to a clean line of region
@@ -399,8 +402,10 @@ writeback buffer from the cycle that the transfer takes place, and the
 partition takes the messages of one link in order, so a later
 far-memory read of that line is answered from the buffer when the
 buffer holds the whole line, and otherwise (a bypass write with strobes
-clear) after that write's response. A buffer line and its credit are
-freed at the line's write response.
+clear) after that write's OKAY response. Every buffer line can hold a
+line with strobes clear, so all 16 lines of a slice can be partial at
+once. A buffer line and its credit are freed at the line's OKAY write
+response (see Far-memory port for a write that fails).
 
 The two beats of fill data carry their own ``mshr`` and ``err`` and
 need not be adjacent on the link, because far memory may interleave the
@@ -413,9 +418,9 @@ transfer on this link has taken place, and keeps the line of a bypass
 write blocked in its line match until that write's transfer.
 
 The partition writes the lines of the buffer to far memory so that two
-writes of one line never overlap: a newer copy of a line is written only
-after the older copy's write response, because far memory does not
-order writes with different IDs.
+writes of one line never overlap, because far memory does not order
+writes with different IDs. Neither the AW nor any W beat of a newer copy
+of a line is sent before the older copy's write is answered OKAY.
 
 A slice queues up to four clean requests. While its queue is full it
 holds ``rsp_ready`` low, and the messages behind the clean request wait.
@@ -432,9 +437,15 @@ and ``awid`` are ``{slice[1:0], mshr[5:0]}`` for reads and
 ``{slice[1:0], buffer line[5:0]}`` for writes, so IDs are unique among
 the outstanding requests. A write's AW and its first W beat may be sent
 in the same cycle or in either order. ``rresp`` or ``bresp`` other than
-OKAY is reported: a read's error returns SLVERR on the upstream requests
-that wait for the line, and a write's error is counted in ``WERRORS``
-but not reported upstream.
+OKAY is handled as follows. A read's error returns SLVERR on the
+upstream requests that wait for the line, and the line is not installed
+(see Failed fills). A write answered with an error counts in ``WRITES``
+and in ``WERRORS``, and its line stays in the writeback buffer, keeps
+its credit and is written again, with the same AWID, data and strobes,
+until a write of it is answered OKAY. Nothing is reported upstream,
+because the write was already answered or needs no answer. Far memory
+that fails every write of a line therefore holds that buffer line and
+its credit until reset.
 
 
 Configuration ring
@@ -583,24 +594,53 @@ under bypass is sent as a bypass write, and its B response follows that
 transfer. A read miss under bypass returns the line and installs
 nothing.
 
+Every MSHR can hold a request's miss, so ``STATUS[13:8]`` reaches
+``MSHR_ENTRIES`` and up to four times as many reads can wait on far
+memory. A clean request that would need an MSHR (to fetch its tag word
+or to read the dirty line) and finds none free is answered with a clean
+skip, so it never waits for one.
+
 A request whose set misses in the tag cache first fetches the set's
 tag word with a read-tags command, installs it in the tag cache
 (writing a modified victim entry back with a write-tags command), and
 then goes on as above. Only one tag fetch per DRAM-cache set is in
 flight, and later lookups of that set wait until it is installed.
 
+Failed fills
+~~~~~~~~~~~~
+
+A fill fails when either beat of its far-memory read has an error.
+Then nothing is installed: no write-line command of the line is sent,
+the way chosen for the fill is made invalid again (valid 0, dirty 0) and
+the entry is marked modified. Every read that waited on the miss, merged
+reads included, gets both beats with SLVERR, and a write miss gets
+SLVERR on B and changes nothing. A dirty victim already sent for the
+fill stays sent. If the set's entry has left the tag cache meanwhile,
+the slice fetches the tag word once more with a read-tags command to
+take the way back. The MSHR stays in use, and later requests to the
+line and its set wait, until the entry is changed, and the next request
+for the line misses and reads far memory again.
+
+
 Tag errors
 ~~~~~~~~~~
 
 A tag word with a single error is corrected, counted in ``ECC[15:0]``,
 and the lookup is replayed with the corrected word. A tag word with a
-double error is counted in ``ECC[31:16]`` and installed with every way
-invalid and the pseudo-LRU bits zero, and marked modified, so that a
-correctly coded word replaces the bad one in the DRAM cache when the
-entry leaves the tag cache. Every line of that set is lost from the DRAM
-cache, dirty ones included. The request that found the error is
-answered with SLVERR and changes nothing. Later requests to the set miss
-and are served from far memory. The two counters wrap at 16 bits.
+double error, read from the DRAM cache or from the tag cache's own
+SRAM, is counted in ``ECC[31:16]`` and installed with every way lost
+(valid 0, dirty 1), the pseudo-LRU bits zero and the entry marked
+modified, so that a correctly coded word with the lost marks replaces
+the bad one in the DRAM cache when the entry leaves the tag cache. The
+request that found the error is answered with SLVERR, changes nothing
+and counts in neither ``HITS`` nor ``MISSES``.
+
+The set's lines, dirty ones included, can no longer be named, so every
+later request to a line of a set with a lost way is answered with
+SLVERR (both beats of a read, the B of a write), changes nothing and
+counts in neither ``HITS`` nor ``MISSES``, and a clean request for such
+a line is answered with a clean skip. The marks stay until reset. The
+two counters wrap at 16 bits.
 
 Fill and bypass
 ~~~~~~~~~~~~~~~
@@ -637,10 +677,16 @@ tracker, when the mask reaches ``THRESHOLD`` lines, or when a dirty
 victim of the region arrives. To clean, it sends a clean request for
 each marked line to the slice that owns it, and each slice answers with
 clean data or a clean skip. A clean request may leave a dirty line
-dirty (clean skip) when the slice has no credit or MSHR to spare,
-because waiting for a credit behind its own link could deadlock. The
-partition collects the region's lines in the writeback buffer and
-writes them to far memory back to back. A write that reaches a line
+dirty (clean skip) when the slice has no credit or no free MSHR,
+because waiting for either behind its own link could deadlock. The
+partition collects the region's lines in the writeback buffer. Once
+the region's last answer is in, every collected line is complete and
+none has an older copy left in the buffer, it writes them to far memory
+as one run, with no write of another line between the first and the
+last. Collected lines that leave earlier, because a newer copy of the
+line arrived or a far-memory read waits for the line, are not part of
+the run, and the next region's lines are released only after the run
+has been queued. A write that reaches a line
 after its clean makes it dirty again, with a new notice.
 
 A dirty victim's own mark leaves the region's mask with it. The

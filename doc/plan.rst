@@ -122,8 +122,11 @@ Writeback partition
 
 The partition sits between slices 1 and 2 so that no slice link crosses
 more than one slice. It holds the dirty-region tracker, the writeback
-buffer with 16 credits for each slice, the region cleaning and batching
-logic, and the far-memory AXI4 master. The far-memory port has a
+buffer with 16 credits for each slice and a byte mask for each of its 64
+lines, the region cleaning and batching logic, and the far-memory AXI4
+master. A line stays in the buffer, and keeps its credit, until far
+memory answers its write OKAY, so a failed write is written again from
+the buffer. The far-memory port has a
 register stage with skid buffers in the top beside the east-edge pins,
 because the run from the partition to the east edge does not fit the
 348 ps that the port budget leaves on the die.
