@@ -378,7 +378,8 @@ Code Kind              Transfers Meaning
                                  is now clean in the slice. Takes one credit
 3    clean skip        1         The answer to a clean request that writes nothing back:
                                  the line is clean or absent, or the slice has no
-                                 credit or no free MSHR and the line stays dirty
+                                 credit, no free MSHR or no room in its DRAM-cache
+                                 command queue and the line stays dirty
 4    bypass write      2         A write that bypasses the DRAM cache, with its byte
                                  masks. Takes one credit
 5    dirty notice      1         The first write to a clean line of region
@@ -639,7 +640,9 @@ The set's lines, dirty ones included, can no longer be named, so every
 later request to a line of a set with a lost way is answered with
 SLVERR (both beats of a read, the B of a write), changes nothing and
 counts in neither ``HITS`` nor ``MISSES``, and a clean request for such
-a line is answered with a clean skip. The marks stay until reset. The
+a line is answered with a clean skip. A read that merges into a miss
+of the set allocated before the error is still answered from that miss.
+The marks stay until reset. The
 two counters wrap at 16 bits.
 
 Fill and bypass
@@ -677,8 +680,9 @@ tracker, when the mask reaches ``THRESHOLD`` lines, or when a dirty
 victim of the region arrives. To clean, it sends a clean request for
 each marked line to the slice that owns it, and each slice answers with
 clean data or a clean skip. A clean request may leave a dirty line
-dirty (clean skip) when the slice has no credit or no free MSHR,
-because waiting for either behind its own link could deadlock. The
+dirty (clean skip) when the slice has no credit, no free MSHR or no
+room in its DRAM-cache command queue, because waiting for a credit or an
+MSHR behind its own link could deadlock. The
 partition collects the region's lines in the writeback buffer. Once
 the region's last answer is in, every collected line is complete and
 none has an older copy left in the buffer, it writes them to far memory
