@@ -19,6 +19,7 @@ module dcc_wb_buffer
   output logic [3:0]            decide_context_region,
   input  logic                  context_found,
   input  logic [1:0]            context_index,
+  output logic [SLICES-1:0]     read_hold,
 
   // far-memory reads that miss the buffer
   output logic                  ar_valid,
@@ -202,6 +203,8 @@ module dcc_wb_buffer
 
   logic       is_read;
   logic       is_write;
+  logic       head_write;
+  logic       far_open;
   logic       live;
   logic       live_partial;
   logic       read_buffer;
@@ -219,6 +222,7 @@ module dcc_wb_buffer
   assign decide_match = decide_upper & decide_lower;
   assign is_read = decide_kind == WB_FM_READ;
   assign is_write = (decide_kind == WB_VICTIM) | (decide_kind == WB_CLEAN_DATA) | (decide_kind == WB_BYPASS_WRITE);
+  assign head_write = (head_kind == WB_VICTIM) | (head_kind == WB_CLEAN_DATA) | (head_kind == WB_BYPASS_WRITE);
 
   // The match bits were registered in the lookup stage. A copy freed since
   // then has its valid bit low. Its slot cannot be taken again before this
@@ -232,9 +236,7 @@ module dcc_wb_buffer
 
   assign strobes_full = &decide_mask;
 
-  // A read of a line whose newest copy is partial waits here for that
-  // copy's write response, because the buffer cannot merge it with far memory.
-  assign stall = decide_valid & ((read_buffer & ~copy_free) | read_wait | (read_far & ~ar_ready));
+  assign stall = decide_valid & ((read_buffer & ~copy_free) | (read_far & ~far_open));
   assign fire = decide_valid & ~stall;
   assign allocate = fire & is_write & decide_first;
   assign second_beat = fire & is_write & ~decide_first;
@@ -249,9 +251,106 @@ module dcc_wb_buffer
     end
   end
 
-  assign ar_valid = decide_valid & read_far;
-  assign ar_id = {decide_link, decide_mshr};
-  assign ar_line = decide_line;
+  // parked reads
+
+  // A read of a line whose newest copy is partial leaves the decision stage
+  // for its link's parking register, because the buffer cannot merge the copy
+  // with far memory. It is sent after that copy's OKAY response, which frees
+  // the slot, so a failed write that is sent again keeps it parked.
+  logic                                parking;
+  logic                                freed_now;
+  logic [SLICES-1:0]                   park_full;
+  logic [SLICES-1:0]                   park_ready;
+  logic [SLICES-1:0][LINE_W-1:0]       park_line;
+  logic [SLICES-1:0][MSHR_ID_W-1:0]    park_mshr;
+  logic [SLICES-1:0][3:0]              park_slot;
+  logic [SLICES-1:0]                   park_waiting;
+  logic                                park_turn;
+  logic [1:0]                          park_pointer;
+  logic [1:0]                          park_pick;
+  logic                                park_send;
+  logic                                park_sent;
+
+  assign parking = decide_valid & read_wait;
+  assign freed_now = free_valid & (response_slot == match_slot);
+
+  // Copies of a slice's lines are held only in its own 16 slots, so the
+  // slot of the blocking copy is stored without its link.
+  for (genvar s = 0; s < SLICES; s++) begin : g_park
+    logic park_here;
+    logic park_clk;
+
+    assign park_here = parking & (decide_link == 2'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        park_full[s] <= 1'b0;
+        park_ready[s] <= 1'b0;
+      end else if (park_here) begin
+        park_full[s] <= 1'b1;
+        park_ready[s] <= freed_now;
+      end else begin
+        if (park_sent & (park_pick == 2'(s))) begin
+          park_full[s] <= 1'b0;
+        end
+        if (free_valid & (response_slot == {2'(s), park_slot[s]})) begin
+          park_ready[s] <= 1'b1;
+        end
+      end
+    end
+
+    dcc_clock_gate u_park_gate (
+      .clk        (clk),
+      .enable     (park_here),
+      .test_enable(scan_en),
+      .gated_clk  (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_line[s] <= decide_line;
+      park_mshr[s] <= decide_mshr;
+      park_slot[s] <= match_slot[3:0];
+    end
+  end
+
+  assign park_waiting = park_full & park_ready;
+
+  // round robin from the pointer
+  always_comb begin
+    logic [1:0] candidate;
+    logic       found;
+    park_pick = park_pointer;
+    found = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      candidate = park_pointer + 2'(k);
+      if (park_waiting[candidate] && !found) begin
+        park_pick = candidate;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // The parked reads and the decision stage take turns at the AR channel:
+  // after a parked read is sent, the decision stage has the next cycle.
+  assign park_send = park_turn & (park_waiting != '0);
+  assign park_sent = park_send & ar_ready;
+  assign far_open = ar_ready & ~park_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_turn <= 1'b1;
+      park_pointer <= '0;
+    end else begin
+      park_turn <= ~park_sent;
+      if (park_sent) begin
+        park_pointer <= park_pick + 1'b1;
+      end
+    end
+  end
+
+  assign ar_valid = park_send | (decide_valid & read_far);
+  assign ar_id = park_send ? {park_pick, park_mshr[park_pick]} : {decide_link, decide_mshr};
+  assign ar_line = park_send ? park_line[park_pick] : decide_line;
 
   assign notice_valid = decide_valid & (decide_kind == WB_DIRTY_NOTICE);
   assign victim_valid = allocate & (decide_kind == WB_VICTIM);
@@ -259,6 +358,26 @@ module dcc_wb_buffer
   assign answer_valid = fire & context_found & (((decide_kind == WB_CLEAN_DATA) & decide_first) | (decide_kind == WB_CLEAN_SKIP));
   assign answer_context = context_index;
   assign answer_index = decide_line[4:0];
+
+  // A link's far-memory read is held at the link arbiter while it could
+  // reach this stage with the link's parking register full and its own
+  // line partial, because it would then stall every link. Until the parked
+  // read's copy is freed, that copy is left out of the partial lines,
+  // because a slice never sends two reads of one line.
+  for (genvar s = 0; s < SLICES; s++) begin : g_hold
+    logic        read_ahead;
+    logic [15:0] parked_copy;
+    logic        partial_other;
+    logic        partial_ahead;
+
+    assign read_ahead = (head_valid & (head_kind == WB_FM_READ) & (head_link == 2'(s)))
+                      | (decide_valid & is_read & (decide_link == 2'(s)));
+    assign parked_copy = (park_full[s] & ~park_ready[s]) ? (16'(1) << park_slot[s]) : '0;
+    assign partial_other = (valid[16*s +: 16] & partial[16*s +: 16] & ~parked_copy) != '0;
+    assign partial_ahead = (head_valid & head_write & (head_link == 2'(s)) & ~(&head_mask))
+                         | (decide_valid & is_write & (decide_link == 2'(s)) & ~strobes_full);
+    assign read_hold[s] = (park_full[s] | read_ahead) & (partial_other | partial_ahead);
+  end
 
   // line table update
 

@@ -13,6 +13,7 @@ module dcc_wb_link_arbiter
   input  logic [SLICES-1:0][DATA_W-1:0]      link_data,
   input  logic [SLICES-1:0][STRB_W-1:0]      link_mask,
   input  logic [SLICES-1:0]                  link_last,
+  input  logic [SLICES-1:0]                  read_hold,
 
   input  logic                               stall,
   output logic                               head_valid,
@@ -53,7 +54,9 @@ module dcc_wb_link_arbiter
   // The two transfers of a message enter back to back, so the link stays
   // granted until the transfer with last.
   always_comb begin
-    request = link_valid;
+    for (int s = 0; s < SLICES; s++) begin
+      request[s] = link_valid[s] & ~(read_hold[s] & (link_kind[s] == WB_FM_READ));
+    end
     if (locked) begin
       request = link_valid & (SLICES'(1) << locked_link);
     end

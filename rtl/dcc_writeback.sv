@@ -200,6 +200,7 @@ module dcc_writeback
   logic                 head_first;
   logic [REGION_W-1:0]  head_region;
   logic                 stall;
+  logic [SLICES-1:0]    read_hold;
 
   dcc_wb_link_arbiter u_arbiter (
     .clk        (clk),
@@ -213,6 +214,7 @@ module dcc_writeback
     .link_data  (link_payload),
     .link_mask  (link_mask),
     .link_last  (link_last),
+    .read_hold  (read_hold),
     .stall      (stall),
     .head_valid (head_valid),
     .head_link  (head_link),
@@ -386,6 +388,7 @@ module dcc_writeback
     .decide_context_region(decide_context_region),
     .context_found  (context_found),
     .context_index  (context_index),
+    .read_hold      (read_hold),
     .ar_valid       (ar_valid),
     .ar_ready       (ar_ready),
     .ar_id          (ar_id),
