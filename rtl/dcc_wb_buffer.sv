@@ -306,11 +306,19 @@ module dcc_wb_buffer
       .gated_clk  (park_clk)
     );
 
+    logic [LINE_W-1:0]    line_stored;
+    logic [MSHR_ID_W-1:0] mshr_stored;
+    logic [3:0]           slot_stored;
+
     always_ff @(posedge park_clk) begin
-      park_line[s] <= decide_line;
-      park_mshr[s] <= decide_mshr;
-      park_slot[s] <= match_slot[3:0];
+      line_stored <= decide_line;
+      mshr_stored <= decide_mshr;
+      slot_stored <= match_slot[3:0];
     end
+
+    assign park_line[s] = line_stored;
+    assign park_mshr[s] = mshr_stored;
+    assign park_slot[s] = slot_stored;
   end
 
   assign park_waiting = park_full & park_ready;
