@@ -4,16 +4,18 @@ module dcc_top_request_arbiter
   input  logic              clk,
   input  logic              rst_n,
 
-  // sources, indexed {port, write, order register}
-  input  logic [7:0]        offer,
-  output logic [7:0]        grant,
+  // sources, five for each port: two read and then three write order
+  // registers
+  input  logic [9:0]        offer,
+  input  logic [1:0]        write_full,
+  output logic [9:0]        grant,
   input  logic [ID_W-1:0]   read_id [2][2],
   input  logic [LINE_W-1:0] read_line [2][2],
-  input  logic [ID_W-1:0]   write_id [2][2],
-  input  logic [LINE_W-1:0] write_line [2][2],
-  input  logic [1:0]        write_last [2],
-  input  logic [DATA_W-1:0] write_data [2][2],
-  input  logic [STRB_W-1:0] write_strb [2][2],
+  input  logic [ID_W-1:0]   write_id [2][3],
+  input  logic [LINE_W-1:0] write_line [2][3],
+  input  logic [2:0]        write_last [2],
+  input  logic [DATA_W-1:0] write_data [2][3],
+  input  logic [STRB_W-1:0] write_strb [2][3],
 
   // crossbar register toward the slice
   output logic              req_valid,
@@ -27,67 +29,92 @@ module dcc_top_request_arbiter
   output logic [STRB_W-1:0] req_strb
 );
 
-  logic       locked;
-  logic [7:0] lock_select;
-  logic [7:0] masked;
-  logic [7:0] select;
-  logic [7:1] after_grant;
-  logic [7:0] after_select;
-  logic       choice_port;
-  logic       choice_write;
-  logic       choice_slot;
-  logic       register_free;
-  logic       take;
+  localparam int SOURCES = 10;
 
-  assign masked = offer & {after_grant, 1'b0};
+  logic               locked;
+  logic [SOURCES-1:0] lock_select;
+  logic [SOURCES-1:1] after_grant;
+  logic [SOURCES-1:0] pressing;
+  logic [SOURCES-1:0] fair_select;
+  logic [SOURCES-1:0] press_select;
+  logic               press;
+  logic               jump;
+  logic               jumped;
+  logic [SOURCES-1:0] select;
+  logic [SOURCES-1:0] after_select;
+  logic               choice_port;
+  logic               choice_write;
+  logic [1:0]         choice_slot;
+  logic               register_free;
+  logic               take;
+
+  function automatic logic [SOURCES-1:0] round_robin(logic [SOURCES-1:0] request, logic [SOURCES-1:1] after);
+    logic [SOURCES-1:0] masked;
+    logic [SOURCES-1:0] pick;
+    masked = request & {after, 1'b0};
+    pick = '0;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (masked != '0 ? masked[source] : request[source]) begin
+        pick = '0;
+        pick[source] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  // Writes of a port whose write registers are all full go first, but
+  // never twice in a row past the round robin, and such a grant leaves the
+  // pointer where it was. That keeps every other source's wait bounded.
+  assign pressing = offer & {{3{write_full[1]}}, 2'b00, {3{write_full[0]}}, 2'b00};
+  assign press = (pressing != '0) & ~jumped;
+  assign fair_select = round_robin(offer, after_grant);
+  assign press_select = round_robin(pressing, after_grant);
 
   // round robin, held on one write between its two beats
   always_comb begin
-    select = '0;
     if (locked) begin
       select = lock_select & offer;
-    end else if (masked != '0) begin
-      for (int source = 7; source >= 0; source--) begin
-        if (masked[source]) begin
-          select = '0;
-          select[source] = 1'b1;
-        end
-      end
+    end else if (press) begin
+      select = press_select;
     end else begin
-      for (int source = 7; source >= 0; source--) begin
-        if (offer[source]) begin
-          select = '0;
-          select[source] = 1'b1;
-        end
-      end
+      select = fair_select;
     end
   end
 
+  assign jump = ~locked & press & (press_select != fair_select);
+
   always_comb begin
     after_select = '0;
-    for (int source = 1; source < 8; source++) begin
+    for (int source = 1; source < SOURCES; source++) begin
       after_select[source] = after_select[source - 1] | select[source - 1];
     end
   end
 
-  assign choice_port = |select[7:4];
-  assign choice_write = |{select[7:6], select[3:2]};
-  assign choice_slot = |{select[7], select[5], select[3], select[1]};
+  assign choice_port = |select[9:5];
+  assign choice_write = |{select[9:7], select[4:2]};
+  assign choice_slot[0] = |{select[8], select[6], select[3], select[1]};
+  assign choice_slot[1] = select[9] | select[4];
   assign register_free = ~req_valid | req_ready;
   assign take = (select != '0) & register_free;
-  assign grant = select & {8{register_free}};
+  assign grant = select & {SOURCES{register_free}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
       lock_select <= '0;
       after_grant <= '0;
+      jumped <= 1'b0;
       req_valid <= 1'b0;
     end else begin
       if (take) begin
         locked <= choice_write & ~write_last[choice_port][choice_slot];
         lock_select <= select;
-        after_grant <= after_select[7:1];
+        if (!locked) begin
+          jumped <= jump;
+        end
+        if (!locked && !jump) begin
+          after_grant <= after_select[SOURCES-1:1];
+        end
       end
       if (register_free) begin
         req_valid <= take;
@@ -106,8 +133,8 @@ module dcc_top_request_arbiter
         req_line <= write_line[choice_port][choice_slot];
       end else begin
         req_last <= 1'b1;
-        req_id <= read_id[choice_port][choice_slot];
-        req_line <= read_line[choice_port][choice_slot];
+        req_id <= read_id[choice_port][choice_slot[0]];
+        req_line <= read_line[choice_port][choice_slot[0]];
       end
     end
   end

@@ -38,18 +38,20 @@ module dcc_top_upstream
   output logic [1:0]            rresp,
   output logic                  rlast,
 
-  // order registers toward the request crossbar, two of each kind
+  // order registers toward the request crossbar, two for reads and three
+  // for writes
   output logic [SLICES-1:0]     read_offer [2],
   output logic [ID_W-1:0]       read_id [2],
   output logic [LINE_W-1:0]     read_line [2],
   input  logic [1:0]            read_taken,
-  output logic [SLICES-1:0]     write_offer [2],
-  output logic [ID_W-1:0]       write_id [2],
-  output logic [LINE_W-1:0]     write_line [2],
-  output logic [1:0]            write_last,
-  output logic [DATA_W-1:0]     write_data [2],
-  output logic [STRB_W-1:0]     write_strb [2],
-  input  logic [1:0]            write_taken,
+  output logic [SLICES-1:0]     write_offer [3],
+  output logic [ID_W-1:0]       write_id [3],
+  output logic [LINE_W-1:0]     write_line [3],
+  output logic [2:0]            write_last,
+  output logic [DATA_W-1:0]     write_data [3],
+  output logic [STRB_W-1:0]     write_strb [3],
+  input  logic [2:0]            write_taken,
+  output logic                  write_full,
 
   // response buffers of this port
   input  logic [SLICES-1:0]     buffer_valid,
@@ -122,13 +124,13 @@ module dcc_top_upstream
   logic [SLICES-1:0]     read_target [2];
   logic [1:0]            read_load;
 
-  logic [1:0]            write_valid;
-  logic [1:0]            write_sent;
-  logic [1:0]            write_second;
-  logic [SLICES-1:0]     write_target [2];
-  logic [1:0]            write_free;
-  logic [1:0]            write_load;
-  logic [1:0]            second_waiting;
+  logic [2:0]            write_valid;
+  logic [2:0]            write_sent;
+  logic [2:0]            write_second;
+  logic [SLICES-1:0]     write_target [3];
+  logic [2:0]            write_free;
+  logic [2:0]            write_load;
+  logic [2:0]            second_waiting;
   logic                  second_pending;
   logic                  write_space;
 
@@ -274,8 +276,8 @@ module dcc_top_upstream
 
   // W beats are taken in AW order, so the W head goes first to the second
   // beat of a write in an order register, then to a write answered here,
-  // and only then to the first beat of the write at the head of AW. Two
-  // order registers let one write wait for its slice while the next one
+  // and only then to the first beat of the write at the head of AW. Three
+  // order registers let two writes wait for busy slices while the next one
   // goes to another, so the W channel keeps flowing.
   assign write_free = ~write_valid | (write_taken & write_sent);
   assign second_waiting = write_valid & ~write_second;
@@ -286,10 +288,15 @@ module dcc_top_upstream
   assign aw_pop = aw_to_order | aw_to_local;
   assign w_pop = aw_to_order | (second_pending & w_valid) | local_w_take;
   assign write_load[0] = aw_to_order & write_free[0];
-  assign write_load[1] = aw_to_order & ~write_free[0];
+  assign write_load[1] = aw_to_order & ~write_free[0] & write_free[1];
+  assign write_load[2] = aw_to_order & ~write_free[0] & ~write_free[1];
+
+  // The crossbars serve the writes of a port first while all three of its
+  // registers are full, because the next write would stall the W channel.
+  assign write_full = &write_valid;
 
   // write order registers, each holding both beats of one write
-  for (genvar slot = 0; slot < 2; slot++) begin : g_write
+  for (genvar slot = 0; slot < 3; slot++) begin : g_write
     logic              second_load;
     logic              beat_load;
     logic              beat_from_second;

@@ -183,14 +183,15 @@ module kelson_dcc
   logic [ID_W-1:0]        read_id [2][2];
   logic [LINE_W-1:0]      read_line [2][2];
   logic [1:0]             read_taken [2];
-  logic [SLICES-1:0]      write_offer [2][2];
-  logic [ID_W-1:0]        write_id [2][2];
-  logic [LINE_W-1:0]      write_line [2][2];
-  logic [1:0]             write_last [2];
-  logic [DATA_W-1:0]      write_data [2][2];
-  logic [STRB_W-1:0]      write_strb [2][2];
-  logic [1:0]             write_taken [2];
-  logic [7:0]             grant [SLICES];
+  logic [SLICES-1:0]      write_offer [2][3];
+  logic [ID_W-1:0]        write_id [2][3];
+  logic [LINE_W-1:0]      write_line [2][3];
+  logic [2:0]             write_last [2];
+  logic [DATA_W-1:0]      write_data [2][3];
+  logic [STRB_W-1:0]      write_strb [2][3];
+  logic [2:0]             write_taken [2];
+  logic [1:0]             write_full;
+  logic [9:0]             grant [SLICES];
 
   logic [SLICES-1:0]      buffer_valid [2];
   logic [SLICES-1:0]      buffer_complete [2];
@@ -369,6 +370,7 @@ module kelson_dcc
     .write_data         (write_data[0]),
     .write_strb         (write_strb[0]),
     .write_taken        (write_taken[0]),
+    .write_full         (write_full[0]),
     .buffer_valid       (buffer_valid[0]),
     .buffer_complete    (buffer_complete[0]),
     .buffer_write       (buffer_write[0]),
@@ -438,6 +440,7 @@ module kelson_dcc
     .write_data         (write_data[1]),
     .write_strb         (write_strb[1]),
     .write_taken        (write_taken[1]),
+    .write_full         (write_full[1]),
     .buffer_valid       (buffer_valid[1]),
     .buffer_complete    (buffer_complete[1]),
     .buffer_write       (buffer_write[1]),
@@ -468,8 +471,11 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
-      .offer     ({write_offer[1][1][slice], write_offer[1][0][slice], read_offer[1][1][slice], read_offer[1][0][slice],
-                   write_offer[0][1][slice], write_offer[0][0][slice], read_offer[0][1][slice], read_offer[0][0][slice]}),
+      .offer     ({write_offer[1][2][slice], write_offer[1][1][slice], write_offer[1][0][slice],
+                   read_offer[1][1][slice], read_offer[1][0][slice],
+                   write_offer[0][2][slice], write_offer[0][1][slice], write_offer[0][0][slice],
+                   read_offer[0][1][slice], read_offer[0][0][slice]}),
+      .write_full,
       .grant     (grant[slice]),
       .read_id,
       .read_line,
@@ -495,8 +501,8 @@ module kelson_dcc
       read_taken[port] = '0;
       write_taken[port] = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        read_taken[port] = read_taken[port] | grant[slice][4*port +: 2];
-        write_taken[port] = write_taken[port] | grant[slice][4*port + 2 +: 2];
+        read_taken[port] = read_taken[port] | grant[slice][5*port +: 2];
+        write_taken[port] = write_taken[port] | grant[slice][5*port + 2 +: 3];
       end
     end
   end
