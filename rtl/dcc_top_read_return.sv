@@ -41,13 +41,16 @@ module dcc_top_read_return
 
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] ready_answer;
-  logic [SOURCES-1:0] urgent;
+  logic [SOURCES-1:0] favoured;
+  logic [SOURCES-1:0] overdue;
+  logic [1:0]         waited [SOURCES];
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] select;
   logic [SOURCES-1:1] after_grant;
   logic [SOURCES-1:0] after_select;
   logic [SOURCES-1:0] lock_select;
   logic               locked;
+  logic               decide;
   logic               push;
   logic               push_ready;
   logic               out_valid;
@@ -55,12 +58,21 @@ module dcc_top_read_return
 
   assign ready_answer[SLICES-1:0] = buffer_complete & ~buffer_write;
   assign ready_answer[SLICES] = local_valid;
-  assign urgent = ready_answer & {1'b0, buffer_urgent};
-  assign candidate = (urgent != '0 && !locked) ? urgent : ready_answer;
+
+  // An answer that has lost three decisions is favoured as well, because
+  // under steady load some held-back slice is favoured at every decision.
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      overdue[source] = waited[source] == 2'd3;
+    end
+  end
+
+  assign favoured = ready_answer & ({1'b0, buffer_urgent} | overdue);
+  assign candidate = (favoured != '0 && !locked) ? favoured : ready_answer;
   assign masked = candidate & {after_grant, 1'b0};
 
   // round robin over whole answers, held until the last beat, among the
-  // buffers whose slice waits for room if there are any
+  // favoured ones if there are any
   always_comb begin
     select = '0;
     if (locked) begin
@@ -98,10 +110,28 @@ module dcc_top_read_return
   end
 
   assign push = (select != '0) & push_ready;
+  assign decide = push & ~locked;
   assign buffer_pop = select[SLICES-1:0] & {SLICES{push}};
   assign local_pop = select[SLICES] & push;
   assign clear = push & beat[BEAT_W-1];
   assign clear_id = beat[BEAT_W-2 -: ID_W];
+
+  // decisions lost by each ready answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        waited[source] <= '0;
+      end
+    end else if (decide) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (select[source]) begin
+          waited[source] <= '0;
+        end else if (ready_answer[source] && !overdue[source]) begin
+          waited[source] <= waited[source] + 2'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
