@@ -80,7 +80,7 @@
       "+test=hazard",
       "+test=ecc,lost_set",
       "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
-      "+test=latency,read_hit_tree,write_hit_tree",
+      "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
       "+test=config,partial_writes,write_errors,region_order",
       "+test=ring_order"
     ]

@@ -14,7 +14,8 @@ WB_COMMON = ["dcc_skid.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv", "dcc_sram_25
 PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
             "+test=order,mshr_all,mshr_merged,mshr_clean", "+test=stride,read_hits,write_hits", "+test=reset",
             "+test=hazard", "+test=ecc,lost_set", "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
-            "+test=latency,read_hit_tree,write_hit_tree", "+test=config,partial_writes,write_errors,region_order"]
+            "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
+            "+test=config,partial_writes,write_errors,region_order"]
 # the ring order run, which the slice's bench has too
 TOP_PLUSARGS = PLUSARGS + ["+test=ring_order"]
 MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
