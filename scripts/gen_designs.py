@@ -17,7 +17,7 @@ PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
             "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
             "+test=config,partial_writes,write_errors,region_order"]
 # the ring order run, which the slice's bench has too
-TOP_PLUSARGS = PLUSARGS + ["+test=ring_order"]
+TOP_PLUSARGS = PLUSARGS + ["+test=ring_order,partial_read_wait"]
 MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
 
 
