@@ -110,6 +110,10 @@ Each beat of a read after the first is valid in the cycle after the
 transfer of the beat before it, with no beat of another read between
 them. This holds for every read, the error answers of ``arlen + 1``
 beats included, and every beat of a read carries the same ``rresp``.
+Each port's R channel chooses among the answers of the four slices and
+the top's own answers (configuration reads and errors), and a ready
+answer is chosen within seven choices under any traffic, so no answer
+waits for as long as other traffic lasts.
 
 To keep both R channels busy, each port must have at least as many read
 IDs in flight as the number of cycles in the hit round trip divided by
