@@ -7,9 +7,9 @@ with AXI4 masters, answers the four DRAM-cache links and the far-memory
 port with models of its own, and compares every read with a reference
 model of the memory. It was written from the interface specification
 alone and does not look inside the design, so the same bench runs on the
-RTL and on the netlists. Each run is selected by plusargs, runs in
-Verilator and in the four-state simulator, and passes when its last line
-is ``BENCH PASS`` with no ``BENCH FAIL`` before it.
+RTL and on the netlists. Each run is one simulation selected by
+plusargs, runs in Verilator and in the four-state simulator, and passes
+when its last line is ``BENCH PASS`` with no ``BENCH FAIL`` before it.
 
 
 Testbench
@@ -29,9 +29,14 @@ File                         Contents
 ============================ ================================================================
 
 The design is instantiated once, as ``dut``. The clock period is taken from
-``+period_ns`` (0.833 ns by default). A watchdog ends every run at 40,000
-cycles (the hazard run at 120,000), and each master reports a request that
-has had no response for 6,000 cycles.
+``+period_ns`` (0.833 ns by default). ``+test`` names one test or a
+comma-separated list of tests, which run one after another in the same
+simulation (``+test=ecc,lost_set``). Before each test after the first,
+``rst_n`` is held low for 16 cycles, and the far-memory image, the
+reference, every model setting and the random generators are replaced, so
+that the test starts as if it ran alone. A watchdog ends a run after 40,000
+cycles for each test in its list (120,000 for hazard), and each master
+reports a request that has had no response for 6,000 cycles.
 
 Every model drives its outputs from registers on the rising edge, and
 forces its own valid and ready outputs low from the first cycle in which
@@ -50,7 +55,9 @@ independently. It holds valid and the payload until the transfer. In the
 random runs it leaves random gaps before a valid (20%), holds ``rready``
 and ``bready`` low at random (20%), and may send the W beats of a write
 before its AW. A request queued while ``rst_n`` is low is presented in the
-first cycle after the release. A reset drops every request in flight.
+first cycle after the release. A reset drops every request in flight. The
+response of each read beat is kept, so that a test can require SLVERR on
+both beats.
 
 DRAM-cache channel controllers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,16 +65,18 @@ DRAM-cache channel controllers
 Each controller stores lines by set and way and tag words by set, and
 executes commands in the order it accepts them. A read is served from the
 store when the command is accepted, and the answers leave in order after a
-fixed latency of 8 cycles, back to back. The initialize-tags command
-clears the tag store and is answered after one cycle. The store survives a
+fixed latency of 8 cycles unless a test sets another, back to back. The
+initialize-tags command clears the tag store and is answered after one
+cycle. The store survives a
 reset, as a DRAM does. A tag word that no slice has written since power-up
 reads as a correctly coded word with four valid ways whose tags are the
 small ones the tests use, so a slice that used the DRAM cache before its
 initialize-tags answer would hit on garbage. ``req_ready`` is always high,
-except in the random runs, where it is high in 75% of cycles. For the ECC
-run a controller can flip chosen bits of its next read-tags answer for one
-set. The config run can also log the cycle of every command transfer on a
-link.
+except in the random runs, where it is high in 75% of cycles. For the ecc
+and lost_set tests a controller can flip chosen bits of its next read-tags
+answer for one set. A controller can also log the cycle of every command
+transfer on its link (config), or every command it accepts with its cycle,
+set, way and tag word (failed fills, hit trees and lost sets).
 
 Far memory
 ~~~~~~~~~~
@@ -80,14 +89,25 @@ runs, where ``arready``, ``awready`` and ``wready`` are also high in only
 80% of cycles and beats have random gaps. A write is answered 12 cycles
 after its AW and both beats have arrived, and is applied with its strobes
 when its response is chosen, so that two writes of one line that far
-memory answers out of order land in that order. The hazard, ECC and errors
-runs can hold the answer to a read or a write of one line for a chosen
-time, block writes, accept write addresses in only a chosen share of
-cycles, or answer a chosen line with SLVERR. The reset run can
-send the first beat of a chosen read and hold back its second, answering
-other reads in between. The hazard and config runs can park the reads of
-chosen lines, which far memory then answers only once the run releases
-them.
+memory answers out of order land in that order. A write answered with
+SLVERR is not applied. A test can set any of the following:
+
+* hold the answer to a read or a write of one line for a chosen time
+* hold every write response until the test lets them go
+* block writes, or accept write addresses in only a chosen share of
+  cycles
+* answer a chosen line's next read with SLVERR, on beat 0, beat 1 or both,
+  with the data of a failed beat inverted
+* answer the next writes of a chosen line with SLVERR a chosen number of
+  times, and optionally block writes at the first such error
+* send the first beat of a chosen read and hold back its second, answering
+  other reads in between (reset)
+* park the reads of chosen lines, which far memory then answers only once
+  the test releases them
+
+Far memory counts the reads and writes of every line, and keeps the ID of
+a line's last read and the cycle of its last OKAY write response. The bench
+can also log the line of every far-memory AW transfer in order.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -105,10 +125,9 @@ are outstanding together, and nothing older than a completed write. A
 write answered with SLVERR may or may not have taken effect, so it is
 allowed but never rules out another.
 
-A reset makes the far-memory image the new contents of every line. After an
-uncorrectable tag word the lines of that set are reset to the far-memory
-image in the same way. Lines that far memory answered with an error are not
-checked again.
+A reset makes the far-memory image the new contents of every line. A read
+answered with an error is not compared with the reference. The errors test
+leaves out of the check the lines that far memory answered with an error.
 
 
 Checks in every run
@@ -179,30 +198,44 @@ and the same at every later reset (``fm_awvalid``, ``fm_wvalid``,
 Runs
 ----
 
-=========================== ======== =====================================================================
-Plusargs                    Cycles   Covers
-=========================== ======== =====================================================================
-``+test=workload``          6,200    All-hit stream on both ports, throughput figure, power activity
-``+test=random +seed=1``    12,700   Mixed traffic with set dueling, threshold 4
-``+test=random +seed=2``    14,700   Mixed traffic with ``POLICY`` changed through the window,
-                                     threshold 8
-``+test=order``             3,600    Same-ID order after misses, four-target merges
-``+test=stride``            2,100    Strided streams across the four links
-``+test=reset``             20,100   Resets in mid-traffic, back to back, during initialization,
-                                     between the two beats of a fill, after dirty lines in every
-                                     tag-cache bank and way, and after regions in tracker rows
-``+test=hazard``            66,600   Close encounters in one set, one MSHR and one tag fetch, credits,
-                                     the protocol models' counterexamples, a full writeback buffer,
-                                     reads from the buffer, every MSHR of a slice in turn
-``+test=ecc``               26,800   Single and double errors in tag words, every data bit once
-``+test=errors``            1,800    Malformed requests, the window on port 1, far-memory errors
-``+test=latency``           1,400    Hit latency to the DRAM-cache link
-``+test=config``            26,700   Every register, the selector at rest and under load, cleaning,
-                                     full clean queues, fill data behind clean requests, packets
-                                     during traffic
-``+test=ring_order``        1,100    A configuration read and write that reach the ring together,
-                                     after a read and after a write
-=========================== ======== =====================================================================
+The cycles count the whole simulation, every test of the list included.
+
+================================================================= ====== ====================================================
+Plusargs                                                          Cycles Covers
+================================================================= ====== ====================================================
+``+test=workload``                                                6,200  All-hit stream on both ports, throughput figure,
+                                                                         power activity
+``+test=random +seed=1``                                          13,500 Mixed traffic with set dueling, threshold 4
+``+test=random +seed=2``                                          14,300 Mixed traffic with ``POLICY`` changed through the
+                                                                         window, threshold 8
+``+test=order,mshr_all,mshr_merged,mshr_clean``                   11,800 Same-ID order after misses, four-target merges,
+                                                                         every MSHR of a slice held, write hits and clean
+                                                                         requests with no MSHR free
+``+test=stride,read_hits,write_hits``                             11,300 Strided streams across the four links, hit
+                                                                         throughput of reads alone and of writes alone
+``+test=reset``                                                   19,900 Resets in mid-traffic, back to back, during
+                                                                         initialization, between the two beats of a fill,
+                                                                         after dirty lines in every tag-cache bank and way,
+                                                                         and after regions in tracker rows
+``+test=hazard``                                                  65,300 Close encounters in one set, one MSHR and one tag
+                                                                         fetch, credits, the protocol models'
+                                                                         counterexamples, a full writeback buffer, reads from
+                                                                         the buffer, every MSHR of a slice in turn
+``+test=ecc,lost_set``                                            28,800 Single and double errors in tag words, every data
+                                                                         bit once, a set lost to a double error
+``+test=errors,failed_fill,failed_write_fill,failed_fill_victim`` 9,600  Malformed requests, the window on port 1, far-memory
+                                                                         errors, fills that fail on either beat
+``+test=latency,read_hit_tree,write_hit_tree,answer_starve``      14,500 Hit latency to the DRAM-cache link, the pseudo-LRU
+                                                                         tree after hits, answers beside a stream of hits
+``+test=config,partial_writes,write_errors,region_order``         37,700 Every register, the selector at rest and under load,
+                                                                         cleaning, full clean queues, fill data behind clean
+                                                                         requests, packets during traffic, a buffer of
+                                                                         partial lines, failed far-memory writes, a cleaned
+                                                                         region as one run of writes
+``+test=ring_order,partial_read_wait``                            8,400  A configuration read and write that reach the ring
+                                                                         together, after a read and after a write, a read
+                                                                         behind a partial line's late write
+================================================================= ====== ====================================================
 
 workload
 ~~~~~~~~
@@ -255,6 +288,49 @@ on each port with two IDs, and all 128 reads are sent together. Every
 miss then has four targets, and each read must return on its own port
 and ID with the line's data.
 
+mshr_all and mshr_merged
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two lines of each of the other three slices are installed under
+``POLICY`` 1, and the slice under test is then set to ``POLICY`` 2, with
+far memory parking every line of the test. mshr_all sends 64 read misses
+of new lines of slice 2 back to back on port 1, each on an ID of its own.
+mshr_merged sends four reads of each of 20 new lines of slice 1, two on
+each port and each on an ID of its own, and all 80 must be accepted.
+
+Once every read is accepted, or after 1,200 cycles, and 600 cycles more,
+far memory must hold exactly ``MSHR_ENTRIES`` (20) reads, whose IDs carry
+distinct MSHR numbers below 20, and ``STATUS[13:8]`` of the slice, read on
+port 0, must show 20 within 300 cycles. Reads of the installed lines of
+the other slices, on port 0 (mshr_all) or on both ports (mshr_merged), must
+hit and be answered within 300 cycles. Far memory then releases the lines.
+Every read must be answered with its data within 4,000 cycles, each line
+must have been read from far memory once, ``MISSES`` must rise by exactly
+the number of reads, and ``STATUS`` must show every MSHR and credit free.
+The tests print ``FIGURE held_misses`` (20), and mshr_merged also
+``FIGURE merged_reads_accepted`` (80).
+
+mshr_clean
+~~~~~~~~~~
+
+With ``POLICY`` 1 and ``THRESHOLD`` 2, the first two lines of slice 3 in
+each of five regions are installed, and the first line of each region is
+written, so that the region has one dirty line, and then loses its
+tag-cache entry. The second lines lie in tag-cache sets of their own and keep their
+entries. Slice 3 is then set to ``POLICY`` 2, and 20 read misses of new
+lines in other tag-cache sets are sent on port 1 and parked in far memory.
+After 600 cycles far memory must hold 20 reads with distinct MSHR numbers,
+and ``STATUS`` must show 20 MSHRs in use.
+
+Full writes of the five second lines are then sent on port 0. They are
+hits and must be answered within 300 cycles. Each brings its region to
+``THRESHOLD``, and the clean requests must be answered with clean skips,
+so far memory must have no write of any of the ten lines, neither 600
+cycles later nor once the misses are released and the design is quiet.
+The parked reads must be answered within 3,000 cycles of the release,
+the ten lines must read back with their data, and ``STATUS`` must show
+every MSHR and credit free.
+
 stride
 ~~~~~~
 
@@ -264,6 +340,26 @@ must carry between 20% and 30% of the 1,024 line commands (read line and
 write line). The run prints ``FIGURE stride_hit_lines_per_1000_cycles``
 for the second pass.
 
+read_hits and write_hits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``POLICY`` 1 and ``THRESHOLD`` 0 (no cleaning by count), 256
+consecutive lines are read twice, and each must have been read from far
+memory once. read_hits then streams reads of all 256 lines on each port,
+in a shuffled order repeated over and over, with 32 IDs in flight per port
+and no gap between requests. write_hits streams full-line writes instead,
+port 0 to one half of the lines and port 1 to the other, each in its own
+shuffled order, with 32 IDs and no gap.
+
+After 600 cycles of warm-up the R and W beat transfers of both ports are
+counted over 2,000 cycles, two beats to a line, sampled between the clock
+edges. The tests print ``FIGURE hit_read_lines_per_1000_cycles`` and
+``FIGURE hit_write_lines_per_1000_cycles`` (1,000 each), fail below 1,000,
+and fail on any far-memory read or write in the window. They also log the
+port cycles in which R was idle or ``arready`` low (read_hits), or W had
+no transfer or ``wready`` low (write_hits). write_hits reads 64 of the
+written lines back at the end.
+
 reset
 ~~~~~
 
@@ -272,8 +368,9 @@ memory is busy with writes. After 300 cycles the bench waits for a
 far-memory write whose first beat is presented while more than four
 requests are open, and asserts ``rst_n`` for 16 cycles, the minimum length.
 Every model is reset on the same edges. Reads of the eight lines most
-recently written are queued in the last reset cycle, so the first is
-presented in the first cycle after the release. Each must miss (far memory
+recently written are queued in the last reset cycle, with no random gap
+before their valid until all are answered, so the first is presented in
+the first cycle after the release. Each must miss (far memory
 sees a read of it) and return the far-memory contents, since the reset
 discarded the dirty lines. The run repeats this for two 16-cycle resets
 one cycle apart and for a reset 100 cycles after a release, during
@@ -438,8 +535,8 @@ made dirty in half of the cases, and its tag-cache entry evicted. The next
 read-tags answer for the set carries the flip. The read must hit with the
 right data and no far-memory read. For four double flips a set holds one
 dirty and one clean line, and the read that meets the flipped word must get
-SLVERR. Both lines must then miss and return the far-memory contents, the
-write to the dirty one being lost. After every case ``ECC`` of the slice
+SLVERR. The set then stays lost, so a later read of either line must also
+get SLVERR, with no far-memory read. After every case ``ECC`` of the slice
 must hold the exact counts of corrected and uncorrectable words.
 
 Every protected data bit (tag word bits 0 to 103) is then flipped once,
@@ -448,6 +545,25 @@ to 103 in slice 3, with the four slices in parallel. Each case fills all
 four ways of a new set, so that a flip in any way's tag or flags changes
 a valid line, and evicts the set's tag-cache entry. All four lines must
 then hit, and ``ECC`` must count every correction.
+
+lost_set
+~~~~~~~~
+
+In slices 2 and 3 in turn, with ``POLICY`` 1 and ``THRESHOLD`` 0, a full
+write installs line X of a new set dirty, and far memory must not receive
+it. The set's tag-cache entry is pushed out, and the next read-tags answer
+for the set has bits 3 and 20 flipped. The request that meets it, a read of a second line of the
+set in slice 2 and a write in slice 3, must get SLVERR, and ``ECC[31:16]``
+must count one more.
+
+Then, one request at a time, a read of X and of two other lines of the
+set must get SLVERR on both beats, and a write of each SLVERR on B, with
+no far-memory read, no read-line or write-line command to the set, and
+``HITS`` and ``MISSES`` unchanged. The entry is then pushed out of the tag
+cache again. Its one write-tags command must mark every way lost (valid 0,
+dirty 1) with the tree bits zero, and the same requests must fail in the
+same way once the word comes back from the DRAM cache. ``ECC`` must count
+no further error.
 
 errors
 ~~~~~~
@@ -463,6 +579,40 @@ bypass. A far-memory write error on a bypass write must not be reported
 upstream, and ``WERRORS`` must read 1 right after it and again at the end
 of the run.
 
+failed_fill, failed_write_fill and failed_fill_victim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three tests run with ``POLICY`` 1 and ``THRESHOLD`` 0, and the slice
+under test has its DRAM-cache answers 4 cycles after the command. In every
+case far memory answers the fill's read with SLVERR on beat 0, on beat 1
+or on both.
+
+==================== ============================== ==========================================
+Test                 Miss                           Cases (slice, failed beats)
+==================== ============================== ==========================================
+failed_fill          Read of the first line of a    0 beat 0, 1 beat 1, 2 both, and with three
+                     new set                        more reads of the line: 3 beat 0, 0 beat 1
+failed_write_fill    Full write of the first line   1 beat 0, 2 beat 1, 3 both
+                     of a new set
+failed_fill_victim   Fifth line of a set, whose     2 beat 0 (read), 3 beat 1 (write), 0 both
+                     victim is dirty                (read)
+==================== ============================== ==========================================
+
+The three more reads are sent on alternate ports once far memory has the
+miss's read, so that they merge into it. For a dirty victim the four ways
+of the set are filled in order, the way-0 line is written and the other
+three are hit in turn, so that the tree points at way 0.
+
+Every request that waited for the fill must get SLVERR, on both beats for
+a read and on B for a write, and far memory must see one read of the
+line. No write-line command may reach the set, and a dirty victim must
+still reach far memory. When the set's entry is then pushed out of the
+tag cache, its one write-tags command must show the fill's way invalid
+and clean, and with a victim the other three ways valid, clean and with
+their tags. The next read of the line must read far memory again and
+return its contents with OKAY, and with a victim a read of the old way-0
+line must read far memory too.
+
 latency
 ~~~~~~~
 
@@ -473,6 +623,37 @@ which the AR transfer takes place (the request enters the top's upstream
 input register) to the edge that first drives the read-line command onto
 the link, which the channel controller sees one edge later. It must be at
 most 8. The run prints ``FIGURE hit_latency_cycles`` (the largest).
+
+read_hit_tree and write_hit_tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each slice, with ``POLICY`` 1, four read misses fill the ways of a new
+set, and each must go to the next way, 0 to 3, with one write-line
+command. read_hit_tree then reads the way-0 line, which must hit.
+write_hit_tree, with ``THRESHOLD`` 0, writes the lines of way 0, way 2 and
+way 0 again, all hits, the last on a dirty way. The set's entry is pushed
+out of the tag cache before the last hit and after it, and each time its
+one write-tags command must carry the tag, valid and dirty bits of every
+way and the pseudo-LRU tree (bits [90:88]) that the fills and hits give.
+A fifth line must then fill the way that the tree points at (way 2 after
+the read hit, way 3 after the write hits), and the line of the last hit
+must still hit.
+
+answer_starve
+~~~~~~~~~~~~~
+
+The 256 lines of read_hits are installed in the same way, and port 0
+streams hit reads of them with 64 IDs in flight. After 400 cycles the R
+beats on port 0 are counted for 400 cycles, and there must be at least
+360, so that the stream keeps the R channel busy. One more read is then
+sent on port 0, and it must end within 200 cycles of its AR transfer. It
+is, in three cases, a read of the top's ``ID``, which must return its
+value, a read with ``arlen`` 3, which must get SLVERR, and a read of a line
+of slice 3, which must hit. In the last case the stream leaves out the
+lines of slice 3. The test prints the cycles from the AR transfer to the
+last beat as ``FIGURE answer_starve_config_cycles`` (29),
+``FIGURE answer_starve_error_cycles`` (13) and
+``FIGURE answer_starve_slice_cycles`` (33).
 
 config
 ~~~~~~
@@ -584,6 +765,67 @@ Node      Register         Value
 any       any other        0
 ========= ================ ===============
 
+partial_writes
+~~~~~~~~~~~~~~
+
+Far memory holds every write response until both rounds below are done,
+and ``POLICY`` is 2. 32 bypass writes of new lines, eight to each slice,
+are queued on port 1 with random strobes that have at least one byte
+clear in beat 0, in beat 1 or in both. 600 cycles later every
+write must have been answered, ``STATUS`` of the writeback partition must
+show 32 buffer lines in use and ``STATUS`` of each slice 8 free credits,
+and a read miss of a new line in each slice must be answered within 300
+cycles. A second round of 32 writes takes the other eight credits of every
+slice, with the same checks for 64 lines and no free credit. Far memory
+then answers, every line must read back, and the buffer must drain with
+every MSHR and credit back and ``WRITES`` equal to the lines that far
+memory received.
+
+write_errors
+~~~~~~~~~~~~
+
+Far memory answers the write of a chosen line with SLVERR and then takes
+no write until the test lets it. Meanwhile the line is read,
+after it has been evicted from the DRAM cache where it was cached, and the
+read must not reach far memory and must return the written data from the
+writeback buffer. Once far memory takes writes again it must hold the
+line after exactly the number of writes given below, and ``WERRORS`` must
+count every error so far. There are three cases:
+
+* Clean data. With ``POLICY`` 1 and ``THRESHOLD`` 1, a full write of a new
+  line of slice 0 starts a clean of its region, and far memory fails the
+  write of the clean data twice. Five new lines of the set then evict the
+  line before the read. Three writes.
+* Dirty victim. With ``THRESHOLD`` 0, a written line of slice 1 is evicted
+  by five new lines of its set, and far memory fails the write of the
+  dirty victim once. Two writes.
+* Bypass write. With ``POLICY`` 2, far memory fails the write of a bypass
+  write to slice 2 once. After the read, a newer write of the same line
+  with partial strobes is sent, and far memory must end with its bytes
+  over the first write's data. Three writes.
+
+Every line is read once more at the end of its case, and at the end of
+the test the buffer must drain as in partial_writes.
+
+region_order
+~~~~~~~~~~~~
+
+With ``POLICY`` 1 and ``THRESHOLD`` 0, the first 4 to 12 lines of sixteen
+regions are installed. The bench then logs every far-memory AW transfer
+while other traffic writes and reads five lines in each of six DRAM-cache
+sets of every slice, two writes to a read, at most one request every two
+cycles on alternate ports, so that fills keep evicting dirty lines and
+cleaning their regions. Meanwhile each of the sixteen regions in turn gets
+``THRESHOLD`` set to its count n and full writes of its first n lines,
+which must all be in far memory within 1,500 cycles. The tracker can miss a threshold that is reached while the cleaner
+is busy, so a region not cleaned by then gets one more write, of its last
+line, and must be cleaned within 1,500 cycles more.
+
+At the end the log must hold as many writes of each of the sixteen regions
+as the region had dirty lines, and they must stand together, with no
+other line's write between the first and the last. The installed lines
+then read back, and the buffer must drain as in partial_writes.
+
 ring_order
 ~~~~~~~~~~
 
@@ -604,6 +846,39 @@ the top before it reaches the ring master (for the B of the write ahead
 of it, with ``bready`` held low) can still be overtaken by a read whose
 AR came after its W beats, and that read then returns the old value.
 No run covers this case yet, and it is an open item.
+
+partial_read_wait
+~~~~~~~~~~~~~~~~~
+
+The test runs two cases, for slices 1 and 2. With ``POLICY`` 1 and
+``THRESHOLD`` 0, two dirty lines of one region are prepared in the next
+slice, the first in a set whose other three ways are filled, and a clean
+line is installed in the slice after that. Every slice but the one with
+the dirty lines is then set to ``POLICY`` 2. A bypass write with partial
+strobes to a new line of the slice under test is answered upstream, and
+far memory takes its write at once but holds the response for 3,000
+cycles. In the second case it answers SLVERR after 1,500 cycles, so that
+the line is written again and answered OKAY.
+
+Once far memory has the write, a read of the line is sent on port 1. 40
+cycles after its AR transfer the following are sent together: a read miss
+of a new line in every slice, a read of a fifth line of the prepared set,
+which evicts the first dirty line and so cleans its region, bypass writes
+of new lines in the two slices after the one with the dirty lines, and a
+write of the clean line, which gives a dirty notice. Within 400 cycles
+all of them must be answered, and far memory must hold the dirty victim,
+the cleaned line and both bypass writes. The held read must still be open 20 cycles later, ``STATUS`` of its
+slice must show one MSHR in use and 15 free credits, every other slice
+all free, and ``NOTICES`` and ``CLEANED`` must each count one more.
+
+The held read must then reach far memory once, after the OKAY of the
+write, and return far memory's line merged with the written bytes. Far
+memory must have one write of the line, or two in the second case, and
+``WERRORS`` must read 0 or 1. For each case the test prints
+``FIGURE partial_read_wait_other_cycles``, from the sending of the other
+requests to the last of their answers (97 and 102), and
+``FIGURE partial_read_wait_after_okay_cycles``, from the OKAY to the
+read's answer (52 in both).
 
 
 Writeback partition testbench
@@ -647,7 +922,9 @@ IDs, and lets beats of other reads pass between the two beats of a read.
 Most runs hold ``awready`` and ``wready`` low for 300 cycles in every 1,000
 (in every 500 in the second half of the partial runs), so that every slice
 runs out of credits and the whole buffer fills. The errors run answers 15%
-of reads and writes with SLVERR.
+of reads and writes with SLVERR. A copy whose write is answered with an
+error stays at the head of its line's copies, and the bench expects the
+same copy to be written again and no credit for it before an OKAY.
 
 The reference model follows every copy of a line handed over on a link,
 from its last beat to its write response. The bench checks that:
@@ -662,7 +939,7 @@ from its last beat to its write response. The bench checks that:
 * fill data returns, beat 0 then beat 1, far memory's line merged with
   every copy handed over before the read, and ``err`` is set on a beat
   exactly when far memory answered the read with an error
-* a credit reaches a slice only after a write response of one of its
+* a credit reaches a slice only after an OKAY write response of one of its
   lines, and a slice never holds more than 16
 * a clean request goes to the slice that owns the line, and no line gets
   more clean requests than dirty notices
@@ -733,8 +1010,6 @@ choice:
 * ``CLEANED`` is compared exactly only in the cleaning run, where one
   region is cleaned at a time. Elsewhere it must not fall or exceed the
   clean requests.
-* A write answered with an error leaves the bytes of its line open until
-  a later write covers them.
 * A merged notice takes part in the next cleaning of its region, and with
   cleaning by count off at least the marked regions beyond 1,024, less the
   dropped notices, are cleaned.
@@ -781,11 +1056,7 @@ choice:
 * Only requests outside the one-line form must return zero data. Refused
   window accesses and unknown nodes must give SLVERR and ``arlen + 1``
   beats, with data unchecked.
-* A write miss whose far-memory read fails is answered with SLVERR. A read
-  that merged into such a miss may get either response. Neither line is
-  checked afterwards.
-* A far-memory write answered with an error leaves far memory unchanged, so
-  that line is not checked afterwards.
+* A far-memory write answered with an error leaves far memory unchanged.
 * A write to a read-only register has no effect. Read-write registers and
   ``STATUS`` are compared on their defined bits only.
 * A configuration read whose AR comes after the last W beat of a
@@ -1076,33 +1347,29 @@ during a clean, and a configuration packet that comes back untaken.
 Running
 -------
 
-``make bench`` builds the bench in Verilator once and runs every entry
-above in Verilator and in the simulator, with ``+period_ns=0.833`` last.
-The logs are in ``build/bench/verilator`` and ``build/bench/sim``, and a
-failing run prints its last lines. ``make bench-verilator`` and
+``make bench`` builds the bench in Verilator once and runs every entry of
+``BENCH_RUNS`` in Verilator and in the simulator, with ``+period_ns=0.833``
+last. The logs are in ``build/bench/verilator`` and ``build/bench/sim``,
+and a failing run prints its last lines. ``make bench-verilator`` and
 ``make bench-sim`` run one of the two. ``BENCH_CELLS`` names models of the
 PDK cells that the RTL instantiates, for a tool that has none of its own.
 
-Run times on the RTL, each run alone: in Verilator on the binary that
-``make bench`` builds, and in the simulator including its compilation.
-Together the Verilator runs take 14.8 s of the 40 s allowed, against
-13.8 s before the cases added for the writeback partition's mutants (see
-Mutants). The simulator times of the reset, hazard and config runs were
-taken with one thread, the others with the four of ``SIM_RUN``.
+Run times on the RTL, each run alone in the simulator with the four threads
+of ``SIM_RUN``, compilation included. A run is named by its first test.
 
-========== ============== ============== ==========
-Run        Verilator (s)  Simulator (s)  Cycles
-========== ============== ============== ==========
-workload   0.8            0.9            6,192
-random 1   1.1            1.3            12,727
-random 2   1.2            1.4            14,707
-order      0.3            0.7            3,610
-stride     0.2            0.6            2,114
-reset      1.5            1.9            20,132
-hazard     5.0            2.2            66,591
-ecc        2.2            1.5            26,831
-errors     0.2            0.4            1,800
-latency    0.1            0.4            1,432
-config     2.1            1.4            26,666
-ring_order 0.1            0.4            1,096
-========== ============== ============== ==========
+========== ============== ==========
+Run        Simulator (s)  Cycles
+========== ============== ==========
+workload   2.0            6,214
+random 1   2.4            13,481
+random 2   2.2            14,331
+order      1.4            11,804
+stride     2.1            11,252
+reset      2.7            19,900
+hazard     3.5            65,270
+ecc        1.8            28,838
+errors     1.3            9,592
+latency    1.6            14,548
+config     2.0            37,683
+ring_order 1.0            8,420
+========== ============== ==========
