@@ -298,10 +298,9 @@ module dcc_top_upstream
   // write order registers, each holding both beats of one write
   for (genvar slot = 0; slot < 3; slot++) begin : g_write
     logic              second_load;
-    logic              beat_load;
-    logic              beat_from_second;
-    logic [DATA_W-1:0] beat_data;
-    logic [STRB_W-1:0] beat_strb;
+    logic              first_capture;
+    logic [DATA_W-1:0] first_data;
+    logic [STRB_W-1:0] first_strb;
     logic [DATA_W-1:0] second_data;
     logic [STRB_W-1:0] second_strb;
     logic              second_clk;
@@ -329,9 +328,7 @@ module dcc_top_upstream
       end
     end
 
-    // The header and the offered beat load through enables, not a clock
-    // gate: the grant that decides the load comes from the arbiters across
-    // the strip, and a gate is clocked too early in the tree for it.
+    // header
     always_ff @(posedge clk) begin
       if (write_load[slot]) begin
         write_id[slot] <= aw_id;
@@ -340,16 +337,18 @@ module dcc_top_upstream
       end
     end
 
-    // The crossbar takes the offered beat straight from its register. The
-    // second beat moves in when the first is taken, from the order register
-    // or from the W head.
-    assign beat_load = write_load[slot] | (write_taken[slot] & ~write_sent[slot]);
-    assign beat_from_second = write_valid[slot] & ~write_sent[slot] & write_second[slot];
+    // Each beat keeps its own register, and write_sent chooses the offered
+    // one. The first beat is written into every register that is empty or
+    // offers its second beat whenever a write could enter, because such a
+    // register no longer needs its first beat. The load then does not wait
+    // for the grants, which come from across the strip.
+    assign first_capture = aw_valid & ~aw_local & ~aw_busy & w_valid & ~second_pending & ~local_draining &
+                           (~write_valid[slot] | write_sent[slot]);
 
     always_ff @(posedge clk) begin
-      if (beat_load) begin
-        beat_data <= beat_from_second ? second_data : w_data;
-        beat_strb <= beat_from_second ? second_strb : w_strb;
+      if (first_capture) begin
+        first_data <= w_data;
+        first_strb <= w_strb;
       end
     end
 
@@ -369,8 +368,8 @@ module dcc_top_upstream
     // because it is loaded into the order register in the same cycle
     assign write_offer[slot] = write_target[slot] & {SLICES{write_valid[slot] & (write_sent[slot] | write_second[slot] | w_valid)}};
     assign write_last[slot] = write_sent[slot];
-    assign write_data[slot] = beat_data;
-    assign write_strb[slot] = beat_strb;
+    assign write_data[slot] = write_sent[slot] ? second_data : first_data;
+    assign write_strb[slot] = write_sent[slot] ? second_strb : first_strb;
   end
 
   // answers made in the top
