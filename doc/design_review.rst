@@ -13,7 +13,11 @@ changes that placement of the top called for. Each was reviewed in the
 same way, by a reviewer who had no part in it and was given the
 requirements, the plan and the change, and the fix includes what that
 review found. Rows C1 to C6 are faults that later runs found during
-closure, each with the run that showed it.
+closure, each with the run that showed it. Rows F1 to F4 come from the
+review of the changes that followed release 1.0 (failed fills, lost
+sets, the use of every MSHR, per-line byte masks, re-sent far-memory
+writes, the order of a cleaned region and the top's hit throughput),
+made in the same way by a reviewer who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +248,39 @@ closure, each with the run that showed it.
        second time with ``scan_en`` free and repairs what is over.
      - sign-off ``electrical`` at the top
        (``runs/signoff_release.rst``)
+   * - F1
+     - Port 0 streams read hits with 64 IDs, and a configuration read,
+       an error answer or a hit of a slice with no other traffic follows
+       on port 0: the R arbiter served first every buffer whose slice
+       waited for room, some slice always did, and the answer left only
+       when the stream stopped (no beat in 6,000 cycles).
+     - serious
+     - A source that has lost three choices joins the favoured set, so
+       a ready answer is chosen within seven choices.
+     - ``+test=latency,read_hit_tree,write_hit_tree,answer_starve``
+   * - F2
+     - Every MSHR holds a fill, a miss with a dirty victim needs two
+       entries, and a steady stream of misses with clean victims takes
+       each entry as it frees: the dirty-victim miss can wait for as
+       long as the stream lasts. The release had the same pattern with
+       three entries against two.
+     - moderate
+     - None yet: the wait ends when the stream of misses ends. Listed
+       as open in the README.
+     - by reasoning; no run
+   * - F3
+     - A read merges into a pending miss of line X after a double error
+       marked X's set lost, and is answered OKAY from far memory's line.
+     - minor
+     - The data is current, so the specification states that a read
+       merged into a miss allocated before the error is answered from
+       that miss.
+     - interface specification, Tag errors
+   * - F4
+     - A clean request for a dirty line meets a full DRAM-cache command
+       queue and is answered with a clean skip, which the specification
+       allowed only for a missing credit or MSHR.
+     - minor
+     - The specification names the full command queue as a reason for
+       a clean skip.
+     - interface specification, Writeback links
