@@ -264,7 +264,7 @@ made in the same way by a reviewer who had no part in them.
        each entry as it frees: the dirty-victim miss can wait for as
        long as the stream lasts. The release had the same pattern with
        three entries against two.
-     - moderate
+     - serious
      - None yet: the wait ends when the stream of misses ends. Listed
        as open in the README.
      - by reasoning; no run
