@@ -12,6 +12,7 @@ package dcc_pkg;
   localparam int STRB_W = 32;
   localparam int ID_W = 8;
   localparam int SLICES = 4;
+  localparam int WRITE_SLOTS = 4;
 
   // DRAM-cache geometry (per slice)
   localparam int DC_SET_W = 20;

@@ -4,18 +4,18 @@ module dcc_top_request_arbiter
   input  logic              clk,
   input  logic              rst_n,
 
-  // sources, five for each port: two read and then three write order
+  // sources, six for each port: two read and then four write order
   // registers
-  input  logic [9:0]        offer,
+  input  logic [2*(2+WRITE_SLOTS)-1:0] offer,
   input  logic [1:0]        write_full,
-  output logic [9:0]        grant,
+  output logic [2*(2+WRITE_SLOTS)-1:0] grant,
   input  logic [ID_W-1:0]   read_id [2][2],
   input  logic [LINE_W-1:0] read_line [2][2],
-  input  logic [ID_W-1:0]   write_id [2][3],
-  input  logic [LINE_W-1:0] write_line [2][3],
-  input  logic [2:0]        write_last [2],
-  input  logic [DATA_W-1:0] write_data [2][3],
-  input  logic [STRB_W-1:0] write_strb [2][3],
+  input  logic [ID_W-1:0]   write_id [2][WRITE_SLOTS],
+  input  logic [LINE_W-1:0] write_line [2][WRITE_SLOTS],
+  input  logic [WRITE_SLOTS-1:0] write_last [2],
+  input  logic [DATA_W-1:0] write_data [2][WRITE_SLOTS],
+  input  logic [STRB_W-1:0] write_strb [2][WRITE_SLOTS],
 
   // crossbar register toward the slice
   output logic              req_valid,
@@ -29,7 +29,8 @@ module dcc_top_request_arbiter
   output logic [STRB_W-1:0] req_strb
 );
 
-  localparam int SOURCES = 10;
+  localparam int PORT_SOURCES = 2 + WRITE_SLOTS;
+  localparam int SOURCES = 2 * PORT_SOURCES;
 
   logic               locked;
   logic [SOURCES-1:0] lock_select;
@@ -65,7 +66,7 @@ module dcc_top_request_arbiter
   // Writes of a port whose write registers are all full go first, but
   // never twice in a row past the round robin, and such a grant leaves the
   // pointer where it was. That keeps every other source's wait bounded.
-  assign pressing = offer & {{3{write_full[1]}}, 2'b00, {3{write_full[0]}}, 2'b00};
+  assign pressing = offer & {{WRITE_SLOTS{write_full[1]}}, 2'b00, {WRITE_SLOTS{write_full[0]}}, 2'b00};
   assign press = (pressing != '0) & ~jumped;
   assign fair_select = round_robin(offer, after_grant);
   assign press_select = round_robin(pressing, after_grant);
@@ -90,10 +91,13 @@ module dcc_top_request_arbiter
     end
   end
 
-  assign choice_port = |select[9:5];
-  assign choice_write = |{select[9:7], select[4:2]};
-  assign choice_slot[0] = |{select[8], select[6], select[3], select[1]};
-  assign choice_slot[1] = select[9] | select[4];
+  // source s of a port is read register s for s below 2, else write
+  // register s - 2
+  assign choice_port = |select[SOURCES-1:PORT_SOURCES];
+  assign choice_write = |{select[SOURCES-1:PORT_SOURCES+2], select[PORT_SOURCES-1:2]};
+  assign choice_slot[0] = |{select[PORT_SOURCES+5], select[PORT_SOURCES+3], select[PORT_SOURCES+1],
+                            select[5], select[3], select[1]};
+  assign choice_slot[1] = |{select[PORT_SOURCES+5:PORT_SOURCES+4], select[5:4]};
   assign register_free = ~req_valid | req_ready;
   assign take = (select != '0) & register_free;
   assign grant = select & {SOURCES{register_free}};

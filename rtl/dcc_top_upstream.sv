@@ -38,19 +38,19 @@ module dcc_top_upstream
   output logic [1:0]            rresp,
   output logic                  rlast,
 
-  // order registers toward the request crossbar, two for reads and three
+  // order registers toward the request crossbar, two for reads and four
   // for writes
   output logic [SLICES-1:0]     read_offer [2],
   output logic [ID_W-1:0]       read_id [2],
   output logic [LINE_W-1:0]     read_line [2],
   input  logic [1:0]            read_taken,
-  output logic [SLICES-1:0]     write_offer [3],
-  output logic [ID_W-1:0]       write_id [3],
-  output logic [LINE_W-1:0]     write_line [3],
-  output logic [2:0]            write_last,
-  output logic [DATA_W-1:0]     write_data [3],
-  output logic [STRB_W-1:0]     write_strb [3],
-  input  logic [2:0]            write_taken,
+  output logic [SLICES-1:0]     write_offer [WRITE_SLOTS],
+  output logic [ID_W-1:0]       write_id [WRITE_SLOTS],
+  output logic [LINE_W-1:0]     write_line [WRITE_SLOTS],
+  output logic [WRITE_SLOTS-1:0] write_last,
+  output logic [DATA_W-1:0]     write_data [WRITE_SLOTS],
+  output logic [STRB_W-1:0]     write_strb [WRITE_SLOTS],
+  input  logic [WRITE_SLOTS-1:0] write_taken,
   output logic                  write_full,
 
   // response buffers of this port
@@ -124,13 +124,13 @@ module dcc_top_upstream
   logic [SLICES-1:0]     read_target [2];
   logic [1:0]            read_load;
 
-  logic [2:0]            write_valid;
-  logic [2:0]            write_sent;
-  logic [2:0]            write_second;
-  logic [SLICES-1:0]     write_target [3];
-  logic [2:0]            write_free;
-  logic [2:0]            write_load;
-  logic [2:0]            second_waiting;
+  logic [WRITE_SLOTS-1:0] write_valid;
+  logic [WRITE_SLOTS-1:0] write_sent;
+  logic [WRITE_SLOTS-1:0] write_second;
+  logic [SLICES-1:0]     write_target [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] write_free;
+  logic [WRITE_SLOTS-1:0] write_load;
+  logic [WRITE_SLOTS-1:0] second_waiting;
   logic                  second_pending;
   logic                  write_space;
 
@@ -279,7 +279,10 @@ module dcc_top_upstream
   // and only then to the first beat of the write at the head of AW. Three
   // order registers let two writes wait for busy slices while the next one
   // goes to another, so the W channel keeps flowing.
-  assign write_free = ~write_valid | (write_taken & write_sent);
+  // A register is refilled from the cycle after its second beat is taken,
+  // so no grant from the crossbars across the strip reaches the AW and W
+  // inputs. The fourth register makes up for the cycle.
+  assign write_free = ~write_valid;
   assign second_waiting = write_valid & ~write_second;
   assign second_pending = |second_waiting;
   assign write_space = |write_free;
@@ -287,18 +290,25 @@ module dcc_top_upstream
   assign aw_to_local = aw_valid & aw_local & ~aw_busy & local_write_idle;
   assign aw_pop = aw_to_order | aw_to_local;
   assign w_pop = aw_to_order | (second_pending & w_valid) | local_w_take;
-  assign write_load[0] = aw_to_order & write_free[0];
-  assign write_load[1] = aw_to_order & ~write_free[0] & write_free[1];
-  assign write_load[2] = aw_to_order & ~write_free[0] & ~write_free[1];
+  always_comb begin
+    write_load = '0;
+    for (int slot = WRITE_SLOTS - 1; slot >= 0; slot--) begin
+      if (write_free[slot]) begin
+        write_load = '0;
+        write_load[slot] = aw_to_order;
+      end
+    end
+  end
 
-  // The crossbars serve the writes of a port first while all three of its
-  // registers are full, because the next write would stall the W channel.
-  assign write_full = &write_valid;
+  // The crossbars serve the writes of a port first while three of its four
+  // registers are full, because a register frees only a cycle after its
+  // last beat and the next writes would stall the W channel.
+  assign write_full = (write_valid[0] & write_valid[1] & (write_valid[2] | write_valid[3])) |
+                      (write_valid[2] & write_valid[3] & (write_valid[0] | write_valid[1]));
 
   // write order registers, each holding both beats of one write
-  for (genvar slot = 0; slot < 3; slot++) begin : g_write
+  for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write
     logic              second_load;
-    logic              first_capture;
     logic [DATA_W-1:0] first_data;
     logic [STRB_W-1:0] first_strb;
     logic [DATA_W-1:0] second_data;
@@ -337,16 +347,10 @@ module dcc_top_upstream
       end
     end
 
-    // Each beat keeps its own register, and write_sent chooses the offered
-    // one. The first beat is written into every register that is empty or
-    // offers its second beat whenever a write could enter, because such a
-    // register no longer needs its first beat. The load then does not wait
-    // for the grants, which come from across the strip.
-    assign first_capture = aw_valid & ~aw_local & ~aw_busy & w_valid & ~second_pending & ~local_draining &
-                           (~write_valid[slot] | write_sent[slot]);
-
+    // Each beat keeps its own register and write_sent chooses the offered
+    // one, so a grant loads no beat.
     always_ff @(posedge clk) begin
-      if (first_capture) begin
+      if (write_load[slot]) begin
         first_data <= w_data;
         first_strb <= w_strb;
       end

@@ -183,15 +183,15 @@ module kelson_dcc
   logic [ID_W-1:0]        read_id [2][2];
   logic [LINE_W-1:0]      read_line [2][2];
   logic [1:0]             read_taken [2];
-  logic [SLICES-1:0]      write_offer [2][3];
-  logic [ID_W-1:0]        write_id [2][3];
-  logic [LINE_W-1:0]      write_line [2][3];
-  logic [2:0]             write_last [2];
-  logic [DATA_W-1:0]      write_data [2][3];
-  logic [STRB_W-1:0]      write_strb [2][3];
-  logic [2:0]             write_taken [2];
+  logic [SLICES-1:0]      write_offer [2][WRITE_SLOTS];
+  logic [ID_W-1:0]        write_id [2][WRITE_SLOTS];
+  logic [LINE_W-1:0]      write_line [2][WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] write_last [2];
+  logic [DATA_W-1:0]      write_data [2][WRITE_SLOTS];
+  logic [STRB_W-1:0]      write_strb [2][WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] write_taken [2];
   logic [1:0]             write_full;
-  logic [9:0]             grant [SLICES];
+  logic [2*(2+WRITE_SLOTS)-1:0] grant [SLICES];
 
   logic [SLICES-1:0]      buffer_valid [2];
   logic [SLICES-1:0]      buffer_complete [2];
@@ -471,10 +471,10 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
-      .offer     ({write_offer[1][2][slice], write_offer[1][1][slice], write_offer[1][0][slice],
-                   read_offer[1][1][slice], read_offer[1][0][slice],
-                   write_offer[0][2][slice], write_offer[0][1][slice], write_offer[0][0][slice],
-                   read_offer[0][1][slice], read_offer[0][0][slice]}),
+      .offer     ({write_offer[1][3][slice], write_offer[1][2][slice], write_offer[1][1][slice],
+                   write_offer[1][0][slice], read_offer[1][1][slice], read_offer[1][0][slice],
+                   write_offer[0][3][slice], write_offer[0][2][slice], write_offer[0][1][slice],
+                   write_offer[0][0][slice], read_offer[0][1][slice], read_offer[0][0][slice]}),
       .write_full,
       .grant     (grant[slice]),
       .read_id,
@@ -501,8 +501,8 @@ module kelson_dcc
       read_taken[port] = '0;
       write_taken[port] = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        read_taken[port] = read_taken[port] | grant[slice][5*port +: 2];
-        write_taken[port] = write_taken[port] | grant[slice][5*port + 2 +: 3];
+        read_taken[port] = read_taken[port] | grant[slice][(2+WRITE_SLOTS)*port +: 2];
+        write_taken[port] = write_taken[port] | grant[slice][(2+WRITE_SLOTS)*port + 2 +: WRITE_SLOTS];
       end
     end
   end
