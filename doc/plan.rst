@@ -143,11 +143,13 @@ configuration window decoder and ring master, the reset register tree,
 the far-memory register stage and the port buffers. The DRAM-cache
 links have no register in the top.
 
-Each port has two read and three write order registers, each offered
+Each port has two read and four write order registers, each offered
 to its slice's crossbar on its own, so a request that waits for a busy
 slice holds only its own register, and a port can hand over more than
-one beat in a cycle to win back a lost one. A slice's crossbar serves
-first the writes of a port whose three write registers are full. Each
+one beat in a cycle to win back a lost one. A write register frees in
+the cycle after its last beat is taken, so no grant from the crossbars
+reaches the AW and W inputs, and a slice's crossbar serves first the
+writes of a port with three of its four write registers full. Each
 slice and port has a response buffer of 5 beats. A slice's answer needs
 room only in the buffer of its own port once that port is known (while
 the slice holds a beat, and for the second beat of a read), and each

@@ -1,0 +1,100 @@
+Layouts of the repairs after release 1.0
+========================================
+
+Release 1.0 (commit 1ffd699) failed eight cases at the top-level ports:
+a failed fill was installed, a read hit's pseudo-LRU change could be
+lost, a slice never used its last MSHR, the writeback buffer held at
+most 16 lines with a strobe clear and then stalled every link, read
+hits alone and write hits alone fell short of one line per cycle, a
+double tag error or a failed far-memory write lost an acknowledged
+write, a cleaned region's writes could be split by another line, and a
+far-memory read waiting for a partial line's write held every link.
+The RTL of every level changed, so every level was built again from
+synthesis. Each build below is ``make finish-LEVEL`` in one build
+folder, the partitions with ``views-LEVEL`` (timing views from the
+global route) and the last with ``make signoff``. Slack is the
+sign-off's ``--only slack,electrical`` unless the router's report is
+named.
+
+
+Partitions
+----------
+
+The slice's changes (the failed fill's return through the tag
+pipeline, the lost-set answer, the MSHR checks) add about 2,200 cells
+in synthesis. The slice routed with no violation, and its sign-off
+slack moved from +17.1 to +14.4 ps (setup, SS) and from +14.0 to
++13.2 ps (hold, FF), electrical passing.
+
+The writeback partition's byte masks, one for each of the 64 buffer
+lines, replace 16 shared ones and add 2,790 flops in synthesis. With
+the re-sent writes, the region runs and the parking registers (219
+flops) the partition has 19,841 flops against 16,766. It routed with no violation; sign-off slack
++23.6 ps (setup) and +14.3 ps (hold), electrical passing (router's
+report +4.4 ps and +14.6 ps).
+
+Both partitions keep their outlines, which the specification's die
+areas fix, so their starting utilization moved off its targets:
+
+============= ======== ======= ======= =================================
+Level         Target   1.0     Now     Die width that the target needs
+============= ======== ======= ======= =================================
+dcc_slice     62%      62.5%   64.0%   103.93 um (now 101.952)
+dcc_writeback 63%      63.0%   70.4%   97.14 um (now 89.856)
+============= ======== ======= ======= =================================
+
+The floorplan check now reads ``signoff/pending`` and reports a listed
+utilization as a note; without the row it fails, as it did on the
+writeback partition.
+
+
+Top
+---
+
+The first build of the top with two read and two write order registers
+per port and 5-beat response buffers routed with no violation: router's
+report +1.4 ps and +17.5 ps, sign-off slack +6.9 ps (setup) and
++17.2 ps (hold). Electrical failed on one pin::
+
+  fail slew/func/SS: 1 pins over; worst u_writeback/slice3_req_mask[14] 0.3707 ns (at most 0.3196)
+
+That net is a slice 3 to writeback link over slice 2. The next build
+(a third write order register per port and the bounded R arbitration)
+missed setup in the router's report by 8.1 ps, on the path from
+``u_slice0``'s ``req_ready`` through the crossbar grant to the enables
+of the offered-beat registers (288 flops in each write order
+register)::
+
+  u_slice0/req_ready (dcc_slice)          417.69  573.89
+  rebuffer30349/Y (BUFx12f)                25.39  807.77
+  rebuffer21458/Y (BUFx12f, fanout 22)     27.73 1112.34
+  u_port0.g_write[2].beat_data[220]/D             1145.56   -8.13 slack (VIOLATED)
+
+The second beat moved into the offered-beat register when the first
+was granted. Each beat was given its own register, with ``write_sent``
+choosing the one offered, and the first beat was written into every
+register that was empty or offered its second beat whenever a write
+could enter. That build (the first of ``make signoff``, commit 94fb9d8)
+missed setup by 81.7 ps in the router's report, on the same grant one
+step further: a write register freed in the cycle of its last beat's
+grant, so the grant reached the AW and W inputs through the register's
+free flag and the pop of the W input register::
+
+  u_slice3/req_ready (dcc_slice)          v  606.18
+  remap26253/Y (AND2x6)                   ^  985.81
+  remap28441/Y (OA222x2)                  ^ 1228.20
+  u_port1.u_w_input.payload_q[257]/D            -81.74 slack (VIOLATED)
+
+That run was stopped before the slice's sign-off had got far. A write
+register now frees in the cycle after its last beat is taken, so no
+grant reaches the AW and W side, and each port has four write order
+registers to make up for the cycle. With three registers and the later
+free, write hits alone gave 994 to 997 lines per 1000 cycles (seeds 1
+to 6); with four, and the crossbars' port priority from three full
+registers rather than all of them, 1000 at 18 of seeds 1 to 20 and 999
+at the other two.
+
+Flat timing of the first builds (``make flat-timing``) passed in both
+modes at SS and FF: setup +11.3 ps at ``u_slice1`` (worst instance),
++12.3 ps at ``u_slice0``, +14.9 ps at ``u_slice2`` and ``u_slice3``,
++17.0 ps in the writeback partition, hold +15.0 ps or more.
