@@ -50,8 +50,11 @@ set strong_outputs [expr {[info exists ::env(STRONG_OUTPUTS)] ? $::env(STRONG_OU
 
 # Under an SRAM the buffer would be legalized into the channel beside it,
 # where the slice's DRAM-cache pins already crowd, and the detailed route
-# ended with 36 violations at the fill buffer's corner. Such buffers stay
-# where global placement put them.
+# ended with 36 violations at the fill buffer's corner. Such a buffer goes
+# to the SRAM's inner side, level with its pin, instead. Left where global
+# placement put it, one writeback link buffer of the slice stood 113 um
+# from its pin behind the east tag SRAMs, and the top read 303 ps of slew
+# at the writeback partition's end of that link.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -61,17 +64,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc under_macro {x y} {
+proc macro_under {x y width height} {
   foreach box $::macro_boxes {
     lassign $box low_x low_y high_x high_y
-    if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
-      return 1
+    if {$x + $width > $low_x && $x < $high_x && $y + $height > $low_y && $y < $high_y} {
+      return $box
     }
   }
-  return 0
+  return {}
 }
 set moved 0
 set strong 0
+set beside_macro 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -105,20 +109,38 @@ foreach bterm [$block getBTerms] {
   lassign [master_size $buffer] width height
   set x [expr {min(max($pin_x - $width / 2, $core_lx), $core_ux - $width)}]
   set y [expr {min(max($pin_y - $height / 2, $core_ly), $core_uy - $height)}]
+  set side ""
   if {[$box yMin] <= [$die yMin]} {
+    set side south
     set y [expr {$core_ly + 8.0}]
   } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
     set y [expr {$core_uy - 8.0 - $height}]
   } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
     set x [expr {$core_ux - 8.0 - $width}]
   } elseif {[$box xMin] <= [$die xMin]} {
+    set side west
     set x [expr {$core_lx + 8.0}]
   }
-  if {[under_macro $x $y]} {
-    continue
+
+  # inner side of an sram in the way
+  set macro [macro_under $x $y $width $height]
+  if {$macro ne {}} {
+    lassign $macro low_x low_y high_x high_y
+    switch $side {
+      south { set y [expr {$high_y + 0.5}] }
+      north { set y [expr {$low_y - 0.5 - $height}] }
+      east { set x [expr {$low_x - 0.5 - $width}] }
+      west { set x [expr {$high_x + 0.5}] }
+    }
+    if {$side eq "" || [macro_under $x $y $width $height] ne {}} {
+      continue
+    }
+    incr beside_macro
   }
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr moved
 }
-puts "output port buffers moved to their pins: $moved, strong: $strong"
+puts "output port buffers moved to their pins: $moved, beside an sram: $beside_macro, strong: $strong"
 
