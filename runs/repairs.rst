@@ -98,3 +98,50 @@ Flat timing of the first builds (``make flat-timing``) passed in both
 modes at SS and FF: setup +11.3 ps at ``u_slice1`` (worst instance),
 +12.3 ps at ``u_slice0``, +14.9 ps at ``u_slice2`` and ``u_slice3``,
 +17.0 ps in the writeback partition, hold +15.0 ps or more.
+
+
+Slew on a link from slice 3
+---------------------------
+
+The top with four write order registers (commit 9fa6cab) routed with no
+violation, router's report +9.7 ps. Its sign-off ``--only
+slack,electrical`` passed slack (setup +5.5 ps, hold +17.1 ps) and
+failed electrical on one link pin from slice 3, over slice 2::
+
+  fail slew/func/SS: 1 pins over; worst u_writeback/slice3_req_data[192] 0.303 ns (at most 0.2975)
+
+The net itself is short for its length: 124 um of M6 and M7, 14.9 fF and
+about 1.85 kOhm in the sign-off's extraction. The slew came from the
+slice's timing view, which gave that output pin 28.1 fF of its own and
+98 ps of transition at no load. Its BUFx12f port buffer stood at
+(96.8, 87.5) um, 113 um from its pin at (101.75, 200.3). The east tag
+SRAMs cover the slice's east edge from 91 to 255 um, and a buffer whose
+spot at its pin fell under one was left where global placement had put
+it. Of the slice's 283 writeback link buffers, half stood more than
+28 um from their pins.
+
+Two changes to the partitions' flow followed (commit 4b3e218). A buffer
+whose spot falls under an SRAM now goes to the SRAM's inner side, level
+with its pin, which moved 361 of the slice's buffers and none of the
+writeback partition's. That alone moved the buffer of
+``wb_req_data[192]`` to 152.3 um (48 um off): the repairs after the
+tree place the cells again, and they had taken the buffers back toward
+their drivers. The strong output buffers (383 in the slice, 665 in the
+writeback partition) are therefore held in place from the tree on.
+
+========================== ================ ================ ================
+Sign-off, slack and        9fa6cab          moved only       moved and held
+electrical                                                   (4b3e218)
+========================== ================ ================ ================
+Slice setup, hold          not run          +12.9, +13.8     +10.3, +11.0
+Writeback setup, hold      not run          not run          +16.9, +14.2
+Top setup, hold            +5.5, +17.1      -2.0, +14.9      +10.4, +17.2
+Top electrical             1 pin over       pass             pass
+Router's report, slice     -2.0             -2.0             +10.9
+Router's report, top       +9.7             +10.9            +8.0
+========================== ================ ================ ================
+
+With the buffers only moved, the top missed setup by 2.0 ps on the
+crossbar path into ``u_slice0/req_data[228]``. The router's own report
+of the slice had read -2.0 ps at ``rsp_data[182]`` in both builds before
+the buffers were held (slack in ps).
