@@ -137,11 +137,10 @@ Slice setup, hold          not run          +12.9, +13.8     +10.3, +11.0
 Writeback setup, hold      not run          not run          +16.9, +14.2
 Top setup, hold            +5.5, +17.1      -2.0, +14.9      +10.4, +17.2
 Top electrical             1 pin over       pass             pass
-Router's report, slice     -2.0             -2.0             +10.9
+Router's report, slice     not read         -2.0             +10.9
 Router's report, top       +9.7             +10.9            +8.0
 ========================== ================ ================ ================
 
 With the buffers only moved, the top missed setup by 2.0 ps on the
-crossbar path into ``u_slice0/req_data[228]``. The router's own report
-of the slice had read -2.0 ps at ``rsp_data[182]`` in both builds before
-the buffers were held (slack in ps).
+crossbar path into ``u_slice0/req_data[228]``, and the router's own
+report of the slice read -2.0 ps at ``rsp_data[182]`` (slack in ps).
