@@ -100,6 +100,27 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `signoff_release`_      kelson_dcc    GDS          +10.5     0          +18.0                      0             same layouts; SIGNOFF
                                                                                                                  PASS at all levels,
                                                                                                                  1ffd699
+`repairs`_              dcc_slice     GDS          +14.4     0          +13.2                      0             sign-off; failed
+                                                                                                                 fills, lost sets,
+                                                                                                                 MSHR checks
+`repairs`_              dcc_writeback GDS          +23.6     0          +14.3                      0             sign-off; 64 masks,
+                                                                                                                 re-sent writes,
+                                                                                                                 parking registers
+`repairs`_              kelson_dcc    GDS          +6.9      0          +17.2                      0             sign-off; 2 write
+                                                                                                                 order registers,
+                                                                                                                 slew 1 pin over
+`repairs`_              kelson_dcc    detailed     -8.1                                                          router; 3 write
+                                      route                                                                      order registers
+`repairs`_              kelson_dcc    detailed     -81.7                                                         router; beats in
+                                      route                                                                      own registers,
+                                                                                                                 94fb9d8
+`repairs`_              kelson_dcc    GDS          +5.5      0          +17.1                      0             sign-off; 4 write
+                                                                                                                 order registers,
+                                                                                                                 slew 1 pin over,
+                                                                                                                 9fa6cab
+`repairs`_              every level   GDS          +10.3,    0          +11.0,                     0, 0, 0       sign-off; link
+                                                   +16.9,               +14.2,                                   buffers beside the
+                                                   +10.4                +17.2                                    SRAMs, held, 4b3e218
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -120,6 +141,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _signoff_levels: signoff_levels.rst
 .. _ci_time: ci_time.rst
 .. _signoff_release: signoff_release.rst
+.. _repairs: repairs.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
