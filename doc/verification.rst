@@ -1075,63 +1075,42 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 more
 in control logic from the RTL of the top, which holds every module, and
 runs every entry of the bench on each. The draw depends only on the RTL,
-so a change of the RTL draws anew. Before is a run of the mutants check
-alone (``signoff run signoff/kelson_dcc.toml --only mutants``) on the bench
-without the cases added for the survivors, with the same result as the
-last CI run. After is the top's CI sign-off step (``make
-signoff-ci-kelson_dcc``) with them, on the same RTL. That step also runs
-the coverage check and takes 15.0 minutes (899 s), against 14.2 minutes
-(850 s) without it in the last CI run. The ring master's ordering fix
-then changed the RTL, and the mutants check on the new draw (``--only
-mutants``, 901 s) gave the last column.
-
-======= ====== ================== ================== ========================
-Draw    Bar    Before             After              After the ring fix
-======= ====== ================== ================== ========================
-all     85%    28 of 30 (93.3%)   28 of 30 (93.3%)   27 of 30 (90.0%)
-control 70%    17 of 20 (85.0%)   20 of 20 (100%)    20 of 20 (100%)
-======= ====== ================== ================== ========================
+so a change of the RTL draws anew. On the RTL of the repairs after
+release 1.0, the top's CI sign-off step (``make signoff-ci-kelson_dcc``,
+1,365 s for the mutants check) caught 27 of 30 (90.0%, bar 85%) and 20
+of 20 control mutants (bar 70%). One more mutant of the first draw was
+proved equivalent by the check and is not counted.
 
 ==== ================================================ ========================================================
-No.  Mutant (draw before the ring fix)                Outcome
+No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
-9    ID table of port 1 writes: the ID compare of a   Survives, see below
+6    Response buffer of slice 3 and port 1: the clock Survives, see below
+     of one clock gate of entry 4 inverted
+11   ID table of port 1 writes: the ID compare of a   Survives, see below
      late set stuck at 1
-11   Response arbiter of link 1: ``far_locked`` held  Survives, see below
+13   Response arbiter of link 1: ``far_locked`` held  Survives, see below
      at 0
-94   Sampler of slice 0: bit 6 of the window count    Caught by config: selector step under load
-     stuck at 1, so windows are 128 cycles
-99   Ring master: ``prefer_write`` stuck at 0, so a   Caught by config: read and write meeting at the ring
-     read always wins over a write
-102  Lookup of slice 2: the MSHR reservation of a     Caught by hazard: fill without credits
-     fill taken as that of a bypass
 ==== ================================================ ========================================================
 
-In the draw after the ring fix, mutants 9 and 11 survive again, and a
-new one, 31, survives too: the write enable of one of the writeback
-partition's tracker SRAMs stuck at 0. The tracker is a hint, so with
-that way never written the regions are only cleaned when a dirty victim
-leaves a slice, and every line still reaches far memory. The config run
-now checks that a region is cleaned once its mask reaches the
-configured count.
+Mutant 6 clocks one group of the flops of a response buffer entry on
+the falling edge of ``clk``, with the enable of the same cycle. The entry
+then takes the slice's answer half a cycle before the rising edge at
+which it would otherwise take the same value, since the answer comes
+from the slice's output register. An entry is written only while it is
+free, and the buffer's head flags are registered, so no entry is read in
+the cycle in which it is written. The ports therefore see nothing in a
+simulation without delays. Only timing shows the mutant, as a path of
+half a period into those flops. This is reasoning from the RTL, and no
+run was made on a copy of the RTL with the mutant.
 
-The release sign-off of commit 1ffd699 draws the same mutations under
-the numbers 10, 12 and 32. Mutants 10 and 12 (9 and 11 above) survive,
-and 32 is caught by the config run, so the all draw catches 28 of 30
-(93.3%) and the control draw 20 of 20. Among the lines of its run is
-
-.. code-block:: text
-
-   BENCH FAIL cycle 16417: line 000003e6046 not in far memory after its region reached THRESHOLD 2
-
-Mutant 9 makes a port-1 write wait one cycle when its AW reaches the head
+Mutant 11 makes a port-1 write wait one cycle when its AW reaches the head
 in the cycle after a one-line write with another ID left it. Only a write
 that the top answers itself can reach the head then, because a one-line
 write waits for the order register. The mutant delays that SLVERR answer
 by one cycle, and the interface specification sets no latency for it, so
 no check taken from the specification can catch it.
 
-Mutant 11 is not a lost reset in the netlist that the check builds: the
+Mutant 13 is not a lost reset in the netlist that the check builds: the
 register's next state is forced to 0, so the lock is never taken. A
 credit, a clean request or a fill from the buffer can then pass between
 the two beats of a far-memory fill on link 1. The interface specification
@@ -1270,7 +1249,7 @@ Mutant 4 lets a fill from far memory pass between the two beats of a fill
 that the buffer answers on link 0. The interface specification lets the
 beats of a fill be apart on the link (Writeback links), each beat carrying
 its own ``mshr`` and ``err``, so only timing changes at the ports. This is
-the same case as mutant 11 of the top's draw above.
+the same case as mutant 13 of the top's draw above.
 
 Mutant 9 compares ``count_next[8:6]`` with 2 instead of 3. The two
 compares differ only when those bits are 3, and ``count_next[7:6]`` is then

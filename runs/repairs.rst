@@ -43,6 +43,9 @@ dcc_slice     62%      62.5%   64.0%   103.93 um (now 101.952)
 dcc_writeback 63%      63.0%   70.4%   97.14 um (now 89.856)
 ============= ======== ======= ======= =================================
 
+The writeback partition's figures are those of its first build with the
+masks. With the parking registers it reads 71.0%, and 97.69 um for the
+target, in the clean build of commit 4b3e218 (``make check-targets``).
 The floorplan check now reads ``signoff/pending`` and reports a listed
 utilization as a note; without the row it fails, as it did on the
 writeback partition.
