@@ -121,6 +121,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `repairs`_              every level   GDS          +10.3,    0          +11.0,                     0, 0, 0       sign-off; link
                                                    +16.9,               +14.2,                                   buffers beside the
                                                    +10.4                +17.2                                    SRAMs, held, 4b3e218
+`top_size`_             kelson_dcc    synthesis                                                                  66,487 cells; 53,036
+                                                                                                                 to 64,202 with fewer
+                                                                                                                 entries or registers
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -142,6 +145,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _ci_time: ci_time.rst
 .. _signoff_release: signoff_release.rst
 .. _repairs: repairs.rst
+.. _top_size: top_size.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the
