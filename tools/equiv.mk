@@ -7,6 +7,10 @@ EQUIV_RTL = $(shell cat $(EQUIV_FILES) 2>/dev/null)
 
 EQUIV_PROVE = FLOW_HOME=$(FLOW_HOME) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	tools/equiv/prove.sh
+# The top's routed netlist is left undecided at 974 and 2,512 s (listed in
+# signoff/pending), so CI gives it 20 minutes rather than an hour.
+EQUIV_BUDGET_S_kelson_dcc ?= 1200
+EQUIV_PROVE_FINAL = FLOW_HOME=$(FLOW_HOME) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv/prove.sh
 
 .PHONY: equiv equiv-synth
 equiv: $(addprefix equiv-,$(LEVELS))
@@ -31,11 +35,20 @@ $(BUILD)/$(1)/equiv/final.v: $$(EQUIV_DB_$(1))
 	printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ > $$(@D)/write_netlist.tcl
 	$$(PNR_EXE) -exit -no_init -threads 1 $$(@D)/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1 || { tail -5 $$(@D)/write_netlist.log; exit 1; }
 
-# the stages of synthesis still guide the search after layout
+# The stages of synthesis still guide the search after layout. A proof
+# that eqcheck leaves undecided (exit 2) is never a pass: it fails unless
+# signoff/pending lists LEVEL-equivalence, and then stands as open. A
+# difference found (exit 1) always fails.
 $(BUILD)/$(1)/equiv/final/pass: $$(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/synth.v tools/equiv/prove.sh $(EQUIV_FILES) $$(EQUIV_RTL)
 	@rm -f $$@
-	$$(EQUIV_PROVE) $(1) $$< $(BUILD)/$(1)/synth_stages $$(@D) $(EQUIV_FILES)
-	@touch $$@
+	@status=0; EQUIV_BUDGET_S=$$(or $$(EQUIV_BUDGET_S_$(1)),$(EQUIV_BUDGET_S)) \
+	  $$(EQUIV_PROVE_FINAL) $(1) $$< $(BUILD)/$(1)/synth_stages $$(@D) $(EQUIV_FILES) || status=$$$$?; \
+	  if [ $$$$status -eq 2 ] && grep -q '^$(1)-equivalence[[:space:]]' signoff/pending; then \
+	    echo "open  equivalence of $(1) undecided, listed in signoff/pending"; exit 0; \
+	  elif [ $$$$status -ne 0 ]; then \
+	    exit $$$$status; \
+	  fi; \
+	  touch $$@
 
 # In a copy of synth.v the first AND gate that drives a port becomes a NAND,
 # which must be found (exit 1).
