@@ -1127,50 +1127,30 @@ of a fill. On a copy of the RTL without that reset the run failed with
 Slice partition
 ~~~~~~~~~~~~~~~
 
-The slice's own check (``signoff run signoff/dcc_slice.toml --only
-mutants``) draws its mutants over the slice's modules and runs the top's
-bench on each, the mutant being in all four slices. Before is a run of
-that check on the bench without the tag-cache rows case of the reset
-run, the MSHR sweep of the hazard run and the full clean queues of the
-config run, and after is a run with them (527 s), on the same RTL.
-
-======= ====== ================== ==================
-Draw    Bar    Before             After
-======= ====== ================== ==================
-all     85%    23 of 30 (76.7%)   28 of 30 (93.3%)
-control 70%    16 of 20 (80.0%)   18 of 20 (90.0%)
-======= ====== ================== ==================
-
-The seven survivors that are now caught were also applied by hand to a
-copy of the RTL, and the run named in the table failed on the copy in the
-simulator. Mutant 11 was run in Verilator instead, because in the
-four-state simulator its uncleared rows read as unknown and the run fails
-at power-up already. Applied the same way, mutant 25 passes the config
-run and mutant 106 the hazard run. Every run passes on the RTL itself.
+The slice's own check draws its mutants over the slice's modules and runs
+the top's bench on each, the mutant being in all four slices. On the RTL
+of the repairs after release 1.0, the slice's whole sign-off with
+``--record`` (commit 55af4fa, 2,409 s for the mutants check) caught 27
+of 30 (90.0%, bar 85%) and 18 of 20 control mutants (90.0%, bar 70%).
+Three more mutants of the first draw were proved equivalent, and 17 were
+set aside by the check's own rule (idle SRAM pins, unused reads, scan
+mode) and drawn again.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
-1    MSHR 14: bit 0 of the replay-queue place that    Caught by hazard, MSHR sweep: the read of the bad tag
-     started its tag fetch stuck at 0                 word gets OKAY and a read waiting in place 14 SLVERR
-11   Tag clear after reset starts at row 2            Caught by reset, tag-cache rows: lines of rows 0 and 1
-                                                      hit after the reset with the data written before it
 14   Tag-cache way 0 check: parity stuck at 1 in the  Survives, see below
      correction of data bits
-16   Tag SRAM of bank 1, way 1: address bit 7 stuck   Caught by reset, tag-cache rows: the dirty lines in way 1
-     at 0                                             of row 127 of bank 1 read back far-memory data
-24   MSHR 8: a bypass write counted as started        Caught by hazard, MSHR sweep: the bypass write with
-                                                      eight misses held is never answered
-25   Clean queue place 3 comes out of reset waiting   Survives, see below
-31   Clean queue: place 2 writes the MSHR it waits    Caught by config, full clean queues: the region does not
-     for into place 0                                 reach far memory while the misses are held
-91   Writeback link input: its skid register loads    Caught by config, full clean queues: the region never
-     in every cycle                                   reaches far memory
-101  Lookup: an uncorrectable-word answer updates     Survives, see below
-     the tag-cache replacement bit
-106  Replay queue place 0 held in flight from reset   Survives, see below
-108  MSHR 11: merged reads' IDs stored in the wrong   Caught by hazard, MSHR sweep: R beats on an ID with no
-     places                                           read open
+25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Survives, not yet analysed
+     offer of a failed fill's undo
+27   Clean queue: bit 1 of a state value written      Survives, not yet analysed
+     into ``clean_state`` inverted
+106  Lookup: a constant bit inverted in the lost-set  Survives, not yet analysed
+     branch (``if (error_space)``), in the logic of
+     ``replace_update``
+107  Request queue place 0: its payload clock gate's  Survives, not yet analysed
+     enable stuck at 1, in the logic of
+     ``queue_state``
 ==== ================================================ ========================================================
 
 Mutant 14 acts only on a tag-cache word with a double error. The tag
@@ -1178,71 +1158,40 @@ SRAMs are cleared after every reset and written only with words that
 the slice has just encoded, and a bank is never read in a cycle in which
 it is written, so no input reaches such a word.
 
-Mutant 25 starts place 3 of the clean queue waiting after a reset, with
-the line that it held before. At a later retire of an MSHR it looks that
-line up as a clean request that no region waits for. A clean or absent
-line gives a clean skip, which the writeback partition drops. A line
-made dirty since the reset gives clean data, which the partition writes
-to far memory as it does a dirty victim. Either way every read still
-returns the right data and nothing else is seen at a port.
-
-Mutant 101 sets the replacement bit of a tag-cache set to the value that
-the install of the bad word set just before, unless another lookup of
-the set came in between. It changes only which tag-cache entry is
-replaced later, which the interface specification leaves open.
-
-Mutant 106 keeps one place of the replay queue busy from the release of
-reset on, so 15 requests can wait instead of 16. The depth of the queue
-is not specified, and only latency changes. The MSHR sweep releases its
-first miss when a request stays out for 1,500 cycles, so that it passes
-on such a queue, as it did on a copy of the RTL with this mutant.
+Mutants 25, 27, 106 and 107 are new in this draw. Each still needs a
+case in the bench that catches it or a reason why none can, and each is
+an open item until then.
 
 
 Writeback partition
 ~~~~~~~~~~~~~~~~~~~
 
-The writeback partition's own check (``signoff run
-signoff/dcc_writeback.toml --only mutants``) draws 30 mutants over the
-partition's modules and 20 more in its control logic. Before is the whole
-sign-off of the layout of commit ``ce56b7a`` on the top-level bench, and
-after is the check on the partition's own testbench, with the same draw.
-
-======= ====== ================== ==================
-Draw    Bar    Before             After
-======= ====== ================== ==================
-all     85%    25 of 30 (83.3%)   27 of 30 (90.0%)
-control 70%    16 of 20 (80.0%)   16 of 20 (80.0%)
-======= ====== ================== ==================
-
-The check replaced one mutant of the earlier draw (a ``pred`` bit of
-buffer line 38 stuck at 0, number 21). The coverage check reaches every
-line and branch of the partition's RTL with this bench.
+The writeback partition's own check draws 30 mutants over the
+partition's modules and 20 more in its control logic, and runs the
+partition's own testbench on each. On the RTL of the repairs after
+release 1.0, the partition's whole sign-off with ``--record`` (commit
+55af4fa, 1,011 s for the mutants check) caught 26 of 30 (86.7%, bar 85%)
+and 17 of 20 control mutants (85.0%, bar 70%). Eleven mutants were set
+aside by the check's own rule and drawn again.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
-3    Buffer: ``mask_index`` of one line loaded in     Caught by partial: the line's write carries another
-     every cycle                                      entry's strobes
 4    Response arbiter of link 0: ``copy_locked``      Survives, see below
      held at 0
 9    Utilization: the full-window compare against 2   Equivalent, see below
      instead of 3
-10   Ring node: ``cfg_out_write`` stuck at 1          Caught by every run, first by ring_order: a read packet
-                                                      for another node leaves as a write
-18   Buffer: ``newest`` bits set by reset             Caught by partial: a line handed over twice is written
-                                                      with the wrong copy or not at all
-21   Buffer: bit 1 of ``pred`` of line 38 stuck at 0  Caught by partial: a newer copy is written before the
-                                                      older copy's response
-23   Buffer: line 31 never eligible for writing       Caught by errors and random: slice 1's last credit
-                                                      never comes back
-25   Buffer: bit 2 of the ``pred`` that line 42       Caught by partial, as mutant 21
-     stores inverted
-26   Buffer: line 33's held bit cleared at every      Caught by every run: a cleaned line is written while
-     allocation                                       clean requests of its region are unanswered
-28   Cleaner: the count of one slice's lines four     Survives, see below
-     short when lines 2, 7, 8 and 13 are marked
-101  Tracker: a victim trigger ignores operations of  Caught by cleaning: a notice 0 cycles before a dirty
-     its set in the read and lookup stages            victim of its region gets no clean request
+26   Buffer: the parked copy of slice 3 never         Survives, not yet analysed
+     excluded from the partial lines ahead of a read
+29   Cleaner: bit 2 of a sum of line counts stuck at  Survives, see below
+     0, so the count of a slice's lines can be four
+     short
+92   Cleaner: ``wait_need`` loaded while the waiting  Survives, not yet analysed
+     region is counted rather than before
+93   Tracker: bit 2 of ``init_row`` inverted in every Survives, see below
+     load
+105  Tracker: a combining entry never freed after a   Survives, see below
+     write with an empty mask
 ==== ================================================ ========================================================
 
 Mutant 4 lets a fill from far memory pass between the two beats of a fill
@@ -1255,8 +1204,8 @@ Mutant 9 compares ``count_next[8:6]`` with 2 instead of 3. The two
 compares differ only when those bits are 3, and ``count_next[7:6]`` is then
 3 as well, so ``fm_util`` keeps its value.
 
-Mutants 28 and 92 change the credits that the cleaner reserves for a
-region before it starts, so a region can start while a slice's credits are
+Mutant 29 changes the credits that the cleaner reserves for a region
+before it starts, so a region can start while a slice's credits are
 promised to regions that are still collecting. The slice then answers some
 of its clean requests with a clean skip and the lines stay dirty. The
 interface specification allows a skip whenever the slice has no credit
@@ -1265,38 +1214,19 @@ well (a credit comes back only at the write response), and no read returns
 other data. Only the set of lines that a clean writes back under credit
 pressure changes, which no check taken from the specification can fix.
 
-In the control draw, mutants 92, 93, 104 and 106 survive, and mutant 101,
-which survived the top-level bench, is caught.
-
 Mutant 93 inverts bit 2 of the value that ``init_row`` loads in every
 cycle, not only of its reset value. The clearing walk then starts at row 4
 and runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and so on. It visits each of the
 256 rows once and reaches row 255 in the same cycle as the walk from row
 0, so every SRAM row and replacement tree is cleared and ``init_done``
-rises in the same cycle. After the walk ``init_row`` is not read. Every
-bench run passes with it, in Verilator from zeros, from ones and from
-random values, and in the simulator, and its log lines equal those of the
-RTL. Its proof ran out of time, so the check keeps it as a survivor.
+rises in the same cycle. After the walk ``init_row`` is not read.
 
-The copy first applied by hand set only the reset value to 4, so rows 0
-to 3 were never cleared. That is another mutant, and the reset run fails
-on it in Verilator as well as in the simulator: with unknown initial
-values the regions of rows 0 and 1 are not cleaned at their third line,
-and with zeros they are cleaned at their first new lines.
-
-Mutant 104 lets byte mask 13 take the beat-1 mask of a line whose first
-beat needed no mask, whenever mask 13 was the first free one at the line's
-allocation. Only the decision stage takes masks, and the second beat of a
-line follows its first beat there, so mask 13 is then free or the line's
-own. A mask entry gets both of its stored masks whenever it is allocated,
-so the extra write is never read.
-
-Mutant 106 keeps combining entry 1 of the tracker from being freed. The
-top-level bench's config run catches it in its count case after the
-notice pair, and no run of this bench does. The interface specification
-lets the partition drop any notice (Writeback links), and the bench checks
-only that every notice is counted once, so this bench has no case that
-tells the lost entry from dropped notices. It is an open item.
+Mutant 105 keeps a combining entry of the tracker from being freed after
+a write whose mask is empty. The interface specification lets the
+partition drop any notice (Writeback links), and the bench checks only
+that every notice is counted once, so this bench has no case that tells
+a lost entry from dropped notices. It is an open item, as are mutants
+26 and 92.
 
 
 Coverage

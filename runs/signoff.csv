@@ -1,35 +1,44 @@
 name,figure,value
-dcc_slice,bench_cycles,6192
+dcc_slice,bench_answer_starve_config_cycles,29
+dcc_slice,bench_answer_starve_error_cycles,13
+dcc_slice,bench_answer_starve_slice_cycles,33
+dcc_slice,bench_cycles,6214
+dcc_slice,bench_held_misses,20
 dcc_slice,bench_hit_latency_cycles,8
-dcc_slice,bench_hit_lines_per_1000_cycles,1358
+dcc_slice,bench_hit_lines_per_1000_cycles,1400
+dcc_slice,bench_hit_read_lines_per_1000_cycles,1000
+dcc_slice,bench_hit_write_lines_per_1000_cycles,1000
+dcc_slice,bench_merged_reads_accepted,80
+dcc_slice,bench_partial_read_wait_after_okay_cycles,52
+dcc_slice,bench_partial_read_wait_other_cycles,102
 dcc_slice,bench_stride_hit_lines_per_1000_cycles,955
 dcc_slice,bench_window_end_ns,4821
 dcc_slice,bench_window_start_ns,3153
-dcc_slice,cell_area_um2,11581.2
+dcc_slice,cell_area_um2,11837.6
 dcc_slice,core_area_um2,25866.1
 dcc_slice,die_area_um2,26646.2
 dcc_slice,excepted_endpoints,0
 dcc_slice,exceptions,2
-dcc_slice,hold_slack_ns,0.014044
+dcc_slice,hold_slack_ns,0.011015
 dcc_slice,period_ns,0.833
-dcc_slice,power_mw,68.9584
-dcc_slice,setup_slack_ns,0.017098
-dcc_slice,synth_cells,53964
-dcc_slice,timed_endpoints,68854
-dcc_slice,wire_length_um,708375
-dcc_writeback,bench_cycles,10285
-dcc_writeback,cell_area_um2,11628.7
+dcc_slice,power_mw,69.374
+dcc_slice,setup_slack_ns,0.010317
+dcc_slice,synth_cells,56442
+dcc_slice,timed_endpoints,69260
+dcc_slice,wire_length_um,743432
+dcc_writeback,bench_cycles,10314
+dcc_writeback,cell_area_um2,13255
 dcc_writeback,core_area_um2,22730.8
 dcc_writeback,die_area_um2,23484.8
 dcc_writeback,excepted_endpoints,0
 dcc_writeback,exceptions,2
-dcc_writeback,hold_slack_ns,0.014347
+dcc_writeback,hold_slack_ns,0.014199
 dcc_writeback,period_ns,0.833
-dcc_writeback,power_mw,76.3156
-dcc_writeback,setup_slack_ns,0.018418
-dcc_writeback,synth_cells,56749
-dcc_writeback,timed_endpoints,72316
-dcc_writeback,wire_length_um,683592
+dcc_writeback,power_mw,78.5884
+dcc_writeback,setup_slack_ns,0.016915
+dcc_writeback,synth_cells,60501
+dcc_writeback,timed_endpoints,84688
+dcc_writeback,wire_length_um,805316
 kelson_dcc,bench_cycles,6192
 kelson_dcc,bench_hit_latency_cycles,8
 kelson_dcc,bench_hit_lines_per_1000_cycles,1358
