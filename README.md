@@ -7,109 +7,148 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top: 407,485 placed cells and 30 SRAMs.
+writeback partition and a top: 456,277 placed cells and 30 SRAMs.
 
 ![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `1ffd699`, and it is signed off. One `make
-signoff` on a clean clone of it, with an empty build folder and
-`SIGNOFF_FLAGS=--release`, rebuilt every level to GDS and ran `signoff
-run signoff/LEVEL.toml --release` at every level, partitions first,
-then the project's own checks (`runs/signoff_release.rst`, 161.8
-minutes in all):
+Release 1.0 (commit `1ffd699`) was signed off, and then failed eight
+cases at its ports: a failed fill was installed, a read hit's
+pseudo-LRU change could be lost, a slice never used its last MSHR, the
+writeback buffer held at most 16 lines with a strobe clear, read hits
+alone and write hits alone fell short of one line per cycle, a double
+tag error or a failed far-memory write lost an acknowledged write, and a
+cleaned region's writes could be split by another line. The RTL of every
+level has been repaired, each case has a bench test that fails on the
+RTL of `1ffd699`, every sign-off configuration has `patience = 6`, and
+every level has been laid out again.
+
+Release 1.0 remains the last signed-off design. The repaired design is
+not signed off, and release 1.1 has not been made. One `make signoff
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` ran on a clone of commit
+`55af4fa`, in a build folder whose layouts were built from commit
+`4b3e218` with the same RTL and flow (`runs/repairs.rst`):
 
 | Level | Verdict | Time |
 |---|---|---|
-| `dcc_slice` | SIGNOFF PASS, 29 checks passed | 40.9 min |
-| `dcc_writeback` | SIGNOFF PASS, 29 checks passed | 40.7 min |
-| `kelson_dcc` | SIGNOFF PASS, 30 checks passed, levels among them | 67.4 min |
-| `make xcheck scan flat-timing check-targets` | pass (four-state reset, scan shift through all 84 chains, flat timing, check-targets) | 81 s |
+| `dcc_slice` | SIGNOFF PASS, 27 checks passed | 70.2 min |
+| `dcc_writeback` | SIGNOFF PASS, 27 checks passed | 81.0 min |
+| `kelson_dcc` | stopped after 24 minutes: 9 checks passed (slack, electrical and bench among them), size open as listed, the rest not finished | |
 
-`make handoff` then ran in the same clone at the same commit, rebuilt
-nothing and collected the 30 hand-off files of the three levels.
-`signoff/pending` is empty.
+The clone lay outside the project's folder, so its lock check had no
+lock folder to compare and read N/A. The top's run was stopped to free the machine when CI's
+equivalence step failed on the top (see below). Its slack and slew
+figures come from `signoff run --only slack,electrical` on a layout of
+the top built from the same commit in another folder. Three items at the top stand open in
+`signoff/pending`:
+
+- Size: its own synthesized netlist has 66,154 cells, buffers and ties
+  aside, against the specification's 60,000. The four write order
+  registers of each port and the five-entry response buffers that the
+  hit throughput needs cost about 6,900 and 2,300 cells a step
+  (`runs/top_size.rst`).
+- Equivalence: eqcheck leaves the top's routed netlist undecided, while
+  its synthesized and placed netlists prove equal to the RTL in under a
+  minute, and a comparison without hints reported a difference that has
+  not been traced. The top's layout is therefore not known to equal its
+  RTL (`runs/top_equivalence.rst`). CI reports the proof as open.
+- The partitions' starting utilizations (below).
 
 ## Targets and results
 
-Every figure comes from the release run of commit `1ffd699` on a
-clean clone (`runs/signoff_release.rst`): the sign-off reports of each
-level and the project's checks that `make signoff` ran after them,
-except the three hit throughput figures, which the bench gives in the
-simulator on the current RTL.
+Figures of the slice and the writeback partition come from their whole
+sign-offs in the run above, and the project's checks (`make xcheck scan
+flat-timing check-targets`) passed on the same layouts, all on clean
+builds of `4b3e218`. The top's slack and slew come from `signoff run
+--only slack,electrical` on that layout, and its mutants and coverage
+from the CI sign-off step on the same RTL. Top figures that only its
+whole sign-off gives were not read on this layout.
 Layout slack rests on the SRAMs' typical-only timing views, and IR drop
 and power on the specification's SRAM power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 | bench `test=read_hits`, simulator |
-| Hit throughput, write hits alone, both ports | 1000 lines per 1000 cycles | 992 | bench `test=write_hits`, simulator |
-| Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload`, simulator |
+| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 | bench `test=read_hits` |
+| Hit throughput, write hits alone, both ports | 1000 lines per 1000 cycles | 1000 (999 on 2 of 20 random patterns) | bench `test=write_hits` |
+| Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
-| Placed cells, without fill and taps | about 310,000 | 407,485: 4 x 66,779 + 71,428 + 68,941 (synthesis 315,537) | `make check-targets` |
-| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,350 um2 | sign-off goals |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.1, +18.4 and +5.7 ps | sign-off slack |
-| Hold, FF, slice, writeback, top | no negative slack | +14.0, +14.3 and +17.2 ps | sign-off slack |
-| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +12.1 ps at `u_slice0` to `u_slice2`, +4.9 ps at `u_slice3` (its `wb_rsp_valid` input), +13.5 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
-| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.43%; 0.72% and 0.66%; 1.94% and 1.89%; worst sum 2.66% and 2.55% | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.5, 41.6 and 35.8 ps | sign-off clocks |
-| Slew at SS, every pin | at most 320 ps, less at partition pins | 300.1, 300.8 and 230.8 ps (at a partition pin, limit 238.7), 0 pins over | sign-off electrical |
-| SLVT share, slice, writeback, top | at most 25% of cells | 2.6%, 1.6% and 2.4%, the clock-tree buffers alone | `make check-targets` |
-| Starting utilization, slice and writeback | 62% and 63% | 62.5% and 63.0% | `make check-targets` |
+| MSHR entries per slice (`MSHR_ENTRIES`) | 48 planned, 8 to 56 accepted | 20 delivered: a slice holds 20 lines and 80 misses outstanding (20 far-memory reads open) | bench `test=order`, `mshr_all` and `mshr_merged` |
+| Placed cells, without fill and taps | about 310,000 | 456,277: 4 x 69,590 + 76,799 + 101,118 (synthesis, buffers and ties aside: 350,521 = 4 x 56,059 + 60,131 + 66,154) | `make check-targets` |
+| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 | sign-off goals |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +10.3, +16.9 and +10.4 ps | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +11.0, +14.2 and +17.2 ps | sign-off slack |
+| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +16.1 ps at `u_slice0` to `u_slice2`, +15.9 ps at `u_slice3`, +15.6 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.45% and 0.51%; 0.66% and 0.59%; top not read | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 39.6 and 42.9 ps; top not read | sign-off clocks |
+| Slew at SS, every pin | at most 320 ps, less at partition pins | 274.6 and 301.5 ps, 0 pins over; top 0 pins over | sign-off electrical |
+| SLVT share, slice, writeback, top | at most 25% of cells | 2.5%, 2.7% and 3.3% | `make check-targets` |
+| Starting utilization, slice and writeback | 62% and 63% | 64.0% and 71.0%, missed (`signoff/pending`) | `make check-targets` |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | `make check-targets` |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 2,394 shift cycles | `make scan` |
-| Shift links padded for hold, slice, writeback, top | | 1,687, 1,121 and 1,334 of 16,174, 16,766 and 15,053 | `make check-targets` |
-| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90%; 90.0% and 80%; 93.3% and 100% | sign-off mutants |
-| Line and branch coverage, slice, writeback, top | 90% | 98.2% and 96.8%; 100% and 100%; 98.6% and 97.8% | sign-off coverage |
-| Power at TT, `test=workload` | | 68.96 mW a slice, 76.32 mW writeback, 386.3 mW in all | sign-off power |
-| Rule deck | no judged marker | none at any level (60, 49 and 453 windows) | sign-off drc |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,436 shift cycles | `make scan` |
+| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 90.0% and 90.0%; 86.7% and 85.0%; 90.0% and 100% | sign-off mutants |
+| Line and branch coverage, slice, writeback, top | 90% | 97.0% and 95.4%; 100% and 100%; 98.1% and 97.1% | sign-off coverage |
+| Power at TT, `test=workload` | | 69.37 mW a slice, 78.59 mW writeback; top not read | sign-off power |
+| Rule deck | no judged marker | slice and writeback: no marker of a judged rule (60 and 49 windows); top not read | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off (`signoff run --release`, whole) | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | `runs/signoff_release.rst` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the writeback partition; the top not signed off (size and equivalence open) | `make signoff SIGNOFF_FLAGS=--record` |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with the
-order of configuration accesses, the review table with the findings of
-closure (`doc/design_review.rst`), the protocol models (`make model`),
-the RTL of every level at full size (frozen at commit `4778354`), the
-top-level testbench and the writeback partition's own testbench, the
-constraints of both modes with the partitions' budgets rebudgeted once
-from flat timing (`doc/budgets.rst`, `runs/rebudget.rst`), the flow of
-every level to GDS with its checks, the scan chains stitched by clock
-leaf (`runs/scan_order.rst`), the dont-use list in every session of the
-flow, the repair of the scan-enable tree's slew with `scan_en` free,
-the equivalence of every level's routed netlist with the RTL, SIGNOFF
-PASS at every level from one `make signoff` on a clean checkout, the
-project's own checks on the release layouts (scan shift through all 84
-chains, the four-state reset check, flat timing and check-targets),
-the hand-off script and its manifest, the partitions' clock figures and
-the integration notes (`doc/integration.rst`), and CI in three groups.
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with
+the repaired behaviour, the review table with the review of the changes
+after release 1.0 (`doc/design_review.rst`), the protocol models (`make
+model`), the RTL of every level with the eight repairs of release 1.0's
+faults, a bench test for each that fails on release 1.0's RTL, sign-off
+patience 6 at every level, the layouts of every level with the link
+buffers beside the slice's SRAMs held in place, the partitions' whole
+sign-offs (SIGNOFF PASS) and their figures in `runs/signoff.csv`, flat
+timing, scan, the four-state check and check-targets on those layouts,
+and CI in three groups.
 
-Nothing stands in `signoff/pending`. These weaknesses are known and
-left as they are:
+Open: the top's size, the equivalence of its routed netlist, its whole
+sign-off and the top's rows of `runs/signoff.csv`, the release run with
+`--release` from a clone beside the lock folder, the partitions'
+starting utilizations, and the new mutant survivors (four in the slice's
+draw, three in the writeback partition's) that still need tests or
+reasons (`doc/verification.rst`).
 
-- The top's setup margin is small: +5.7 ps at sign-off and +4.9 ps in
-  flat timing, both on the `wb_rsp_valid` link from the writeback
-  partition to `u_slice3`.
-- The top's IR drop is 1.94% on VDD against its 2% share, and it rests
-  on the specification's SRAM power, so it is an estimate.
-- The worst slew at SS inside a partition is 300.1 ps (slice) and
-  300.8 ps (writeback) against 320 ps, on scan-enable pins.
-- Two mutants survive at the top, and three in the writeback
-  partition's and four in the slice's own draw, each explained in
-  `doc/verification.rst`.
-- The rows of `runs/signoff.csv` come from earlier passing runs, not
-  from the release run; its record check compared every figure within
-  2% of them.
-- The slew at the partitions' clock pins in the top was last read on
-  the layout before the change to the M8 and M9 grid
-  (`doc/integration.rst`); the sign-off's clock check on the release
-  layout reads every clock pin of the top at 35.8 ps or less.
+`signoff/pending` also lists both starting utilizations. The slices' outline and the writeback partition's are fixed by the
+specification's die areas, and the repairs added cells: the slice is at
+64.0% against 62% and the writeback partition at 71.0% against 63%.
+Both are the project's own floorplan check, which reports a listed item
+as a note.
 
-The placed design holds 407,485 cells against the specification's about
-310,000: synthesis gives 315,537, and the clock trees, port buffers,
-repairs and hold buffers add the rest (`make check-targets`).
+These weaknesses are known and left as they are:
+
+- The placed design holds 456,277 cells against the specification's
+  about 310,000. The repairs added about 7,000 flops to the top (four
+  write order registers a port, response buffers of five beats) and
+  3,000 to the writeback partition (a byte mask for each buffer line).
+  The clock trees, port buffers, repairs and hold buffers add the rest.
+- The region tracker stores a region with its full count and never
+  cleans it when the notice that brings it to `THRESHOLD` reaches the
+  tracker's write stage while the cleaner is busy
+  (`rtl/dcc_wb_tracker.sv`). The region's lines stay dirty until a dirty
+  victim or a later notice of the region; the bench's `region_order`
+  test writes one more line of the region after 1,500 cycles to reach it.
+- A fill with a dirty victim needs two free MSHRs and can wait behind a
+  steady stream of misses that need one.
+- After a double error in a tag word, the set answers SLVERR to every
+  line of it until the next reset, clean lines included.
+- When far memory fails every write of a line, that line keeps its
+  buffer line and its slice's credit, and can hold up later region
+  releases.
+- Under heavy miss load, with every MSHR usable, more clean requests
+  end in a clean skip, so regions stay dirty longer.
+- Write hits alone reach 999 rather than 1000 lines per 1000 cycles on
+  two of twenty random patterns (seeds 1 to 20), and read hits alone
+  fall one to three lines short on some patterns.
+- Three of the top's mutants survive, each explained in
+  `doc/verification.rst`; the slice's draw leaves four survivors and the
+  writeback partition's three that are not yet analysed.
+- Building the bench in Verilator takes 30 to 50 minutes on a loaded
+  machine.
 
 ## Hand-off
 
@@ -117,8 +156,7 @@ repairs and hold buffers add the rest (`make check-targets`).
 every level under `build/handoff/LEVEL`, with a generated
 `MANIFEST.tsv` of every file, its SHA-256, its commit and the target
 that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
-On the release build, `make handoff` at commit `1ffd699` rebuilt nothing
-and collected 30 files of the three levels.
+`make handoff` has not been run on the repaired layouts.
 
 | View | Where | Built by |
 |---|---|---|
@@ -146,7 +184,9 @@ RTL, and the sign-off command's early checks on each placed design. A
 step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
-slack that `signoff/pending` does not list. On a clean checkout of commit `872e63e`, alone on the machine, it passed all six steps in 16 minutes (`runs/ci_time.rst`). On a clean checkout of the release commit `f15708a` it passed all six in 27 minutes, at low priority beside the top's release sign-off. On a clean checkout of commit `e676d3a`, alone on the machine, it passed all six in 972 s (16 minutes). On a clean checkout of commit `d0d0e66`, alone on the machine, it passed all six in 868 s (14.5 minutes).
+slack that `signoff/pending` does not list. On a clean clone of commit `ef5c75f` every step but the top's
+equivalence passed (4,364 s, beside a sign-off). The top's undecided proof is now listed in `signoff/pending` and given
+1,200 s.
 
 | Target | What it does |
 |---|---|
