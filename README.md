@@ -37,23 +37,23 @@ SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` ran on a clone of commit
 | `kelson_dcc` | stopped after 24 minutes: 9 checks passed (slack, electrical and bench among them), size open as listed, the rest not finished | |
 
 The clone lay outside the project's folder, so its lock check had no
-lock folder to compare and read N/A. The top's run was stopped to free the machine when CI's
-equivalence step failed on the top (see below). Its slack and slew
+lock folder to compare and read N/A. The top's run was stopped to free
+the machine when CI's equivalence step failed on the top (see below). Its slack and slew
 figures come from `signoff run --only slack,electrical` on a layout of
-the top built from the same commit in another folder. Three items at the top stand open in
-`signoff/pending`:
+the top built from the same commit in another folder. These items stand
+open in `signoff/pending`:
 
-- Size: its own synthesized netlist has 66,154 cells, buffers and ties
+- The top's size: its own synthesized netlist has 66,154 cells, buffers and ties
   aside, against the specification's 60,000. The four write order
   registers of each port and the five-entry response buffers that the
   hit throughput needs cost about 6,900 and 2,300 cells a step
   (`runs/top_size.rst`).
-- Equivalence: eqcheck leaves the top's routed netlist undecided, while
+- The top's equivalence: eqcheck leaves its routed netlist undecided, while
   its synthesized and placed netlists prove equal to the RTL in under a
   minute, and a comparison without hints reported a difference that has
   not been traced. The top's layout is therefore not known to equal its
   RTL (`runs/top_equivalence.rst`). CI reports the proof as open.
-- The partitions' starting utilizations (below).
+- The partitions' starting utilizations (below, Closed and open).
 
 ## Targets and results
 
@@ -75,7 +75,7 @@ and power on the specification's SRAM power, so those are estimates.
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | MSHR entries per slice (`MSHR_ENTRIES`) | 48 planned, 8 to 56 accepted | 20 delivered: a slice holds 20 lines and 80 misses outstanding (20 far-memory reads open) | bench `test=order`, `mshr_all` and `mshr_merged` |
 | Placed cells, without fill and taps | about 310,000 | 456,277: 4 x 69,590 + 76,799 + 101,118 (synthesis, buffers and ties aside: 350,521 = 4 x 56,059 + 60,131 + 66,154) | `make check-targets` |
-| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 | sign-off goals |
+| Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 (the top's outline is unchanged, read in release 1.0's run) | sign-off goals |
 | Setup at 833 ps, SS, slice, writeback, top | no negative slack | +10.3, +16.9 and +10.4 ps | sign-off slack |
 | Hold, FF, slice, writeback, top | no negative slack | +11.0, +14.2 and +17.2 ps | sign-off slack |
 | Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +16.1 ps at `u_slice0` to `u_slice2`, +15.9 ps at `u_slice3`, +15.6 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
@@ -113,7 +113,8 @@ starting utilizations, and the new mutant survivors (four in the slice's
 draw, three in the writeback partition's) that still need tests or
 reasons (`doc/verification.rst`).
 
-`signoff/pending` also lists both starting utilizations. The slices' outline and the writeback partition's are fixed by the
+`signoff/pending` also lists both starting utilizations. The outlines
+of the slice and of the writeback partition are fixed by the
 specification's die areas, and the repairs added cells: the slice is at
 64.0% against 62% and the writeback partition at 71.0% against 63%.
 Both are the project's own floorplan check, which reports a listed item
