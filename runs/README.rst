@@ -124,6 +124,14 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `top_size`_             kelson_dcc    synthesis                                                                  66,487 cells; 53,036
                                                                                                                  to 64,202 with fewer
                                                                                                                  entries or registers
+`repairs`_              every level   GDS          +10.3,    0          +11.0,                     0, 0          whole sign-off with
+                                                   +16.9                +14.2                                    --record: slice and
+                                                                                                                 writeback PASS, top
+                                                                                                                 stopped; 55af4fa
+`top_equivalence`_      kelson_dcc    GDS                                                                        routed netlist not
+                                                                                                                 proved equal; no
+                                                                                                                 rebuilt cones:
+                                                                                                                 -157.7 ps (router)
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -146,6 +154,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _signoff_release: signoff_release.rst
 .. _repairs: repairs.rst
 .. _top_size: top_size.rst
+.. _top_equivalence: top_equivalence.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the

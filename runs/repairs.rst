@@ -147,3 +147,66 @@ Router's report, top       +9.7             +10.9            +8.0
 With the buffers only moved, the top missed setup by 2.0 ps on the
 crossbar path into ``u_slice0/req_data[228]``, and the router's own
 report of the slice read -2.0 ps at ``rsp_data[182]`` (slack in ps).
+
+
+Whole sign-off with --record
+----------------------------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on a clone of
+commit 55af4fa, in a build folder whose layouts had been built from
+4b3e218 (the partitions' ``final.def`` equal those of the build that the
+table above measured). A first attempt with ``--release --record`` was
+refused at once (``CI and releases compare figures with the record;
+write it in a run of your own``); its builds and the project's checks
+ran and passed (19.5 minutes). The clone lay outside the project's
+folder, so the lock check read N/A.
+
+================= ========================================================= =========
+Level             Verdict                                                   Time
+================= ========================================================= =========
+``dcc_slice``     ``SIGNOFF PASS dcc_slice: 27 passed; not applicable:      70.2 min
+                  lock, frozen, antenna, rebuilt, levels, faults, record``
+``dcc_writeback`` ``SIGNOFF PASS dcc_writeback: 27 passed; not applicable:  81.0 min
+                  lock, frozen, antenna, rebuilt, levels, faults, record``
+``kelson_dcc``    stopped after 24 minutes, to free the machine for the     
+                  equivalence runs of ``top_equivalence.rst``
+================= ========================================================= =========
+
+Each partition's timing audit took most of its run (the four checks that
+read it passed at 4,184 to 4,189 s in the slice and at 4,837 to 4,844 s
+in the writeback partition), against about 38 minutes at release 1.0.
+
+Lines of the partitions' reports::
+
+  dcc_slice      slack setup/func/SS 0.010317 ns, scan_in[3] to u_lookup.replace[127]$_DFFE_PP_/SI
+                 slack hold/func/FF 0.011015 ns, req_line[41] to u_request_in.skid_data[329]$_DFFE_PP_/D
+                 size cells 56059 cells (at most 1.2e+05), buffers and ties aside
+                 ir drop/VDD 0.45186 %, drop/VSS 0.51057 % (at most 1)
+                 power total 69.37 mW on the run test=workload, mode func, corner TT
+                 mutants all 90 %, 27 of 30 caught; control 90 %, 18 of 20 caught
+                 coverage lines 97.031 %, branches 95.353 %
+  dcc_writeback  slack setup/func/SS 0.016915 ns, slice0_rsp_ready to g_link_out[0].u_skid.control_q[265]$_DFFE_PP_/D
+                 slack hold/func/FF 0.014199 ns
+                 size cells 60131 cells (at most 80000), buffers and ties aside
+                 ir drop/VDD 0.66129 %, drop/VSS 0.59071 % (at most 1)
+                 power total 78.59 mW
+                 mutants all 86.667 %, 26 of 30 caught; control 85 %, 17 of 20 caught
+                 coverage lines 100 %, branches 100 %
+
+The top's run had passed structure, placement, design, crossings,
+parasitics, electrical, corners, slack and bench, and reported size as
+open::
+
+  OPEN  size         1 of 2 items passed, 99 s
+        fail cells: 66154 cells (at most 60000), buffers and ties aside; 60000 planned
+
+The project's checks on the same layouts, from the first attempt::
+
+  XCHECK PASS kelson_dcc 517 cycles
+  SCAN PASS kelson_dcc 84 chains, 3436 shift cycles, longest chain 2924
+  flat_timing/setup/u_slice3/func/slow  WNS  15.9 ps  0 of 33792 ends failing
+  flat_timing/setup/u_writeback/func/slow  WNS  15.6 ps  0 of 40675 ends failing
+  check_targets kelson_dcc at 5_2_route: passed
+
+runs/signoff.csv holds the partitions' figures of this run. The top's
+rows are still those of release 1.0.
