@@ -1233,24 +1233,25 @@ Coverage
 --------
 
 The sign-off's coverage check runs every entry of the bench on the RTL and
-counts lines and branches over all modules, each module once. Before is a
-run of the coverage check alone on the bench without the cases above, and
-after is the top's CI sign-off step. The new cases reach no point that the
-old runs missed.
+counts lines and branches over all modules, each module once. On the RTL
+of the repairs after release 1.0, the top's CI sign-off step
+(``make signoff-ci-kelson_dcc``, 661 s) counted:
 
-========= ====== ==================== ====================
-Measure   Bar    Before               After
-========= ====== ==================== ====================
-lines     90%    98.5% (2,465/2,502)  98.5% (2,465/2,502)
-branches  90%    97.5% (956/981)      97.5% (956/981)
-========= ====== ==================== ====================
+========= ====== ======================
+Measure   Bar    Top, every module
+========= ====== ======================
+lines     90%    98.1% (2,670/2,722)
+branches  90%    97.1% (1,081/1,113)
+========= ====== ======================
 
-No code is excluded. Of the 25 points left, 15 are in the lookup: a clean
-request that meets a retiring MSHR, a blocked line, a tag fetch of its set
-or a full MSHR file, a full command or error queue, and an error in the
-second way read of a tag-cache set. The others are the selector saturating
-at 0 and 1,023, ``fm_util`` of 3, dropped notices, far-memory write errors
-during a clean, and a configuration packet that comes back untaken.
+No code is excluded, and 20 points in constant functions or in code that
+constants switch off are not counted. The slice's own check reads 97.0%
+of lines and 95.4% of branches, and the writeback partition's, on its
+own testbench, 100% of both. The points left are listed by the check in
+its ``uncovered.txt``. The first of them are outcomes of a clean request
+and of a failed fill's undo that wait or start again
+(``rtl/dcc_slice_lookup.sv``, lines 1188 to 1225). The rest of that list
+has not yet been gone through.
 
 
 Running
