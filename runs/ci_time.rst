@@ -27,3 +27,30 @@ The after column comes from ``.ci/run`` on a clean clone of commit
 53d835f with an empty ``HOME``: ``ci: 6 passed, 0 failed in 953 s``,
 16 minutes in all with the package step. The top's mutation check now
 sets the time, and the flow's group ends after about 12 minutes.
+
+
+After the repairs of release 1.0
+--------------------------------
+
+``.ci/run`` on a clean clone of commit ef5c75f, with an empty ``HOME``
+and at ``nice 19`` beside a sign-off, failed ``equiv-ci``: eqcheck left
+the top's routed netlist undecided after 2,512 s
+(``top_equivalence.rst``); the other five steps passed (4,364 s in all).
+With that proof listed in ``signoff/pending`` and given 1,200 s, a
+clean clone of commit 0ef5965, alone on the machine, passed:
+``ci: 6 passed, 0 failed in 2149 s``.
+
+================================= =================
+Step                              0ef5965
+================================= =================
+``signoff-ci-kelson_dcc``         1,716 s
+``signoff-ci-dcc_slice``          751 s
+``signoff-ci-dcc_writeback``      61 s
+``flow-ci``                       766 s
+``equiv-ci``                      958 s (top open)
+``early-ci``                      425 s
+whole of ``make ci``              2,149 s
+================================= =================
+
+The top's bench with coverage and mutants sets the time; the bench
+build in Verilator is most of it.
