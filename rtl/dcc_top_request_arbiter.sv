@@ -3,6 +3,7 @@ module dcc_top_request_arbiter
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // sources, six for each port: two read and then four write order
   // registers
@@ -31,6 +32,9 @@ module dcc_top_request_arbiter
 
   localparam int PORT_SOURCES = 2 + WRITE_SLOTS;
   localparam int SOURCES = 2 * PORT_SOURCES;
+  localparam int BEAT_W = STRB_W + DATA_W;
+  localparam int GATE_W = 32;
+  localparam int GATES = (BEAT_W + GATE_W - 1) / GATE_W;
 
   logic               locked;
   logic [SOURCES-1:0] lock_select;
@@ -48,6 +52,8 @@ module dcc_top_request_arbiter
   logic [1:0]         choice_slot;
   logic               register_free;
   logic               take;
+  logic [BEAT_W-1:0]  write_beat;
+  logic [BEAT_W-1:0]  req_beat_n;
 
   function automatic logic [SOURCES-1:0] round_robin(logic [SOURCES-1:0] request, logic [SOURCES-1:1] after);
     logic [SOURCES-1:0] masked;
@@ -143,13 +149,39 @@ module dcc_top_request_arbiter
     end
   end
 
-  // Write data loads only with a write beat. An enable serves here, not a
-  // clock gate, because the grant comes late from both ports' offers.
-  always_ff @(posedge clk) begin
-    if (take && choice_write) begin
-      req_data <= write_data[choice_port][choice_slot];
-      req_strb <= write_strb[choice_port][choice_slot];
+  // write beat of the granted source
+  always_comb begin
+    write_beat = '0;
+    for (int port = 0; port < 2; port++) begin
+      for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+        write_beat = write_beat | ({write_strb[port][slot], write_data[port][slot]} &
+                                   {BEAT_W{select[port * PORT_SOURCES + 2 + slot]}});
+      end
     end
   end
+
+  // The data register loads in every cycle that the crossbar register is
+  // free, so its clock gates see no grant. It is held inverted, because
+  // the kit's flops have only an inverted output and the multiplexer
+  // gives the complement for free. Each group of GATE_W bits has its own
+  // clock gate, to keep the gated clock trees shallow.
+  for (genvar group = 0; group < GATES; group++) begin : g_group
+    localparam int LOW = group * GATE_W;
+    localparam int WIDTH = (BEAT_W - LOW < GATE_W) ? BEAT_W - LOW : GATE_W;
+    logic data_clk;
+
+    dcc_clock_gate u_data_gate (
+      .clk,
+      .enable     (register_free),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      req_beat_n[LOW +: WIDTH] <= ~write_beat[LOW +: WIDTH];
+    end
+  end
+
+  assign {req_strb, req_data} = ~req_beat_n;
 
 endmodule

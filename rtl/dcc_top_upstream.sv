@@ -83,6 +83,8 @@ module dcc_top_upstream
 
   localparam int AX_W = ID_W + ADDR_W + 8 + 3 + 2;
   localparam int W_W = DATA_W + STRB_W;
+  localparam int GATE_W = 32;
+  localparam int GATES = (W_W + GATE_W - 1) / GATE_W;
 
   logic                  ar_valid;
   logic                  ar_in_ready;
@@ -118,6 +120,7 @@ module dcc_top_upstream
   logic                  w_in_ready;
   logic [DATA_W-1:0]     w_data;
   logic [STRB_W-1:0]     w_strb;
+  logic [W_W-1:0]        w_beat;
   logic                  w_pop;
 
   logic [1:0]            read_valid;
@@ -186,8 +189,10 @@ module dcc_top_upstream
     .in_data  ({wdata, wstrb}),
     .out_valid(w_valid),
     .out_ready(w_pop),
-    .out_data ({w_data, w_strb})
+    .out_data (w_beat)
   );
+
+  assign {w_data, w_strb} = w_beat;
 
   // Upstream readies stay low until every partition is initialized. The
   // reset register clears them a cycle before the input registers do.
@@ -308,12 +313,11 @@ module dcc_top_upstream
 
   // write order registers, each holding both beats of one write
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write
-    logic              second_load;
-    logic [DATA_W-1:0] first_data;
-    logic [STRB_W-1:0] first_strb;
-    logic [DATA_W-1:0] second_data;
-    logic [STRB_W-1:0] second_strb;
-    logic              second_clk;
+    logic           first_enable;
+    logic           second_load;
+    logic           header_clk;
+    logic [W_W-1:0] first_beat_n;
+    logic [W_W-1:0] second_beat_n;
 
     assign second_load = second_waiting[slot] & w_valid;
 
@@ -338,42 +342,64 @@ module dcc_top_upstream
       end
     end
 
-    // header
-    always_ff @(posedge clk) begin
-      if (write_load[slot]) begin
-        write_id[slot] <= aw_id;
-        write_line[slot] <= aw_addr[ADDR_W-1:6];
-        write_target[slot] <= aw_slice;
-      end
-    end
+    // An empty register takes the header and the W head in every cycle
+    // that a beat waits, so its clock gates see only registered state and
+    // not the late AW decision. The load that makes it valid is one of
+    // these cycles.
+    assign first_enable = write_free[slot] & w_valid;
 
-    // Each beat keeps its own register and write_sent chooses the offered
-    // one, so a grant loads no beat.
-    always_ff @(posedge clk) begin
-      if (write_load[slot]) begin
-        first_data <= w_data;
-        first_strb <= w_strb;
-      end
-    end
-
-    dcc_clock_gate u_second_gate (
+    dcc_clock_gate u_header_gate (
       .clk,
-      .enable     (second_load),
+      .enable     (first_enable),
       .test_enable(scan_en),
-      .gated_clk  (second_clk)
+      .gated_clk  (header_clk)
     );
 
-    always_ff @(posedge second_clk) begin
-      second_data <= w_data;
-      second_strb <= w_strb;
+    always_ff @(posedge header_clk) begin
+      write_id[slot] <= aw_id;
+      write_line[slot] <= aw_addr[ADDR_W-1:6];
+      write_target[slot] <= aw_slice;
+    end
+
+    // The beats are held inverted. The kit's flops have only an inverted
+    // output, and the true data would need an inverter on every bit
+    // before the crossbars, while the W input register already gives the
+    // complement. Each group of GATE_W bits has its own clock gates, to
+    // keep the gated clock trees shallow.
+    for (genvar group = 0; group < GATES; group++) begin : g_group
+      localparam int LOW = group * GATE_W;
+      localparam int WIDTH = (W_W - LOW < GATE_W) ? W_W - LOW : GATE_W;
+      logic first_clk;
+      logic second_clk;
+
+      dcc_clock_gate u_first_gate (
+        .clk,
+        .enable     (first_enable),
+        .test_enable(scan_en),
+        .gated_clk  (first_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_beat_n[LOW +: WIDTH] <= ~w_beat[LOW +: WIDTH];
+      end
+
+      dcc_clock_gate u_second_gate (
+        .clk,
+        .enable     (second_load),
+        .test_enable(scan_en),
+        .gated_clk  (second_clk)
+      );
+
+      always_ff @(posedge second_clk) begin
+        second_beat_n[LOW +: WIDTH] <= ~w_beat[LOW +: WIDTH];
+      end
     end
 
     // the first beat may cross while the second is still at the W head,
     // because it is loaded into the order register in the same cycle
     assign write_offer[slot] = write_target[slot] & {SLICES{write_valid[slot] & (write_sent[slot] | write_second[slot] | w_valid)}};
     assign write_last[slot] = write_sent[slot];
-    assign write_data[slot] = write_sent[slot] ? second_data : first_data;
-    assign write_strb[slot] = write_sent[slot] ? second_strb : first_strb;
+    assign {write_data[slot], write_strb[slot]} = write_sent[slot] ? ~second_beat_n : ~first_beat_n;
   end
 
   // answers made in the top

@@ -471,6 +471,7 @@ module kelson_dcc
     dcc_top_request_arbiter u_arbiter (
       .clk,
       .rst_n     (top_rst_n),
+      .scan_en,
       .offer     ({write_offer[1][3][slice], write_offer[1][2][slice], write_offer[1][1][slice],
                    write_offer[1][0][slice], read_offer[1][1][slice], read_offer[1][0][slice],
                    write_offer[0][3][slice], write_offer[0][2][slice], write_offer[0][1][slice],
