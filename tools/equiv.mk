@@ -7,9 +7,6 @@ EQUIV_RTL = $(shell cat $(EQUIV_FILES) 2>/dev/null)
 
 EQUIV_PROVE = FLOW_HOME=$(FLOW_HOME) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	tools/equiv/prove.sh
-# The top's routed netlist is left undecided at 974 and 2,512 s (listed in
-# signoff/pending), so CI gives it 20 minutes rather than an hour.
-EQUIV_BUDGET_S_kelson_dcc ?= 1200
 EQUIV_PROVE_FINAL = FLOW_HOME=$(FLOW_HOME) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv/prove.sh
 
 .PHONY: equiv equiv-synth
