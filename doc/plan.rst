@@ -149,7 +149,11 @@ slice holds only its own register, and a port can hand over more than
 one beat in a cycle to win back a lost one. A write register frees in
 the cycle after its last beat is taken, so no grant from the crossbars
 reaches the AW and W inputs, and a slice's crossbar serves first the
-writes of a port with three of its four write registers full. Each
+writes of a port with three of its four write registers full. The
+write registers and the crossbars' data registers load through clock
+gates whose enables come from registers alone: an empty write register
+takes the waiting W beat in every cycle, and a free crossbar register
+takes whatever its multiplexer gives. Each
 slice and port has a response buffer of 5 beats. A slice's answer needs
 room only in the buffer of its own port once that port is known (while
 the slice holds a beat, and for the second beat of a read), and each

@@ -40,3 +40,21 @@ for these runs. Until a proof or a simulation of the bench on the final
 netlist decides it, the top's layout is not known to equal its RTL, and
 ``kelson_dcc-equivalence`` stands in ``signoff/pending``. CI reports it
 as open and gives the proof 1,200 s.
+
+After the write path change
+---------------------------
+
+The routed netlist of the top built from commit 568aaa7 (write order
+and crossbar data registers behind clock gates, ``runs/top_size.rst``)
+was proved equal to the RTL by ``make equiv-kelson_dcc`` at eight
+threads::
+
+  Verdict: EQUIVALENT (exit 0)
+  compare_points_compared 9657, differences_found 0, wall_s 25.2
+
+The undecided proofs above all involved netlists in which the write
+path's registers were built with hold multiplexers, and the one guessed
+difference lay in a W input register of that path. Which rebuilt cone
+the proof could not relate was not found, and the cause is not known.
+The row ``kelson_dcc-equivalence`` has left ``signoff/pending``, and CI
+gives the top the default budget again.
