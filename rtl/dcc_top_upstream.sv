@@ -313,11 +313,14 @@ module dcc_top_upstream
 
   // write order registers, each holding both beats of one write
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write
-    logic           first_enable;
-    logic           second_load;
-    logic           header_clk;
-    logic [W_W-1:0] first_beat_n;
-    logic [W_W-1:0] second_beat_n;
+    logic              first_enable;
+    logic              second_load;
+    logic              header_clk;
+    logic [ID_W-1:0]   header_id;
+    logic [LINE_W-1:0] header_line;
+    logic [SLICES-1:0] header_target;
+    logic [W_W-1:0]    first_beat_n;
+    logic [W_W-1:0]    second_beat_n;
 
     assign second_load = second_waiting[slot] & w_valid;
 
@@ -356,10 +359,14 @@ module dcc_top_upstream
     );
 
     always_ff @(posedge header_clk) begin
-      write_id[slot] <= aw_id;
-      write_line[slot] <= aw_addr[ADDR_W-1:6];
-      write_target[slot] <= aw_slice;
+      header_id <= aw_id;
+      header_line <= aw_addr[ADDR_W-1:6];
+      header_target <= aw_slice;
     end
+
+    assign write_id[slot] = header_id;
+    assign write_line[slot] = header_line;
+    assign write_target[slot] = header_target;
 
     // The beats are held inverted. The kit's flops have only an inverted
     // output, and the true data would need an inverter on every bit
