@@ -50,7 +50,9 @@
       "+test=partial +seed=2",
       "+test=reset",
       "+test=ring_order",
-      "+test=cleaning"
+      "+test=cleaning",
+      "+test=tracker_set",
+      "+test=parked_read"
     ]
   },
   "spec": "doc/interface.rst",

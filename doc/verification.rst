@@ -984,11 +984,17 @@ Run                         Cycles  Contents
 ``+test=cleaning``          14,588  Cleaning at 16 and at 3 lines, none with ``THRESHOLD`` 0, a
                                     dirty victim, notices 2 cycles before to 3 cycles after a dirty
                                     victim of their region, and 1,120 regions for the tracker
+``+test=tracker_set``       700     One line of a region, then four lines of a second region of the
+                                    same tracker set with ``THRESHOLD`` 4, which must be cleaned
+``+test=parked_read``       635     Far memory fails every write while slice 3 reads a line with a
+                                    partial copy and then another line, which must be answered
+                                    within 200 cycles
 =========================== ======= ================================================================
 
 The cycles are those of a Verilator run with every register starting at
-zero. The sign-off's runs start from random values and take slightly
-different numbers of cycles (10,285 for the workload). The nine runs take
+zero, but for the last two rows, which come from the simulator. The
+sign-off's runs start from random values and take slightly different
+numbers of cycles (10,285 for the workload). The first nine runs take
 about 4 s together in Verilator.
 
 The bench takes these readings where the interface specification leaves a
@@ -1181,16 +1187,16 @@ No.  Mutant                                           Outcome
      held at 0
 9    Utilization: the full-window compare against 2   Equivalent, see below
      instead of 3
-26   Buffer: the parked copy of slice 3 never         Survives, not yet analysed
+26   Buffer: the parked copy of slice 3 never         Caught by ``parked_read``, see below
      excluded from the partial lines ahead of a read
 29   Cleaner: bit 2 of a sum of line counts stuck at  Survives, see below
      0, so the count of a slice's lines can be four
      short
-92   Cleaner: ``wait_need`` loaded while the waiting  Survives, not yet analysed
+92   Cleaner: ``wait_need`` loaded while the waiting  Equivalent at the ports, see below
      region is counted rather than before
 93   Tracker: bit 2 of ``init_row`` inverted in every Survives, see below
      load
-105  Tracker: a combining entry never freed after a   Survives, see below
+105  Tracker: a combining entry never freed after a   Caught by ``tracker_set``, see below
      write with an empty mask
 ==== ================================================ ========================================================
 
@@ -1221,12 +1227,44 @@ and runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and so on. It visits each of the
 0, so every SRAM row and replacement tree is cleared and ``init_done``
 rises in the same cycle. After the walk ``init_row`` is not read.
 
-Mutant 105 keeps a combining entry of the tracker from being freed after
-a write whose mask is empty. The interface specification lets the
-partition drop any notice (Writeback links), and the bench checks only
-that every notice is counted once, so this bench has no case that tells
-a lost entry from dropped notices. It is an open item, as are mutants
-26 and 92.
+Mutant 26 keeps the parked copy of slice 3 among the partial lines that
+hold the link's far-memory reads. While a read of slice 3 waits in its
+parking register for the OKAY response of a partial copy, every later
+far-memory read of slice 3 is held at the link arbiter, and the messages
+behind it on the link wait as well. The interface specification makes
+only a read of that line wait for the write (Writeback links), and far
+memory that fails every write of a line holds only that buffer line and
+its credit (Far-memory port). The case ``parked_read`` fails every
+far-memory write while slice 3 reads a line with a partial copy and then
+another line, and requires the second read to be answered within 200
+cycles. It fails on a copy of the RTL with the mutant (``BENCH FAIL
+cycle 506``, in the simulator and in Verilator) and passes on the RTL.
+
+Mutant 92 loads ``wait_need`` after the waiting region has been counted
+rather than in the counting cycle. The first credit check of a region
+then uses the line counts of the region before it, so a region can start
+a cycle later, or start while a slice's credits are already reserved for
+regions that are still collecting. The counts that are reserved and
+returned are still the region's own, so the reservation stays balanced.
+As with mutant 29, a slice that is short of credits answers with a clean
+skip, which the interface specification allows (Region cleaning). Only
+the timing of the clean requests and the set of lines written back under
+credit pressure change. On a copy of the RTL with the mutant every run of
+the list passes, and the random, errors and reset runs count different
+numbers of messages, so the mutant is seen at the ports but breaks no
+rule. No proof was run.
+
+Mutant 105 keeps a combining entry of the tracker valid, with an empty
+mask, after its last write. The entry issues again whenever its tracker
+set is free in the pipeline, and because the lowest ready entry always
+wins, a later region of the same set in a higher entry never issues. Its
+notices count as merged in ``NOTICES``, yet its mask never reaches the
+tracker and the region is never cleaned. The case ``tracker_set`` marks
+one line of a region, then four lines of a second region of the same set
+with ``THRESHOLD`` at 4, and requires clean requests for those lines when
+``NOTICES`` counts no dropped notice. It fails on a copy of the RTL with
+the mutant (``BENCH FAIL cycle 729``) and passes on the RTL. The sign-off's
+own mutant check has not been run on the new bench.
 
 
 Coverage
