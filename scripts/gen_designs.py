@@ -72,7 +72,8 @@ design("dcc_slice", slice_files, [f for f in all_rtl if f not in slice_files] + 
 WB_TB = [f"tb/writeback/{n}" for n in ["dcc_wb_tb_pkg.sv", "dcc_wb_tb_slice.sv", "dcc_wb_tb_far_memory.sv",
                                         "dcc_writeback_tb.sv"]]
 WB_PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=partial",
-               "+test=partial +seed=2", "+test=reset", "+test=ring_order", "+test=cleaning"]
+               "+test=partial +seed=2", "+test=reset", "+test=ring_order", "+test=cleaning",
+               "+test=tracker_set", "+test=parked_read"]
 design("dcc_writeback", wb_files, WB_TB, None, ["fakeram_256x64", "fakeram7_64x256"], None, WB_PLUSARGS,
        "dcc_writeback_tb")
 print("\n".join(all_rtl))
