@@ -107,9 +107,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths $length
 
+  # The buffers between the last QN and the port buffer can also feed
+  # logic (repair shares them), so the new end of the chain is joined at
+  # the port buffer's own input and never at one of theirs.
   set tail NULL
+  set reached 0
   set net [[$block findBTerm "scan_out\[$port\]"] getNet]
-  while {$tail eq "NULL" && $net ne "NULL"} {
+  while {!$reached && $net ne "NULL"} {
     set driver [scan_net_driver $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
@@ -119,14 +123,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
+      if {$tail eq "NULL"} {
+        set tail $input
+      }
       set net [$input getNet]
       set source [scan_net_driver $net]
       if {$source ne "NULL" && [$source getInst] eq $inst} {
-        set tail $input
+        set reached 1
       }
     }
   }
-  if {$tail eq "NULL"} {
+  if {!$reached} {
     utl::error FLW 923 "chain $chain does not reach scan_out\[$port\]"
   }
   lappend tails $tail
