@@ -40,21 +40,39 @@ for these runs. Until a proof or a simulation of the bench on the final
 netlist decides it, the top's layout is not known to equal its RTL, and
 ``kelson_dcc-equivalence`` stands in ``signoff/pending``. CI reports it
 as open and gives the proof 1,200 s.
-
 After the write path change
 ---------------------------
 
-The routed netlist of the top built from commit 568aaa7 (write order
-and crossbar data registers behind clock gates, ``runs/top_size.rst``)
-was proved equal to the RTL by ``make equiv-kelson_dcc`` at eight
-threads::
+The routed netlist of a top built from commit 568aaa7 (write order and
+crossbar data registers behind clock gates, ``runs/top_size.rst``) was
+proved equal to the RTL by ``make equiv-kelson_dcc`` at eight threads
+(9,657 points compared, no difference, 25.2 s).
 
-  Verdict: EQUIVALENT (exit 0)
-  compare_points_compared 9657, differences_found 0, wall_s 25.2
+The next build, from commit 4082000 and the same flow, failed the
+sign-off's own equivalence check::
 
-The undecided proofs above all involved netlists in which the write
-path's registers were built with hold multiplexers, and the one guessed
-difference lay in a W input register of that path. Which rebuilt cone
-the proof could not relate was not found, and the cause is not known.
-The row ``kelson_dcc-equivalence`` has left ``signoff/pending``, and CI
-gives the top the default budget again.
+  FAIL  equiv        5 of 6 items passed, 1247 s
+        fail registers: 3 of 23389 registers' next states differ from the
+        synthesised netlist: u_port1.u_read_table.g_group[0].bits[9],
+        u_port1.u_w_input.payload_q[25], u_port1.u_w_input.skid_data[25]
+
+and eqcheck on the same netlist gave ``NOT-EQUIVALENT (exit 1)`` at
+``u_slice1.req_strb[25]`` after 476 s. The netlists that the router wrote
+after each stage show where it happened. After placement the inverter
+of the hold path of ``u_port1.u_w_input.skid_data[25]`` is fed through
+the buffer ``load_slew23557`` from that register's own output
+(``_008215_``). After the clock tree stage the same buffer is fed from
+``u_far_memory.u_w.payload[1][6]`` (``_020835_``), and
+``load_slew23821`` likewise moved from ``bits[9]`` to another register.
+That stage's repair reported ``Rebuilt 5375 cones of logic``, with the
+rewrite of logic from nearby nets turned on (``REBUILD_CONES``). The
+same mode once fed ``wb_req_q[34]`` from ``wb_req_q[279]`` in the slice,
+and the difference at ``u_slice1.req_strb[17]`` that the hint-free
+comparison above reported lies on the same path (the W input register
+of port 1 feeds the strobes of the slices' requests), so that difference
+was most likely real as well.
+
+The layout sessions now rebuild cones from their own leaves alone
+(commit 0f5cf06). The repair still rebuilds logic, but by the router's
+own description of the setting each cone is built from its own leaves,
+not from nearby nets.

@@ -52,8 +52,8 @@ export SCAN_STITCH_BY_LEAF = 1
 # after the 10 ps uncertainty, so a 25 ps margin padded 11,754 of the
 # 15,053 SI pins; the partitions' 15 ps leaves those links alone.
 export HOLD_SLACK_MARGIN = 15
-# Without rebuilt cones in its repairs the top missed setup by 41 ps after
-# detailed routing, so it keeps them.
+# Rebuilt cones in its repairs gave the top 3.9 ps of setup slack in the
+# router's final report, against 1.2 ps with its logic kept.
 export REBUILD_CONES = 1
 
 # routing, to M7 over the partitions' free M6 tracks
