@@ -56,23 +56,44 @@ sign-off's own equivalence check::
         synthesised netlist: u_port1.u_read_table.g_group[0].bits[9],
         u_port1.u_w_input.payload_q[25], u_port1.u_w_input.skid_data[25]
 
-and eqcheck on the same netlist gave ``NOT-EQUIVALENT (exit 1)`` at
-``u_slice1.req_strb[25]`` after 476 s. The netlists that the router wrote
-after each stage show where it happened. After placement the inverter
-of the hold path of ``u_port1.u_w_input.skid_data[25]`` is fed through
-the buffer ``load_slew23557`` from that register's own output
-(``_008215_``). After the clock tree stage the same buffer is fed from
-``u_far_memory.u_w.payload[1][6]`` (``_020835_``), and
-``load_slew23821`` likewise moved from ``bits[9]`` to another register.
-That stage's repair reported ``Rebuilt 5375 cones of logic``, with the
-rewrite of logic from nearby nets turned on (``REBUILD_CONES``). The
-same mode once fed ``wb_req_q[34]`` from ``wb_req_q[279]`` in the slice,
-and the difference at ``u_slice1.req_strb[17]`` that the hint-free
-comparison above reported lies on the same path (the W input register
-of port 1 feeds the strobes of the slices' requests), so that difference
-was most likely real as well.
+and eqcheck gave ``NOT-EQUIVALENT (exit 1)`` at ``u_slice1.req_strb[25]``
+after 476 s. Two more builds failed the same way: one from commit
+0f5cf06, whose repairs rebuild cones from their own leaves alone
+(difference at ``u_slice1.req_valid``, 328 s), and one from the same
+commit with the top's logic kept as synthesized (``REBUILD_CONES`` 0,
+difference at ``u_slice0.req_valid``). So the rebuilding of logic was
+not the cause.
 
-The layout sessions now rebuild cones from their own leaves alone
-(commit 0f5cf06). The repair still rebuilds logic, but by the router's
-own description of the setting each cone is built from its own leaves,
-not from nearby nets.
+The netlists written from the placed and clock-tree databases of the
+last build show it. Each of the top's eight chains ends at a
+``scan_out`` port buffer, and placement's repair had put load buffers
+between the last flop of a chain and that port buffer, which also feed
+the flop's functional loads. After the tree the chains are stitched
+again by clock leaf (``flow/common/scan_leaves.tcl``), and the restitch
+joined the new last flop at the input of the first buffer it found
+whose input came from the old last flop. That moved the functional
+loads with it:
+
+=========== ================= ============================================ ============================================
+Chain port  Buffer            Input after placement                        Input after the tree
+=========== ================= ============================================ ============================================
+76          ``load_slew23821`` ``u_port1.u_read_table.g_group[0].bits[9]`` ``u_port1.u_read_table.g_group[3].bits[13]``
+83          ``load_slew23557`` ``u_port1.u_w_input.skid_data[25]``         ``u_far_memory.u_w.payload[1][6]``
+=========== ================= ============================================ ============================================
+
+These are the registers that the sign-off's check named. The restitch
+now joins the new end of each chain at the port buffer's own input
+(commit ea23fa2), and buffers that only served the old end are removed
+as before. The slice's layout changed with it, and the writeback
+partition's did not.
+
+=========================================== ============ ===========================================
+Netlist (build of commit 404d857), against  Time         Verdict
+=========================================== ============ ===========================================
+top, routed, RTL                            22 s         equivalent
+slice, routed, RTL                          22 s         equivalent
+=========================================== ============ ===========================================
+
+Both runs are ``make equiv-kelson_dcc equiv-dcc_slice EQUIV_THREADS=7``.
+The top's router report of that build reads setup +5.7 ps at SS and
+hold +14.5 ps at FF.
