@@ -235,6 +235,8 @@ Plusargs                                                          Cycles Covers
 ``+test=ring_order,partial_read_wait``                            8,400  A configuration read and write that reach the ring
                                                                          together, after a read and after a write, a read
                                                                          behind a partial line's late write
+``+test=reset_tag_reads,failed_fill_sweep``                       6,200  Read-tags commands after a reset, a failed fill in
+                                                                         every MSHR of a slice
 ================================================================= ====== ====================================================
 
 workload
@@ -881,6 +883,33 @@ requests to the last of their answers (97 and 102), and
 read's answer (52 in both).
 
 
+reset_tag_reads
+~~~~~~~~~~~~~~~
+
+The test runs first in its run, right after the power-up reset. With
+``POLICY`` 1 and every command on the four DRAM-cache links logged, each
+slice reads a line of each of three new sets, one read at a time. The
+bench writes nothing, so no line is dirty and no clean request reaches a
+slice. Every read-tags command must then name the set of one of these
+reads, and each of the 12 sets must be fetched once.
+
+failed_fill_sweep
+~~~~~~~~~~~~~~~~~
+
+The test runs in slice 2 with ``POLICY`` 1 and ``THRESHOLD`` 0, in 20
+rounds. In each round far memory answers the read of a miss to a line
+of a new set with SLVERR on beat 0, beat 1 or both, in turn, and the
+read must get SLVERR on both beats within 600 cycles. A second read of
+the line must then read far memory again and be answered OKAY within 600
+cycles. Between rounds a read miss of another new line is sent whose
+far-memory read is held, so that one more MSHR stays in use in every
+round and the failed fills are spread over the slice's MSHRs. The run
+notes how many different MSHRs they used, taken from the far-memory
+ARIDs (20 on the RTL). After the last round ``STATUS[13:8]`` must read
+19. The held reads are then released and must be answered within 2,000
+cycles, and ``STATUS`` must show every MSHR and credit free.
+
+
 Writeback partition testbench
 -----------------------------
 
@@ -1147,11 +1176,11 @@ No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
 14   Tag-cache way 0 check: parity stuck at 1 in the  Survives, see below
      correction of data bits
-25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Survives, not yet analysed
+25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Caught by ``failed_fill_sweep``, see below
      offer of a failed fill's undo
-27   Clean queue: bit 1 of a state value written      Survives, not yet analysed
+27   Clean queue: bit 1 of a state value written      Caught by ``reset_tag_reads``, see below
      into ``clean_state`` inverted
-106  Lookup: a constant bit inverted in the lost-set  Survives, not yet analysed
+106  Lookup: a constant bit inverted in the lost-set  Survives, see below
      branch (``if (error_space)``), in the logic of
      ``replace_update``
 107  Request queue place 0: its payload clock gate's  Survives, not yet analysed
@@ -1164,9 +1193,74 @@ SRAMs are cleared after every reset and written only with words that
 the slice has just encoded, and a bank is never read in a cycle in which
 it is written, so no input reaches such a word.
 
-Mutants 25, 27, 106 and 107 are new in this draw. Each still needs a
-case in the bench that catches it or a reason why none can, and each is
-an open item until then.
+Mutants 25, 27, 106 and 107 are new in this draw. Each was made by hand
+in a copy of the RTL and run on the bench in Verilator. The sign-off's
+own mutant check has not been run on the new bench.
+
+Mutant 25 keeps a failed fill in one MSHR from ever being offered for
+its undo. The MSHR then stays in use, and the line and its set wait for
+good (Failed fills). The row names no entry. With the term stuck in
+every entry, no failed fill could be undone and the next read of the
+line in the failed_fill run would never be answered (reasoning, not
+run), so the mutant is taken to be the term of one entry. The case
+``failed_fill_sweep`` puts a failed fill in every MSHR of slice 2. On a
+copy of the RTL with the term of entry 19 stuck at 0, every earlier run
+passes and the new run fails with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 6400: slice 2: read miss of line 00000d0068e with an error on beat 1 and 19 misses held: the next read of the line not answered within 600 cycles
+
+It passes on the RTL.
+
+Mutant 27 does not name the write of ``clean_state``. The copy inverts
+the bit in the reset value, which turns free (0) into waiting (2),
+because it is the one write that no clean request passes through. After
+every reset the four places of the clean queue wait for the MSHR that
+their registers hold since power-up (0 in Verilator), and then look up
+their line (0) as clean requests that nobody sent. The slice fetches the
+tag word of set 0 and answers the writeback partition with clean skips,
+and no data changes. The case ``reset_tag_reads`` requires every
+read-tags command after a reset to name a set that a request asked for.
+On the copy every earlier run passes and the new run fails in all four
+slices, the first with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1547: slice 0: read tags of set 00000 at cycle 400, which no request named
+
+It passes on the RTL. In the four-state simulator the copy passes the
+new run, because the registers that the waiting places read are unknown
+after power-up there and no place starts a lookup. The other writes of
+``clean_state`` were not made as copies, and a copy with one of them may
+need a case of its own.
+
+Mutant 106 sets ``replace_update`` when a request to a set with lost ways
+is answered with SLVERR, so the answer marks the set's tag-cache entry as
+the more recent of the two in its tag-cache set. Only the choice of the
+entry that leaves when a third DRAM-cache set of that tag-cache set is
+fetched changes, and with it the order of later read-tags and write-tags
+commands. The interface specification gives the tag cache two ways per
+set and no order of replacement, a modified entry that leaves is written
+back whole, and the lost set keeps its marks and its SLVERR answers
+(Tag errors). No check taken from the specification can therefore catch
+it. This is reasoning from the RTL. A copy of the RTL with the mutant
+passes every run of the list in Verilator, and no proof was run.
+
+Mutant 107 remains open. A copy of the RTL with the enable of the payload
+clock gate of place 0 tied to 1 lets those registers follow the slice's
+request input in every cycle, so a request that waits in place 0 for its
+tag word is looked up again with the payload of a later request. That
+copy fails 11 of the 12 earlier runs (all but ``ecc,lost_set``), the
+first with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 586: port 1  read id 31 addr 000001010ec0 len 1 (request 125) data mismatch: line 0000004043b byte 0 read 42, last completed write left 2c (1 writes kept)
+
+The check's mutant, which survives the same bench, must therefore act
+differently in the netlist that the check builds, and the check's own
+record of it is needed to make it by hand.
 
 
 Writeback partition
