@@ -232,11 +232,11 @@ Plusargs                                                          Cycles Covers
                                                                          requests, packets during traffic, a buffer of
                                                                          partial lines, failed far-memory writes, a cleaned
                                                                          region as one run of writes
-``+test=ring_order,partial_read_wait``                            8,400  A configuration read and write that reach the ring
-                                                                         together, after a read and after a write, a read
-                                                                         behind a partial line's late write
-``+test=reset_tag_reads,failed_fill_sweep``                       6,200  Read-tags commands after a reset, a failed fill in
-                                                                         every MSHR of a slice
+``+test=reset_tag_reads,failed_fill_sweep,ring_order,``           14,600 Read-tags commands after a reset, a failed fill in
+``partial_read_wait``                                                    every MSHR of a slice, a configuration read and
+                                                                         write that reach the ring together, after a read
+                                                                         and after a write, a read behind a partial line's
+                                                                         late write
 ================================================================= ====== ====================================================
 
 workload
@@ -1110,11 +1110,13 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 more
 in control logic from the RTL of the top, which holds every module, and
 runs every entry of the bench on each. The draw depends only on the RTL,
-so a change of the RTL draws anew. On the RTL of the repairs after
-release 1.0, the top's CI sign-off step (``make signoff-ci-kelson_dcc``,
-1,365 s for the mutants check) caught 27 of 30 (90.0%, bar 85%) and 20
-of 20 control mutants (bar 70%). One more mutant of the first draw was
-proved equivalent by the check and is not counted.
+so a change of the RTL draws anew. On the RTL of commit 404d857, with the
+top's write path behind clock gates, the top's whole sign-off with
+``--record`` (3,051 s for the mutants check) caught 27 of 30 (90.0%, bar
+85%) and 20 of 20 control mutants (bar 70%), four of them by a hung
+bench. One more mutant of the first draw was proved equivalent by the
+check and is not counted. The survivors are those of the draw on the
+RTL before that change.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome

@@ -16,9 +16,9 @@ PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
             "+test=hazard", "+test=ecc,lost_set", "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
             "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
             "+test=config,partial_writes,write_errors,region_order"]
-# the ring order run and the slice's mutant cases, which the slice's bench has too
-TOP_PLUSARGS = PLUSARGS + ["+test=ring_order,partial_read_wait",
-                           "+test=reset_tag_reads,failed_fill_sweep"]
+# The sign-off takes at most 12 runs, so the ring order run also holds the
+# slice's mutant cases. reset_tag_reads comes first, right after power-up.
+TOP_PLUSARGS = PLUSARGS + ["+test=reset_tag_reads,failed_fill_sweep,ring_order,partial_read_wait"]
 MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
 
 
