@@ -132,6 +132,18 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
                                                                                                                  proved equal; no
                                                                                                                  rebuilt cones:
                                                                                                                  -157.7 ps (router)
+`top_size`_             kelson_dcc    synthesis                                                                  56,843 cells; write
+                                                                                                                 path behind clock
+                                                                                                                 gates, 568aaa7
+`top_equivalence`_      kelson_dcc    GDS          +5.7      0          +14.5     521 (0.4%)       0             router; chains
+                                                                                                                 restitched at the
+                                                                                                                 port buffer, proved
+                                                                                                                 equal; 404d857
+`repairs`_              kelson_dcc    GDS          +5.6      0          +15.2                      0             whole sign-off with
+                                                                                                                 --record: 28 pass,
+                                                                                                                 levels fails (no
+                                                                                                                 partition run in
+                                                                                                                 that build); 404d857
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst

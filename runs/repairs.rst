@@ -210,3 +210,55 @@ The project's checks on the same layouts, from the first attempt::
 
 runs/signoff.csv holds the partitions' figures of this run. The top's
 rows are still those of release 1.0.
+
+
+The top's whole sign-off
+------------------------
+
+After the restitch fix (``top_equivalence.rst``) every level was built
+again from commit 404d857 on a new machine, in a clone beside the lock
+folder, and ``make signoff-kelson_dcc SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` ran on that build. The lock check compared the
+limits and passed. The run took 167 minutes, most of it the two
+single-thread timing audits (started at 28 minutes, ended at 164), which
+ran beside other work on the machine. Each audit took about 136
+minutes, against 61 at release 1.0, and stayed within half of its
+time-out at ``patience = 6`` (six times the 60 minutes that the audit
+gets at the default patience)::
+
+  PASS  size         2 of 2 items passed, 59 s
+  PASS  equiv        6 of 6 items passed, 1735 s
+  PASS  rtl          6 of 6 items passed, 1737 s
+  PASS  mutants      2 of 2 items passed, 3051 s
+  PASS  drc          3 of 3 items passed, 7251 s
+  PASS  clocks       10 of 10 items passed, 9840 s
+  FAIL  levels       0 of 2 items passed, 0 s
+        fail dcc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+        fail dcc_writeback: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL kelson_dcc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top's own passed. The levels check wants a passing
+run of each partition's own on the same GDS under the build folder, and
+the partitions' sign-offs had not run in that build (the machine's
+earlier build folder was lost with it). In the release run the
+partitions are signed off first.
+
+============================== =============== ===============
+Figure (kelson_dcc)            Release 1.0     404d857
+============================== =============== ===============
+Synthesized cells              42,932          56,843
+Placed cells                                   88,562
+Setup slack, func, SS          +12.7 ps        +5.6 ps
+Hold slack, func, FF           +17.2 ps        +15.2 ps
+Clock slew at TT                               45.7 ps
+Static IR drop (VSS)                           0.93%
+Mutants, all and control                       90.0% and 100%
+Line and branch coverage                       98.1% and 97.1%
+============================== =============== ===============
+
+``runs/signoff.csv`` holds the top's 27 figures of this run. The
+project's checks passed on the same build: ``XCHECK PASS`` at every
+level, ``SCAN PASS kelson_dcc 84 chains, 3436 shift cycles``, flat
+timing at both corners and modes with setup +11.3 ps at ``u_slice0``,
++19.2 ps at the other slices and +17.4 ps in the writeback partition
+(hold +15.1 ps or more), and check-targets at every level.

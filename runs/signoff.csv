@@ -39,21 +39,30 @@ dcc_writeback,setup_slack_ns,0.016915
 dcc_writeback,synth_cells,60501
 dcc_writeback,timed_endpoints,84688
 dcc_writeback,wire_length_um,805316
-kelson_dcc,bench_cycles,6192
+kelson_dcc,bench_answer_starve_config_cycles,29
+kelson_dcc,bench_answer_starve_error_cycles,13
+kelson_dcc,bench_answer_starve_slice_cycles,33
+kelson_dcc,bench_cycles,6214
+kelson_dcc,bench_held_misses,20
 kelson_dcc,bench_hit_latency_cycles,8
-kelson_dcc,bench_hit_lines_per_1000_cycles,1358
+kelson_dcc,bench_hit_lines_per_1000_cycles,1400
+kelson_dcc,bench_hit_read_lines_per_1000_cycles,1000
+kelson_dcc,bench_hit_write_lines_per_1000_cycles,1000
+kelson_dcc,bench_merged_reads_accepted,80
+kelson_dcc,bench_partial_read_wait_after_okay_cycles,52
+kelson_dcc,bench_partial_read_wait_other_cycles,102
 kelson_dcc,bench_stride_hit_lines_per_1000_cycles,955
 kelson_dcc,bench_window_end_ns,4821
 kelson_dcc,bench_window_start_ns,3153
-kelson_dcc,cell_area_um2,10886.4
+kelson_dcc,cell_area_um2,15760.3
 kelson_dcc,core_area_um2,220214
 kelson_dcc,die_area_um2,222351
 kelson_dcc,excepted_endpoints,0
 kelson_dcc,exceptions,2
-kelson_dcc,hold_slack_ns,0.017177
+kelson_dcc,hold_slack_ns,0.015175
 kelson_dcc,period_ns,0.833
-kelson_dcc,power_mw,386.327
-kelson_dcc,setup_slack_ns,0.012729
-kelson_dcc,synth_cells,42932
-kelson_dcc,timed_endpoints,76728
-kelson_dcc,wire_length_um,1.80871e+06
+kelson_dcc,power_mw,40.6047
+kelson_dcc,setup_slack_ns,0.005629
+kelson_dcc,synth_cells,56843
+kelson_dcc,timed_endpoints,110700
+kelson_dcc,wire_length_um,2.29469e+06

@@ -74,12 +74,12 @@ joined the new last flop at the input of the first buffer it found
 whose input came from the old last flop. That moved the functional
 loads with it:
 
-=========== ================= ============================================ ============================================
-Chain port  Buffer            Input after placement                        Input after the tree
-=========== ================= ============================================ ============================================
-76          ``load_slew23821`` ``u_port1.u_read_table.g_group[0].bits[9]`` ``u_port1.u_read_table.g_group[3].bits[13]``
-83          ``load_slew23557`` ``u_port1.u_w_input.skid_data[25]``         ``u_far_memory.u_w.payload[1][6]``
-=========== ================= ============================================ ============================================
+========== ================== =========================================== ============================================
+Chain port Buffer             Input after placement                       Input after the tree
+========== ================== =========================================== ============================================
+76         ``load_slew23821`` ``u_port1.u_read_table.g_group[0].bits[9]`` ``u_port1.u_read_table.g_group[3].bits[13]``
+83         ``load_slew23557`` ``u_port1.u_w_input.skid_data[25]``         ``u_far_memory.u_w.payload[1][6]``
+========== ================== =========================================== ============================================
 
 These are the registers that the sign-off's check named. The restitch
 now joins the new end of each chain at the port buffer's own input
