@@ -54,3 +54,28 @@ whole of ``make ci``              2,149 s
 
 The top's bench with coverage and mutants sets the time; the bench
 build in Verilator is most of it.
+
+
+After the restitch fix
+----------------------
+
+``.ci/run`` on a clean clone of commit 909c043, with only ``PATH`` and
+an empty ``HOME`` in its environment and a slice sign-off running beside
+it, passed: ``ci: 6 passed, 0 failed in 2546 s``. The equivalence step
+proved the routed netlists of all three levels equal to their RTL
+(three ``EQUIVALENT (exit 0)`` verdicts), with no proof listed as open.
+A run of commit 333a8cd before it had failed the design check of the top
+and the slice (``bench/runs: 13 runs (at most 12)``), which 909c043
+mended by merging two runs.
+
+================================= =================
+Step                              909c043
+================================= =================
+``signoff-ci-kelson_dcc``         2,510 s
+``signoff-ci-dcc_slice``          1,145 s
+``signoff-ci-dcc_writeback``      114 s
+``flow-ci``                       1,577 s
+``equiv-ci``                      83 s
+``early-ci``                      886 s
+whole of ``make ci``              2,546 s
+================================= =================

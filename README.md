@@ -180,10 +180,10 @@ RTL, and the sign-off command's early checks on each placed design. A
 step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
-slack that `signoff/pending` does not list. On a clean clone of commit `ef5c75f` every step but the top's
-equivalence passed (4,364 s, beside a sign-off). With the top's undecided proof listed in `signoff/pending` and given
-1,200 s, a clean clone of commit `0ef5965`, alone on the machine,
-passed all six steps in 2,149 s (36 minutes, `runs/ci_time.rst`).
+slack that `signoff/pending` does not list. A clean clone of commit
+`909c043`, run with an empty `HOME` beside a sign-off, passed all six
+steps in 2,546 s (42 minutes), the equivalence of every level included
+(`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
