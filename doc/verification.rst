@@ -1171,16 +1171,19 @@ of the repairs after release 1.0, the slice's whole sign-off with
 of 30 (90.0%, bar 85%) and 18 of 20 control mutants (90.0%, bar 70%).
 Three more mutants of the first draw were proved equivalent, and 17 were
 set aside by the check's own rule (idle SRAM pins, unused reads, scan
-mode) and drawn again.
+mode) and drawn again. The slice's whole sign-off of commit 909c043, on
+the same RTL and so the same draw, with the bench's new cases (3,502 s
+for the mutants check), caught 28 of 30 (93.3%) and 18 of 20 control
+mutants (90.0%), one of each by a hung bench.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
 ==== ================================================ ========================================================
 14   Tag-cache way 0 check: parity stuck at 1 in the  Survives, see below
      correction of data bits
-25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Caught by ``failed_fill_sweep``, see below
+25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Caught by ``failed_fill_sweep`` in the check, see below
      offer of a failed fill's undo
-27   Clean queue: bit 1 of a state value written      Caught by ``reset_tag_reads``, see below
+27   Clean queue: bit 1 of a state value written      Survives, not yet analysed; see below
      into ``clean_state`` inverted
 106  Lookup: a constant bit inverted in the lost-set  Survives, see below
      branch (``if (error_space)``), in the logic of
@@ -1195,9 +1198,10 @@ SRAMs are cleared after every reset and written only with words that
 the slice has just encoded, and a bank is never read in a cycle in which
 it is written, so no input reaches such a word.
 
-Mutants 25, 27, 106 and 107 are new in this draw. Each was made by hand
-in a copy of the RTL and run on the bench in Verilator. The sign-off's
-own mutant check has not been run on the new bench.
+Mutants 25, 27, 106 and 107 are new in this draw. Each was first made
+by hand in a copy of the RTL from the check's one-line description and
+run on the bench in Verilator. The check then ran on the new bench:
+it catches 25, and 27, 106 and 107 survive.
 
 Mutant 25 keeps a failed fill in one MSHR from ever being offered for
 its undo. The MSHR then stays in use, and the line and its set wait for
@@ -1213,8 +1217,13 @@ passes and the new run fails with
 
    BENCH FAIL cycle 6400: slice 2: read miss of line 00000d0068e with an error on beat 1 and 19 misses held: the next read of the line not answered within 600 cycles
 
-It passes on the RTL.
+It passes on the RTL, and the check's own mutant 25 fails the same run.
 
+The check's mutant 27 inverts bit 1 of a constant at the data pin of the
+write port that synthesis made of the ``clean_state`` array, and the
+check's report names no line of the RTL. The hand-made copy below is
+therefore a guess, and the check's mutant survives the case that
+catches the copy, so it remains to be analysed.
 Mutant 27 does not name the write of ``clean_state``. The copy inverts
 the bit in the reset value, which turns free (0) into waiting (2),
 because it is the one write that no clean request passes through. After
@@ -1249,7 +1258,8 @@ back whole, and the lost set keeps its marks and its SLVERR answers
 it. This is reasoning from the RTL. A copy of the RTL with the mutant
 passes every run of the list in Verilator, and no proof was run.
 
-Mutant 107 remains open. A copy of the RTL with the enable of the payload
+Mutant 107 remains open. The check's report places it at line 1109 of
+``rtl/dcc_slice_lookup.sv``, the reset branch of ``queue_state``. A copy of the RTL with the enable of the payload
 clock gate of place 0 tied to 1 lets those registers follow the slice's
 request input in every cycle, so a request that waits in place 0 for its
 tag word is looked up again with the payload of a later request. That

@@ -102,8 +102,8 @@ own runs on the same GDS in its build folder; the release run with
 `--release` from a clone beside the lock folder, which signs off the
 partitions first, with `make handoff` and this README's figures from
 that run; the slice's whole sign-off on its layout of `404d857`; the
-partitions' starting utilizations; the slice's mutant 107, which still
-needs a test or a reason (`doc/verification.rst`).
+partitions' starting utilizations; the slice's mutants 27 and 107,
+which still need a test or a reason (`doc/verification.rst`).
 
 `signoff/pending` lists both starting utilizations. The outlines
 of the slice and of the writeback partition are fixed by the
@@ -139,10 +139,10 @@ These weaknesses are known and left as they are:
   fall one to three lines short on some patterns.
 - Three of the top's mutants survive, each explained in
   `doc/verification.rst`, and so do three of the writeback partition's.
-  Of the slice's four new survivors, 25 and 27 are caught by new bench
-  cases on hand-made copies of the RTL, 106 is explained, and 107 is
-  not yet analysed; the slice's own mutant check has not yet run on the
-  new bench.
+  Of the slice's four new survivors, the check's own run on the new
+  bench catches 25, 106 is explained, and 27 and 107 are not yet
+  analysed (the case that catches a hand-made copy of 27 does not catch
+  the check's mutant).
 - Building the bench in Verilator takes 30 to 50 minutes on a loaded
   machine.
 
