@@ -144,6 +144,9 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
                                                                                                                  levels fails (no
                                                                                                                  partition run in
                                                                                                                  that build); 404d857
+`repairs`_              dcc_slice     GDS          +17.6     0          +13.4                      0             whole sign-off with
+                                                                                                                 --record: PASS;
+                                                                                                                 404d857 layout
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst

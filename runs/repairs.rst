@@ -262,3 +262,30 @@ level, ``SCAN PASS kelson_dcc 84 chains, 3436 shift cycles``, flat
 timing at both corners and modes with setup +11.3 ps at ``u_slice0``,
 +19.2 ps at the other slices and +17.4 ps in the writeback partition
 (hold +15.1 ps or more), and check-targets at every level.
+
+The slice's layout had changed with the restitch fix, so
+``make signoff-dcc_slice SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran next
+in the same build folder, on a clone of 909c043 (the same layout, with
+the bench's new cases for the slice's mutants). It took 77 minutes,
+beside a CI dry run for its first 33::
+
+  PASS  slack        36 of 36 items passed, 588 s
+  PASS  mutants      2 of 2 items passed, 3502 s
+  PASS  clocks       10 of 10 items passed, 4633 s
+  SIGNOFF PASS dcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================== =============== ===============
+Figure (dcc_slice)             4b3e218         404d857
+============================== =============== ===============
+Placed cells                   69,590          69,195
+Setup slack, func, SS          +10.3 ps        +17.6 ps
+Hold slack, func, FF           +11.0 ps        +13.4 ps
+Static IR drop (VDD, VSS)      0.45%, 0.51%    0.47%, 0.62%
+Clock slew at TT               39.6 ps         42.9 ps
+Power at TT, workload          69.37 mW        69.73 mW
+Mutants, all and control       90.0%, 90.0%    93.3%, 90.0%
+Line and branch coverage       97.0%, 95.4%    97.0%, 95.4%
+============================== =============== ===============
+
+No run of the writeback partition's own was made in this build folder,
+so the top's levels check was not run again.

@@ -14,18 +14,18 @@ dcc_slice,bench_partial_read_wait_other_cycles,102
 dcc_slice,bench_stride_hit_lines_per_1000_cycles,955
 dcc_slice,bench_window_end_ns,4821
 dcc_slice,bench_window_start_ns,3153
-dcc_slice,cell_area_um2,11837.6
+dcc_slice,cell_area_um2,11845.4
 dcc_slice,core_area_um2,25866.1
 dcc_slice,die_area_um2,26646.2
 dcc_slice,excepted_endpoints,0
 dcc_slice,exceptions,2
-dcc_slice,hold_slack_ns,0.011015
+dcc_slice,hold_slack_ns,0.013427
 dcc_slice,period_ns,0.833
-dcc_slice,power_mw,69.374
-dcc_slice,setup_slack_ns,0.010317
+dcc_slice,power_mw,69.7332
+dcc_slice,setup_slack_ns,0.017578
 dcc_slice,synth_cells,56442
 dcc_slice,timed_endpoints,69260
-dcc_slice,wire_length_um,743432
+dcc_slice,wire_length_um,739593
 dcc_writeback,bench_cycles,10314
 dcc_writeback,cell_area_um2,13255
 dcc_writeback,core_area_um2,22730.8

@@ -24,33 +24,32 @@ level has been repaired, each case has a bench test that fails on the
 RTL of `1ffd699`, every sign-off configuration has `patience = 6`, and
 every level has been laid out again.
 
-Release 1.0 remains the last release. The repaired design has passed a
-whole sign-off at every level, in `--record` runs on layouts that make
-rebuilds from committed files, but not yet in one release run, and
+Release 1.0 remains the last release. The partitions of the repaired
+design have passed their whole sign-offs, and every check of the top's
+own has passed in its whole sign-off, in `--record` runs on layouts that
+make rebuilds from committed files. No release run has been made, and
 release 1.1 has not been made:
 
 | Level | Verdict | Layout | Run |
 |---|---|---|---|
-| `dcc_slice` | SIGNOFF PASS, 27 checks passed | commit `4b3e218` | `make signoff SIGNOFF_FLAGS=--record`, clone of `55af4fa` (`runs/repairs.rst`) |
-| `dcc_writeback` | SIGNOFF PASS, 27 checks passed | commit `4b3e218` | the same run |
-| `kelson_dcc` | SIGNOFF FAIL: its own 28 checks passed, and levels failed because no run of the partitions' own had judged their GDS in that build folder | commit `404d857` | `make signoff-kelson_dcc SIGNOFF_FLAGS=--record`, clone of `404d857` beside the lock folder (`runs/repairs.rst`) |
+| `dcc_slice` | SIGNOFF PASS, 28 checks passed (77 min) | commit `404d857` | `make signoff-dcc_slice SIGNOFF_FLAGS=--record`, clone of `909c043` beside the lock folder (`runs/repairs.rst`) |
+| `dcc_writeback` | SIGNOFF PASS, 27 checks passed (81 min) | commit `4b3e218` | `make signoff SIGNOFF_FLAGS=--record`, clone of `55af4fa` (`runs/repairs.rst`) |
+| `kelson_dcc` | SIGNOFF FAIL: its own 28 checks passed, and levels failed because no run of the partitions' own had yet judged their GDS in that build folder (167 min) | commit `404d857` | `make signoff-kelson_dcc SIGNOFF_FLAGS=--record`, clone of `404d857` beside the lock folder (`runs/repairs.rst`) |
 
-The slice's layout has changed since its sign-off in one respect: the
-chains are now stitched again after the tree without moving the loads
-of a buffer that also feeds logic (`runs/top_equivalence.rst`). Its
-routed netlist of `404d857` is proved equal to the RTL, and the flat
-timing, scan, four-state and target checks below ran on it, but its
-whole sign-off has not been repeated. The writeback partition's DEF
-did not change with the restitch, and its RTL and other settings are
-those of its signed-off layout.
+The top's run came before the slice's in the same build folder, and no
+run of the writeback partition's own has been made in it, so the top's
+levels check can't yet pass there. The writeback partition's DEF of
+that build did not change with the chain restitch fix, and its RTL and
+settings are those of its signed-off layout, but its sign-off was not
+repeated on this machine.
 
 ## Targets and results
 
-Figures of the top and the project's checks come from the build of
-`404d857` on which the top's sign-off ran (`make xcheck scan
-flat-timing check-targets` passed on it). The partitions' sign-off
-figures come from their whole sign-offs of `4b3e218`, the writeback
-partition's layout being unchanged since. Layout slack rests on the
+Figures of the top, the slice and the project's checks come from the
+build of `404d857` on which the top's and the slice's sign-offs ran
+(`make xcheck scan flat-timing check-targets` passed on it). The
+writeback partition's sign-off figures come from its whole sign-off of
+`4b3e218`. Layout slack rests on the
 SRAMs' typical-only timing views, and IR drop and power on the
 specification's SRAM power, so those are estimates.
 
@@ -61,24 +60,24 @@ specification's SRAM power, so those are estimates.
 | Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | MSHR entries per slice (`MSHR_ENTRIES`) | 48 planned, 8 to 56 accepted | 20 delivered: a slice holds 20 lines and 80 misses outstanding (20 far-memory reads open) | bench `test=order`, `mshr_all` and `mshr_merged` |
-| Placed cells, without fill and taps | about 310,000 | 442,141: 4 x 69,195 + 76,799 + 88,562 (synthesis, buffers and ties aside: 341,210 = 4 x 56,059 + 60,131 + 56,843) | `make check-targets` |
+| Placed cells, without fill and taps | about 310,000 | 442,141: 4 x 69,195 + 76,799 + 88,562 (synthesis, buffers and ties aside: 340,990 = 4 x 56,059 + 60,131 + 56,623) | `make check-targets` |
 | Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 | sign-off goals |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +10.3, +16.9 and +5.6 ps | sign-off slack |
-| Hold, FF, slice, writeback, top | no negative slack | +11.0, +14.2 and +15.2 ps | sign-off slack |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.6, +16.9 and +5.6 ps | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +13.4, +14.2 and +15.2 ps | sign-off slack |
 | Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +11.3 ps at `u_slice0`, +19.2 ps at `u_slice1` to `u_slice3`, +17.4 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
-| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.45% and 0.51%; 0.66% and 0.59%; 0.85% and 0.93% | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 39.6, 42.9 and 45.7 ps | sign-off clocks |
-| Slew at SS, every pin | at most 320 ps, less at partition pins | 274.6 and 301.5 ps in the partitions, 0 pins over at every level | sign-off electrical |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.62%; 0.66% and 0.59%; 0.85% and 0.93% | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.9, 42.9 and 45.7 ps | sign-off clocks |
+| Slew at SS, every pin | at most 320 ps, less at partition pins | 0 pins over at every level | sign-off electrical |
 | SLVT share, slice, writeback, top | at most 25% of cells | 2.7%, 2.7% and 2.7% | `make check-targets` |
 | Starting utilization, slice and writeback | 62% and 63% | 64.0% and 71.0%, missed (`signoff/pending`) | `make check-targets` |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | `make check-targets` |
 | Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,436 shift cycles | `make scan` |
-| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 90.0% and 90.0%; 86.7% and 85.0%; 90.0% and 100% | sign-off mutants |
+| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90.0%; 86.7% and 85.0%; 90.0% and 100% | sign-off mutants |
 | Line and branch coverage, slice, writeback, top | 90% | 97.0% and 95.4%; 100% and 100%; 98.1% and 97.1% | sign-off coverage |
-| Power at TT, `test=workload` | | 69.37 mW a slice, 78.59 mW writeback, 40.60 mW in the top's own cells | sign-off power |
+| Power at TT, `test=workload` | | 69.73 mW a slice, 78.59 mW writeback, 40.60 mW in the top's own cells | sign-off power |
 | Rule deck | no judged marker | no marker of a judged rule at any level (slice 60, writeback 49, top 453 windows) | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the writeback partition; the top's own checks pass, its levels check failed for want of the partitions' runs in its build | `make signoff SIGNOFF_FLAGS=--record`, `make signoff-kelson_dcc SIGNOFF_FLAGS=--record` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the writeback partition; the top's own checks pass, its levels check failed for want of the partitions' runs in its build | the runs in the table above |
 
 ## Closed and open
 
@@ -87,8 +86,8 @@ the repaired behaviour, the review table with the review of the changes
 after release 1.0 (`doc/design_review.rst`), the protocol models (`make
 model`), the RTL of every level with the eight repairs of release 1.0's
 faults, a bench test for each that fails on release 1.0's RTL, sign-off
-patience 6 at every level, the top's size (56,843 synthesized cells
-against 60,000, with the write order and crossbar data registers behind
+patience 6 at every level, the top's size (56,623 synthesized cells,
+buffers and ties aside, against 60,000, with the write order and crossbar data registers behind
 clock gates, `runs/top_size.rst`), the equivalence of every level's
 routed netlist with its RTL (the chain restitch after the tree had moved
 logic loads at the top, `runs/top_equivalence.rst`), the partitions'
@@ -101,8 +100,7 @@ Open: SIGNOFF PASS at the top, whose levels check needs the partitions'
 own runs on the same GDS in its build folder; the release run with
 `--release` from a clone beside the lock folder, which signs off the
 partitions first, with `make handoff` and this README's figures from
-that run; the slice's whole sign-off on its layout of `404d857`; the
-partitions' starting utilizations; the slice's mutants 27 and 107,
+that run; the partitions' starting utilizations; the slice's mutants 27 and 107,
 which still need a test or a reason (`doc/verification.rst`).
 
 `signoff/pending` lists both starting utilizations. The outlines
