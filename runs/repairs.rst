@@ -267,7 +267,7 @@ The slice's layout had changed with the restitch fix, so
 ``make signoff-dcc_slice SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran next
 in the same build folder, on a clone of 909c043 (the same layout, with
 the bench's new cases for the slice's mutants). It took 77 minutes,
-beside a CI dry run for its first 33::
+beside a CI dry run for its first 27::
 
   PASS  slack        36 of 36 items passed, 588 s
   PASS  mutants      2 of 2 items passed, 3502 s
