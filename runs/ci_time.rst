@@ -33,7 +33,7 @@ After the repairs of release 1.0
 --------------------------------
 
 ``.ci/run`` on a clean clone of commit ef5c75f, with an empty ``HOME``
-and at ``nice 19`` beside a sign-off, failed ``equiv-ci``: eqcheck left
+and at ``nice 19`` beside a sign-off, failed ``equiv-ci``: the equivalence checker left
 the top's routed netlist undecided after 2,512 s
 (``top_equivalence.rst``); the other five steps passed (4,364 s in all).
 With that proof listed in ``signoff/pending`` and given 1,200 s, a
@@ -63,7 +63,7 @@ After the restitch fix
 an empty ``HOME`` in its environment and a slice sign-off running beside
 it, passed: ``ci: 6 passed, 0 failed in 2546 s``. The equivalence step
 proved the routed netlists of all three levels equal to their RTL
-(three ``EQUIVALENT (exit 0)`` verdicts), with no proof listed as open.
+(three passing proofs), with no proof listed as open.
 A run of commit 333a8cd before it had failed the design check of the top
 and the slice (``bench/runs: 13 runs (at most 12)``), which 909c043
 mended by merging two runs.

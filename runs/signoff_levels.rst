@@ -15,13 +15,13 @@ runs:
 
 * The equivalence check of the slice failed on an earlier build:
   ``1 of 979 outputs differ from the synthesised netlist:
-  wb_req_mask[22]``, and eqcheck gave NOT-EQUIVALENT on the same
+  wb_req_mask[22]``, and the equivalence checker found a difference on the same
   database. The netlist of the placement was equal and that of the
   clock tree stage was not. Its repair, at high effort, had rebuilt the
   cone of ``wb_req_q[34]`` from a nearby net of ``wb_req_q[279]``
   (``remap11788`` and ``remap11789``). The partitions' repairs now keep
   the netlist's logic (``tools/session.tcl``), and both partitions are
-  proved equal by eqcheck and by the sign-off. Without rebuilt cones the
+  proved equal by the equivalence checker and by the sign-off. Without rebuilt cones the
   top missed setup by 41.2 ps after detailed routing, so the top keeps
   them and is proved like every level: cones rebuilt only from their own
   leaves left its proof undecided after 39 minutes, the full rebuild was

@@ -2,16 +2,15 @@ Equivalence of the top's routed netlist
 =======================================
 
 A CI dry run on a clean clone of commit ef5c75f passed five of its six
-steps and failed ``equiv-ci`` on the top::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-  used up its share at 2512 s; no-proof no relation between the registers was found
+steps and failed ``equiv-ci`` on the top: the equivalence checker used
+up its budget after 2,512 s without finding a relation between the
+registers, so the proof was undecided.
 
 Both partitions' routed netlists were proved equal to the RTL in under
 30 s each in the same step, and release 1.0's top in under a minute. The
 run was at ``nice 19`` beside a sign-off, so each netlist of the top's
 flow was then proved on its own (``tools/equiv/prove.sh``, four threads
-unless named). Each row is one run of eqcheck.
+unless named). Each row is one run of the equivalence checker.
 
 =========================================== ============ ===========================================
 Netlist, against                            Time         Verdict
@@ -56,7 +55,7 @@ sign-off's own equivalence check::
         synthesised netlist: u_port1.u_read_table.g_group[0].bits[9],
         u_port1.u_w_input.payload_q[25], u_port1.u_w_input.skid_data[25]
 
-and eqcheck gave ``NOT-EQUIVALENT (exit 1)`` at ``u_slice1.req_strb[25]``
+and the equivalence checker found a difference at ``u_slice1.req_strb[25]``
 after 476 s. Two more builds failed the same way: one from commit
 0f5cf06, whose repairs rebuild cones from their own leaves alone
 (difference at ``u_slice1.req_valid``, 328 s), and one from the same
