@@ -681,7 +681,9 @@ does not hold evicts and cleans the region that the tree points at.
 
 The partition cleans a region when the region is evicted from the
 tracker, when the mask reaches ``THRESHOLD`` lines, or when a dirty
-victim of the region arrives. To clean, it sends a clean request for
+victim of the region arrives. A region that meets one of these
+conditions while the partition is cleaning another waits and is cleaned
+next, in the order in which the tracker finds them. To clean, it sends a clean request for
 each marked line to the slice that owns it, and each slice answers with
 clean data or a clean skip. A clean request may leave a dirty line
 dirty (clean skip) when the slice has no credit, no free MSHR or no

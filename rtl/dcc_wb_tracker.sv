@@ -90,22 +90,46 @@ module dcc_wb_tracker
   // victim trigger, dropped while one waits
 
   logic                    victim_pending;
+  logic                    victim_busy;
+  logic                    victim_blocked;
   logic [REGION_W-1:0]     victim_region;
   logic [REGION_LINES-1:0] victim_bit;
   logic                    victim_issue;
+  logic                    victim_done;
+  logic                    victim_failed;
+  logic                    victim_take;
+
+  // A trigger leaves only when its write stage succeeds. One that found the
+  // cleaner busy waits, blocked, until the cleaner is free again.
+  assign victim_take = victim_valid & (~victim_pending | victim_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_pending <= 1'b0;
-    end else if (victim_valid & (~victim_pending | victim_issue)) begin
+      victim_busy <= 1'b0;
+      victim_blocked <= 1'b0;
+    end else if (victim_take) begin
       victim_pending <= 1'b1;
-    end else if (victim_issue) begin
-      victim_pending <= 1'b0;
+      victim_busy <= 1'b0;
+      victim_blocked <= 1'b0;
+    end else begin
+      if (victim_done) begin
+        victim_pending <= 1'b0;
+      end
+      if (victim_issue) begin
+        victim_busy <= 1'b1;
+        victim_blocked <= 1'b0;
+      end else if (victim_failed) begin
+        victim_busy <= 1'b0;
+        victim_blocked <= 1'b1;
+      end else if (victim_done) begin
+        victim_busy <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (victim_valid & (~victim_pending | victim_issue)) begin
+    if (victim_take) begin
       victim_region <= event_region;
       victim_bit <= event_bit;
     end
@@ -190,7 +214,8 @@ module dcc_wb_tracker
     combine_issue = '0;
     issue_entry = '0;
     if (port_free) begin
-      if (victim_pending & ~set_busy(victim_region[SET_W-1:0], read_valid, read_region[SET_W-1:0],
+      if (victim_pending & ~victim_busy & (~victim_blocked | start_ready)
+          & ~set_busy(victim_region[SET_W-1:0], read_valid, read_region[SET_W-1:0],
                                      lookup_valid, lookup_region[SET_W-1:0],
                                      decide_valid, decide_region[SET_W-1:0], write_valid, write_set)) begin
         victim_issue = 1'b1;
@@ -411,11 +436,15 @@ module dcc_wb_tracker
         write_enable = 1'b1;
         write_clear = 1'b1;
         start_valid = ~write_empty;
+      end else if (write_hit) begin
+        write_success = 1'b0;
       end
-    end else if (write_reached & start_ready) begin
-      write_enable = write_hit;
+    end else if (write_reached) begin
+      // a region at THRESHOLD waits in its combining entry for the cleaner
+      write_enable = write_hit & start_ready;
       write_clear = 1'b1;
-      start_valid = 1'b1;
+      start_valid = start_ready;
+      write_success = start_ready;
     end else if (write_hit | ~write_old_valid) begin
       write_enable = 1'b1;
     end else if (start_ready) begin
@@ -427,6 +456,9 @@ module dcc_wb_tracker
       write_success = 1'b0;
     end
   end
+
+  assign victim_done = write_valid & write_victim & write_success;
+  assign victim_failed = write_valid & write_victim & ~write_success;
 
   assign write_word = write_clear ? '0 : {2'b00, 1'b1, write_region[REGION_W-1:SET_W], write_merged};
   assign start_region = write_evict ? {write_old_tag, write_set} : write_region;
