@@ -123,6 +123,18 @@ a port needs at least 12 IDs in flight. That count has no margin for
 contention: while the slices contend for a port, a port needs more to
 keep its R channel busy, and the testbench uses 32.
 
+A slice returns the answers for both ports in order on one link, so a
+port whose R channel cannot keep up would fill the links with its
+answers and hold up the other port's. While a port has a read answer
+ready for its R channel, it therefore passes at most 16 reads to the
+slices that have not yet left its R channel, and the next read waits
+in the top, with the reads behind it on the AR channel. Reads that wait
+for far memory count among the 16, and the limit is lifted while the
+port has no answer ready, so misses never wait for it. The 16 cover
+the hit round trip with a DRAM cache that answers in up to 12 cycles.
+With a slower DRAM cache, read hits alone can fall a little below one
+line per cycle.
+
 Memory semantics
 ~~~~~~~~~~~~~~~~
 

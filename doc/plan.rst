@@ -158,10 +158,15 @@ slice and port has a response buffer of 5 beats. A slice's answer needs
 room only in the buffer of its own port once that port is known (while
 the slice holds a beat, and for the second beat of a read), and each
 port's R arbiter serves first the buffers whose slice waits for room in
-them, and an answer that has lost three decisions, so a ready answer
-waits at most six decisions. These sizes were found with the
-testbench's hit streams: with fewer registers or shorter buffers, read
-hits alone or write hits alone fall below one line per cycle.
+them or that hold 3 beats or more, and an answer that has lost three
+decisions, so a ready answer waits at most six decisions. While a port
+has an answer ready, it passes at most 16 open reads to the crossbar,
+so a port whose R channel is saturated keeps its backlog in the top
+instead of in the slices' links, which both ports share. These sizes
+were found with the testbench's hit streams: with fewer registers or
+shorter buffers, read hits alone or write hits alone fall below one
+line per cycle, and without the limit and the priority, random read
+hits fall short by up to 1.4%.
 
 
 Floorplan

@@ -1,7 +1,8 @@
 module dcc_top_response_buffer
   import dcc_pkg::*;
 #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int CROWDED = 3
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -23,7 +24,8 @@ module dcc_top_response_buffer
   output logic [1:0]        head_resp,
   output logic [DATA_W-1:0] head_data,
 
-  output logic              space_next
+  output logic              space_next,
+  output logic              crowded
 );
 
   localparam int PAYLOAD_W = ID_W + 2 + DATA_W;
@@ -95,6 +97,7 @@ module dcc_top_response_buffer
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       head_valid <= 1'b0;
+      crowded <= 1'b0;
       head_complete <= 1'b0;
       head_last <= 1'b0;
       head_write <= 1'b0;
@@ -106,6 +109,7 @@ module dcc_top_response_buffer
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       head_valid <= count_next != 4'd0;
+      crowded <= count_next >= 4'(CROWDED);
       head_complete <= last_count_next != 4'd0;
       head_last <= next_last;
       head_write <= next_write;

@@ -233,6 +233,32 @@ module dcc_top_upstream
   assign read_load[0] = ar_to_order & ~read_valid[0];
   assign read_load[1] = ar_to_order & read_valid[0];
 
+  // While the port has answers waiting for its R channel, at most
+  // READS_OPEN of its reads are open between the crossbar and the R
+  // channel. The slices return both ports' answers in order on one link,
+  // so a port whose R channel is saturated would otherwise fill the links
+  // with its answers and hold up the other port's. Reads waiting for far
+  // memory count as open, so the limit is lifted while no answer waits.
+  localparam int READS_OPEN = 16;
+
+  logic [ID_W:0] reads_open;
+  logic [ID_W:0] reads_open_next;
+  logic       read_room;
+  logic       read_done;
+
+  assign read_done = |(read_pop & buffer_last);
+  assign reads_open_next = reads_open + (ID_W+1)'(read_taken[0]) + (ID_W+1)'(read_taken[1]) - (ID_W+1)'(read_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_open <= '0;
+      read_room <= 1'b0;
+    end else begin
+      reads_open <= reads_open_next;
+      read_room <= (reads_open_next < (ID_W+1)'(READS_OPEN)) | ~|(buffer_complete & ~buffer_write & ~read_pop);
+    end
+  end
+
   // read order registers
   for (genvar slot = 0; slot < 2; slot++) begin : g_read
     always_ff @(posedge clk) begin
@@ -253,7 +279,7 @@ module dcc_top_upstream
       end
     end
 
-    assign read_offer[slot] = read_target[slot] & {SLICES{read_valid[slot]}};
+    assign read_offer[slot] = read_target[slot] & {SLICES{read_valid[slot] & read_room}};
   end
 
   // write decode and ID check

@@ -202,6 +202,7 @@ module kelson_dcc
   logic [1:0]             buffer_resp [2][SLICES];
   logic [DATA_W-1:0]      buffer_data [2][SLICES];
   logic [SLICES-1:0]      buffer_space [2];
+  logic [SLICES-1:0]      buffer_crowded [2];
   logic [SLICES-1:0]      read_pop [2];
   logic [SLICES-1:0]      write_pop [2];
 
@@ -529,7 +530,8 @@ module kelson_dcc
         .head_id      (buffer_id[port][slice]),
         .head_resp    (buffer_resp[port][slice]),
         .head_data    (buffer_data[port][slice]),
-        .space_next   (buffer_space[port][slice])
+        .space_next   (buffer_space[port][slice]),
+        .crowded      (buffer_crowded[port][slice])
       );
     end
   end
@@ -552,14 +554,15 @@ module kelson_dcc
   end
 
   // A slice held back by a full buffer blocks its answers to the other port
-  // too, so that buffer's port serves it first.
+  // too, so that buffer's port serves it first. Buffers that hold more than
+  // one answer are served first as well, so that they rarely fill.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       buffer_urgent[0] <= '0;
       buffer_urgent[1] <= '0;
     end else begin
-      buffer_urgent[0] <= slice_rsp_valid & ~slice_rsp_ready & ~slice_rsp_port;
-      buffer_urgent[1] <= slice_rsp_valid & ~slice_rsp_ready & slice_rsp_port;
+      buffer_urgent[0] <= (slice_rsp_valid & ~slice_rsp_ready & ~slice_rsp_port) | buffer_crowded[0];
+      buffer_urgent[1] <= (slice_rsp_valid & ~slice_rsp_ready & slice_rsp_port) | buffer_crowded[1];
     end
   end
 
