@@ -74,8 +74,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=order,mshr_all,mshr_merged,mshr_clean",
-      "+test=stride,read_hits,write_hits",
+      "+test=order,mshr_all,mshr_merged,mshr_clean,busy_cleaner",
+      "+test=stride,read_hits,read_hits_random,write_hits",
       "+test=reset",
       "+test=hazard",
       "+test=ecc,lost_set",
