@@ -208,11 +208,13 @@ Plusargs                                                          Cycles Covers
 ``+test=random +seed=1``                                          13,500 Mixed traffic with set dueling, threshold 4
 ``+test=random +seed=2``                                          14,300 Mixed traffic with ``POLICY`` changed through the
                                                                          window, threshold 8
-``+test=order,mshr_all,mshr_merged,mshr_clean``                   11,800 Same-ID order after misses, four-target merges,
+``+test=order,mshr_all,mshr_merged,mshr_clean,busy_cleaner``      22,200 Same-ID order after misses, four-target merges,
                                                                          every MSHR of a slice held, write hits and clean
-                                                                         requests with no MSHR free
-``+test=stride,read_hits,write_hits``                             11,300 Strided streams across the four links, hit
-                                                                         throughput of reads alone and of writes alone
+                                                                         requests with no MSHR free, regions that reach
+                                                                         ``THRESHOLD`` while another is cleaned
+``+test=stride,read_hits,read_hits_random,write_hits``            26,600 Strided streams across the four links, hit
+                                                                         throughput of reads alone, in shuffled and in
+                                                                         random order, and of writes alone
 ``+test=reset``                                                   19,900 Resets in mid-traffic, back to back, during
                                                                          initialization, between the two beats of a fill,
                                                                          after dirty lines in every tag-cache bank and way,
@@ -227,7 +229,7 @@ Plusargs                                                          Cycles Covers
                                                                          errors, fills that fail on either beat
 ``+test=latency,read_hit_tree,write_hit_tree,answer_starve``      14,500 Hit latency to the DRAM-cache link, the pseudo-LRU
                                                                          tree after hits, answers beside a stream of hits
-``+test=config,partial_writes,write_errors,region_order``         37,700 Every register, the selector at rest and under load,
+``+test=config,partial_writes,write_errors,region_order``         37,600 Every register, the selector at rest and under load,
                                                                          cleaning, full clean queues, fill data behind clean
                                                                          requests, packets during traffic, a buffer of
                                                                          partial lines, failed far-memory writes, a cleaned
@@ -333,6 +335,34 @@ The parked reads must be answered within 3,000 cycles of the release,
 the ten lines must read back with their data, and ``STATUS`` must show
 every MSHR and credit free.
 
+busy_cleaner
+~~~~~~~~~~~~
+
+With ``POLICY`` 1, DRAM-cache answers 5 cycles after each command and
+far-memory writes answered after 10 cycles, two new regions at a time
+reach ``THRESHOLD`` through writes that miss. Each line is therefore
+filled and installed dirty before its notice leaves the slice. The first
+write goes to a line of one slice on port 0, and the second, 0, 1 or 2
+cycles later, to a line of another slice on port 1. Over the three delays
+every ordered pair of slices comes once. In the first twelve cases
+``THRESHOLD`` is 1 and the regions are new to the tracker. In the next
+twelve it is 2, and each region first gets one dirty line, written alone,
+which must not reach far memory, so the second notice merges into a region
+that the tracker holds. Last, six new regions get two dirty lines each,
+all twelve written together with ``THRESHOLD`` 2.
+
+In every case each line must reach far memory within 1,000 cycles of the
+last B, and once the design is quiet ``CLEANED`` must have risen by
+exactly the number of regions. ``NOTICES`` must count every notice. A
+dropped notice frees its region from cleaning, so a case with one is
+logged and not checked further, and the test fails if every case had one.
+None is dropped on the RTL. The buffer must then drain as in
+partial_writes.
+
+On the RTL before the tracker's repair (commit 90892e4) every pair case
+leaves the region of the first write dirty, with ``CLEANED`` one short,
+and the six regions raise it by five.
+
 stride
 ~~~~~~
 
@@ -361,6 +391,25 @@ and fail on any far-memory read or write in the window. They also log the
 port cycles in which R was idle or ``arready`` low (read_hits), or W had
 no transfer or ``wready`` low (write_hits). write_hits reads 64 of the
 written lines back at the end.
+
+read_hits_random
+~~~~~~~~~~~~~~~~
+
+The lines of read_hits are installed in the same way. Each port then keeps
+four reads queued, each of a line drawn at random from the 256 with
+replacement, on an ID drawn at random from its free ones among 32. An ID
+is free again from the last beat of its read. Unlike the shuffled stream
+of read_hits, the same line can then be read twice while both reads are
+open. The lines completed on both ports are counted after 600 cycles of
+warm-up and over 2,000 cycles, and the reads then drain. Five patterns run
+in turn, each from its own generator, and each is logged with its figure
+and the port cycles in which R was idle with ``arready`` low. The test
+fails on a pattern below 1,000 lines per 1,000 cycles or on any far-memory
+read or write in the window, and prints the worst pattern as
+``FIGURE hit_read_random_lines_per_1000_cycles``.
+
+On the RTL of commit c1357ea the five patterns of seed 1 give 997, 995,
+983, 983 and 996, so the stride run fails until the hit path is mended.
 
 reset
 ~~~~~
@@ -819,9 +868,7 @@ sets of every slice, two writes to a read, at most one request every two
 cycles on alternate ports, so that fills keep evicting dirty lines and
 cleaning their regions. Meanwhile each of the sixteen regions in turn gets
 ``THRESHOLD`` set to its count n and full writes of its first n lines,
-which must all be in far memory within 1,500 cycles. The tracker can miss a threshold that is reached while the cleaner
-is busy, so a region not cleaned by then gets one more write, of its last
-line, and must be cleaned within 1,500 cycles more.
+which must all be in far memory within 1,500 cycles.
 
 At the end the log must hold as many writes of each of the sixteen regions
 as the region had dirty lines, and they must stand together, with no
