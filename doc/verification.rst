@@ -229,7 +229,7 @@ Plusargs                                                          Cycles Covers
                                                                          errors, fills that fail on either beat
 ``+test=latency,read_hit_tree,write_hit_tree,answer_starve``      14,500 Hit latency to the DRAM-cache link, the pseudo-LRU
                                                                          tree after hits, answers beside a stream of hits
-``+test=config,partial_writes,write_errors,region_order``         37,600 Every register, the selector at rest and under load,
+``+test=config,partial_writes,write_errors,region_order``         37,700 Every register, the selector at rest and under load,
                                                                          cleaning, full clean queues, fill data behind clean
                                                                          requests, packets during traffic, a buffer of
                                                                          partial lines, failed far-memory writes, a cleaned
@@ -1457,6 +1457,8 @@ PDK cells that the RTL instantiates, for a tool that has none of its own.
 
 Run times on the RTL, each run alone in the simulator with the four threads
 of ``SIM_RUN``, compilation included. A run is named by its first test.
+The order and stride runs were timed on the RTL of commit c1357ea, the
+others on earlier RTL.
 
 ========== ============== ==========
 Run        Simulator (s)  Cycles
@@ -1464,8 +1466,8 @@ Run        Simulator (s)  Cycles
 workload   2.0            6,214
 random 1   2.4            13,481
 random 2   2.2            14,331
-order      1.4            11,804
-stride     2.1            11,252
+order      3.0            22,152
+stride     3.1            26,634
 reset      2.7            19,900
 hazard     3.5            65,270
 ecc        1.8            28,838
