@@ -360,8 +360,13 @@ None is dropped on the RTL. The buffer must then drain as in
 partial_writes.
 
 On the RTL before the tracker's repair (commit 90892e4) every pair case
-leaves the region of the first write dirty, with ``CLEANED`` one short,
-and the six regions raise it by five.
+leaves the region of the second write dirty, with ``CLEANED`` one short,
+and the six regions raise it by five (seen with the limit of 40 failures
+lifted). The order run stops at that limit, the first failure being
+
+.. code-block:: text
+
+   BENCH FAIL cycle 13385: slices 0 and 1, 0 cycles apart, new regions: line 00001c041c5 of region 00000e020e not in far memory
 
 stride
 ~~~~~~
