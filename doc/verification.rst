@@ -413,8 +413,10 @@ fails on a pattern below 1,000 lines per 1,000 cycles or on any far-memory
 read or write in the window, and prints the worst pattern as
 ``FIGURE hit_read_random_lines_per_1000_cycles``.
 
-On the RTL of commit c1357ea the five patterns of seed 1 give 997, 995,
-983, 983 and 996, so the stride run fails until the hit path is mended.
+On the RTL of commit c1357ea, whose hit path is that of 90892e4, the
+five patterns of seed 1 give 997, 995, 983, 983 and 996. With the port's
+limit on open reads and the R arbiters' preference for crowded buffers
+(commit 1e17a9d) all five give 1000 in the simulator.
 
 reset
 ~~~~~
