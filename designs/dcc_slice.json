@@ -82,7 +82,7 @@
       "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
       "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
       "+test=config,partial_writes,write_errors,region_order",
-      "+test=reset_tag_reads,failed_fill_sweep,ring_order,partial_read_wait"
+      "+test=reset_tag_reads,failed_fill_sweep,ring_order,partial_read_wait,four_cleans"
     ],
     "instance": "dut.u_slice0"
   },

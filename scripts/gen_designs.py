@@ -19,7 +19,7 @@ PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
             "+test=config,partial_writes,write_errors,region_order"]
 # The sign-off takes at most 12 runs, so the ring order run also holds the
 # slice's mutant cases. reset_tag_reads comes first, right after power-up.
-TOP_PLUSARGS = PLUSARGS + ["+test=reset_tag_reads,failed_fill_sweep,ring_order,partial_read_wait"]
+TOP_PLUSARGS = PLUSARGS + ["+test=reset_tag_reads,failed_fill_sweep,ring_order,partial_read_wait,four_cleans"]
 MACROS = ["dcc_slice", "dcc_writeback", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"]
 
 
