@@ -234,11 +234,12 @@ Plusargs                                                          Cycles Covers
                                                                          requests, packets during traffic, a buffer of
                                                                          partial lines, failed far-memory writes, a cleaned
                                                                          region as one run of writes
-``+test=reset_tag_reads,failed_fill_sweep,ring_order,``           14,600 Read-tags commands after a reset, a failed fill in
-``partial_read_wait``                                                    every MSHR of a slice, a configuration read and
+``+test=reset_tag_reads,failed_fill_sweep,ring_order,``           17,800 Read-tags commands after a reset, a failed fill in
+``partial_read_wait,four_cleans``                                        every MSHR of a slice, a configuration read and
                                                                          write that reach the ring together, after a read
                                                                          and after a write, a read behind a partial line's
-                                                                         late write
+                                                                         late write, four clean requests in every slice that
+                                                                         wait for tag words, with fill data behind them
 ================================================================= ====== ====================================================
 
 workload
@@ -963,6 +964,30 @@ ARIDs (20 on the RTL). After the last round ``STATUS[13:8]`` must read
 19. The held reads are then released and must be answered within 2,000
 cycles, and ``STATUS`` must show every MSHR and credit free.
 
+four_cleans
+~~~~~~~~~~~
+
+With ``POLICY`` 1 and ``THRESHOLD`` 0, four lines of one region in each
+slice are read, line 0 of the region among them, and all but line 0 are
+then written. Each written line loses its tag-cache entry to reads of
+three other DRAM-cache sets of its tag-cache set, and a line of a new set
+is read in each slice so that the set's entry is in. Under ``POLICY`` 2 a
+bypass read miss of another line of that set is sent in each slice, and
+far memory holds its data. The DRAM-cache channels then answer 1,200
+cycles late, ``THRESHOLD`` is set to 16, and a write to line 0 makes the
+16th dirty line of the region, which is then cleaned.
+
+Each slice gets four clean requests. Every one but that of line 0 must
+fetch its set's tag word and wait for it, so the clean queues of slices
+0, 1 and 3 hold four waiting requests, the depth that the interface
+specification gives (Writeback links). Within 300 cycles of the write
+every slice must have sent a read-tags command for the set of each of
+its written lines. Far memory then releases the held reads, whose fill
+data follows the clean requests on the writeback links, and each read
+must be answered within 400 cycles, long before the tag words return.
+The region must count once in ``CLEANED``, the lines must read back with
+their data, and every MSHR and credit must be free at the end.
+
 
 Writeback partition testbench
 -----------------------------
@@ -1237,12 +1262,12 @@ No.  Mutant                                           Outcome
      correction of data bits
 25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Caught by ``failed_fill_sweep`` in the check, see below
      offer of a failed fill's undo
-27   Clean queue: bit 1 of a state value written      Survives, not yet analysed; see below
+27   Clean queue: bit 1 of a state value written      Caught by ``four_cleans`` on a copy, see below
      into ``clean_state`` inverted
 106  Lookup: a constant bit inverted in the lost-set  Survives, see below
      branch (``if (error_space)``), in the logic of
      ``replace_update``
-107  Request queue place 0: its payload clock gate's  Survives, not yet analysed
+107  Request queue place 0: its payload clock gate's  Survives, cannot be caught, see below
      enable stuck at 1, in the logic of
      ``queue_state``
 ==== ================================================ ========================================================
@@ -1255,7 +1280,9 @@ it is written, so no input reaches such a word.
 Mutants 25, 27, 106 and 107 are new in this draw. Each was first made
 by hand in a copy of the RTL from the check's one-line description and
 run on the bench in Verilator. The check then ran on the new bench:
-it catches 25, and 27, 106 and 107 survive.
+it catches 25, and 27, 106 and 107 survive. Copies of 27 and 107 were
+then made from the netlist that the check builds, in which every mutant
+sits behind a selector of its own.
 
 Mutant 25 keeps a failed fill in one MSHR from ever being offered for
 its undo. The MSHR then stays in use, and the line and its set wait for
@@ -1273,32 +1300,54 @@ passes and the new run fails with
 
 It passes on the RTL, and the check's own mutant 25 fails the same run.
 
-The check's mutant 27 inverts bit 1 of a constant at the data pin of the
-write port that synthesis made of the ``clean_state`` array, and the
-check's report names no line of the RTL. The hand-made copy below is
-therefore a guess, and the check's mutant survives the case that
-catches the copy, so it remains to be analysed.
-Mutant 27 does not name the write of ``clean_state``. The copy inverts
-the bit in the reset value, which turns free (0) into waiting (2),
-because it is the one write that no clean request passes through. After
-every reset the four places of the clean queue wait for the MSHR that
-their registers hold since power-up (0 in Verilator), and then look up
-their line (0) as clean requests that nobody sent. The slice fetches the
-tag word of set 0 and answers the writeback partition with clean skips,
-and no data changes. The case ``reset_tag_reads`` requires every
-read-tags command after a reset to name a set that a request asked for.
-On the copy every earlier run passes and the new run fails in all four
-slices, the first with
+Mutant 27 changes the reset of place 3 of the clean queue and no other
+write. In the netlist that the check builds, every place of
+``clean_state`` has write ports of its own, and the mutant inverts bit 1
+of the constant of place 3's reset write. The place then leaves every
+reset waiting (2) instead of free (0). The report names no line because
+synthesis turned the array's writes into memory write cells, which keep
+no source line. A waiting place becomes ready only when the MSHR named in
+its ``clean_wait`` register retires, and that register is written only
+when the place decides. In the sign-off's Verilator runs
+(``+verilator+rand+reset+1``) it powers up all ones, which names MSHR 63,
+and a slice has 20. In the four-state simulator it is unknown. Either way
+place 3 never becomes ready or free, so every slice queues three clean
+requests instead of four. The earlier cases fill the clean queues with
+more than four requests, so that the writeback links back up on the RTL
+as well, and the mutant only delays answers there.
+
+The earlier copy inverted the bit in the reset value of all four places
+and powered up with the registers at zero, so its places woke at the
+first retirement of MSHR 0 and looked up line 0 as clean requests that
+nobody sent. ``reset_tag_reads`` stays in the run for it, and that copy
+failed it in Verilator with
 
 .. code-block:: text
 
    BENCH FAIL cycle 1547: slice 0: read tags of set 00000 at cycle 400, which no request named
 
-It passes on the RTL. In the four-state simulator the copy passes the
-new run, because the registers that the waiting places read are unknown
-after power-up there and no place starts a lookup. The other writes of
-``clean_state`` were not made as copies, and a copy with one of them may
-need a case of its own.
+The copy made from the netlist changes place 3 alone:
+
+.. code-block:: systemverilog
+
+   if (!rst_n) begin
+     clean_state[slot] <= slot == 3 ? STATE_WAIT : STATE_FREE;
+   end else begin
+
+The case ``four_cleans`` gives every slice four clean requests at once,
+all waiting for tag words except that of line 0 in slice 2. In the
+simulator, every earlier run passes on the copy and the
+``reset_tag_reads`` run fails in slices 0, 1 and 3, the first with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 16365: slice 0: 3 of 4 clean requests fetched their tag words within 300 cycles
+
+The held reads of those three slices are then not answered within 400
+cycles, because their fill data waits behind the fourth clean request.
+Slice 2 passes, since the clean request of line 0 leaves the queue at
+once. The case passes on the RTL with seeds 1 to 3. The copy was run in
+the simulator only, and the check has not been run on the new bench.
 
 Mutant 106 sets ``replace_update`` when a request to a set with lost ways
 is answered with SLVERR, so the answer marks the set's tag-cache entry as
@@ -1312,21 +1361,44 @@ back whole, and the lost set keeps its marks and its SLVERR answers
 it. This is reasoning from the RTL. A copy of the RTL with the mutant
 passes every run of the list in Verilator, and no proof was run.
 
-Mutant 107 remains open. The check's report places it at line 1109 of
-``rtl/dcc_slice_lookup.sv``, the reset branch of ``queue_state``. A copy of the RTL with the enable of the payload
-clock gate of place 0 tied to 1 lets those registers follow the slice's
-request input in every cycle, so a request that waits in place 0 for its
-tag word is looked up again with the payload of a later request. That
-copy fails 11 of the 12 earlier runs (all but ``ecc,lost_set``), the
-first with
+Mutant 107 changes ``queue_state`` of place 0 and leaves the place's
+payload alone. In the netlist, the write of ``queue_state`` that
+allocates place 0 (to 1, in the pipeline) is enabled by the net that also
+drives the enable of the place's payload clock gate. The mutant forces
+that net to 1 at this write only, so that the write is gated by the
+reset (line 1109) alone. From the first cycle after every reset place 0
+is then written to 1 in every cycle in which no later branch (replay,
+decision or retirement) writes it. A place is allocated only while it is
+free, and the slice's request input is held in reset until
+``init_done``, so no request ever enters place 0 and the replay queue has
+15 places instead of 16. A faithful copy in the RTL:
 
-.. code-block:: text
+.. code-block:: systemverilog
 
-   BENCH FAIL cycle 586: port 1  read id 31 addr 000001010ec0 len 1 (request 125) data mismatch: line 0000004043b byte 0 read 42, last completed write left 2c (1 writes kept)
+   end else begin
+     if (slot == 0) begin
+       queue_state[slot] <= STATE_PIPE;
+     end
+     if (allocate) begin
 
-The check's mutant, which survives the same bench, must therefore act
-differently in the netlist that the check builds, and the check's own
-record of it is needed to make it by hand.
+A slice with the mutant takes a new request only while one of 15 places
+is free, so a 16th request that would wait in the slice waits in the top
+instead. The commands of hits carry the place in ``req_id``, and no hit
+uses ID 0 any more. The interface specification gives no depth
+for the replay queue, says of ``req_id`` only that it is returned with
+the answer (DRAM-cache links), and of a lookup that waits in the replay
+queue that only latency is seen (Memory semantics). A request in the
+queue waits for the retirement of an MSHR, a returned credit or room on
+a link, or is replayed at once, and none of these needs a further
+request, so no request waits for good. Only the cycle in which a request enters a slice changes, and
+no check taken from the specification can catch the mutant. The copy
+passes every run in the simulator. The one trace of it is a note of the
+MSHR sweep in the hazard run, where the sweep's 15 reads of one line
+take every place, a bypass write waits 1,500 cycles and the bench then
+releases the first held miss, as it allows because the depth is not
+specified. This is reasoning from the RTL and the netlist, and no proof
+was run. The earlier copy tied the enable of the payload clock gate
+itself to 1, which is a different change, and failed 11 of the 12 runs.
 
 
 Writeback partition
@@ -1467,19 +1539,19 @@ of ``SIM_RUN``, compilation included. A run is named by its first test.
 The order and stride runs were timed on the RTL of commit c1357ea, the
 others on earlier RTL.
 
-========== ============== ==========
-Run        Simulator (s)  Cycles
-========== ============== ==========
-workload   2.0            6,214
-random 1   2.4            13,481
-random 2   2.2            14,331
-order      3.0            22,152
-stride     3.1            26,634
-reset      2.7            19,900
-hazard     3.5            65,270
-ecc        1.8            28,838
-errors     1.3            9,592
-latency    1.6            14,548
-config     2.0            37,683
-ring_order 1.0            8,420
-========== ============== ==========
+=============== ============== ==========
+Run             Simulator (s)  Cycles
+=============== ============== ==========
+workload        2.0            6,214
+random 1        2.4            13,481
+random 2        2.2            14,331
+order           3.0            22,152
+stride          3.1            26,634
+reset           2.7            19,900
+hazard          3.5            65,270
+ecc             1.8            28,838
+errors          1.3            9,592
+latency         1.6            14,548
+config          2.0            37,683
+reset_tag_reads 1.7            17,828
+=============== ============== ==========
