@@ -1346,8 +1346,10 @@ simulator, every earlier run passes on the copy and the
 The held reads of those three slices are then not answered within 400
 cycles, because their fill data waits behind the fourth clean request.
 Slice 2 passes, since the clean request of line 0 leaves the queue at
-once. The case passes on the RTL with seeds 1 to 3. The copy was run in
-the simulator only, and the check has not been run on the new bench.
+once. The case passes on the RTL with seeds 1 to 3 in the simulator,
+and every run of the list, this one included, passes on the RTL in
+Verilator with ``+verilator+rand+reset+1``. The copy was run in the
+simulator only, and the check has not been run on the new bench.
 
 Mutant 106 sets ``replace_update`` when a request to a set with lost ways
 is answered with SLVERR, so the answer marks the set's tag-cache entry as
