@@ -1195,7 +1195,10 @@ top's write path behind clock gates, the top's whole sign-off with
 85%) and 20 of 20 control mutants (bar 70%), four of them by a hung
 bench. One more mutant of the first draw was proved equivalent by the
 check and is not counted. The survivors are those of the draw on the
-RTL before that change.
+RTL before that change. The check's run on the RTL of commit d0dd1e6
+caught 27 of 30, with the same three survivors, and 19 of 20 control
+mutants, three of them by a hung bench. Its one surviving control mutant
+is 109.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
@@ -1206,6 +1209,9 @@ No.  Mutant                                           Outcome
      late set stuck at 1
 13   Response arbiter of link 1: ``far_locked`` held  Survives, see below
      at 0
+109  Request queue place 4 of slice 2: the replay     Survives, cannot be caught, see below
+     grant stuck at 0 as the condition of the write
+     of 1 (in the pipeline) into ``queue_state``
 ==== ================================================ ========================================================
 
 Mutant 6 clocks one group of the flops of a response buffer entry on
@@ -1238,6 +1244,50 @@ of a fill. On a copy of the RTL without that reset the run failed with
 .. code-block:: text
 
    BENCH FAIL cycle 8799: bypass writes waited for credits after a reset between the beats of a fill
+
+Mutant 109 changes only place 4 of the request queue of slice 2, and
+not the write that its description names. In the netlist that the check
+builds, every write of the place's ``queue_state`` has an enable of its
+own, and the replay grant of the place (``grant_replay`` with
+``replay_slot`` 4) masks the enables of the writes below it in priority.
+The mutant forces the grant to 0 in one of these masks alone, that of
+the decision's write of 0 (free). The replay grant still writes 1, but
+the decision's write now comes after it, so a replay grant and a decision
+of place 4 that frees it in the same cycle would leave the place free. A
+faithful copy in the RTL:
+
+.. code-block:: systemverilog
+
+   end else if (grant_replay && replay_slot == 4'(slot)
+                && !(slice == 2'd2 && slot == 4 && decide && outcome == OUT_FREE)) begin
+     queue_state[slot] <= STATE_PIPE;
+
+The two never meet. A place is granted for replay only while it is
+ready (3), because the candidate is picked a cycle ahead from the ready
+places and a ready place leaves that state only at its grant. A place is
+decided in stage D, and from its grant to its decision it is in the
+pipeline (1), so it is never ready then. A reset frees every place and
+empties the pipeline, whatever the registers held before, so the mutant's
+register follows the RTL in every cycle and no check of any kind can
+catch it. A proof by property-directed reachability in Yosys-SBY (abc
+pdr, 17 s) on the lookup alone, with free inputs after a reset and the
+payload clock gates written as enables, shows that no place is granted
+for replay in a cycle in which it is decided. A bounded run of the same
+model reaches a replay grant of place 0 in six cycles, so the property
+is not vacuous. The proof's scripts are not kept. In the simulator the
+copy passes every run of the list. On the RTL, place 4 of slice 2 is
+granted for replay 149 times over the 12 runs and freed by 123
+decisions, and no grant falls in the cycle of a decision of the same
+place in any slice.
+
+Read as its description puts it, with the replay grant's write of place
+4 removed, the mutant would leave a granted place ready, so that it is
+granted again and its request is answered twice. That copy fails 10 of
+the 12 runs, in the workload run with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 511: port 1 read id 8 addr 000001010a40 len 1 (request 88) data mismatch: line 00000040429 byte 0 read b7, last completed write left 77 (1 writes kept)
 
 
 Slice partition
