@@ -1458,11 +1458,14 @@ Writeback partition
 
 The writeback partition's own check draws 30 mutants over the
 partition's modules and 20 more in its control logic, and runs the
-partition's own testbench on each. On the RTL of the repairs after
-release 1.0, the partition's whole sign-off with ``--record`` (commit
-55af4fa, 1,011 s for the mutants check) caught 26 of 30 (86.7%, bar 85%)
-and 17 of 20 control mutants (85.0%, bar 70%). Eleven mutants were set
-aside by the check's own rule and drawn again.
+partition's own testbench on each. On the RTL with the tracker's held
+triggers, the partition's whole sign-off with ``--record`` (commit
+1e17a9d, 1,650 s for the mutants check) caught 27 of 30 (90.0%, bar 85%)
+and 18 of 20 control mutants (90.0%, bar 70%). One mutant was set aside
+by the check's own rule and drawn again. The survivors are those of the
+earlier draw on commit 55af4fa (26 of 30 and 17 of 20 caught there),
+with the same descriptions: 4, 9, 92 and 93 under the same numbers, and
+29 now numbered 28. The table keeps the earlier draw's numbers.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome

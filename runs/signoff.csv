@@ -26,19 +26,19 @@ dcc_slice,setup_slack_ns,0.017578
 dcc_slice,synth_cells,56442
 dcc_slice,timed_endpoints,69260
 dcc_slice,wire_length_um,739593
-dcc_writeback,bench_cycles,10314
-dcc_writeback,cell_area_um2,13255
+dcc_writeback,bench_cycles,10300
+dcc_writeback,cell_area_um2,13261.5
 dcc_writeback,core_area_um2,22730.8
 dcc_writeback,die_area_um2,23484.8
 dcc_writeback,excepted_endpoints,0
 dcc_writeback,exceptions,2
-dcc_writeback,hold_slack_ns,0.014199
+dcc_writeback,hold_slack_ns,0.012558
 dcc_writeback,period_ns,0.833
-dcc_writeback,power_mw,78.5884
-dcc_writeback,setup_slack_ns,0.016915
-dcc_writeback,synth_cells,60501
-dcc_writeback,timed_endpoints,84688
-dcc_writeback,wire_length_um,805316
+dcc_writeback,power_mw,78.3411
+dcc_writeback,setup_slack_ns,0.011999
+dcc_writeback,synth_cells,60946
+dcc_writeback,timed_endpoints,84696
+dcc_writeback,wire_length_um,789990
 kelson_dcc,bench_answer_starve_config_cycles,29
 kelson_dcc,bench_answer_starve_error_cycles,13
 kelson_dcc,bench_answer_starve_slice_cycles,33
