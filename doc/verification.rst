@@ -1303,7 +1303,11 @@ set aside by the check's own rule (idle SRAM pins, unused reads, scan
 mode) and drawn again. The slice's whole sign-off of commit 909c043, on
 the same RTL and so the same draw, with the bench's new cases (3,502 s
 for the mutants check), caught 28 of 30 (93.3%) and 18 of 20 control
-mutants (90.0%), one of each by a hung bench.
+mutants (90.0%), one of each by a hung bench. The check's bench, coverage
+and mutant checks alone (``signoff run --only bench,coverage,mutants``)
+on the bench of commit 07c1969, with ``four_cleans``, caught 29 of 30
+(96.7%) and 18 of 20 control mutants (90.0%) of the same draw, 27 now
+among them, in 2,807 s. The survivors are 14, 106 and 107.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
@@ -1312,7 +1316,7 @@ No.  Mutant                                           Outcome
      correction of data bits
 25   MSHR: ``!victim_wait[entry]`` stuck at 0 in the  Caught by ``failed_fill_sweep`` in the check, see below
      offer of a failed fill's undo
-27   Clean queue: bit 1 of a state value written      Caught by ``four_cleans`` on a copy, see below
+27   Clean queue: bit 1 of a state value written      Caught by ``four_cleans``, in the check too, see below
      into ``clean_state`` inverted
 106  Lookup: a constant bit inverted in the lost-set  Survives, see below
      branch (``if (error_space)``), in the logic of
