@@ -68,14 +68,21 @@ A run of commit 333a8cd before it had failed the design check of the top
 and the slice (``bench/runs: 13 runs (at most 12)``), which 909c043
 mended by merging two runs.
 
-================================= =================
-Step                              909c043
-================================= =================
-``signoff-ci-kelson_dcc``         2,510 s
-``signoff-ci-dcc_slice``          1,145 s
-``signoff-ci-dcc_writeback``      114 s
-``flow-ci``                       1,577 s
-``equiv-ci``                      83 s
-``early-ci``                      886 s
-whole of ``make ci``              2,546 s
-================================= =================
+================================= ================= ================= =================
+Step                              909c043           d0dd1e6           07c1969
+================================= ================= ================= =================
+``signoff-ci-kelson_dcc``         2,510 s           2,264 s           2,399 s
+``signoff-ci-dcc_slice``          1,145 s           1,022 s           1,012 s
+``signoff-ci-dcc_writeback``      114 s             74 s              111 s
+``flow-ci``                       1,577 s           1,137 s           929 s
+``equiv-ci``                      83 s              80 s              93 s
+``early-ci``                      886 s             485 s             530 s
+whole of ``make ci``              2,546 s           2,264 s           2,399 s
+================================= ================= ================= =================
+
+Clean clones of d0dd1e6 (the repairs of region cleaning and read hits,
+beside the writeback partition's sign-off) and of 07c1969 (with the case
+``four_cleans``, beside the top's sign-off) passed all six steps in the
+same way. The top's mutant check in both drew a new control
+mutant, 109, which survives and is shown in the verification plan never
+to act.
