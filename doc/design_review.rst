@@ -17,7 +17,11 @@ closure, each with the run that showed it. Rows F1 to F4 come from the
 review of the changes that followed release 1.0 (failed fills, lost
 sets, the use of every MSHR, per-line byte masks, re-sent far-memory
 writes, the order of a cleaned region and the top's hit throughput),
-made in the same way by a reviewer who had no part in them.
+made in the same way by a reviewer who had no part in them. Rows F5 to
+F8 come from the same kind of review of the two later repairs: regions
+that reach ``THRESHOLD`` while the partition cleans another, and the
+port's limit on open reads with the R arbiters' preference for crowded
+buffers. Each was shown in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +288,42 @@ made in the same way by a reviewer who had no part in them.
      - The specification names the full command queue as a reason for
        a clean skip.
      - interface specification, Writeback links
+   * - F5
+     - The cleaner is busy and region A reaches ``THRESHOLD`` in
+       combining entry 3, then region B in entry 0. When the cleaner is
+       free, entry 0 issues first and B is cleaned before A. With a new
+       region reaching ``THRESHOLD`` in entry 0 during every clean, A
+       waited for 41 later regions.
+     - moderate
+     - None in the RTL: the wait ends when such traffic ends, and no
+       deadlock follows. The specification states that the order among
+       waiting regions is free. Listed as open in the README.
+     - a directed case on the tracker alone in the simulator; no bench
+       run
+   * - F6
+     - A dirty victim of line 0 of a region finds the cleaner busy and
+       waits. Line 0 is written again and its notice marks it. When the
+       cleaner is free the victim takes line 0 out of the mask, and the
+       newer mark is lost.
+     - minor
+     - None: the mask is a hint that may lose a notice (Region
+       cleaning). As after any dropped notice, the line stays dirty in
+       the DRAM cache until a later write marks it again or it leaves
+       as a dirty victim. Listed as open in the README.
+     - a directed case on the tracker alone in the simulator
+   * - F7
+     - The port's limit on open reads was stated as at most 16 while an
+       answer is ready. Both order registers can pass a read in one
+       cycle, the decision is a cycle old, and a buffer that is being
+       read counts as holding no answer, so the count reached 17 to 23
+       with an answer ready.
+     - minor
+     - The specification states the rule as built. No structure is
+       sized by the count.
+     - interface specification, Ordering; ``test=read_hits_random``
+   * - F8
+     - The verification plan still gave the answer_starve figures of the
+       RTL before the limit (29, 13 and 33 cycles against 26, 16 and 34).
+     - minor
+     - The plan gives both.
+     - ``+test=latency,read_hit_tree,write_hit_tree,answer_starve``

@@ -125,15 +125,19 @@ keep its R channel busy, and the testbench uses 32.
 
 A slice returns the answers for both ports in order on one link, so a
 port whose R channel cannot keep up would fill the links with its
-answers and hold up the other port's. While a port has a read answer
-ready for its R channel, it therefore passes at most 16 reads to the
-slices that have not yet left its R channel, and the next read waits
-in the top, with the reads behind it on the AR channel. Reads that wait
-for far memory count among the 16, and the limit is lifted while the
-port has no answer ready, so misses never wait for it. The 16 cover
-the hit round trip with a DRAM cache that answers in up to 12 cycles.
-With a slower DRAM cache, read hits alone can fall a little below one
-line per cycle.
+answers and hold up the other port's. Each port therefore counts its
+reads from the crossbar to the last beat of their answer, and stops
+passing reads to the slices once 16 are counted while a complete read
+answer waits in one of its response buffers that is not being read. The
+next read then waits in the top, with the reads behind it on the AR
+channel. The decision is registered, and both read order registers can
+pass a read in one cycle, so one or two more reads can pass as the
+count reaches 16.
+Reads that wait for far memory are counted too, and the limit is lifted
+while no answer waits, so misses never wait for it. The 16 cover the
+hit round trip with a DRAM cache that answers in up to 12 cycles. With
+a slower DRAM cache, read hits alone can fall a little below one line
+per cycle.
 
 Memory semantics
 ~~~~~~~~~~~~~~~~
@@ -694,8 +698,11 @@ does not hold evicts and cleans the region that the tree points at.
 The partition cleans a region when the region is evicted from the
 tracker, when the mask reaches ``THRESHOLD`` lines, or when a dirty
 victim of the region arrives. A region that meets one of these
-conditions while the partition is cleaning another waits and is cleaned
-next, in the order in which the tracker finds them. To clean, it sends a clean request for
+conditions while the partition is cleaning another waits in the tracker
+and is cleaned once the partition is free again. The order among waiting
+regions is free: a dirty victim's region goes first, and a region that
+reaches ``THRESHOLD`` later can be cleaned before one that waits. To
+clean, it sends a clean request for
 each marked line to the slice that owns it, and each slice answers with
 clean data or a clean skip. A clean request may leave a dirty line
 dirty (clean skip) when the slice has no credit, no free MSHR or no
@@ -714,7 +721,8 @@ after its clean makes it dirty again, with a new notice.
 A dirty victim's own mark leaves the region's mask with it. The
 region's other marked lines, if there are any, are then cleaned, and
 only then does the region count in ``CLEANED``. A dirty victim that
-arrives while the previous one still waits for the tracker changes
+arrives while the previous one still waits for the tracker, which
+includes waiting while the partition cleans another region, changes
 nothing.
 
 

@@ -710,9 +710,10 @@ is, in three cases, a read of the top's ``ID``, which must return its
 value, a read with ``arlen`` 3, which must get SLVERR, and a read of a line
 of slice 3, which must hit. In the last case the stream leaves out the
 lines of slice 3. The test prints the cycles from the AR transfer to the
-last beat as ``FIGURE answer_starve_config_cycles`` (29),
-``FIGURE answer_starve_error_cycles`` (13) and
-``FIGURE answer_starve_slice_cycles`` (33).
+last beat as ``FIGURE answer_starve_config_cycles`` (26),
+``FIGURE answer_starve_error_cycles`` (16) and
+``FIGURE answer_starve_slice_cycles`` (34), on the RTL of commit 1e17a9d
+(29, 13 and 33 before it).
 
 config
 ~~~~~~
