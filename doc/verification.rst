@@ -1196,10 +1196,13 @@ top's write path behind clock gates, the top's whole sign-off with
 85%) and 20 of 20 control mutants (bar 70%), four of them by a hung
 bench. One more mutant of the first draw was proved equivalent by the
 check and is not counted. The survivors are those of the draw on the
-RTL before that change. The check's run on the RTL of commit d0dd1e6
-caught 27 of 30, with the same three survivors, and 19 of 20 control
-mutants, three of them by a hung bench. Its one surviving control mutant
-is 109.
+RTL before that change. The check's run in CI on the RTL of commit
+d0dd1e6 caught 27 of 30, with the same three survivors, and 19 of 20
+control mutants, three of them by a hung bench. Its one surviving control
+mutant is 109. The top's whole sign-off with ``--record`` on the same
+RTL (commit 2c5e744, 8,015 s into the run) caught the same 27 of 30 and
+19 of 20 control mutants, proved 109 equivalent itself, and drew 110 in
+its place, which survives.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome
@@ -1213,7 +1216,23 @@ No.  Mutant                                           Outcome
 109  Request queue place 4 of slice 2: the replay     Survives, cannot be caught, see below
      grant stuck at 0 as the condition of the write
      of 1 (in the pipeline) into ``queue_state``
+110  Writeback partition: ``rst_n`` stuck at 1 in the Survives, invisible at the top's ports, see below
+     gate of its ``fm_awvalid`` output
 ==== ================================================ ========================================================
+
+Mutant 110 lets the writeback partition's ``fm_awvalid`` stay high in
+the first cycle in which its ``rst_n`` pin is low. At the top that pin
+is low one cycle after the far-memory stage's own reset register, so the
+stage is already in reset and takes nothing from the partition in that
+cycle, and the register behind the output is cleared by the next edge.
+The top's ports therefore cannot show it. The writeback partition's own
+bench, which drives the pin directly, catches it: a copy of the RTL
+without the gate passes all twelve runs of the top's bench in the
+simulator and fails the partition's reset run with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3960 test reset: reset cycle 1: req_ready 0000 rsp_valid 0000 aw 1 w 0 ar 0 bready 0 rready 0 cfg 0
 
 Mutant 6 clocks one group of the flops of a response buffer entry on
 the falling edge of ``clk``, with the enable of the same cycle. The entry
