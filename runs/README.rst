@@ -147,6 +147,16 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 `repairs`_              dcc_slice     GDS          +17.6     0          +13.4                      0             whole sign-off with
                                                                                                                  --record: PASS;
                                                                                                                  404d857 layout
+`threshold_and_reads`_  kelson_dcc    GDS          +7.0      0          +17.6                      0             router; open-read
+                                                                                                                 limit, crowded
+                                                                                                                 buffers; 1e17a9d
+`threshold_and_reads`_  dcc_writeback GDS          +12.0     0          +12.6                      0             whole sign-off with
+                                                                                                                 --record: PASS;
+                                                                                                                 1e17a9d
+`threshold_and_reads`_  kelson_dcc    GDS          +8.9      0          +14.9                      0             whole sign-off with
+                                                                                                                 --record: 28 pass,
+                                                                                                                 levels fails for
+                                                                                                                 the slice; 1e17a9d
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -170,6 +180,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _repairs: repairs.rst
 .. _top_size: top_size.rst
 .. _top_equivalence: top_equivalence.rst
+.. _threshold_and_reads: threshold_and_read_hits.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the

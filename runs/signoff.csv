@@ -39,30 +39,31 @@ dcc_writeback,setup_slack_ns,0.011999
 dcc_writeback,synth_cells,60946
 dcc_writeback,timed_endpoints,84696
 dcc_writeback,wire_length_um,789990
-kelson_dcc,bench_answer_starve_config_cycles,29
-kelson_dcc,bench_answer_starve_error_cycles,13
-kelson_dcc,bench_answer_starve_slice_cycles,33
-kelson_dcc,bench_cycles,6214
+kelson_dcc,bench_answer_starve_config_cycles,26
+kelson_dcc,bench_answer_starve_error_cycles,16
+kelson_dcc,bench_answer_starve_slice_cycles,34
+kelson_dcc,bench_cycles,6142
 kelson_dcc,bench_held_misses,20
 kelson_dcc,bench_hit_latency_cycles,8
 kelson_dcc,bench_hit_lines_per_1000_cycles,1400
 kelson_dcc,bench_hit_read_lines_per_1000_cycles,1000
+kelson_dcc,bench_hit_read_random_lines_per_1000_cycles,1000
 kelson_dcc,bench_hit_write_lines_per_1000_cycles,1000
 kelson_dcc,bench_merged_reads_accepted,80
 kelson_dcc,bench_partial_read_wait_after_okay_cycles,52
 kelson_dcc,bench_partial_read_wait_other_cycles,102
 kelson_dcc,bench_stride_hit_lines_per_1000_cycles,955
-kelson_dcc,bench_window_end_ns,4821
-kelson_dcc,bench_window_start_ns,3153
-kelson_dcc,cell_area_um2,15760.3
+kelson_dcc,bench_window_end_ns,4820
+kelson_dcc,bench_window_start_ns,3152
+kelson_dcc,cell_area_um2,15946.1
 kelson_dcc,core_area_um2,220214
 kelson_dcc,die_area_um2,222351
 kelson_dcc,excepted_endpoints,0
 kelson_dcc,exceptions,2
-kelson_dcc,hold_slack_ns,0.015175
+kelson_dcc,hold_slack_ns,0.014909
 kelson_dcc,period_ns,0.833
-kelson_dcc,power_mw,40.6047
-kelson_dcc,setup_slack_ns,0.005629
-kelson_dcc,synth_cells,56843
-kelson_dcc,timed_endpoints,110700
-kelson_dcc,wire_length_um,2.29469e+06
+kelson_dcc,power_mw,120.071
+kelson_dcc,setup_slack_ns,0.008929
+kelson_dcc,synth_cells,57022
+kelson_dcc,timed_endpoints,110812
+kelson_dcc,wire_length_um,2.22879e+06
