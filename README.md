@@ -7,7 +7,7 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top: 442,141 placed cells and 30 SRAMs.
+writeback partition and a top: 442,574 placed cells and 30 SRAMs.
 
 ![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
@@ -21,108 +21,116 @@ alone and write hits alone fell short of one line per cycle, a double
 tag error or a failed far-memory write lost an acknowledged write, and a
 cleaned region's writes could be split by another line. The RTL of every
 level has been repaired, each case has a bench test that fails on the
-RTL of `1ffd699`, every sign-off configuration has `patience = 6`, and
-every level has been laid out again.
+RTL of `1ffd699`, and every sign-off configuration has `patience = 6`.
 
-Release 1.0 remains the last release. The partitions of the repaired
-design have passed their whole sign-offs, and every check of the top's
-own has passed in its whole sign-off, in `--record` runs on layouts that
-make rebuilds from committed files. No release run has been made, and
-release 1.1 has not been made:
+Two more faults of the repaired RTL (commit `90892e4`) were then found
+at the ports and mended: a region that reached `THRESHOLD` while the
+partition was cleaning another was never cleaned (commit `c1357ea`), and
+read hits of lines drawn at random with replacement fell short of one
+line per cycle, 983 to 997 lines per 1000 cycles on the bench's five
+patterns (commit `1e17a9d`). The bench tests `busy_cleaner` and
+`read_hits_random` fail on the RTL of `90892e4` and pass on the mended
+RTL (`runs/threshold_and_read_hits.rst`). Every level was laid out
+again from `1e17a9d`. The slice's RTL did not change, and its layout is
+the one of `404d857` (the same DEF).
+
+Release 1.0 remains the last release. No release run has been made on
+the mended design:
 
 | Level | Verdict | Layout | Run |
 |---|---|---|---|
-| `dcc_slice` | SIGNOFF PASS, 28 checks passed (77 min) | commit `404d857` | `make signoff-dcc_slice SIGNOFF_FLAGS=--record`, clone of `909c043` beside the lock folder (`runs/repairs.rst`) |
-| `dcc_writeback` | SIGNOFF PASS, 27 checks passed (81 min) | commit `4b3e218` | `make signoff SIGNOFF_FLAGS=--record`, clone of `55af4fa` (`runs/repairs.rst`) |
-| `kelson_dcc` | SIGNOFF FAIL: its own 28 checks passed, and levels failed because no run of the partitions' own had yet judged their GDS in that build folder (167 min) | commit `404d857` | `make signoff-kelson_dcc SIGNOFF_FLAGS=--record`, clone of `404d857` beside the lock folder (`runs/repairs.rst`) |
-
-The top's run came before the slice's in the same build folder, and no
-run of the writeback partition's own has been made in it, so the top's
-levels check can't yet pass there. The writeback partition's DEF of
-that build did not change with the chain restitch fix, and its RTL and
-settings are those of its signed-off layout, but its sign-off was not
-repeated on this machine.
+| `dcc_slice` | SIGNOFF PASS, 28 checks passed (77 min), on the bench before the three new cases; bench, coverage and mutants on the new bench: passed, mutants 96.7% and 90.0% | commit `404d857`, unchanged at `1e17a9d` | `make signoff-dcc_slice SIGNOFF_FLAGS=--record`, clone of `909c043` beside the lock folder; `signoff run --only bench,coverage,mutants` at `2c5e744` (`runs/repairs.rst`, `runs/threshold_and_read_hits.rst`) |
+| `dcc_writeback` | SIGNOFF PASS, 28 checks passed (105 min) | commit `1e17a9d` | `make signoff-dcc_writeback SIGNOFF_FLAGS=--record` beside the lock folder (`runs/threshold_and_read_hits.rst`) |
+| `kelson_dcc` | SIGNOFF FAIL: 28 checks passed, and levels failed for the slice alone, whose own run had not judged its GDS in this build folder (158 min) | commit `1e17a9d` | `make signoff-kelson_dcc SIGNOFF_FLAGS=--record` at `2c5e744` beside the lock folder (`runs/threshold_and_read_hits.rst`) |
 
 ## Targets and results
 
-Figures of the top, the slice and the project's checks come from the
-build of `404d857` on which the top's and the slice's sign-offs ran
-(`make xcheck scan flat-timing check-targets` passed on it). The
-writeback partition's sign-off figures come from its whole sign-off of
-`4b3e218`. Layout slack rests on the
-SRAMs' typical-only timing views, and IR drop and power on the
-specification's SRAM power, so those are estimates.
+Figures of the writeback partition, the top and the project's checks
+come from the build of `1e17a9d` on which their sign-offs ran (`make
+xcheck scan flat-timing check-targets` passed on it). The slice's
+layout figures come from its whole sign-off of `404d857`, whose layout
+that build reproduced. Layout slack rests on the SRAMs' typical-only
+timing views, and IR drop and power on the specification's SRAM power,
+so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 | bench `test=read_hits` |
+| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 on shuffled lines, and 1000 on each of five patterns of lines drawn at random with replacement | bench `test=read_hits`, `read_hits_random` |
 | Hit throughput, write hits alone, both ports | 1000 lines per 1000 cycles | 1000 (999 on 2 of 20 random patterns) | bench `test=write_hits` |
 | Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | MSHR entries per slice (`MSHR_ENTRIES`) | 48 planned, 8 to 56 accepted | 20 delivered: a slice holds 20 lines and 80 misses outstanding (20 far-memory reads open) | bench `test=order`, `mshr_all` and `mshr_merged` |
-| Placed cells, without fill and taps | about 310,000 | 442,141: 4 x 69,195 + 76,799 + 88,562 (synthesis, buffers and ties aside: 340,990 = 4 x 56,059 + 60,131 + 56,623) | `make check-targets` |
+| Placed cells, without fill and taps | about 310,000 | 442,574: 4 x 69,195 + 76,607 + 89,187 (synthesis, buffers and ties aside: 341,543 = 4 x 56,059 + 60,515 + 56,792) | `make check-targets`, sign-off size |
 | Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 | sign-off goals |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.6, +16.9 and +5.6 ps | sign-off slack |
-| Hold, FF, slice, writeback, top | no negative slack | +13.4, +14.2 and +15.2 ps | sign-off slack |
-| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +11.3 ps at `u_slice0`, +19.2 ps at `u_slice1` to `u_slice3`, +17.4 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
-| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.62%; 0.66% and 0.59%; 0.85% and 0.93% | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.9, 42.9 and 45.7 ps | sign-off clocks |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.6, +12.0 and +8.9 ps | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +13.4, +12.6 and +14.9 ps | sign-off slack |
+| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +11.3 ps at `u_slice0`, +16.7, +19.2 and +13.5 ps at `u_slice1` to `u_slice3`, +21.2 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.62%; 0.61% and 0.59%; 1.97% and 1.66%, with the writeback partition counted at the power of its own run and the slices at their SRAMs' power alone | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.9, 46.0 and 34.8 ps | sign-off clocks |
 | Slew at SS, every pin | at most 320 ps, less at partition pins | 0 pins over at every level | sign-off electrical |
-| SLVT share, slice, writeback, top | at most 25% of cells | 2.7%, 2.7% and 2.7% | `make check-targets` |
-| Starting utilization, slice and writeback | 62% and 63% | 64.0% and 71.0%, missed (`signoff/pending`) | `make check-targets` |
+| SLVT share, slice, writeback, top | at most 25% of cells | 2.7%, 2.9% and 3.6% | `make check-targets` |
+| Starting utilization, slice and writeback | 62% and 63% | 64.0% and 71.3%, missed (`signoff/pending`) | `make check-targets` |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | `make check-targets` |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,436 shift cycles | `make scan` |
-| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 93.3% and 90.0%; 86.7% and 85.0%; 90.0% and 100% | sign-off mutants |
-| Line and branch coverage, slice, writeback, top | 90% | 97.0% and 95.4%; 100% and 100%; 98.1% and 97.1% | sign-off coverage |
-| Power at TT, `test=workload` | | 69.73 mW a slice, 78.59 mW writeback, 40.60 mW in the top's own cells | sign-off power |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,440 shift cycles | `make scan` |
+| Mutants caught, all and control, slice, writeback, top | 85% and 70% | 96.7% and 90.0%; 90.0% and 90.0%; 90.0% and 95.0% | sign-off mutants |
+| Line and branch coverage, slice, writeback, top | 90% | 97.3% and 95.9%; 100% and 100%; 98.2% and 97.4% | sign-off coverage |
+| Power at TT, `test=workload` | | 69.73 mW a slice, 78.34 mW writeback, 41.7 mW in the top's own cells (120.1 mW with the writeback partition) | sign-off power |
 | Rule deck | no judged marker | no marker of a judged rule at any level (slice 60, writeback 49, top 453 windows) | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the writeback partition; the top's own checks pass, its levels check failed for want of the partitions' runs in its build | the runs in the table above |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice (on `404d857`) and the writeback partition; the top's own checks pass, and its levels check failed for want of the slice's own run in its build | the runs in the table above |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with
-the repaired behaviour, the review table with the review of the changes
-after release 1.0 (`doc/design_review.rst`), the protocol models (`make
-model`), the RTL of every level with the eight repairs of release 1.0's
-faults, a bench test for each that fails on release 1.0's RTL, sign-off
-patience 6 at every level, the top's size (56,623 synthesized cells,
-buffers and ties aside, against 60,000, with the write order and crossbar data registers behind
-clock gates, `runs/top_size.rst`), the equivalence of every level's
-routed netlist with its RTL (the chain restitch after the tree had moved
-logic loads at the top, `runs/top_equivalence.rst`), the partitions'
-whole sign-offs (SIGNOFF PASS), every check of the top's own in its
-whole sign-off, the figures of each level in `runs/signoff.csv`, flat
-timing, scan, the four-state check and check-targets on the layouts of
-`404d857`, and CI in three groups.
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with the
+repaired behaviour, the review table with the reviews of the changes
+after release 1.0 and of the two later repairs
+(`doc/design_review.rst`), the protocol models (`make model`), the RTL
+of every level with the eight repairs of release 1.0's faults and the
+two later ones (cleaning at `THRESHOLD` while the partition cleans
+another region, and read hits of random lines), a bench test for each
+that fails on the RTL before its repair, sign-off patience 6 at every
+level, the top's size (56,792 synthesized cells, buffers and ties aside,
+against 60,000, `runs/top_size.rst`), the equivalence of every level's
+routed netlist with its RTL, the writeback partition's whole sign-off on
+the mended RTL (SIGNOFF PASS), the slice's whole sign-off on its
+unchanged layout (SIGNOFF PASS), every check of the top's own in its
+whole sign-off on the mended RTL, the figures of each level in
+`runs/signoff.csv`, flat timing, scan, the four-state check and
+check-targets on the layouts of `1e17a9d`, the slice's mutants 27
+(caught by the new case `four_cleans`) and 107 (reasoned to be invisible
+at the ports), the top's new control mutants 109 (proved never to act)
+and 110 (invisible at the top's ports and caught by the writeback
+partition's own bench), and CI in three groups.
 
-Open: SIGNOFF PASS at the top, whose levels check needs the partitions'
-own runs on the same GDS in its build folder; the release run with
-`--release` from a clone beside the lock folder, which signs off the
-partitions first, with `make handoff` and this README's figures from
-that run; the partitions' starting utilizations; the slice's mutants 27 and 107,
-which still need a test or a reason (`doc/verification.rst`).
+Open: SIGNOFF PASS at the top, whose levels check needs the slice's own
+run in the same build folder; the top's static IR drop with every
+partition counted at the power of its own run, which reads 1.97% against
+2% with the writeback partition alone counted so and may go over once
+the slices are (`runs/threshold_and_read_hits.rst`); the release run
+with `--release` from a clone beside the lock folder, which signs off
+the partitions first and then the top in one build folder, with `make
+handoff` and this README's figures from that run; the partitions'
+starting utilizations.
 
 `signoff/pending` lists both starting utilizations. The outlines
 of the slice and of the writeback partition are fixed by the
 specification's die areas, and the repairs added cells: the slice is at
-64.0% against 62% and the writeback partition at 71.0% against 63%.
+64.0% against 62% and the writeback partition at 71.3% against 63%.
 Both are the project's own floorplan check, which reports a listed item
 as a note.
 
 These weaknesses are known and left as they are:
 
-- The placed design holds 442,141 cells against the specification's
+- The placed design holds 442,574 cells against the specification's
   about 310,000. The repairs added about 7,000 flops to the top (four
   write order registers a port, response buffers of five beats) and
   3,000 to the writeback partition (a byte mask for each buffer line).
   The clock trees, port buffers, repairs and hold buffers add the rest.
-- The region tracker stores a region with its full count and never
-  cleans it when the notice that brings it to `THRESHOLD` reaches the
-  tracker's write stage while the cleaner is busy
-  (`rtl/dcc_wb_tracker.sv`). The region's lines stay dirty until a dirty
-  victim or a later notice of the region; the bench's `region_order`
-  test writes one more line of the region after 1,500 cycles to reach it.
+- A region that waits in the tracker for the cleaner can be passed by
+  regions that reach `THRESHOLD` later, for as long as such regions keep
+  coming, and a dirty victim that waits for the cleaner can take a newer
+  mark of its own line out of the region's mask (`doc/design_review.rst`,
+  F5 and F6). Neither deadlocks or loses data.
 - A fill with a dirty victim needs two free MSHRs and can wait behind a
   steady stream of misses that need one.
 - After a double error in a tag word, the set answers SLVERR to every
@@ -133,15 +141,18 @@ These weaknesses are known and left as they are:
 - Under heavy miss load, with every MSHR usable, more clean requests
   end in a clean skip, so regions stay dirty longer.
 - Write hits alone reach 999 rather than 1000 lines per 1000 cycles on
-  two of twenty random patterns (seeds 1 to 20), and read hits alone
-  fall one to three lines short on some patterns.
+  two of twenty random patterns (seeds 1 to 20).
+- Read hits of random lines reach 1000 with a DRAM cache that answers
+  in 8 to 12 cycles. With 6 cycles one of 48 patterns gave 999, and
+  with 16 cycles the patterns give 994 to 999, because a port passes at
+  most 16 open reads to the slices while it has an answer ready
+  (`runs/threshold_and_read_hits.rst`).
 - Three of the top's mutants survive, each explained in
-  `doc/verification.rst`, and so do three of the writeback partition's.
-  Of the slice's four new survivors, the check's own run on the new
-  bench catches 25, 106 is explained, and 27 and 107 are not yet
-  analysed (the case that catches a hand-made copy of 27 does not catch
-  the check's mutant).
-- Building the bench in Verilator takes 30 to 50 minutes on a loaded
+  `doc/verification.rst`, and so do the writeback partition's 4, 9 and
+  28 (and control mutants 92 and 93). The slice's survivors 14 and 106
+  are explained there. The proof that the top's control mutant 109
+  never acts was run once, and its script is not kept.
+- Building the bench in Verilator takes 30 to 75 minutes on a loaded
   machine.
 
 ## Hand-off
@@ -150,7 +161,7 @@ These weaknesses are known and left as they are:
 every level under `build/handoff/LEVEL`, with a generated
 `MANIFEST.tsv` of every file, its SHA-256, its commit and the target
 that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
-`make handoff` has not been run on the repaired layouts.
+`make handoff` ran on the build of `1e17a9d` (30 files of 3 levels), outside a release run.
 
 | View | Where | Built by |
 |---|---|---|
@@ -179,9 +190,9 @@ step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
 slack that `signoff/pending` does not list. A clean clone of commit
-`909c043`, run with an empty `HOME` beside a sign-off, passed all six
-steps in 2,546 s (42 minutes), the equivalence of every level included
-(`runs/ci_time.rst`).
+`07c1969`, run with an empty `HOME` beside the top's sign-off, passed
+all six steps in 2,399 s (40 minutes), the equivalence of every level
+included (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
