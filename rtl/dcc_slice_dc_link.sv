@@ -153,7 +153,7 @@ module dcc_slice_dc_link
 
   dcc_slice_fifo #(
     .WIDTH  (ID_W + 1),
-    .ADDR_W (4)
+    .ADDR_W (5)
   ) u_contexts (
     .clk        (clk),
     .rst_n      (rst_n),
