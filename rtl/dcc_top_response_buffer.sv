@@ -25,7 +25,8 @@ module dcc_top_response_buffer
   output logic [DATA_W-1:0] head_data,
 
   output logic              space_next,
-  output logic              crowded
+  output logic              crowded,
+  output logic [3:0]        answers
 );
 
   localparam int PAYLOAD_W = ID_W + 2 + DATA_W;
@@ -68,6 +69,7 @@ module dcc_top_response_buffer
   end
 
   assign space_next = count_next < 4'(DEPTH);
+  assign answers = last_count;
 
   // the head flags are registered so that the answer arbiters start from flops
   always_comb begin

@@ -59,6 +59,7 @@ module dcc_top_upstream
   input  logic [SLICES-1:0]     buffer_write,
   input  logic [SLICES-1:0]     buffer_last,
   input  logic [SLICES-1:0]     buffer_urgent,
+  input  logic [3:0]            buffer_answers [SLICES],
   input  logic [ID_W-1:0]       buffer_id [SLICES],
   input  logic [1:0]            buffer_resp [SLICES],
   input  logic [DATA_W-1:0]     buffer_data [SLICES],
@@ -233,29 +234,67 @@ module dcc_top_upstream
   assign read_load[0] = ar_to_order & ~read_valid[0];
   assign read_load[1] = ar_to_order & read_valid[0];
 
-  // While the port has answers waiting for its R channel, at most
-  // READS_OPEN of its reads are open between the crossbar and the R
-  // channel. The slices return both ports' answers in order on one link,
-  // so a port whose R channel is saturated would otherwise fill the links
-  // with its answers and hold up the other port's. Reads waiting for far
-  // memory count as open, so the limit is lifted while no answer waits.
-  localparam int READS_OPEN = 16;
+  // The slices return both ports' answers in order on one link, so a
+  // port whose R channel is saturated would fill the links with its
+  // answers and hold up the other port's. Each port therefore limits its
+  // reads open between the crossbar and their last R beat, and moves the
+  // limit so that 2 to 7 complete answers wait in its response buffers:
+  // up while its reads are held back and fewer wait, as with misses
+  // waiting for far memory or a slow DRAM cache, and down when more wait.
+  // A step shows in the backlog only a round trip later, so the limit
+  // moves at most once in 17 cycles.
+  localparam int LIMIT_FLOOR = 16;
+  localparam int LIMIT_CEILING = 255;
+  localparam int LIMIT_HOLD = 24;
+  localparam int BACKLOG_LOW = 2;
+  localparam int BACKLOG_HIGH = 7;
 
   logic [ID_W:0] reads_open;
   logic [ID_W:0] reads_open_next;
-  logic       read_room;
-  logic       read_done;
+  logic [ID_W:0] read_limit;
+  logic [ID_W:0] limit_lowered;
+  logic [4:0]    limit_hold;
+  logic [5:0]    backlog;
+  logic          limit_binding;
+  logic          read_room;
+  logic          read_done;
 
   assign read_done = |(read_pop & buffer_last);
   assign reads_open_next = reads_open + (ID_W+1)'(read_taken[0]) + (ID_W+1)'(read_taken[1]) - (ID_W+1)'(read_done);
+  assign limit_binding = (reads_open >= read_limit) & |read_valid;
+
+  always_comb begin
+    backlog = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      backlog = backlog + 6'(buffer_answers[slice]);
+    end
+  end
+
+  always_comb begin
+    limit_lowered = ((reads_open < read_limit) ? reads_open : read_limit) - (ID_W+1)'(1);
+    if (limit_lowered < (ID_W+1)'(LIMIT_FLOOR)) begin
+      limit_lowered = (ID_W+1)'(LIMIT_FLOOR);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_open <= '0;
       read_room <= 1'b0;
+      read_limit <= (ID_W+1)'(LIMIT_FLOOR);
+      limit_hold <= '0;
     end else begin
       reads_open <= reads_open_next;
-      read_room <= (reads_open_next < (ID_W+1)'(READS_OPEN)) | ~|(buffer_complete & ~buffer_write & ~read_pop);
+      read_room <= reads_open_next < read_limit;
+      if (limit_hold != '0) begin
+        limit_hold <= limit_hold - 5'd1;
+      end else if (limit_binding && backlog <= 6'(BACKLOG_LOW) && read_limit < (ID_W+1)'(LIMIT_CEILING)) begin
+        read_limit <= read_limit + (ID_W+1)'(1);
+        limit_hold <= 5'(LIMIT_HOLD);
+      end else if (backlog >= 6'(BACKLOG_HIGH) && read_limit > (ID_W+1)'(LIMIT_FLOOR)) begin
+        read_limit <= limit_lowered;
+        limit_hold <= 5'(LIMIT_HOLD);
+      end
     end
   end
 

@@ -167,7 +167,7 @@ module kelson_dcc
   output logic [83:0]           scan_out
 );
 
-  localparam int RESPONSE_DEPTH = 5;
+  localparam int RESPONSE_DEPTH = 6;
   localparam int HOPS = SLICES + 2;
 
   logic                   top_rst_n;
@@ -198,6 +198,7 @@ module kelson_dcc
   logic [SLICES-1:0]      buffer_write [2];
   logic [SLICES-1:0]      buffer_last [2];
   logic [SLICES-1:0]      buffer_urgent [2];
+  logic [3:0]             buffer_answers [2][SLICES];
   logic [ID_W-1:0]        buffer_id [2][SLICES];
   logic [1:0]             buffer_resp [2][SLICES];
   logic [DATA_W-1:0]      buffer_data [2][SLICES];
@@ -377,6 +378,7 @@ module kelson_dcc
     .buffer_write       (buffer_write[0]),
     .buffer_last        (buffer_last[0]),
     .buffer_urgent      (buffer_urgent[0]),
+    .buffer_answers     (buffer_answers[0]),
     .buffer_id          (buffer_id[0]),
     .buffer_resp        (buffer_resp[0]),
     .buffer_data        (buffer_data[0]),
@@ -447,6 +449,7 @@ module kelson_dcc
     .buffer_write       (buffer_write[1]),
     .buffer_last        (buffer_last[1]),
     .buffer_urgent      (buffer_urgent[1]),
+    .buffer_answers     (buffer_answers[1]),
     .buffer_id          (buffer_id[1]),
     .buffer_resp        (buffer_resp[1]),
     .buffer_data        (buffer_data[1]),
@@ -531,7 +534,8 @@ module kelson_dcc
         .head_resp    (buffer_resp[port][slice]),
         .head_data    (buffer_data[port][slice]),
         .space_next   (buffer_space[port][slice]),
-        .crowded      (buffer_crowded[port][slice])
+        .crowded      (buffer_crowded[port][slice]),
+        .answers      (buffer_answers[port][slice])
       );
     end
   end
