@@ -235,14 +235,10 @@ module dcc_top_upstream
   assign read_load[1] = ar_to_order & read_valid[0];
 
   // The slices return both ports' answers in order on one link, so a
-  // port whose R channel is saturated would fill the links with its
-  // answers and hold up the other port's. Each port therefore limits its
-  // reads open between the crossbar and their last R beat, and moves the
-  // limit so that 2 to 7 complete answers wait in its response buffers:
-  // up while its reads are held back and fewer wait, as with misses
-  // waiting for far memory or a slow DRAM cache, and down when more wait.
-  // A step shows in the backlog only a round trip later, so the limit
-  // moves at most once in 17 cycles.
+  // saturated R channel would fill the links and hold up the other port's
+  // answers. The limit on open reads moves so that 2 to 7 complete answers
+  // wait in this port's buffers, at most once in 25 cycles, since a step
+  // shows only a round trip later.
   localparam int LIMIT_FLOOR = 16;
   localparam int LIMIT_CEILING = 255;
   localparam int LIMIT_HOLD = 24;
