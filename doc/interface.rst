@@ -119,25 +119,30 @@ To keep both R channels busy, each port must have at least as many read
 IDs in flight as the number of cycles in the hit round trip divided by
 two. The round trip is 16 cycles inside the controller plus the
 DRAM-cache read latency, so with a DRAM cache that answers in 8 cycles
-a port needs at least 12 IDs in flight. That count has no margin for
-contention: while the slices contend for a port, a port needs more to
-keep its R channel busy, and the testbench uses 32.
+a port needs at least 12 IDs in flight, and with 24 cycles at least 20.
+That count has no margin for contention: while the slices contend for a
+port, a port needs more to keep its R channel busy. The testbench uses
+32, and 64 with a DRAM cache of 24 cycles or more. Each slice holds up
+to 32 read hits waiting for the DRAM cache's answer.
 
 A slice returns the answers for both ports in order on one link, so a
 port whose R channel cannot keep up would fill the links with its
 answers and hold up the other port's. Each port therefore counts its
-reads from the crossbar to the last beat of their answer, and stops
-passing reads to the slices once 16 are counted while a complete read
-answer waits in one of its response buffers that is not being read. The
-next read then waits in the top, with the reads behind it on the AR
-channel. The decision is registered, and both read order registers can
-pass a read in one cycle, so one or two more reads can pass as the
-count reaches 16.
-Reads that wait for far memory are counted too, and the limit is lifted
-while no answer waits, so misses never wait for it. The 16 cover the
-hit round trip with a DRAM cache that answers in up to 12 cycles. With
-a slower DRAM cache, read hits alone can fall a little below one line
-per cycle.
+reads from the crossbar to the last beat of their answer, misses
+waiting for far memory included, and stops passing reads to the slices
+while the count is at its limit. The next read then waits in the top,
+with the reads behind it on the AR channel. The limit starts at 16 and
+moves between 16 and 255 so that 2 to 7 complete answers wait in the
+port's response buffers. It rises by one while reads wait for it and
+at most 2 answers wait, so misses waiting for far memory and a slower
+DRAM cache raise it, and it falls while 7 or more wait, to one below
+the count if that is lower. It moves at most once in 25 cycles, since
+a step shows in the waiting answers only a round trip later. A read
+that waits for the limit behind misses can therefore wait up to 25
+cycles for each step. The decision is registered, and both read order
+registers can pass a read in one cycle, so one or two more reads can
+pass as the count reaches the limit.
+
 
 Memory semantics
 ~~~~~~~~~~~~~~~~

@@ -154,19 +154,24 @@ write registers and the crossbars' data registers load through clock
 gates whose enables come from registers alone: an empty write register
 takes the waiting W beat in every cycle, and a free crossbar register
 takes whatever its multiplexer gives. Each
-slice and port has a response buffer of 5 beats. A slice's answer needs
+slice and port has a response buffer of 6 beats. A slice's answer needs
 room only in the buffer of its own port once that port is known (while
 the slice holds a beat, and for the second beat of a read), and each
 port's R arbiter serves first the buffers whose slice waits for room in
 them or that hold 3 beats or more, and an answer that has lost three
-decisions, so a ready answer waits at most six decisions. While a port
-has an answer ready, it passes at most 16 open reads to the crossbar,
-so a port whose R channel is saturated keeps its backlog in the top
-instead of in the slices' links, which both ports share. These sizes
-were found with the testbench's hit streams: with fewer registers or
-shorter buffers, read hits alone or write hits alone fall below one
-line per cycle, and without the limit and the priority, random read
-hits fall short by up to 1.4%.
+decisions, so a ready answer waits at most six decisions. Each port
+limits its open reads, misses included, and moves the limit between 16
+and 255 so that 2 to 7 complete answers wait in its buffers (Ordering in
+the interface specification). A port whose R channel is saturated so
+keeps its backlog in the top instead of in the slices' links, which both
+ports share, and still has enough hits in flight beside waiting misses
+or with a slow DRAM cache. Each slice's DRAM-cache link holds 32 read
+hits waiting for their answer. These sizes were found with the
+testbench's hit streams. With fewer registers or shorter buffers, read
+hits alone or write hits alone fall below one line per cycle. With a
+fixed limit, read hits fall below it beside waiting misses or with a
+slow DRAM cache, and with 16 waiting hits a slice, with a DRAM cache of
+48 cycles.
 
 
 Floorplan

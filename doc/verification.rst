@@ -212,9 +212,10 @@ Plusargs                                                          Cycles Covers
                                                                          every MSHR of a slice held, write hits and clean
                                                                          requests with no MSHR free, regions that reach
                                                                          ``THRESHOLD`` while another is cleaned
-``+test=stride,read_hits,read_hits_random,write_hits``            26,600 Strided streams across the four links, hit
-                                                                         throughput of reads alone, in shuffled and in
-                                                                         random order, and of writes alone
+``+test=stride,read_hits,read_hits_random,write_hits,``           70,400 Strided streams across the four links, hit
+``read_hits_misses,read_hits_slow_cache``                                throughput of reads alone, in shuffled and in
+                                                                         random order, beside waiting misses and with a
+                                                                         slow DRAM cache, and of writes alone
 ``+test=reset``                                                   19,900 Resets in mid-traffic, back to back, during
                                                                          initialization, between the two beats of a fill,
                                                                          after dirty lines in every tag-cache bank and way,
@@ -415,9 +416,49 @@ read or write in the window, and prints the worst pattern as
 ``FIGURE hit_read_random_lines_per_1000_cycles``.
 
 On the RTL of commit c1357ea, whose hit path is that of 90892e4, the
-five patterns of seed 1 give 997, 995, 983, 983 and 996. With the port's
-limit on open reads and the R arbiters' preference for crowded buffers
-(commit 1e17a9d) all five give 1000 in the simulator.
+five patterns of seed 1 give 997, 995, 983, 983 and 996, and all five
+give 1000 from commit 1e17a9d on.
+
+read_hits_misses
+~~~~~~~~~~~~~~~~
+
+The lines of read_hits are installed in the same way. Each port then
+sends 16 reads (IDs 0x80 to 0x8F, four to each slice) of lines that are
+not cached, in tag-cache sets that hold none of the 256 lines, and far
+memory takes them but holds every answer. From 100 cycles later each
+port streams random reads of the 256 lines as in read_hits_random, and
+the lines completed on both ports are counted after 600 cycles of
+warm-up and over 2,000 cycles, all before far memory answers. Four
+patterns run with 16 misses a port and a fifth with 8. The test fails on
+a pattern below 1,000 lines per 1,000 cycles, on a miss answered before
+far memory, on a miss still open 2,000 cycles after far memory answers
+at cycle 4,000 of its pattern, and on a miss line read from far memory
+other than once. It prints the worst pattern as
+``FIGURE hit_read_misses_waiting_lines_per_1000_cycles``.
+
+It then measures steady traffic without judging it: far memory answers
+reads after 300 cycles, ``POLICY`` 2 bypasses, and each port keeps 96
+IDs with a tenth of its reads drawn from uncached lines, counted over
+the same window as ``FIGURE read_ten_percent_misses_lines_per_1000_cycles``.
+
+On the RTL of commit 528a7da the five patterns of seed 1 give 748, 749,
+747, 751 and 840, and the steady traffic 781. From commit 8ffbc55 on
+they give 1000 on every pattern and 985.
+
+read_hits_slow_cache
+~~~~~~~~~~~~~~~~~~~~
+
+The random stream of read_hits_random runs with a DRAM cache that
+answers 24 cycles after each command, on four patterns, and then at 32
+and at 48 cycles on the first, with 64 IDs a port. The round trip is 40
+cycles at 24, so each port needs 20 in flight. The test fails on a
+pattern below 1,000 lines per 1,000 cycles, restores the DRAM cache's
+8 cycles, and prints the worst pattern as
+``FIGURE hit_read_slow_cache_lines_per_1000_cycles``.
+
+On the RTL of commit 528a7da the patterns of seed 1 give 811, 800, 795
+and 799 at 24 cycles, 762 at 32 and 706 at 48. From commit 8ffbc55 on
+they give 1000 on every pattern.
 
 reset
 ~~~~~

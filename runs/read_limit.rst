@@ -1,0 +1,94 @@
+Read hits beside waiting misses and with a slow DRAM cache
+===========================================================
+
+The port's limit on open reads of commit 1e17a9d counted every read from
+the crossbar to its last R beat, misses waiting for far memory included,
+and passed no read to the slices once 16 were open while a complete
+answer waited. With 16 misses a port waiting, a port could keep only a
+few hits in flight, passed reads only after its backlog had drained,
+and then idled for a round trip: read hits gave 747 to 751 lines per
+1000 cycles on the RTL of 528a7da. With a DRAM cache of 24 cycles the
+round trip is 40 cycles and needs 20 reads in flight a port, more than
+the 16, and the patterns gave 795 to 811 (32 cycles 762, 48 cycles 706).
+
+Each port now moves its limit so that 2 to 7 complete answers wait in
+its response buffers: up by one while reads wait for the limit and at
+most 2 answers wait, down to one below the open count while 7 or more
+wait, between 16 and 255, at most once in 25 cycles (commit 8ffbc55).
+The response buffers hold 6 beats instead of 5. A second cause showed
+with slower DRAM caches: a slice's DRAM-cache link held at most 16 read
+hits waiting for their answer, which caps the four slices at about
+64 / (latency + 14) lines a cycle, 914 at 56 cycles and 814 at 64 in
+the trials. It now holds 32 (commit c1d9cb2).
+
+
+Trials
+------
+
+The trials ran the bench's ``read_hits_misses``, ``read_hits_slow_cache``
+and ``read_hits_random`` in the simulator on copies of the RTL. Figures
+are lines per 1000 cycles, worst of the patterns of seed 1 unless
+stated. "Misses" is read_hits_misses (five patterns), "24/32/48" the
+patterns of read_hits_slow_cache at those latencies, "random"
+read_hits_random at 8 cycles (five patterns).
+
+============================================================ ======== ================= ========
+Rule tried                                                   Misses   24 / 32 / 48      Random
+============================================================ ======== ================= ========
+528a7da: fixed 16, lifted while no answer waits              747      795 / 762 / 706   1000
+limit up on an idle R channel at the limit, down on a slice  996      996 / 993 / 968   1000
+held by this port's full buffer, 4 and 16 cycles apart
+the same without the down step                               996      974 / 985 / 981   983
+the same, down only while the other port has no answer       999      988 / 989 / 978   992
+complete answers held between 2 and 7, 16 cycles apart       1000     1000 / 999 / 976  1000
+the same, 8 cycles apart                                     999      996 / 993 / 965   1000
+the same, between 3 and 8                                    998      998 / 998 / 981   998
+mean of the held answers over 32 cycles kept at 3 to 5       999      1000 / 998 / 982  1000
+============================================================ ======== ================= ========
+
+The rule of complete answers held between 2 and 7 was kept, and the
+rest were judged on seeds 1 to 4 (20 patterns of misses, 16 at 24
+cycles, 4 each at 32 and 48, 20 random). Patterns below 1000:
+
+============================================================ ========================================
+Variant                                                      Patterns below 1000, seeds 1 to 4
+============================================================ ========================================
+5 beats, 16 waiting hits a slice, 16 cycles apart            misses 1 (999); 32: 3 (999); 48: all four
+                                                             (973 to 990)
+6 beats                                                      32: 2 (999); 48: all four (974 to 991)
+6 beats, 32 waiting hits a slice                             32: 1 (998); 48: 2 (999)
+5 beats, 32 waiting hits a slice                             misses 1 (999); 32: 1; 48: 4 (997 to 999)
+6 beats, 32 waiting hits, 8 cycles apart                     misses 1 (999); 24: 11 (994 to 999); 32 and
+                                                             48: all
+6 beats, 32 waiting hits, 24 cycles apart (built)            none
+6 beats, 32 waiting hits, 24 cycles apart, between 3 and 8   32: 1 (999)
+6 beats, 32 waiting hits, 31 cycles apart, between 3 and 8   32: 1 (999)
+============================================================ ========================================
+
+On seeds 5 to 8 the built variant gave 1000 on 63 of 64 patterns and
+999 on one at 48 cycles (seed 6, R idle in 2 of 4,000 port cycles).
+With 1,500 cycles of warm-up instead of 600 it gave 1000 at 40, 48 and
+56 cycles and 999 at 64. Steady traffic with a tenth of the reads
+missing (far memory at 300 cycles, 96 IDs a port, not judged) gives
+985, against 781 on 528a7da.
+
+In the traces of the last misses at 32 and 48 cycles, one port's reads
+had gathered in one slice (18 of its 26 open reads in slice 3 at one
+point), whose link carries both ports' answers at one beat a cycle, so
+that port's other slices ran dry for a cycle or two.
+
+
+Bench
+-----
+
+Every bench run passes in the simulator on the RTL of 8ffbc55
+(12 runs). The new tests fail on the RTL of 528a7da:
+
+  BENCH FAIL cycle 31028: read hits beside 16 misses a port, pattern 0, gave 748 lines per 1000 cycles, below 1000
+  BENCH FAIL cycle 47685: read hits beside 8 misses a port, pattern 4, gave 840 lines per 1000 cycles, below 1000
+  BENCH FAIL cycle 56707: read hits, DRAM cache at 24, pattern 0, gave 811 lines per 1000 cycles, below 1000
+  BENCH FAIL cycle 70532: read hits, DRAM cache at 48, pattern 0, gave 706 lines per 1000 cycles, below 1000
+
+The bench's other figures are unchanged: hit latency 8, read hits 1000
+shuffled and random, write hits 1000, mixed hits 1400, answer_starve
+26, 16 and 34 cycles, stride 955.

@@ -34,6 +34,15 @@ RTL (`runs/threshold_and_read_hits.rst`). Every level was laid out
 again from `1e17a9d`. The slice's RTL did not change, and its layout is
 the one of `404d857` (the same DEF).
 
+The port's limit on open reads that mended the second then held read
+hits to about 750 lines per 1000 cycles while misses waited for far
+memory, and to about 800 with a DRAM cache of 24 cycles. Each port now
+moves its limit with the answers that wait in its response buffers, the
+buffers hold six beats, and a slice holds 32 read hits waiting for the
+DRAM cache (commits `c1d9cb2` and `8ffbc55`). The bench tests
+`read_hits_misses` and `read_hits_slow_cache` fail on the RTL of
+`528a7da` and pass on the mended RTL (`runs/read_limit.rst`).
+
 Release 1.0 remains the last release. No release run has been made on
 the mended design:
 
@@ -123,7 +132,7 @@ These weaknesses are known and left as they are:
 
 - The placed design holds 442,574 cells against the specification's
   about 310,000. The repairs added about 7,000 flops to the top (four
-  write order registers a port, response buffers of five beats) and
+  write order registers a port, response buffers of six beats) and
   3,000 to the writeback partition (a byte mask for each buffer line).
   The clock trees, port buffers, repairs and hold buffers add the rest.
 - A region that waits in the tracker for the cleaner can be passed by
@@ -142,11 +151,14 @@ These weaknesses are known and left as they are:
   end in a clean skip, so regions stay dirty longer.
 - Write hits alone reach 999 rather than 1000 lines per 1000 cycles on
   two of twenty random patterns (seeds 1 to 20).
-- Read hits of random lines reach 1000 with a DRAM cache that answers
-  in 8 to 12 cycles. With 6 cycles one of 48 patterns gave 999, and
-  with 16 cycles the patterns give 994 to 999, because a port passes at
-  most 16 open reads to the slices while it has an answer ready
-  (`runs/threshold_and_read_hits.rst`).
+- Read hits of lines drawn at random reach 1000 lines per 1000 cycles
+  on 127 of 128 patterns of seeds 1 to 8 with the DRAM cache at 8, 24,
+  32 and 48 cycles and beside 8 or 16 waiting misses a port. One
+  pattern at 48 cycles gave 999, with the R channels idle in 2 of 4,000
+  port cycles (`runs/read_limit.rst`).
+- A read that waits at a port's limit on open reads behind misses waits
+  up to 25 cycles for each step of the limit, since the limit moves at
+  most once in 25 cycles.
 - Three of the top's mutants survive, each explained in
   `doc/verification.rst`, and so do the writeback partition's 4, 9 and
   28 (and control mutants 92 and 93). The slice's survivors 14 and 106
