@@ -41,6 +41,7 @@ module dcc_top_response_buffer
   logic [3:0]           count_next;
   logic [3:0]           last_count;
   logic [3:0]           last_count_next;
+  logic [3:0]           read_count;
   logic [DEPTH-1:0]     entry_last;
   logic [DEPTH-1:0]     entry_write;
   logic [PAYLOAD_W-1:0] entry [DEPTH];
@@ -69,7 +70,7 @@ module dcc_top_response_buffer
   end
 
   assign space_next = count_next < 4'(DEPTH);
-  assign answers = last_count;
+  assign answers = read_count;
 
   // the head flags are registered so that the answer arbiters start from flops
   always_comb begin
@@ -96,6 +97,7 @@ module dcc_top_response_buffer
     if (!rst_n) begin
       count <= '0;
       last_count <= '0;
+      read_count <= '0;
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       head_valid <= 1'b0;
@@ -106,6 +108,7 @@ module dcc_top_response_buffer
     end else begin
       count <= count_next;
       last_count <= last_count_next;
+      read_count <= read_count + 4'(push && push_last && !push_write) - 4'(pop && head_last && !head_write);
       read_select <= read_select_next;
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};

@@ -236,12 +236,14 @@ module dcc_top_upstream
 
   // The slices return both ports' answers in order on one link, so a
   // saturated R channel would fill the links and hold up the other port's
-  // answers. The limit on open reads moves so that 2 to 7 complete answers
-  // wait in this port's buffers, at most once in 25 cycles, since a step
-  // shows only a round trip later.
+  // answers. The limit on open reads rises at 2 or fewer complete read
+  // answers waiting for R and falls at 7 or more. A step shows only a
+  // round trip later, so the limit moves at most once in 25 cycles, or in
+  // 9 while no answer waits.
   localparam int LIMIT_FLOOR = 16;
-  localparam int LIMIT_CEILING = 255;
+  localparam int LIMIT_CEILING = 256;
   localparam int LIMIT_HOLD = 24;
+  localparam int LIMIT_HOLD_STARVED = 8;
   localparam int BACKLOG_LOW = 2;
   localparam int BACKLOG_HIGH = 7;
 
@@ -259,17 +261,22 @@ module dcc_top_upstream
   assign reads_open_next = reads_open + (ID_W+1)'(read_taken[0]) + (ID_W+1)'(read_taken[1]) - (ID_W+1)'(read_done);
   assign limit_binding = (reads_open >= read_limit) & |read_valid;
 
+  // answers behind a write answer wait for B, not for R
   always_comb begin
     backlog = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      backlog = backlog + 6'(buffer_answers[slice]);
+      if (!buffer_write[slice]) begin
+        backlog = backlog + 6'(buffer_answers[slice]);
+      end
     end
   end
 
   always_comb begin
-    limit_lowered = ((reads_open < read_limit) ? reads_open : read_limit) - (ID_W+1)'(1);
-    if (limit_lowered < (ID_W+1)'(LIMIT_FLOOR)) begin
+    limit_lowered = (reads_open < read_limit) ? reads_open : read_limit;
+    if (limit_lowered <= (ID_W+1)'(LIMIT_FLOOR)) begin
       limit_lowered = (ID_W+1)'(LIMIT_FLOOR);
+    end else begin
+      limit_lowered = limit_lowered - (ID_W+1)'(1);
     end
   end
 
@@ -286,7 +293,7 @@ module dcc_top_upstream
         limit_hold <= limit_hold - 5'd1;
       end else if (limit_binding && backlog <= 6'(BACKLOG_LOW) && read_limit < (ID_W+1)'(LIMIT_CEILING)) begin
         read_limit <= read_limit + (ID_W+1)'(1);
-        limit_hold <= 5'(LIMIT_HOLD);
+        limit_hold <= (backlog == '0) ? 5'(LIMIT_HOLD_STARVED) : 5'(LIMIT_HOLD);
       end else if (backlog >= 6'(BACKLOG_HIGH) && read_limit > (ID_W+1)'(LIMIT_FLOOR)) begin
         read_limit <= limit_lowered;
         limit_hold <= 5'(LIMIT_HOLD);
