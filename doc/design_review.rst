@@ -21,7 +21,9 @@ made in the same way by a reviewer who had no part in them. Rows F5 to
 F8 come from the same kind of review of the two later repairs: regions
 that reach ``THRESHOLD`` while the partition cleans another, and the
 port's limit on open reads with the R arbiters' preference for crowded
-buffers. Each was shown in the simulator.
+buffers. Rows F9 to F13 come from the same kind of review of the read
+limit that moves with the waiting answers. Each was shown in the
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +329,44 @@ buffers. Each was shown in the simulator.
      - minor
      - The plan gives both.
      - ``+test=latency,read_hit_tree,write_hit_tree,answer_starve``
+   * - F9
+     - The limit counted B answers as waiting answers, so a port whose B
+       channel was held stopped raising its limit, and a hit behind 30
+       misses completed only when ``bready`` rose, 3,557 cycles later.
+       With ``bready`` high one cycle in four beside a write stream, port
+       0 read 103 lines per 1000 cycles.
+     - serious
+     - Only read answers in buffers whose head is not a write answer are
+       counted (commit 6d1a4d9). The hit completes after 37 cycles, and
+       the port reads 393 lines.
+     - a directed case with ``bready`` held low; interface specification,
+       Ordering
+   * - F10
+     - With 40 misses a port the limit needed about 39 steps of 25
+       cycles, more than the warm-up, and read hits gave 963.
+     - serious
+     - The limit steps once in 9 cycles while no read answer waits
+       (commit 6d1a4d9). 40 misses a port give 1000 on two patterns.
+     - ``read_hits_misses`` with 40 misses a port
+   * - F11
+     - With no read open, the lowered limit was 0 less one and wrapped to
+       511, which left the port without a limit until the next step.
+     - minor
+     - The lowered limit is floored at 16 before the subtraction (commit
+       6d1a4d9).
+     - a directed case with 12 B answers held and no read open
+   * - F12
+     - A burst of 48 hits sent behind 16 waiting misses completed within
+       232 cycles, against 125 with the fixed limit, because the limit
+       rises step by step instead of being lifted.
+     - minor
+     - 179 cycles after the faster step of F10. Listed as open in the
+       README.
+     - a directed case on port 0
+   * - F13
+     - The specification, the plan, the README and a comment still gave
+       the fixed limit of 16, the buffers of 5 beats and a hold of 17
+       cycles.
+     - minor
+     - All rewritten for the rule as built.
+     - interface specification, Ordering; plan; README

@@ -132,16 +132,18 @@ reads from the crossbar to the last beat of their answer, misses
 waiting for far memory included, and stops passing reads to the slices
 while the count is at its limit. The next read then waits in the top,
 with the reads behind it on the AR channel. The limit starts at 16 and
-moves between 16 and 255 so that 2 to 7 complete answers wait in the
-port's response buffers. It rises by one while reads wait for it and
-at most 2 answers wait, so misses waiting for far memory and a slower
-DRAM cache raise it, and it falls while 7 or more wait, to one below
-the count if that is lower. It moves at most once in 25 cycles, since
-a step shows in the waiting answers only a round trip later. A read
-that waits for the limit behind misses can therefore wait up to 25
-cycles for each step. The decision is registered, and both read order
-registers can pass a read in one cycle, so one or two more reads can
-pass as the count reaches the limit.
+moves between 16 and 256 so that 3 to 6 complete read answers wait for
+the port's R channel. It rises by one while reads wait for it and at
+most 2 such answers wait, so misses waiting for far memory and a slower
+DRAM cache raise it. It falls while 7 or more wait, to one below the
+count if that is lower, but not below 16. Read answers behind a write
+answer in a response buffer wait for the B channel and are not counted.
+A step shows in the waiting answers only a round trip later, so the
+limit moves at most once in 25 cycles, and once in 9 while no read
+answer waits. A read that waits for the limit behind misses therefore
+waits up to 9 cycles for each step. The decision is registered, and
+both read order registers can pass a read in one cycle, so one or two
+more reads can pass as the count reaches the limit.
 
 
 Memory semantics

@@ -161,8 +161,8 @@ port's R arbiter serves first the buffers whose slice waits for room in
 them or that hold 3 beats or more, and an answer that has lost three
 decisions, so a ready answer waits at most six decisions. Each port
 limits its open reads, misses included, and moves the limit between 16
-and 255 so that 2 to 7 complete answers wait in its buffers (Ordering in
-the interface specification). A port whose R channel is saturated so
+and 256 so that 3 to 6 complete read answers wait for its R channel
+(Ordering in the interface specification). A port whose R channel is saturated so
 keeps its backlog in the top instead of in the slices' links, which both
 ports share, and still has enough hits in flight beside waiting misses
 or with a slow DRAM cache. Each slice's DRAM-cache link holds 32 read

@@ -442,8 +442,8 @@ IDs with a tenth of its reads drawn from uncached lines, counted over
 the same window as ``FIGURE read_ten_percent_misses_lines_per_1000_cycles``.
 
 On the RTL of commit 528a7da the five patterns of seed 1 give 748, 749,
-747, 751 and 840, and the steady traffic 781. From commit 8ffbc55 on
-they give 1000 on every pattern and 985.
+747, 751 and 840, and the steady traffic 781. On the RTL of commit
+6d1a4d9 they give 1000 on every pattern and 983.
 
 read_hits_slow_cache
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +457,8 @@ pattern below 1,000 lines per 1,000 cycles, restores the DRAM cache's
 ``FIGURE hit_read_slow_cache_lines_per_1000_cycles``.
 
 On the RTL of commit 528a7da the patterns of seed 1 give 811, 800, 795
-and 799 at 24 cycles, 762 at 32 and 706 at 48. From commit 8ffbc55 on
-they give 1000 on every pattern.
+and 799 at 24 cycles, 762 at 32 and 706 at 48. On the RTL of commit
+6d1a4d9 they give 1000 on every pattern.
 
 reset
 ~~~~~

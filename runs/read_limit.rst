@@ -11,10 +11,11 @@ and then idled for a round trip: read hits gave 747 to 751 lines per
 round trip is 40 cycles and needs 20 reads in flight a port, more than
 the 16, and the patterns gave 795 to 811 (32 cycles 762, 48 cycles 706).
 
-Each port now moves its limit so that 2 to 7 complete answers wait in
-its response buffers: up by one while reads wait for the limit and at
-most 2 answers wait, down to one below the open count while 7 or more
-wait, between 16 and 255, at most once in 25 cycles (commit 8ffbc55).
+Each port now moves its limit so that 3 to 6 complete read answers wait
+for its R channel: up by one while reads wait for the limit and at most
+2 such answers wait, down to one below the open count while 7 or more
+wait, between 16 and 256, at most once in 25 cycles, or in 9 while no
+read answer waits (commits 8ffbc55 and 6d1a4d9).
 The response buffers hold 6 beats instead of 5. A second cause showed
 with slower DRAM caches: a slice's DRAM-cache link held at most 16 read
 hits waiting for their answer, which caps the four slices at about
@@ -60,17 +61,37 @@ Variant                                                      Patterns below 1000
 5 beats, 32 waiting hits a slice                             misses 1 (999); 32: 1; 48: 4 (997 to 999)
 6 beats, 32 waiting hits, 8 cycles apart                     misses 1 (999); 24: 11 (994 to 999); 32 and
                                                              48: all
-6 beats, 32 waiting hits, 24 cycles apart (built)            none
+6 beats, 32 waiting hits, 24 cycles apart                    none
 6 beats, 32 waiting hits, 24 cycles apart, between 3 and 8   32: 1 (999)
 6 beats, 32 waiting hits, 31 cycles apart, between 3 and 8   32: 1 (999)
 ============================================================ ========================================
 
-On seeds 5 to 8 the built variant gave 1000 on 63 of 64 patterns and
-999 on one at 48 cycles (seed 6, R idle in 2 of 4,000 port cycles).
-With 1,500 cycles of warm-up instead of 600 it gave 1000 at 40, 48 and
-56 cycles and 999 at 64. Steady traffic with a tenth of the reads
-missing (far memory at 300 cycles, 96 IDs a port, not judged) gives
-985, against 781 on 528a7da.
+On seeds 5 to 8 that variant gave 1000 on 63 of 64 patterns and 999 on
+one at 48 cycles. With 1,500 cycles of warm-up instead of 600 it gave
+1000 at 40, 48 and 56 cycles and 999 at 64.
+
+A review of that variant found that it counted B answers as waiting
+answers, so a port with 3 or more B answers held stopped raising its
+limit and one with 7 or more lowered it: a hit sent behind 30 misses
+while port 0 held 6 B answers completed only when ``bready`` rose, 3,557
+cycles later (26 on 528a7da), and with ``bready`` high one cycle in four
+beside a write stream, port 0 read 103 lines per 1000 cycles (344 on
+528a7da). With 40 misses a port the limit needed about 39 steps of 25
+cycles and read hits gave 963, and with no read open the lowered limit
+wrapped to 511. Commit 6d1a4d9 counts only read answers in buffers
+whose head is not a write answer, steps once in 9 cycles while no read
+answer waits, and floors the lowered limit at 16. On the reviewer's
+cases it gives 37 cycles for the hit behind 30 misses, 393 lines with
+the slow B channel (500 with ``bready`` high), 1000 with 40 misses a
+port on two patterns, no wrap, and 179 cycles for the last of 48 hits
+sent behind 16 misses (125 on 528a7da, 232 before the fix).
+
+On the built RTL (6d1a4d9), seeds 1 to 8 give 1000 on all 40 patterns
+of read_hits_misses and all 40 of read_hits_random, and on 45 of the 48
+of read_hits_slow_cache, with 999 on the pattern at 48 cycles of seeds
+3, 7 and 8 (R idle in 2 to 4 of 4,000 port cycles). Steady traffic with
+a tenth of the reads missing (far memory at 300 cycles, 96 IDs a port,
+not judged) gives 983, against 781 on 528a7da.
 
 In the traces of the last misses at 32 and 48 cycles, one port's reads
 had gathered in one slice (18 of its 26 open reads in slice 3 at one
@@ -81,7 +102,7 @@ that port's other slices ran dry for a cycle or two.
 Bench
 -----
 
-Every bench run passes in the simulator on the RTL of 8ffbc55
+Every bench run passes in the simulator on the RTL of 6d1a4d9
 (12 runs). The new tests fail on the RTL of 528a7da:
 
   BENCH FAIL cycle 31028: read hits beside 16 misses a port, pattern 0, gave 748 lines per 1000 cycles, below 1000
@@ -91,4 +112,5 @@ Every bench run passes in the simulator on the RTL of 8ffbc55
 
 The bench's other figures are unchanged: hit latency 8, read hits 1000
 shuffled and random, write hits 1000, mixed hits 1400, answer_starve
-26, 16 and 34 cycles, stride 955.
+26, 16 and 34 cycles, stride 955. The Verilator build of the bench was
+not run on this RTL outside CI.

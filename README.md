@@ -39,7 +39,7 @@ hits to about 750 lines per 1000 cycles while misses waited for far
 memory, and to about 800 with a DRAM cache of 24 cycles. Each port now
 moves its limit with the answers that wait in its response buffers, the
 buffers hold six beats, and a slice holds 32 read hits waiting for the
-DRAM cache (commits `c1d9cb2` and `8ffbc55`). The bench tests
+DRAM cache (commits `c1d9cb2`, `8ffbc55` and `6d1a4d9`). The bench tests
 `read_hits_misses` and `read_hits_slow_cache` fail on the RTL of
 `528a7da` and pass on the mended RTL (`runs/read_limit.rst`).
 
@@ -151,14 +151,16 @@ These weaknesses are known and left as they are:
   end in a clean skip, so regions stay dirty longer.
 - Write hits alone reach 999 rather than 1000 lines per 1000 cycles on
   two of twenty random patterns (seeds 1 to 20).
-- Read hits of lines drawn at random reach 1000 lines per 1000 cycles
-  on 127 of 128 patterns of seeds 1 to 8 with the DRAM cache at 8, 24,
-  32 and 48 cycles and beside 8 or 16 waiting misses a port. One
-  pattern at 48 cycles gave 999, with the R channels idle in 2 of 4,000
-  port cycles (`runs/read_limit.rst`).
+- Over seeds 1 to 8, read hits of lines drawn at random give 1000 lines
+  per 1000 cycles on every pattern at 8 cycles and beside 8 or 16
+  waiting misses a port, and on 45 of 48 patterns with the DRAM cache
+  at 24, 32 and 48 cycles. The other three, at 48 cycles, gave 999 (R
+  idle in 2 to 4 of 4,000 port cycles) where one port's reads gathered
+  in one slice (`runs/read_limit.rst`).
 - A read that waits at a port's limit on open reads behind misses waits
-  up to 25 cycles for each step of the limit, since the limit moves at
-  most once in 25 cycles.
+  up to 9 cycles for each step of the limit. 48 hits sent at once behind
+  16 waiting misses complete within 179 cycles, against 125 on the RTL
+  of `528a7da`.
 - Three of the top's mutants survive, each explained in
   `doc/verification.rst`, and so do the writeback partition's 4, 9 and
   28 (and control mutants 92 and 93). The slice's survivors 14 and 106
