@@ -75,7 +75,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order,mshr_all,mshr_merged,mshr_clean,busy_cleaner",
-      "+test=stride,read_hits,read_hits_random,write_hits",
+      "+test=stride,read_hits,read_hits_random,write_hits,read_hits_misses,read_hits_slow_cache",
       "+test=reset",
       "+test=hazard",
       "+test=ecc,lost_set",

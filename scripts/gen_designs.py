@@ -13,7 +13,7 @@ SLICE_COMMON = ["dcc_skid.sv", "dcc_secded_enc.sv", "dcc_secded_dec.sv", "dcc_cf
 WB_COMMON = ["dcc_skid.sv", "dcc_cfg_node.sv", "dcc_clock_gate.sv", "dcc_sram_256x64.sv", "dcc_sram_64x256.sv"]
 PLUSARGS = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
             "+test=order,mshr_all,mshr_merged,mshr_clean,busy_cleaner",
-            "+test=stride,read_hits,read_hits_random,write_hits", "+test=reset",
+            "+test=stride,read_hits,read_hits_random,write_hits,read_hits_misses,read_hits_slow_cache", "+test=reset",
             "+test=hazard", "+test=ecc,lost_set", "+test=errors,failed_fill,failed_write_fill,failed_fill_victim",
             "+test=latency,read_hit_tree,write_hit_tree,answer_starve",
             "+test=config,partial_writes,write_errors,region_order"]
