@@ -43,8 +43,18 @@ DRAM cache (commits `c1d9cb2`, `8ffbc55` and `6d1a4d9`). The bench tests
 `read_hits_misses` and `read_hits_slow_cache` fail on the RTL of
 `528a7da` and pass on the mended RTL (`runs/read_limit.rst`).
 
+The six-beat buffers cost the top its two margins. Synthesis gives
+61,043 cells, buffers and ties aside, against the ceiling of 60,000
+(57,045 with five beats), and the flow's final report of the top's
+layout of `6d1a4d9` misses setup by 25.4 ps (total -154 ps) on the path
+from slice 3's response valid to the top's ready register for it. Both
+are listed in `signoff/pending`. With five beats the top fits, but the
+new tests fail: read_hits_slow_cache gives 999 at 48 cycles, and 13 of
+128 patterns of seeds 1 to 8 fall to 999 (`runs/read_limit.rst`).
+
 Release 1.0 remains the last release. No release run has been made on
-the mended design:
+the mended design, and none can pass while the top's size and setup
+stay open. The runs below are of earlier commits:
 
 | Level | Verdict | Layout | Run |
 |---|---|---|---|
@@ -92,36 +102,32 @@ so those are estimates.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with the
 repaired behaviour, the review table with the reviews of the changes
-after release 1.0 and of the two later repairs
+after release 1.0, of the two later repairs and of the read limit
 (`doc/design_review.rst`), the protocol models (`make model`), the RTL
 of every level with the eight repairs of release 1.0's faults and the
-two later ones (cleaning at `THRESHOLD` while the partition cleans
-another region, and read hits of random lines), a bench test for each
-that fails on the RTL before its repair, sign-off patience 6 at every
-level, the top's size (56,792 synthesized cells, buffers and ties aside,
-against 60,000, `runs/top_size.rst`), the equivalence of every level's
-routed netlist with its RTL, the writeback partition's whole sign-off on
-the mended RTL (SIGNOFF PASS), the slice's whole sign-off on its
-unchanged layout (SIGNOFF PASS), every check of the top's own in its
-whole sign-off on the mended RTL, the figures of each level in
-`runs/signoff.csv`, flat timing, scan, the four-state check and
-check-targets on the layouts of `1e17a9d`, the slice's mutants 27
-(caught by the new case `four_cleans`) and 107 (reasoned to be invisible
-at the ports), the top's new control mutants 109 (proved never to act)
-and 110 (invisible at the top's ports and caught by the writeback
-partition's own bench), and CI in three groups.
+later ones (cleaning at `THRESHOLD` while the partition cleans another
+region, read hits of random lines, read hits beside waiting misses and
+with a slow DRAM cache), a bench test for each that fails on the RTL
+before its repair, sign-off patience 6 at every level, the writeback
+partition's whole sign-off with `--release` in a clone beside the lock
+folder, on its files as they stand at `ca6af80`, unchanged since
+`1e17a9d` (SIGNOFF PASS, 29 checks passed, 71 minutes), the equivalence of
+every level's routed netlist with its RTL at `1e17a9d`, flat timing,
+scan, the four-state check and check-targets on the layouts of
+`1e17a9d`, the slice's mutants 27 and 107, the top's control mutants
+109 and 110, and CI in three groups.
 
-Open: SIGNOFF PASS at the top, whose levels check needs the slice's own
-run in the same build folder; the top's static IR drop with every
-partition counted at the power of its own run, which reads 1.97% against
-2% with the writeback partition alone counted so and may go over once
-the slices are (`runs/threshold_and_read_hits.rst`); the release run
-with `--release` from a clone beside the lock folder, which signs off
-the partitions first and then the top in one build folder, with `make
-handoff` and this README's figures from that run; the partitions'
-starting utilizations.
+Open: the top's size and setup on the RTL of `6d1a4d9` (both in
+`signoff/pending`, above); the slice's and the top's sign-offs on that
+RTL; the top's static IR drop with every partition counted at the power
+of its own run, which read 1.97% against 2% on `1e17a9d` with the
+writeback partition alone counted so and may go over once the slices
+are; the release run with `--release` from a clone beside the lock
+folder, with `make handoff` and this README's figures from that run;
+the partitions' starting utilizations.
 
-`signoff/pending` lists both starting utilizations. The outlines
+`signoff/pending` lists both starting utilizations and the top's size
+and setup. The outlines
 of the slice and of the writeback partition are fixed by the
 specification's die areas, and the repairs added cells: the slice is at
 64.0% against 62% and the writeback partition at 71.3% against 63%.
