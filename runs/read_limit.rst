@@ -99,6 +99,44 @@ point), whose link carries both ports' answers at one beat a cycle, so
 that port's other slices ran dry for a cycle or two.
 
 
+Cost of the six-beat buffers
+----------------------------
+
+Synthesis of the top gives 61,043 cells, buffers and ties aside, with
+six-beat buffers and 57,045 with five (the limit and its counters add
+about 250), against the ceiling of 60,000. Of the 4,251 cells more,
+2,212 are flops and most of the rest the buffers' wider read
+multiplexers. The layout of 6d1a4d9 (the clone beside the lock folder,
+``make finish-kelson_dcc``) misses setup by 25.4 ps at the slow corner
+in the flow's final report, total -154 ps, on the path from slice 3's
+``rsp_valid`` across the top's strip to ``slice_rsp_ready[3]``; the
+layout of 1e17a9d met it with 7.0 ps. Both are open items in
+``signoff/pending``.
+
+Two trials to win the cells back did not: reading the buffers' head by
+a binary index instead of the one-hot select gave 60,985 cells, and an
+R output stage of one register whose ready follows ``rready`` within
+the cycle, in place of the skid register, gave 62,084, since synthesis
+then sized up the paths from ``rready``.
+
+With five beats the limit's variants below were judged on seeds 1 to 8
+(128 patterns: 40 of read_hits_misses, 48 of read_hits_slow_cache, 40
+of read_hits_random). Every one fails some pattern of seed 1, the
+bench's seed.
+
+============================================================ ===================================
+Five beats, 32 waiting hits a slice                          Patterns below 1000 (all 999 or 998)
+============================================================ ===================================
+between 2 and 7, 25 and 9 cycles apart (the rule as built)   13: misses 2; 24: 2; 32: 4; 48: 5
+the same, 3 cycles apart while no answer waits               10: misses 4; 24: 2; 32: 4
+the same, arbiter serving buffers of 4 beats first            12: misses 1; 24: 6; 32: 2; 48: 3
+both                                                          15
+between 2 and 8                                              13
+between 3 and 8                                              seeds 1 to 4: 26
+between 2 and 6, 1 and 6, 1 and 5                            seeds 1 to 4: 20, 5 and 25
+============================================================ ===================================
+
+
 Bench
 -----
 
