@@ -1243,7 +1243,11 @@ control mutants, three of them by a hung bench. Its one surviving control
 mutant is 109. The top's whole sign-off with ``--record`` on the same
 RTL (commit 2c5e744, 8,015 s into the run) caught the same 27 of 30 and
 19 of 20 control mutants, proved 109 equivalent itself, and drew 110 in
-its place, which survives.
+its place, which survives. The check's run in CI on the RTL of commit
+036da96 (1,742 s), after the read limit and the six-beat response
+buffers, caught 27 of 30 and 19 of 20 control mutants again. Its draw
+holds the same survivors under new numbers: 10, 12 and 13 are 11, 13 and
+6 of the table, and the control survivor is 109 again.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome

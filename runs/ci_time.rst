@@ -68,17 +68,17 @@ A run of commit 333a8cd before it had failed the design check of the top
 and the slice (``bench/runs: 13 runs (at most 12)``), which 909c043
 mended by merging two runs.
 
-================================= ================= ================= =================
-Step                              909c043           d0dd1e6           07c1969
-================================= ================= ================= =================
-``signoff-ci-kelson_dcc``         2,510 s           2,264 s           2,399 s
-``signoff-ci-dcc_slice``          1,145 s           1,022 s           1,012 s
-``signoff-ci-dcc_writeback``      114 s             74 s              111 s
-``flow-ci``                       1,577 s           1,137 s           929 s
-``equiv-ci``                      83 s              80 s              93 s
-``early-ci``                      886 s             485 s             530 s
-whole of ``make ci``              2,546 s           2,264 s           2,399 s
-================================= ================= ================= =================
+================================= ================= ================= ================= =================
+Step                              909c043           d0dd1e6           07c1969           036da96
+================================= ================= ================= ================= =================
+``signoff-ci-kelson_dcc``         2,510 s           2,264 s           2,399 s           1,744 s
+``signoff-ci-dcc_slice``          1,145 s           1,022 s           1,012 s           709 s
+``signoff-ci-dcc_writeback``      114 s             74 s              111 s             51 s
+``flow-ci``                       1,577 s           1,137 s           929 s             811 s
+``equiv-ci``                      83 s              80 s              93 s              60 s
+``early-ci``                      886 s             485 s             530 s             374 s
+whole of ``make ci``              2,546 s           2,264 s           2,399 s           1,746 s
+================================= ================= ================= ================= =================
 
 Clean clones of d0dd1e6 (the repairs of region cleaning and read hits,
 beside the writeback partition's sign-off) and of 07c1969 (with the case
@@ -86,3 +86,12 @@ beside the writeback partition's sign-off) and of 07c1969 (with the case
 same way. The top's mutant check in both drew a new control
 mutant, 109, which survives and is shown in the verification plan never
 to act.
+
+A clean clone of 036da96 (the read limit that moves with the waiting
+answers, six-beat response buffers, 32 waiting read hits a slice, the
+two new bench tests and the top's size and setup listed as open), run
+with an empty ``HOME`` beside the slice's sign-off, passed all six steps
+in 1,746 s. The top's bench took 39.3 s of simulation for its twelve
+runs, against the sign-off's advice of 40 s. The audit of the top's
+routed layout read setup -25.0 ps (total -148 ps), which
+``signoff/pending`` lists, and hold +17.5 ps.

@@ -210,8 +210,8 @@ step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
 slack that `signoff/pending` does not list. A clean clone of commit
-`07c1969`, run with an empty `HOME` beside the top's sign-off, passed
-all six steps in 2,399 s (40 minutes), the equivalence of every level
+`036da96`, run with an empty `HOME` beside the slice's sign-off, passed
+all six steps in 1,746 s (29 minutes), the equivalence of every level
 included (`runs/ci_time.rst`).
 
 | Target | What it does |
