@@ -111,7 +111,26 @@ multiplexers. The layout of 6d1a4d9 (the clone beside the lock folder,
 in the flow's final report, total -154 ps, on the path from slice 3's
 ``rsp_valid`` across the top's strip to ``slice_rsp_ready[3]``; the
 layout of 1e17a9d met it with 7.0 ps. Both are open items in
-``signoff/pending``.
+``signoff/pending``. Timed on the routed top of the CI dry run of
+036da96, ten endpoints fail, at -25.1 to -1.8 ps:
+
+==================================================== =========
+Endpoint                                             Slack
+==================================================== =========
+``slice_rsp_ready[3]``                               -25.1 ps
+``head_write``, ``head_complete``, ``head_last`` of  -24.8 to
+the buffer of slice 3 and port 0                     -22.1 ps
+``read_count[3:2]`` of that buffer                   -19.8 ps
+``read_room`` of port 1 and port 0                   -5.3 and
+                                                     -3.0 ps
+a clock gate's enable in that buffer, ``head_last``  -3.6 and
+of the buffer of slice 3 and port 1                  -1.8 ps
+==================================================== =========
+
+All but the two ``read_room`` endpoints start at slice 3's reset
+register or inside slice 3 and run through its ``rsp_valid`` output
+across the strip; ``read_room`` ends the read limit's backlog sum and
+comparison.
 
 Two trials to win the cells back did not: reading the buffers' head by
 a binary index instead of the one-hot select gave 60,985 cells, and an
