@@ -443,7 +443,8 @@ the same window as ``FIGURE read_ten_percent_misses_lines_per_1000_cycles``.
 
 On the RTL of commit 528a7da the five patterns of seed 1 give 748, 749,
 747, 751 and 840, and the steady traffic 781. On the RTL of commit
-6d1a4d9 they give 1000 on every pattern and 983.
+6d1a4d9 they give 1000 on every pattern, and the steady traffic 983 in
+the simulator and 988 in Verilator.
 
 read_hits_slow_cache
 ~~~~~~~~~~~~~~~~~~~~

@@ -91,7 +91,8 @@ of read_hits_misses and all 40 of read_hits_random, and on 45 of the 48
 of read_hits_slow_cache, with 999 on the pattern at 48 cycles of seeds
 3, 7 and 8 (R idle in 2 to 4 of 4,000 port cycles). Steady traffic with
 a tenth of the reads missing (far memory at 300 cycles, 96 IDs a port,
-not judged) gives 983, against 781 on 528a7da.
+not judged) gives 983 in the simulator (988 in Verilator), against 781
+on 528a7da.
 
 In the traces of the last misses at 32 and 48 cycles, one port's reads
 had gathered in one slice (18 of its 26 open reads in slice 3 at one

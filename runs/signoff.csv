@@ -1,19 +1,23 @@
 name,figure,value
-dcc_slice,bench_answer_starve_config_cycles,29
-dcc_slice,bench_answer_starve_error_cycles,13
-dcc_slice,bench_answer_starve_slice_cycles,33
-dcc_slice,bench_cycles,6214
+dcc_slice,bench_answer_starve_config_cycles,26
+dcc_slice,bench_answer_starve_error_cycles,16
+dcc_slice,bench_answer_starve_slice_cycles,34
+dcc_slice,bench_cycles,6185
 dcc_slice,bench_held_misses,20
 dcc_slice,bench_hit_latency_cycles,8
 dcc_slice,bench_hit_lines_per_1000_cycles,1400
 dcc_slice,bench_hit_read_lines_per_1000_cycles,1000
+dcc_slice,bench_hit_read_misses_waiting_lines_per_1000_cycles,1000
+dcc_slice,bench_hit_read_random_lines_per_1000_cycles,1000
+dcc_slice,bench_hit_read_slow_cache_lines_per_1000_cycles,1000
 dcc_slice,bench_hit_write_lines_per_1000_cycles,1000
 dcc_slice,bench_merged_reads_accepted,80
 dcc_slice,bench_partial_read_wait_after_okay_cycles,52
 dcc_slice,bench_partial_read_wait_other_cycles,102
+dcc_slice,bench_read_ten_percent_misses_lines_per_1000_cycles,988
 dcc_slice,bench_stride_hit_lines_per_1000_cycles,955
-dcc_slice,bench_window_end_ns,4821
-dcc_slice,bench_window_start_ns,3153
+dcc_slice,bench_window_end_ns,4822
+dcc_slice,bench_window_start_ns,3154
 dcc_slice,cell_area_um2,11845.4
 dcc_slice,core_area_um2,25866.1
 dcc_slice,die_area_um2,26646.2
@@ -42,19 +46,22 @@ dcc_writeback,wire_length_um,789990
 kelson_dcc,bench_answer_starve_config_cycles,26
 kelson_dcc,bench_answer_starve_error_cycles,16
 kelson_dcc,bench_answer_starve_slice_cycles,34
-kelson_dcc,bench_cycles,6142
+kelson_dcc,bench_cycles,6185
 kelson_dcc,bench_held_misses,20
 kelson_dcc,bench_hit_latency_cycles,8
 kelson_dcc,bench_hit_lines_per_1000_cycles,1400
 kelson_dcc,bench_hit_read_lines_per_1000_cycles,1000
+kelson_dcc,bench_hit_read_misses_waiting_lines_per_1000_cycles,1000
 kelson_dcc,bench_hit_read_random_lines_per_1000_cycles,1000
+kelson_dcc,bench_hit_read_slow_cache_lines_per_1000_cycles,1000
 kelson_dcc,bench_hit_write_lines_per_1000_cycles,1000
 kelson_dcc,bench_merged_reads_accepted,80
 kelson_dcc,bench_partial_read_wait_after_okay_cycles,52
 kelson_dcc,bench_partial_read_wait_other_cycles,102
+kelson_dcc,bench_read_ten_percent_misses_lines_per_1000_cycles,988
 kelson_dcc,bench_stride_hit_lines_per_1000_cycles,955
-kelson_dcc,bench_window_end_ns,4820
-kelson_dcc,bench_window_start_ns,3152
+kelson_dcc,bench_window_end_ns,4822
+kelson_dcc,bench_window_start_ns,3154
 kelson_dcc,cell_area_um2,15946.1
 kelson_dcc,core_area_um2,220214
 kelson_dcc,die_area_um2,222351
