@@ -172,3 +172,31 @@ The bench's other figures are unchanged: hit latency 8, read hits 1000
 shuffled and random, write hits 1000, mixed hits 1400, answer_starve
 26, 16 and 34 cycles, stride 955. The Verilator build of the bench was
 not run on this RTL outside CI.
+
+
+Sign-off runs
+-------------
+
+In a clone beside the lock folder, with its build under /var/cache:
+
+=================================== ============================================================
+Run                                 Result
+=================================== ============================================================
+dcc_writeback, whole, ``--release`` SIGNOFF PASS, 29 checks, 4,233 s; its files are those of
+                                    every commit since 1e17a9d
+dcc_slice, whole, ``--release``,    28 checks passed, record failed (the bench's new figures and
+RTL of 6d1a4d9                      answer_starve 26, 16 and 34 against a record of 29, 13 and
+                                    33), 3,148 s: setup +18.2 ps, hold +16.1 ps, IR 0.62%,
+                                    70.14 mW, mutants 96.7% and 90.0%, coverage 97.3% and 95.9%
+dcc_slice and kelson_dcc,           the bench figures written to ``runs/signoff.csv``
+``--only bench --record``
+kelson_dcc, ``--only``              size open (61,043 cells), setup open (-25.2 ps, 9 of 57,534
+``power,ir,size,slack``             endpoints, -142 ps in all), hold +16.7 ps, 404.7 mW, IR
+                                    1.989% on VDD at u_writeback (275.8, 138.7) and 1.926% on
+                                    VSS at u_slice3 (495.3, 138.4), every partition counted at
+                                    its own run's power
+=================================== ============================================================
+
+The top's IR drop passes by 0.011 points. A release needs the top's
+size and setup closed, each level's figures recorded in a run of its
+own, and then one whole ``--release`` run of every level.

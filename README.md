@@ -52,6 +52,18 @@ are listed in `signoff/pending`. With five beats the top fits, but the
 new tests fail: read_hits_slow_cache gives 999 at 48 cycles, and 13 of
 128 patterns of seeds 1 to 8 fall to 999 (`runs/read_limit.rst`).
 
+In a clone beside the lock folder, on the RTL of `6d1a4d9`: the
+writeback partition's whole sign-off with `--release` passed (29 checks,
+71 minutes); the slice's passed 28 checks and failed only record, since
+its bench figures had not been recorded (setup +18.2 ps, hold +16.1 ps,
+IR 0.62%, 70.14 mW, mutants 96.7% and 90.0%, coverage 97.3% and 95.9%,
+52 minutes), and the bench figures of the slice and the top were then
+recorded with `--only bench --record`; the top's `--only
+power,ir,size,slack` gave size and setup open as above, 404.7 mW, and a
+static IR drop of 1.989% on VDD (at `u_writeback`) and 1.926% on VSS (at
+`u_slice3`) against 2%, with every partition counted at the power of its
+own run (`runs/read_limit.rst`).
+
 Release 1.0 remains the last release. No release run has been made on
 the mended design, and none can pass while the top's size and setup
 stay open. The runs below are of earlier commits:
@@ -118,11 +130,9 @@ scan, the four-state check and check-targets on the layouts of
 109 and 110, and CI in three groups.
 
 Open: the top's size and setup on the RTL of `6d1a4d9` (both in
-`signoff/pending`, above); the slice's and the top's sign-offs on that
-RTL; the top's static IR drop with every partition counted at the power
-of its own run, which read 1.97% against 2% on `1e17a9d` with the
-writeback partition alone counted so and may go over once the slices
-are; the release run with `--release` from a clone beside the lock
+`signoff/pending`, above); the top's whole sign-off on that RTL; the
+top's static IR drop, at 1.989% against 2% with every partition counted,
+which leaves no margin for more power; the release run with `--release` from a clone beside the lock
 folder, with `make handoff` and this README's figures from that run;
 the partitions' starting utilizations.
 
