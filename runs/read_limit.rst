@@ -200,3 +200,12 @@ kelson_dcc, ``--only``              size open (61,043 cells), setup open (-25.2 
 The top's IR drop passes by 0.011 points. A release needs the top's
 size and setup closed, each level's figures recorded in a run of its
 own, and then one whole ``--release`` run of every level.
+
+A synthesis of the top with its hierarchy kept (66,660 cells, since
+nothing is optimized across modules) shows where the cells are: the two
+upstream ports about 6,100 each, the four request arbiters about 2,300
+each, each of the four ID tables 1,800 to 1,970 (256 flops, their set
+and clear decoders and the check's multiplexer), each response buffer
+2,583, and the skid registers of the W inputs and the far-memory stage
+1,620 to 1,750 each. A head multiplexer written as a case on the one-hot
+select (60,706 cells) was the only trial that saved cells.
