@@ -134,9 +134,9 @@ across the strip; ``read_room`` ends the read limit's backlog sum and
 comparison.
 
 Two trials to win the cells back did not: reading the buffers' head by
-a binary index instead of the one-hot select gave 60,985 cells, and an
+a binary index instead of the one-hot select gave 60,772 cells, and an
 R output stage of one register whose ready follows ``rready`` within
-the cycle, in place of the skid register, gave 62,084, since synthesis
+the cycle, in place of the skid register, gave 61,815, since synthesis
 then sized up the paths from ``rready``.
 
 With five beats the limit's variants below were judged on seeds 1 to 8
