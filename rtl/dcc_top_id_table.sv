@@ -15,10 +15,9 @@ module dcc_top_id_table
   localparam int IDS = 2 ** ID_W;
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = IDS / GROUP_SIZE;
+  localparam int LANE_W = $clog2(GROUP_SIZE);
 
   logic [IDS-1:0]  outstanding;
-  logic [IDS-1:0]  set_hit;
-  logic [IDS-1:0]  clear_hit;
   logic            set_late;
   logic [ID_W-1:0] set_late_id;
   logic            clear_late;
@@ -44,11 +43,22 @@ module dcc_top_id_table
 
   assign busy = outstanding[check_id] | (set_late & (set_late_id == check_id));
 
+  // Sets and clears are decoded by group and by lane, which synthesis
+  // maps to far fewer cells than one decode of every ID.
+  logic [GROUPS-1:0]     set_group;
+  logic [GROUP_SIZE-1:0] set_lane;
+  logic [GROUPS-1:0]     clear_group;
+  logic [GROUP_SIZE-1:0] clear_lane;
+
   always_comb begin
-    set_hit = '0;
-    clear_hit = '0;
-    set_hit[set_late_id] = set_late;
-    clear_hit[clear_late_id] = clear_late;
+    set_group = '0;
+    set_lane = '0;
+    clear_group = '0;
+    clear_lane = '0;
+    set_group[set_late_id[ID_W-1:LANE_W]] = set_late;
+    set_lane[set_late_id[LANE_W-1:0]] = 1'b1;
+    clear_group[clear_late_id[ID_W-1:LANE_W]] = clear_late;
+    clear_lane[clear_late_id[LANE_W-1:0]] = 1'b1;
   end
 
   // one clock gate for each group of sixteen IDs
@@ -57,7 +67,7 @@ module dcc_top_id_table
     logic                  gated_clk;
     logic [GROUP_SIZE-1:0] bits;
 
-    assign enable = ~rst_n | (|set_hit[group * GROUP_SIZE +: GROUP_SIZE]) | (|clear_hit[group * GROUP_SIZE +: GROUP_SIZE]);
+    assign enable = ~rst_n | set_group[group] | clear_group[group];
 
     dcc_clock_gate u_gate (
       .clk,
@@ -70,7 +80,7 @@ module dcc_top_id_table
       if (!rst_n) begin
         bits <= '0;
       end else begin
-        bits <= (bits | set_hit[group * GROUP_SIZE +: GROUP_SIZE]) & ~clear_hit[group * GROUP_SIZE +: GROUP_SIZE];
+        bits <= (bits | (set_lane & {GROUP_SIZE{set_group[group]}})) & ~(clear_lane & {GROUP_SIZE{clear_group[group]}});
       end
     end
 
