@@ -133,6 +133,18 @@ register or inside slice 3 and run through its ``rsp_valid`` output
 across the strip; ``read_room`` ends the read limit's backlog sum and
 comparison.
 
+The ID tables then won the cells back (commit 0124891). Each decoded a
+set and a clear into 256 one-hot bits. Decoding each by group of 16 and
+by lane, with the same behaviour, takes the top from 61,043 to 59,074
+synthesized cells. The top's layout of 0124891 (``make
+finish-kelson_dcc`` in the same clone) meets setup with 4.7 ps in the
+flow's final report, and the sign-off's ``--only size,slack`` gives
+59,074 cells and setup +0.1 ps (from ``u_slice3/rsp_valid`` to a clock
+gate's enable in the buffer of slice 3 and port 1), hold +12.6 ps. Both
+rows left ``signoff/pending``. A room register computed from the count
+and the limit alone, with the grants and pops only selecting, took the
+cells to 63,040 in synthesis and was dropped.
+
 Two trials to win the cells back did not: reading the buffers' head by
 a binary index instead of the one-hot select gave 60,772 cells, and an
 R output stage of one register whose ready follows ``rready`` within
@@ -195,11 +207,14 @@ kelson_dcc, ``--only``              size open (61,043 cells), setup open (-25.2 
                                     1.989% on VDD at u_writeback (275.8, 138.7) and 1.926% on
                                     VSS at u_slice3 (495.3, 138.4), every partition counted at
                                     its own run's power
+kelson_dcc, ``--only size,slack``,  59,074 cells, setup +0.1 ps, hold +12.6 ps
+RTL of 0124891
 =================================== ============================================================
 
-The top's IR drop passes by 0.011 points. A release needs the top's
-size and setup closed, each level's figures recorded in a run of its
-own, and then one whole ``--release`` run of every level.
+The top's IR drop passed by 0.011 points on 6d1a4d9 and was not run on
+0124891. A release needs each level's figures recorded in a run of its
+own, the slice's sign-off again (its bench holds the top's RTL), and
+then one whole ``--release`` run of every level.
 
 A synthesis of the top with its hierarchy kept (66,660 cells, since
 nothing is optimized across modules) shows where the cells are: the two

@@ -43,16 +43,19 @@ DRAM cache (commits `c1d9cb2`, `8ffbc55` and `6d1a4d9`). The bench tests
 `read_hits_misses` and `read_hits_slow_cache` fail on the RTL of
 `528a7da` and pass on the mended RTL (`runs/read_limit.rst`).
 
-The six-beat buffers cost the top its two margins. Synthesis gives
-61,043 cells, buffers and ties aside, against the ceiling of 60,000
-(57,045 with five beats), and the flow's final report of the top's
-layout of `6d1a4d9` misses setup by 25.4 ps (total -154 ps) on the path
-from slice 3's response valid to the top's ready register for it. Both
-are listed in `signoff/pending`. With five beats the top fits, but the
-new tests fail: read_hits_slow_cache gives 999 at 48 cycles, and 13 of
-128 patterns of seeds 1 to 8 fall to 999 (`runs/read_limit.rst`).
+The six-beat buffers first took the top to 61,043 synthesized cells,
+buffers and ties aside, against the ceiling of 60,000, and its layout to
+-25.4 ps of setup. With the ID tables' sets and clears decoded by group
+and by lane (commit `0124891`, the same behaviour) the top synthesizes
+to 59,074 cells, and its layout of `0124891` meets setup by 0.1 ps and
+hold by 12.6 ps at sign-off (`--only size,slack`), on the path from
+slice 3's `rsp_valid` into the buffer of slice 3 and port 1. With five
+beats the top would fit, but the new tests fail: read_hits_slow_cache
+gives 999 at 48 cycles, and 13 of 128 patterns of seeds 1 to 8 fall to
+999 (`runs/read_limit.rst`).
 
-In a clone beside the lock folder, on the RTL of `6d1a4d9`: the
+In a clone beside the lock folder, on the RTL of `6d1a4d9` (the top's
+ID tables as before `0124891`): the
 writeback partition's whole sign-off with `--release` passed (29 checks,
 71 minutes); the slice's passed 28 checks and failed only record, since
 its bench figures had not been recorded (setup +18.2 ps, hold +16.1 ps,
@@ -65,8 +68,10 @@ static IR drop of 1.989% on VDD (at `u_writeback`) and 1.926% on VSS (at
 own run (`runs/read_limit.rst`).
 
 Release 1.0 remains the last release. No release run has been made on
-the mended design, and none can pass while the top's size and setup
-stay open. The runs below are of earlier commits:
+the mended design. The top's figures in `runs/signoff.csv` are those of
+`1e17a9d` (56,792 cells), so a release first needs them recorded anew,
+and the slice's sign-off, whose bench holds the top's RTL, run again.
+The runs below are of earlier commits:
 
 | Level | Verdict | Layout | Run |
 |---|---|---|---|
@@ -126,18 +131,18 @@ folder, on its files as they stand at `ca6af80`, unchanged since
 `1e17a9d` (SIGNOFF PASS, 29 checks passed, 71 minutes), the equivalence of
 every level's routed netlist with its RTL at `1e17a9d`, flat timing,
 scan, the four-state check and check-targets on the layouts of
-`1e17a9d`, the slice's mutants 27 and 107, the top's control mutants
-109 and 110, and CI in three groups.
+`1e17a9d`, the top's size (59,074 cells) and setup (+0.1 ps) on the
+layout of `0124891` (`--only size,slack`), the slice's mutants 27 and
+107, the top's control mutants 109 and 110, and CI in three groups.
 
-Open: the top's size and setup on the RTL of `6d1a4d9` (both in
-`signoff/pending`, above); the top's whole sign-off on that RTL; the
-top's static IR drop, at 1.989% against 2% with every partition counted,
-which leaves no margin for more power; the release run with `--release` from a clone beside the lock
+Open: the top's whole sign-off on the RTL of `0124891`, whose setup
+margin is 0.1 ps; the top's static IR drop, at 1.989% against 2% with
+every partition counted (on `6d1a4d9`), which leaves no margin for more
+power; the release run with `--release` from a clone beside the lock
 folder, with `make handoff` and this README's figures from that run;
 the partitions' starting utilizations.
 
-`signoff/pending` lists both starting utilizations and the top's size
-and setup. The outlines
+`signoff/pending` lists both starting utilizations. The outlines
 of the slice and of the writeback partition are fixed by the
 specification's die areas, and the repairs added cells: the slice is at
 64.0% against 62% and the writeback partition at 71.3% against 63%.
@@ -173,6 +178,8 @@ These weaknesses are known and left as they are:
   at 24, 32 and 48 cycles. The other three, at 48 cycles, gave 999 (R
   idle in 2 to 4 of 4,000 port cycles) where one port's reads gathered
   in one slice (`runs/read_limit.rst`).
+- The top's layout of `0124891` meets setup by only 0.1 ps at sign-off,
+  on slice 3's response path into the response buffers.
 - A read that waits at a port's limit on open reads behind misses waits
   up to 9 cycles for each step of the limit. 48 hits sent at once behind
   16 waiting misses complete within 179 cycles, against 125 on the RTL
