@@ -1248,7 +1248,9 @@ its place, which survives. The check's run in CI on the RTL of commit
 036da96 (1,742 s), after the read limit and the six-beat response
 buffers, caught 27 of 30 and 19 of 20 control mutants again. Its draw
 holds the same survivors under new numbers: 10, 12 and 13 are 11, 13 and
-6 of the table, and the control survivor is 109 again.
+6 of the table, and the control survivor is 109 again. The run in CI on
+commit 4ecf90b, with the ID tables decoded by group and lane, caught
+the same 27 of 30 and 19 of 20, with 110 as the control survivor.
 
 ==== ================================================ ========================================================
 No.  Mutant                                           Outcome

@@ -95,3 +95,8 @@ in 1,746 s. The top's bench took 39.3 s of simulation for its twelve
 runs, against the sign-off's advice of 40 s. The audit of the top's
 routed layout read setup -25.0 ps (total -148 ps), which
 ``signoff/pending`` lists, and hold +17.5 ps.
+
+A clean clone of 4ecf90b (the ID tables decoded by group and lane, and
+no open row for the top's size and setup) passed all six steps in
+1,595 s. The audit of the top's routed layout read setup +6.6 ps and
+hold +16.3 ps.

@@ -209,10 +209,12 @@ kelson_dcc, ``--only``              size open (61,043 cells), setup open (-25.2 
                                     its own run's power
 kelson_dcc, ``--only size,slack``,  59,074 cells, setup +0.1 ps, hold +12.6 ps
 RTL of 0124891
+kelson_dcc, ``--only``              59,074 cells, setup +0.1 ps, 404.5 mW, IR 1.990% on VDD
+``size,slack,power,ir --record``,   (u_writeback) and 1.925% on VSS (u_slice3), every partition
+RTL of 0124891                      counted; size, slack and power written to ``runs/signoff.csv``
 =================================== ============================================================
 
-The top's IR drop passed by 0.011 points on 6d1a4d9 and was not run on
-0124891. A release needs each level's figures recorded in a run of its
+The top's IR drop passes by 0.010 points. A release needs each level's figures recorded in a run of its
 own, the slice's sign-off again (its bench holds the top's RTL), and
 then one whole ``--release`` run of every level.
 

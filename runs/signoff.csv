@@ -67,10 +67,10 @@ kelson_dcc,core_area_um2,220214
 kelson_dcc,die_area_um2,222351
 kelson_dcc,excepted_endpoints,0
 kelson_dcc,exceptions,2
-kelson_dcc,hold_slack_ns,0.014909
+kelson_dcc,hold_slack_ns,0.012569
 kelson_dcc,period_ns,0.833
-kelson_dcc,power_mw,120.071
-kelson_dcc,setup_slack_ns,0.008929
-kelson_dcc,synth_cells,57022
+kelson_dcc,power_mw,404.522
+kelson_dcc,setup_slack_ns,0.000111
+kelson_dcc,synth_cells,59321
 kelson_dcc,timed_endpoints,110812
 kelson_dcc,wire_length_um,2.22879e+06

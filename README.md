@@ -48,8 +48,10 @@ buffers and ties aside, against the ceiling of 60,000, and its layout to
 -25.4 ps of setup. With the ID tables' sets and clears decoded by group
 and by lane (commit `0124891`, the same behaviour) the top synthesizes
 to 59,074 cells, and its layout of `0124891` meets setup by 0.1 ps and
-hold by 12.6 ps at sign-off (`--only size,slack`), on the path from
-slice 3's `rsp_valid` into the buffer of slice 3 and port 1. With five
+hold by 12.6 ps at sign-off, on the path from slice 3's `rsp_valid`
+into the buffer of slice 3 and port 1, with a static IR drop of 1.990%
+on VDD and 1.925% on VSS against 2%, every partition counted at its own
+run's power (`--only size,slack,power,ir --record`, 404.5 mW). With five
 beats the top would fit, but the new tests fail: read_hits_slow_cache
 gives 999 at 48 cycles, and 13 of 128 patterns of seeds 1 to 8 fall to
 999 (`runs/read_limit.rst`).
@@ -68,8 +70,9 @@ static IR drop of 1.989% on VDD (at `u_writeback`) and 1.926% on VSS (at
 own run (`runs/read_limit.rst`).
 
 Release 1.0 remains the last release. No release run has been made on
-the mended design. The top's figures in `runs/signoff.csv` are those of
-`1e17a9d` (56,792 cells), so a release first needs them recorded anew,
+the mended design. The top's size, slack and power in `runs/signoff.csv` are those of
+`0124891`, but its other figures (placed cells, wires) are still those
+of `1e17a9d`, so a release first needs a whole run with `--record`,
 and the slice's sign-off, whose bench holds the top's RTL, run again.
 The runs below are of earlier commits:
 
@@ -131,14 +134,14 @@ folder, on its files as they stand at `ca6af80`, unchanged since
 `1e17a9d` (SIGNOFF PASS, 29 checks passed, 71 minutes), the equivalence of
 every level's routed netlist with its RTL at `1e17a9d`, flat timing,
 scan, the four-state check and check-targets on the layouts of
-`1e17a9d`, the top's size (59,074 cells) and setup (+0.1 ps) on the
-layout of `0124891` (`--only size,slack`), the slice's mutants 27 and
+`1e17a9d`, the top's size (59,074 cells), setup (+0.1 ps), power and IR drop on
+the layout of `0124891` (`--only size,slack,power,ir`), the slice's mutants 27 and
 107, the top's control mutants 109 and 110, and CI in three groups.
 
 Open: the top's whole sign-off on the RTL of `0124891`, whose setup
-margin is 0.1 ps; the top's static IR drop, at 1.989% against 2% with
-every partition counted (on `6d1a4d9`), which leaves no margin for more
-power; the release run with `--release` from a clone beside the lock
+margin is 0.1 ps; the top's static IR drop, at 1.990% against 2% with
+every partition counted, which leaves no margin for more power; the
+release run with `--release` from a clone beside the lock
 folder, with `make handoff` and this README's figures from that run;
 the partitions' starting utilizations.
 
@@ -227,9 +230,9 @@ step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
 slack that `signoff/pending` does not list. A clean clone of commit
-`036da96`, run with an empty `HOME` beside the slice's sign-off, passed
-all six steps in 1,746 s (29 minutes), the equivalence of every level
-included (`runs/ci_time.rst`).
+`4ecf90b`, run with an empty `HOME`, passed all six steps in 1,595 s
+(27 minutes), the equivalence of every level included
+(`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
