@@ -7,7 +7,8 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top: 442,574 placed cells and 30 SRAMs.
+writeback partition and a top: 442,574 placed cells on the layouts of
+`1e17a9d`, and 30 SRAMs.
 
 ![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
