@@ -157,6 +157,23 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
                                                                                                                  --record: 28 pass,
                                                                                                                  levels fails for
                                                                                                                  the slice; 1e17a9d
+`read_limit`_           kelson_dcc    GDS          -25.4     -154       +17.5                      0             router; six-beat
+                                                                                                                 buffers, 61,043
+                                                                                                                 cells; 6d1a4d9
+`read_limit`_           dcc_writeback GDS          +12.0     0          +12.6                      0             whole sign-off with
+                                                                                                                 --release: PASS;
+                                                                                                                 ca6af80
+`read_limit`_           dcc_slice     GDS          +18.2     0          +16.1                      0             whole sign-off with
+                                                                                                                 --release: 28 pass,
+                                                                                                                 record fails; 6d1a4d9
+`read_limit`_           kelson_dcc    GDS          -25.2     -142       +16.7                                    sign-off --only
+                                                                                                                 power,ir,size,slack:
+                                                                                                                 size, slack fail;
+                                                                                                                 6d1a4d9
+`read_limit`_           kelson_dcc    GDS          +0.1      0          +12.6                      0             sign-off --only
+                                                                                                                 size,slack,power,ir:
+                                                                                                                 pass, 59,074 cells,
+                                                                                                                 IR 1.990%; 0124891
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -181,6 +198,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_size: top_size.rst
 .. _top_equivalence: top_equivalence.rst
 .. _threshold_and_reads: threshold_and_read_hits.rst
+.. _read_limit: read_limit.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the

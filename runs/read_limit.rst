@@ -226,3 +226,17 @@ and clear decoders and the check's multiplexer), each response buffer
 2,583, and the skid registers of the W inputs and the far-memory stage
 1,620 to 1,750 each. A head multiplexer written as a case on the one-hot
 select (60,706 cells) was the only trial that saved cells.
+
+Excerpts of the reports (release clone, build of 0124891 except where
+named)::
+
+  dcc_writeback --release:  SIGNOFF PASS dcc_writeback: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dcc_slice --release (6d1a4d9):  FAIL  record  25 of 29 items passed
+          fail listed: 4 figures are not in runs/signoff.csv (--record writes them)
+          fail bench_answer_starve_config_cycles: 26, recorded as 29 (within 0.58)
+  kelson_dcc --only size,slack,power,ir --record:
+  PASS  size   2 of 2 items passed
+  PASS  slack  36 of 36 items passed
+  PASS  power  3 of 3 items passed   (404.5 mW on the run test=workload)
+  PASS  ir     2 of 2 items passed   (1.9897 % at u_writeback (275.808, 138.744); VSS 1.9247 % at u_slice3)
+  slack setup/func/SS  0.000111 ns, u_slice3/rsp_valid to g_response[3].g_port[1].u_buffer.g_entry[0].g_group[7].u_gate.u_icg/ENA
