@@ -62,7 +62,7 @@ kelson_dcc,bench_read_ten_percent_misses_lines_per_1000_cycles,988
 kelson_dcc,bench_stride_hit_lines_per_1000_cycles,955
 kelson_dcc,bench_window_end_ns,4822
 kelson_dcc,bench_window_start_ns,3154
-kelson_dcc,cell_area_um2,15946.1
+kelson_dcc,cell_area_um2,17319.1
 kelson_dcc,core_area_um2,220214
 kelson_dcc,die_area_um2,222351
 kelson_dcc,excepted_endpoints,0
@@ -73,4 +73,4 @@ kelson_dcc,power_mw,404.522
 kelson_dcc,setup_slack_ns,0.000111
 kelson_dcc,synth_cells,59321
 kelson_dcc,timed_endpoints,110812
-kelson_dcc,wire_length_um,2.22879e+06
+kelson_dcc,wire_length_um,2.35612e+06
