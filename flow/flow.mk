@@ -35,6 +35,8 @@ STAGE_placement := keep_port_buffers.tcl port_buffers.tcl scan_util.tcl scan_sti
 STAGE_clock := pre_cts.tcl post_cts.tcl scan_util.tcl scan_leaves.tcl port_restore.tcl
 STAGE_routing := route_capacity.tcl
 STAGE_route := routed_repair.tcl
+# the top's repair after detailed routing adds repeaters on links between partitions
+STAGE_route_kelson_dcc := link_repeaters.tcl
 STAGE_finish := final_blockages.tcl final_corners.tcl
 STAGE_views := views.tcl pins.tcl
 
@@ -75,7 +77,7 @@ $(1)_FLOW = $$(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($
 $$($(1)_WORK)/%.sum: FORCE
 	@mkdir -p $$(@D)
 	@flow/stage_sum.sh $$* $$($(1)_CONFIGS) \
-		$$(wildcard $$(foreach file,$$(STAGE_$$*),$(FLOW_DIR)/$(1)/$$(file) $(FLOW_DIR)/common/$$(file) $(abspath tools)/$$(file))) > $$@.new
+		$$(wildcard $$(foreach file,$$(STAGE_$$*) $$(STAGE_$$*_$(1)),$(FLOW_DIR)/$(1)/$$(file) $(FLOW_DIR)/common/$$(file) $(abspath tools)/$$(file))) > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 

@@ -67,3 +67,7 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # The repair stops once setup is met, and the final report read the slice
 # 3.4 ps worse than the repair's last round, so it aims 10 ps higher.
 export ROUTED_SETUP_MARGIN = 10
+# After its repair, a link from one partition's output straight to another's
+# input whose slew is over the limit of the input pin gets a repeater in
+# the rows south of the partitions (tools/link_repeaters.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/link_repeaters.tcl
