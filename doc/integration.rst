@@ -6,12 +6,11 @@ hardened partitions: ``dcc_slice``, placed four times from one abstract,
 and ``dcc_writeback``. The SoC sees only the top. Its ports, registers
 and link protocols are given in the interface specification, and the
 partitions' port budgets in the budget description. The figures below
-come from the layouts of the release build of commit 1ffd699
-(``runs/signoff_release.rst``) unless a table names another run. Every
-level's layout there equals that of the run of commit f15708a, and the
-partitions' layouts equal those of the earlier whole runs
-(``runs/signoff_levels.rst``). Figures that rest on the SRAMs' typical-only timing views or on the
-specification's SRAM power are estimates.
+come from the layouts of the build of the release runs of commit
+127262b (``runs/release_1_1.rst``) unless a table names another run;
+the top's release run there failed its record check alone. Figures that rest on the SRAMs'
+typical-only timing views or on the specification's SRAM power are
+estimates.
 
 
 Hand-off views
@@ -54,8 +53,8 @@ and load of its table:
 ================= ========= ========= =========
 Clock to output   SS (ps)   TT (ps)   FF (ps)
 ================= ========= ========= =========
-``dcc_slice``     355.5     269.1     221.9
-``dcc_writeback`` 387.1     291.8     240.1
+``dcc_slice``     362.6     275.2     227.2
+``dcc_writeback`` 376.4     283.2     233.3
 ================= ========= ========= =========
 
 
@@ -139,17 +138,17 @@ and y on its own M9 straps, the rails in a checkerboard, each pad
 feeding its strap at four points (96 VDD and 77 VSS pads,
 ``signoff/kelson_dcc.bumps.toml``, written by ``scripts/bump_sources.py``).
 The drop on each rail, from the release sign-off of each level, in
-which the top's IR check read both partitions' power (run record Release
-sign-off from a clean checkout), is an estimate, because it rests on the
+which the top's IR check read both partitions' power (run record Release run of
+the repaired RTL), is an estimate, because it rests on the
 specification's SRAM power:
 
 ================= ========== ========== ========
 Level             VDD        VSS        Limit
 ================= ========== ========== ========
-``dcc_slice``     0.47%      0.43%      1%
-``dcc_writeback`` 0.72%      0.66%      1%
-``kelson_dcc``    1.94%      1.89%      2%
-sum, worst        2.66%      2.55%      3%
+``dcc_slice``     0.62%      0.47%      1%
+``dcc_writeback`` 0.61%      0.59%      1%
+``kelson_dcc``    1.99%      1.92%      2%
+sum, worst        2.61%      2.52%      3%
 ================= ========== ========== ========
 
 The sum adds the top's worst drop to the worst partition's, an upper
@@ -164,15 +163,15 @@ The block runs on one clock, ``clk``, at 833 ps, with no asynchronous
 input. The top builds its tree to the partitions' clock pins and
 balances it to the insertion delay that each partition's Liberty view
 gives. Each partition's own tree, measured from its ``clk`` pin on its
-final netlist and extracted wires (``make clock-insertion`` in ``make handoff`` of commit 1ffd699 on the release build), is:
+final netlist and extracted wires (``make clock-insertion`` in ``make handoff`` of commit 127262b on that build), is:
 
 ================= ====== ========= ============ ========= ============ ===========================
 Partition         Corner Registers Minimum (ps) Mean (ps) Maximum (ps) Port registers, spread (ps)
 ================= ====== ========= ============ ========= ============ ===========================
-``dcc_slice``     SS     16,254    112.8        250.7     268.0        22.9 (244.2 to 267.2)
-``dcc_slice``     FF     16,254    82.8         168.7     183.9        25.9 (157.5 to 183.4)
-``dcc_writeback`` SS     16,887    118.0        256.2     277.3        21.8 (247.6 to 269.4)
-``dcc_writeback`` FF     16,887    89.8         176.8     195.0        29.1 (161.0 to 190.1)
+``dcc_slice``     SS     16,502    85.7         240.0     255.3        22.5 (230.1 to 252.6)
+``dcc_slice``     FF     16,502    67.7         165.0     179.0        19.9 (157.3 to 177.2)
+``dcc_writeback`` SS     20,000    126.4        268.9     290.6        25.5 (258.3 to 283.8)
+``dcc_writeback`` FF     20,000    92.7         181.3     200.8        27.9 (170.2 to 198.1)
 ================= ====== ========= ============ ========= ============ ===========================
 
 The shift mode gives the same figures. The minimum belongs to the
@@ -181,8 +180,8 @@ those that capture an input or launch an output. The sign-off holds
 them within 41.65 ps of the mean arrival (5% of the period).
 
 The slew at the partitions' clock pins in the top's layout before the
-change to its M8 and M9 grid (not measured again on the release
-layout), read with
+change to its M8 and M9 grid (not measured again on later layouts),
+read with
 the top's constraints, extracted wires and the partitions' views, is
 22.5 to 33.8 ps at SS and 18.3 to 29.2 ps at FF at the slices, and 26.9
 and 20.2 ps at the writeback partition. The top's tree reaches those
@@ -245,8 +244,8 @@ writeback partition both ends are partitions and each keeps half, so
 the two budgets together keep the whole spare of the link and the top
 keeps only its wire and skew: on ``wb_rsp_valid`` into ``u_slice3``,
 231.0 ps of flat slack became 114.1 ps in hand at the slice and
-112.2 ps at the writeback partition, and flat timing of the release
-layouts shows +4.9 ps. They assume of the top's wires what flat
+112.2 ps at the writeback partition, and flat timing of the layouts
+of 127262b shows +188.2 ps. They assume of the top's wires what flat
 timing measured on the layouts of commit 4aff7fa, at the worst of the
 four slice placements:
 
@@ -275,9 +274,7 @@ against the top's constraints. It writes ``build/flat/MODE_CORNER.tsv``
 and in the functional mode at SS the shares of each port group's worst
 path (``func_slow_shares.tsv``). ``make rebudget`` adds each partition's
 own port slack and prints the budgets that the rule gives. On the
-release layouts (``runs/signoff_release.rst``) flat timing passes in
-every mode and corner: setup +12.1 ps at ``u_slice0`` to ``u_slice2``,
-+4.9 ps at ``u_slice3`` (its ``wb_rsp_valid`` input from the writeback
-partition) and +13.5 ps in the writeback partition, hold +15.1 ps or
-more. Before the top's M8 and M9 change every slice instance had
-+12.1 ps (``runs/rebudget.rst``).
+layouts of 127262b (``runs/release_1_1.rst``) flat timing passes in
+every mode and corner: setup +9.5, +12.1, +16.1 and +7.1 ps at
+``u_slice0`` to ``u_slice3`` and +17.2 ps in the writeback partition,
+hold +15.1 ps or more.

@@ -174,6 +174,16 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
                                                                                                                  size,slack,power,ir:
                                                                                                                  pass, 59,074 cells,
                                                                                                                  IR 1.990%; 0124891
+`release_1_1`_          dcc_slice     GDS          +18.2     0          +16.1                      0             release sign-off:
+                                                                                                                 PASS; b8a4ee9
+`release_1_1`_          dcc_writeback GDS          +12.0     0          +12.6                      0             release sign-off:
+                                                                                                                 PASS; b8a4ee9
+`release_1_1`_          kelson_dcc    GDS          +0.1      0          +12.6                      0             release sign-off:
+                                                                                                                 electrical fails
+                                                                                                                 (1 pin), OOM; 8bc3ea3
+`release_1_1`_          kelson_dcc    GDS          +0.1      0          +12.6                      0             release sign-off
+                                                                                                                 with link repeater:
+                                                                                                                 29 pass, record fails; 127262b
 ======================= ============= ============ ========= ========== ========= ================ ===== ======= ===================
 
 .. _slice_macros: slice_macros.rst
@@ -199,6 +209,7 @@ CI dry run              every level   detailed     -17.0,    -3,026,    +14.6,  
 .. _top_equivalence: top_equivalence.rst
 .. _threshold_and_reads: threshold_and_read_hits.rst
 .. _read_limit: read_limit.rst
+.. _release_1_1: release_1_1.rst
 
 The current flow is ``make -k -j2 ci-flow`` on the RTL with
 ``MSHR_ENTRIES`` at 20: synthesis, every level to detailed routing, the

@@ -7,117 +7,107 @@ channel of its slice, and fetches misses from DDR5 far memory, deciding
 by set dueling whether each miss is installed or only returned. Dirty
 lines are tracked by 2 KB region so that writebacks reach far memory in
 batches. It is implemented in ASAP7 at 1.2 GHz as four slices, one
-writeback partition and a top: 442,574 placed cells on the layouts of
-`1e17a9d`, and 30 SRAMs.
+writeback partition and a top: 451,234 placed cells on the layouts of
+`127262b`, and 30 SRAMs.
 
-![The routed design from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
+![The routed design of commit 127262b from its merged GDS: the north strip with the top's cells above the five partitions, whose cells (grey), SRAMs (orange) and supply straps show under the top's M7 wires](doc/kelson_dcc_layout.png)
 
 ## Status
 
-Release 1.0 (commit `1ffd699`) was signed off, and then failed eight
-cases at its ports: a failed fill was installed, a read hit's
-pseudo-LRU change could be lost, a slice never used its last MSHR, the
-writeback buffer held at most 16 lines with a strobe clear, read hits
-alone and write hits alone fell short of one line per cycle, a double
-tag error or a failed far-memory write lost an acknowledged write, and a
-cleaned region's writes could be split by another line. The RTL of every
-level has been repaired, each case has a bench test that fails on the
-RTL of `1ffd699`, and every sign-off configuration has `patience = 6`.
+Release 1.0 (commit `1ffd699`) remains the last release. The release
+run of the repaired RTL has been made at every level, in a clean clone
+beside the lock folder on a build made from the committed files on a
+new machine, one level at a time, partitions first, with `make
+signoff-LEVEL SIGNOFF_FLAGS=--release`. Both partitions passed. The top
+passed every check but record:
 
-Two more faults of the repaired RTL (commit `90892e4`) were then found
-at the ports and mended: a region that reached `THRESHOLD` while the
-partition was cleaning another was never cleaned (commit `c1357ea`), and
-read hits of lines drawn at random with replacement fell short of one
-line per cycle, 983 to 997 lines per 1000 cycles on the bench's five
-patterns (commit `1e17a9d`). The bench tests `busy_cleaner` and
-`read_hits_random` fail on the RTL of `90892e4` and pass on the mended
-RTL (`runs/threshold_and_read_hits.rst`). Every level was laid out
-again from `1e17a9d`. The slice's RTL did not change, and its layout is
-the one of `404d857` (the same DEF).
-
-The port's limit on open reads that mended the second then held read
-hits to about 750 lines per 1000 cycles while misses waited for far
-memory, and to about 800 with a DRAM cache of 24 cycles. Each port now
-moves its limit with the answers that wait in its response buffers, the
-buffers hold six beats, and a slice holds 32 read hits waiting for the
-DRAM cache (commits `c1d9cb2`, `8ffbc55` and `6d1a4d9`). The bench tests
-`read_hits_misses` and `read_hits_slow_cache` fail on the RTL of
-`528a7da` and pass on the mended RTL (`runs/read_limit.rst`).
-
-The six-beat buffers first took the top to 61,043 synthesized cells,
-buffers and ties aside, against the ceiling of 60,000, and its layout to
--25.4 ps of setup. With the ID tables' sets and clears decoded by group
-and by lane (commit `0124891`, the same behaviour) the top synthesizes
-to 59,074 cells, and its layout of `0124891` meets setup by 0.1 ps and
-hold by 12.6 ps at sign-off, on the path from slice 3's `rsp_valid`
-into the buffer of slice 3 and port 1, with a static IR drop of 1.990%
-on VDD and 1.925% on VSS against 2%, every partition counted at its own
-run's power (`--only size,slack,power,ir --record`, 404.5 mW). With five
-beats the top would fit, but the new tests fail: read_hits_slow_cache
-gives 999 at 48 cycles, and 13 of 128 patterns of seeds 1 to 8 fall to
-999 (`runs/read_limit.rst`).
-
-In a clone beside the lock folder, on the RTL of `6d1a4d9` (the top's
-ID tables as before `0124891`): the
-writeback partition's whole sign-off with `--release` passed (29 checks,
-71 minutes); the slice's passed 28 checks and failed only record, since
-its bench figures had not been recorded (setup +18.2 ps, hold +16.1 ps,
-IR 0.62%, 70.14 mW, mutants 96.7% and 90.0%, coverage 97.3% and 95.9%,
-52 minutes), and the bench figures of the slice and the top were then
-recorded with `--only bench --record`; the top's `--only
-power,ir,size,slack` gave size and setup open as above, 404.7 mW, and a
-static IR drop of 1.989% on VDD (at `u_writeback`) and 1.926% on VSS (at
-`u_slice3`) against 2%, with every partition counted at the power of its
-own run (`runs/read_limit.rst`).
-
-Release 1.0 remains the last release. No release run has been made on
-the mended design. The top's size, slack and power in `runs/signoff.csv` are those of
-`0124891`, but its other figures (placed cells, wires) are still those
-of `1e17a9d`, so a release first needs a whole run with `--record`,
-and the slice's sign-off, whose bench holds the top's RTL, run again.
-The runs below are of earlier commits:
-
-| Level | Verdict | Layout | Run |
+| Level | Verdict | Commit | Time |
 |---|---|---|---|
-| `dcc_slice` | SIGNOFF PASS, 28 checks passed (77 min), on the bench before the three new cases; bench, coverage and mutants on the new bench: passed, mutants 96.7% and 90.0% | commit `404d857`, unchanged at `1e17a9d` | `make signoff-dcc_slice SIGNOFF_FLAGS=--record`, clone of `909c043` beside the lock folder; `signoff run --only bench,coverage,mutants` at `2c5e744` (`runs/repairs.rst`, `runs/threshold_and_read_hits.rst`) |
-| `dcc_writeback` | SIGNOFF PASS, 28 checks passed (105 min) | commit `1e17a9d` | `make signoff-dcc_writeback SIGNOFF_FLAGS=--record` beside the lock folder (`runs/threshold_and_read_hits.rst`) |
-| `kelson_dcc` | SIGNOFF FAIL: 28 checks passed, and levels failed for the slice alone, whose own run had not judged its GDS in this build folder (158 min) | commit `1e17a9d` | `make signoff-kelson_dcc SIGNOFF_FLAGS=--record` at `2c5e744` beside the lock folder (`runs/threshold_and_read_hits.rst`) |
+| `dcc_slice` | SIGNOFF PASS dcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | `b8a4ee9` | 54.6 min |
+| `dcc_writeback` | SIGNOFF PASS dcc_writeback: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | `b8a4ee9` | 74.4 min |
+| `kelson_dcc` | SIGNOFF FAIL kelson_dcc (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults | `127262b` | 100.0 min |
+
+The top's record check read `timed_endpoints 1.1982e+05, recorded as
+1.1081e+05 (within 2.22e+03)`: its count of timed endpoints in
+`runs/signoff.csv` is that of the layout of `1e17a9d`, before the
+six-beat response buffers. The run that recorded the top's moved
+figures before the release (`--only placement,routing,exceptions
+--record`, commit `f4a1dd3`) renewed its cell area and wire length but
+not this count, which the constrained check gives. Every other figure
+of the top lies within 2% of the record, its levels check found both
+partitions' release runs on this GDS and RTL, `make xcheck scan
+flat-timing check-targets` passed on the same build at `127262b`, and
+`make handoff` collected its views there (`runs/release_1_1.rst`). So release 1.1 still needs the
+count recorded (`--only constrained --record`, about 95 minutes) and
+one more whole `--release` run of the top (100 minutes), which did not
+fit after this one.
+
+Between `b8a4ee9` and `127262b` only the top's route stage, two of the
+top's figures in `runs/signoff.csv`, the wording of one row of
+`signoff/pending` and the notes in `tools/README.rst` changed; no
+partition's stage checksum, layout or GDS did.
+
+The layouts of these runs carry the repairs of every fault that release
+1.0 showed at its ports, and of those found after it. Each has a bench
+test that fails on the RTL before its repair and passes on this one, in
+the bench check of every release run above:
+
+- Serious: a failed fill was installed and later reads hit it with
+  OKAY; a write acknowledged with OKAY could be lost after a double tag
+  error or a failed far-memory write (`runs/repairs.rst`).
+- A read hit's pseudo-LRU change could be lost, a slice never used its
+  last MSHR, the writeback buffer held at most 16 lines with a strobe
+  clear, and a cleaned region's writes could be split by another line
+  (`runs/repairs.rst`).
+- A region that reached `THRESHOLD` while the partition cleaned another
+  was never cleaned (`runs/threshold_and_read_hits.rst`).
+- Read hits alone and write hits alone fell short of one line per cycle,
+  with lines drawn at random, beside misses that wait for far memory,
+  and with a DRAM cache slower than 12 cycles (`runs/repairs.rst`,
+  `runs/threshold_and_read_hits.rst`, `runs/read_limit.rst`).
+
+The top's first release run, at `8bc3ea3`, failed its electrical check on one pin: the
+slice's input `wb_rsp_data[61]` of `u_slice2`, driven straight from the
+writeback partition across a channel with no cell of the top, read
+248.5 ps of slew against the 247.5 ps that the slice's timing view
+allows there. The top's repair after detailed routing now gives such a
+link a repeater in the rows south of the partitions (commits `89801c3`
+and `127262b`, 83.8 ps at the pin in the router), and the second run
+passed that check (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures of the writeback partition, the top and the project's checks
-come from the build of `1e17a9d` on which their sign-offs ran (`make
-xcheck scan flat-timing check-targets` passed on it). The slice's
-layout figures come from its whole sign-off of `404d857`, whose layout
-that build reproduced. Layout slack rests on the SRAMs' typical-only
-timing views, and IR drop and power on the specification's SRAM power,
-so those are estimates.
+Figures of the layouts and of the sign-off come from the release runs
+above (the top's failed record alone), and the project's own checks from
+`make xcheck scan flat-timing check-targets` on the same build. Layout
+slack rests on the SRAMs' typical-only timing views, and IR drop and
+power on the specification's SRAM power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 on shuffled lines, and 1000 on each of five patterns of lines drawn at random with replacement | bench `test=read_hits`, `read_hits_random` |
+| Hit throughput, read hits alone, both ports | 1000 lines per 1000 cycles | 1000 on shuffled lines, on lines drawn at random with replacement, beside 8 or 16 misses a port waiting for far memory, and with a DRAM cache of 24, 32 and 48 cycles | bench `test=read_hits`, `read_hits_random`, `read_hits_misses`, `read_hits_slow_cache`; sign-off bench |
 | Hit throughput, write hits alone, both ports | 1000 lines per 1000 cycles | 1000 (999 on 2 of 20 random patterns) | bench `test=write_hits` |
 | Hit throughput, reads and writes mixed, both ports | 1000 lines per 1000 cycles | 1400 | bench `test=workload` |
 | Hit latency, input register to DRAM-cache port | at most 8 edges | 8 | bench `test=latency` |
 | MSHR entries per slice (`MSHR_ENTRIES`) | 48 planned, 8 to 56 accepted | 20 delivered: a slice holds 20 lines and 80 misses outstanding (20 far-memory reads open) | bench `test=order`, `mshr_all` and `mshr_merged` |
-| Placed cells, without fill and taps | about 310,000 | 442,574: 4 x 69,195 + 76,607 + 89,187 (synthesis, buffers and ties aside: 341,543 = 4 x 56,059 + 60,515 + 56,792) | `make check-targets`, sign-off size |
+| Placed cells, without fill and taps | about 310,000 | 451,234: 4 x 69,959 + 76,607 + 94,791 (synthesis, buffers and ties aside: 347,421 = 4 x 56,958 + 60,515 + 59,074) | `make check-targets`, sign-off size |
 | Die area against its goal, slice, writeback, top | 26,650, 23,490 and 222,360 um2 | 26,646, 23,485 and 222,351 um2 | sign-off goals |
-| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +17.6, +12.0 and +8.9 ps | sign-off slack |
-| Hold, FF, slice, writeback, top | no negative slack | +13.4, +12.6 and +14.9 ps | sign-off slack |
-| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +11.3 ps at `u_slice0`, +16.7, +19.2 and +13.5 ps at `u_slice1` to `u_slice3`, +21.2 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
-| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.47% and 0.62%; 0.61% and 0.59%; 1.97% and 1.66%, with the writeback partition counted at the power of its own run and the slices at their SRAMs' power alone | sign-off ir |
-| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.9, 46.0 and 34.8 ps | sign-off clocks |
+| Setup at 833 ps, SS, slice, writeback, top | no negative slack | +18.2, +12.0 and +0.1 ps | sign-off slack |
+| Hold, FF, slice, writeback, top | no negative slack | +16.1, +12.6 and +12.6 ps | sign-off slack |
+| Flat timing, every slice instance, both modes, SS and FF, one slice constraint set | no negative slack | setup +9.5, +12.1, +16.1 and +7.1 ps at `u_slice0` to `u_slice3`, +17.2 ps in the writeback partition; hold +15.1 ps or more | `make flat-timing` |
+| Static IR drop, slice, writeback, top (VDD and VSS) | 1%, 1% and 2%, 3% in all | 0.62% and 0.47%; 0.61% and 0.59%; 1.990% and 1.925%, with every partition counted at the power of its own run | sign-off ir |
+| Clock slew at TT, slice, writeback, top | at most 60 ps | 42.9, 46.0 and 36.6 ps | sign-off clocks |
 | Slew at SS, every pin | at most 320 ps, less at partition pins | 0 pins over at every level | sign-off electrical |
-| SLVT share, slice, writeback, top | at most 25% of cells | 2.7%, 2.9% and 3.6% | `make check-targets` |
-| Starting utilization, slice and writeback | 62% and 63% | 64.0% and 71.3%, missed (`signoff/pending`) | `make check-targets` |
+| SLVT share, slice, writeback, top | at most 25% of cells | 2.6%, 2.9% and 4.3% | `make check-targets` |
+| Starting utilization, slice and writeback | 62% and 63% | 64.6% and 71.3%, missed (`signoff/pending`) | `make check-targets` |
 | Channels between partitions | at most 12 um | 10.8 to 10.824 um | `make check-targets` |
-| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,440 shift cycles | `make scan` |
+| Scan chains per slice, writeback, top | 16, 12, 8 | 16, 12, 8; all 84 shift on the final netlists, 3,717 shift cycles | `make scan` |
 | Mutants caught, all and control, slice, writeback, top | 85% and 70% | 96.7% and 90.0%; 90.0% and 90.0%; 90.0% and 95.0% | sign-off mutants |
 | Line and branch coverage, slice, writeback, top | 90% | 97.3% and 95.9%; 100% and 100%; 98.2% and 97.4% | sign-off coverage |
-| Power at TT, `test=workload` | | 69.73 mW a slice, 78.34 mW writeback, 41.7 mW in the top's own cells (120.1 mW with the writeback partition) | sign-off power |
+| Power at TT, `test=workload` | | 70.14 mW a slice, 78.34 mW writeback, 404.5 mW at the top with its partitions | sign-off power |
 | Rule deck | no judged marker | no marker of a judged rule at any level (slice 60, writeback 49, top 453 windows) | sign-off drc |
 | Die aspect ratio | about 1.5:1 | 1.46:1 (570.1 x 390.0 um) | `doc/floorplan.rst` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice (on `404d857`) and the writeback partition; the top's own checks pass, and its levels check failed for want of the slice's own run in its build | the runs in the table above |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the writeback partition with `--release`; the top's release run passed 29 checks and failed record (timed endpoints not recorded) | the release runs above |
 
 ## Closed and open
 
@@ -125,37 +115,26 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) with the
 repaired behaviour, the review table with the reviews of the changes
 after release 1.0, of the two later repairs and of the read limit
 (`doc/design_review.rst`), the protocol models (`make model`), the RTL
-of every level with the eight repairs of release 1.0's faults and the
-later ones (cleaning at `THRESHOLD` while the partition cleans another
-region, read hits of random lines, read hits beside waiting misses and
-with a slow DRAM cache), a bench test for each that fails on the RTL
-before its repair, sign-off patience 6 at every level, the writeback
-partition's whole sign-off with `--release` in a clone beside the lock
-folder, on its files as they stand at `ca6af80`, unchanged since
-`1e17a9d` (SIGNOFF PASS, 29 checks passed, 71 minutes), the equivalence of
-every level's routed netlist with its RTL at `1e17a9d`, flat timing,
-scan, the four-state check and check-targets on the layouts of
-`1e17a9d`, the top's size (59,074 cells), setup (+0.1 ps), power and IR drop on
-the layout of `0124891` (`--only size,slack,power,ir`), the slice's mutants 27 and
-107, the top's control mutants 109 and 110, and CI in three groups.
+of every level with the repairs above, a bench test for each that fails
+on the RTL before its repair, sign-off patience 6 at every level, the
+release sign-offs of the slice and the writeback partition (SIGNOFF
+PASS), every check of the top's release run but record, the equivalence
+of every level's routed netlist with its RTL (sign-off equiv and rtl),
+flat timing, scan, the four-state check and check-targets on the release
+build, `make handoff` of that build, the slice's mutants 27 and 107, the
+top's control mutants 109 and 110, and CI in three groups.
 
-Open: the top's whole sign-off on the RTL of `0124891`, whose setup
-margin is 0.1 ps; the top's static IR drop, at 1.990% against 2% with
-every partition counted, which leaves no margin for more power; the
-release run with `--release` from a clone beside the lock
-folder, with `make handoff` and this README's figures from that run;
-the partitions' starting utilizations.
-
-`signoff/pending` lists both starting utilizations. The outlines
-of the slice and of the writeback partition are fixed by the
-specification's die areas, and the repairs added cells: the slice is at
-64.0% against 62% and the writeback partition at 71.3% against 63%.
-Both are the project's own floorplan check, which reports a listed item
-as a note.
+Open: release 1.1, which needs the top's count of timed endpoints
+recorded and one more whole `--release` run of the top, as above; and
+the partitions' starting utilizations, which `signoff/pending` lists. The outlines of the slice and of the writeback partition are
+fixed by the specification's die areas, and the repairs added cells: the
+slice is at 64.6% against 62% and the writeback partition at 71.3%
+against 63%. Both are the project's own floorplan check, which reports a
+listed item as a note.
 
 These weaknesses are known and left as they are:
 
-- The placed design holds 442,574 cells against the specification's
+- The placed design holds 451,234 cells against the specification's
   about 310,000. The repairs added about 7,000 flops to the top (four
   write order registers a port, response buffers of six beats) and
   3,000 to the writeback partition (a byte mask for each buffer line).
@@ -182,8 +161,18 @@ These weaknesses are known and left as they are:
   at 24, 32 and 48 cycles. The other three, at 48 cycles, gave 999 (R
   idle in 2 to 4 of 4,000 port cycles) where one port's reads gathered
   in one slice (`runs/read_limit.rst`).
-- The top's layout of `0124891` meets setup by only 0.1 ps at sign-off,
-  on slice 3's response path into the response buffers.
+- The top meets setup by only 0.1 ps at sign-off, on slice 3's
+  response path into the response buffers, and its static IR drop of
+  1.990% on VDD leaves 0.010 points to its share of 2%.
+- Inside the slice, the input `wb_rsp_data[61]` reaches its port buffer
+  over a long route (23.4 fF), so its timing view allows 247.5 ps of
+  slew there against about 320 ps at the other inputs. The top gives
+  that link a repeater; a chip that places the slices otherwise must
+  meet that limit too.
+- The top's whole sign-off had grown to 33 GB in its own process when
+  the machine (47 GB) ran out of memory with a second sign-off run
+  beside it, which ended the top's first release run; it needs the
+  machine to itself.
 - A read that waits at a port's limit on open reads behind misses waits
   up to 9 cycles for each step of the limit. 48 hits sent at once behind
   16 waiting misses complete within 179 cycles, against 125 on the RTL
@@ -202,7 +191,9 @@ These weaknesses are known and left as they are:
 every level under `build/handoff/LEVEL`, with a generated
 `MANIFEST.tsv` of every file, its SHA-256, its commit and the target
 that wrote it (`scripts/handoff.py`). Nothing in `build/` is committed.
-`make handoff` ran on the build of `1e17a9d` (30 files of 3 levels), outside a release run.
+`make handoff` ran on the build of the release runs above at commit
+`127262b` and collected 30 files of 3 levels (`runs/release_1_1.rst`);
+the top among them is not signed off until its record passes.
 
 | View | Where | Built by |
 |---|---|---|
