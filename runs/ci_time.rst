@@ -100,3 +100,10 @@ A clean clone of 4ecf90b (the ID tables decoded by group and lane, and
 no open row for the top's size and setup) passed all six steps in
 1,595 s. The audit of the top's routed layout read setup +6.6 ps and
 hold +16.3 ps.
+
+A clean clone of 8273e6f (the top's route stage with link repeaters),
+run with an empty ``HOME`` and the machine to itself, passed all six
+steps in 2,270 s (``ci: 6 passed, 0 failed in 2270 s``). The top's flow
+gave its one link repeater as in the release build, the audit of its
+routed layout passed, and the top's mutants were 27 of 30 and 19 of 20
+with survivors 10, 12 and 13.

@@ -222,8 +222,8 @@ step fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, a
 netlist that differs from the RTL, or a router violation or negative
 slack that `signoff/pending` does not list. A clean clone of commit
-`4ecf90b`, run with an empty `HOME`, passed all six steps in 1,595 s
-(27 minutes), the equivalence of every level included
+`8273e6f`, run with an empty `HOME`, passed all six steps in 2,270 s
+(38 minutes), the equivalence of every level included
 (`runs/ci_time.rst`).
 
 | Target | What it does |
